@@ -1,0 +1,192 @@
+Karlskrona-FEC design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it step by step. Each finding below was worked
+against the plan and confirmed, and the plan was then fixed. Findings R1 to R13
+come from the first review and S1 to S6 from a second one. The Karlskrona-FEC
+specification and interface describe the design with all fixes in place.
+
+Bench runs are named as ``fec_top_tb +test=NAME`` and ``fec_port_tb +test=NAME``.
+RTL assertions are named by module, and sign-off checks by their group.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A codeword with 9 errors and no erasures gives a degree-8 locator with 3
+       roots, and with the Chien search in output order its false corrections
+       left on dn_data before the root count was known.
+     - serious
+     - The Chien search and Forney pass fill a list over all 256 positions
+       before SRAM C is read out. A failed codeword leaves uncorrected with
+       dn_error on every byte, at the same latency.
+     - fec_top_tb +test=decoder_limits, fec_port_tb +test=decoder_limits,
+       fec_port_tb +test=latency
+   * - R2
+     - Clearing the divider through an asynchronous pin 0.1 ns after a clk_half
+       rising edge gave a high phase of 0.03 to 0.33 ns, below the SRAM's
+       0.4 ns minimum pulse.
+     - serious
+     - The divider is cleared synchronously once all domains are in reset, and
+       holds phase 3 with both divided clocks low.
+     - fec_top_tb +test=reset_sym (divider pulse widths), sign-off slack
+       (pulse width)
+   * - R3
+     - rst_half_n asserted asynchronously in uplink traffic dropped up_valid at
+       an arbitrary moment, sampled by the clk_qtr FIFO outside any timed path.
+     - serious
+     - Every reset is synchronized on assertion and release and changes only at
+       an edge that begins phase 3, where no divided clock rises.
+     - crossing assertions in fec_top_tb +test=reset_sym,
+       fec_top_tb +test=reset_half and fec_top_tb +test=reset_qtr, sign-off
+       slack (recovery, removal)
+   * - R4
+     - rst_half_n held for 4 clk_half cycles in mid-codeword stopped the
+       deinterleaver and SRAM C while the decoder ran on, and 8 stale symbols
+       left as 8 wrong bytes without dn_error.
+     - serious
+     - rst_half_n resets the whole receive path in both domains. Codewords in
+       flight are dropped, and the receiver restarts in HUNT with the flush.
+     - fec_top_tb +test=reset_half, fec_port_tb +test=resets
+   * - R5
+     - rst_qtr_n after beat 8 of a 16-beat uplink packet framed beats 9 to 16
+       as a new packet, and rst_half_n inside a configuration packet made its
+       next beat parse as a header.
+     - serious
+     - After rst_sym_n or rst_qtr_n the rest of an open packet is discarded up
+       to TLAST and counted. After rst_half_n the bridge is reset as well, so
+       both sides start with no open packet (S3).
+     - fec_top_tb +test=reset_qtr, fec_top_tb +test=reset_sym,
+       fec_top_tb +test=reset_half
+   * - R6
+     - One port's long packet reached the output 12 or 13 clk_half cycles after
+       its byte through the crossing, SRAM write and SRAM read, against 10, and
+       a beat across the check symbols filled in 15.5 cycles.
+     - serious
+     - A port with an empty queue bypasses its SRAMs, a beat ages out only then,
+       and AGE_MAX is 10 less the bypass depth.
+     - fec_top_tb +test=latency_age, fec_top_tb +test=workload
+   * - R7
+     - A 20-byte packet buffered under back-pressure left its 4-byte last beat
+       with no stored tkeep, tlast or tuser.
+     - moderate
+     - Only a packet's last beat is partial in the SRAMs, and a 16-entry
+       packet-end descriptor queue a port holds its byte count and flags.
+     - fec_top_tb +test=backpressure, sign-off size
+   * - R8
+     - From PE_COUNT 10 to 16 an iteration still takes 4 cycles, so raising the
+       parameter to reach the cell estimate only adds idle elements.
+     - moderate
+     - PE_COUNT is 9 or 17, set once from the first synthesis, and the
+       discrepancy path must meet timing at both values.
+     - first synthesis at both values in the runs table, sign-off slack (setup)
+   * - R9
+     - The partitions' gearbox registers load in a phase that only the divider
+       knew, and sampling clk_half with a clk_sym register cannot meet setup and
+       hold within 0.5 ns of skew.
+     - moderate
+     - div_phase[1:0] goes from the divider to each partition on clk_sym.
+     - crossing assertions inside fec_port, in all runs of both benches
+   * - R10
+     - The errata evaluator needs 136 products, 16 cycles at PE_COUNT 9, where
+       the latency table had 8.
+     - moderate
+     - The schedule counts 16 at PE_COUNT 9 and 8 at 17, with each step exact,
+       626 and 586 cycles in all.
+     - fec_port_tb +test=latency, fec_top_tb +test=workload, sign-off gatesim
+       on the final netlist
+   * - R11
+     - The kit gives SRAM input hold of 1.0 to 1.4 ns against the plan's
+       0.9 ns, and its fast SRAM views are at -55 C.
+     - minor
+     - SRAM inputs come from registers on the SRAM's own tree branch with delay
+       cells budgeted, and the fast corner pairs the -40 C cells with the
+       -55 C SRAM views.
+     - sign-off slack (hold) at both corners
+   * - R12
+     - One deinterleaver mapping put branch 0's read and write of one entry in
+       the same cycle on both ports of SRAM A.
+     - minor
+     - Reads on even visits and writes on odd ones keep a word's read and write
+       16 cycles apart.
+     - assertion in sram_2p_512x32, in all bench runs
+   * - R13
+     - With every symbol erased on link loss, f = 256 and stat_erasures read 0.
+     - minor
+     - stat_erasures saturates at 31.
+     - fec_top_tb +test=link_loss
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A clk_sym serializer that takes the second symbol of SRAM C's clk_half
+       read register at the next clk_sym edge meets its 11.4 ns multicycle path
+       in timing, yet captures a mixed symbol in silicon, while zero-delay
+       simulation and a source-side assertion pass.
+     - serious
+     - Slow-to-fast destinations load only at the edge that ends the slow cycle,
+       and their assertions check that capture phase. A fast-side source
+       launches one clk_sym cycle before the slow edge.
+     - crossing assertions in all runs of both benches, sign-off crossings,
+       sign-off slack (setup, hold)
+   * - S2
+     - After power-up codeword 13 takes 32 entries of unwritten SRAM on branches
+       0 and 1, and in 14% of cases exactly 16 of them are erased, so wrong data
+       decodes with dn_error low.
+     - serious
+     - After lock or resync the first 15 codewords, and a codeword cut by the
+       resync, are neither delivered nor reported.
+     - fec_top_tb +test=framing, fec_port_tb +test=resync, sign-off gatesim
+       from random starts
+   * - S3
+     - After rst_half_n the bridge has forgotten its open packet, so discarding
+       to TLAST swallows its next packet, and after rst_sym_n the bridge goes on
+       with a packet whose record the block has lost.
+     - serious
+     - The open-packet records of both host streams are cleared by rst_half_n
+       alone. rst_sym_n leads to a discard on the uplink and a null beat on the
+       output.
+     - fec_top_tb +test=reset_half, fec_top_tb +test=reset_sym
+   * - S4
+     - rst_qtr_n alone cleared the FIFO's read pointer and not its write
+       pointer, so old words were sent again, and rst_half_n alone left the
+       framer inside a packet that it then joined to the next.
+     - serious
+     - Any of the three resets clears both pointers and the framer's packet
+       state, and up_ready stays low until both sides are clear. The codeword
+       sequence runs on under rst_half_n alone.
+     - fec_top_tb +test=reset_qtr, fec_top_tb +test=reset_half,
+       fec_port_tb +test=resets
+   * - S5
+     - When an error turns a packet's last symbol into an idle one after its
+       other bytes have left, no byte remains to carry TLAST, and the next good
+       packet is joined to the errored one.
+     - serious
+     - dn_first during an open packet ends it, cuts end with a last beat or a
+       null beat with TUSER, and a descriptor is reserved when a packet starts.
+     - fec_port_tb +test=framing, fec_top_tb +test=framing,
+       fec_top_tb +test=backpressure
+   * - S6
+     - host_clk had no pin latency, and with a 2 ns bridge tree the bridge's
+       registers were clocked at 7.1 ns, missing hold on m_axis by about
+       1.4 ns at chip integration.
+     - serious
+     - host_clk is taken at the divider root, and its pin latency is 5.1 ns
+       less an assumed 1.5 ns bridge tree at the slow corner, and 2.3 ns less
+       0.7 ns at the fast corner, measured at both.
+     - sign-off sdc (port budgets), sign-off clocks, and the host_clk latency
+       measurement at both corners

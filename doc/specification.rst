@@ -1,0 +1,1324 @@
+Karlskrona-FEC specification
+============================
+
+.. The two values below are read from the RTL of port_buffer and set here once.
+   AGE_MAX is 10 less the bypass depth.
+
+.. |BYPASS_DEPTH| replace:: **[bypass depth, set from the RTL]**
+.. |AGE_MAX| replace:: **[AGE_MAX, set from the RTL]**
+
+Karlskrona-FEC is the forward-error-correction layer of a four-link automotive
+camera deserializer in IHP SG13G2. It sits between four camera-link PHYs and the
+chip's CSI-2 bridge and runs at 175 MHz. Each link has its own receive and uplink
+path in one port partition, ``fec_port``, which is hardened once and placed four
+times in the top level ``fec_top`` as ``u_port0`` to ``u_port3``. The top owns the
+clock divider, the packet buffers, the output arbiter and the configuration
+engine. The block holds about 86,000 cells and 20 SRAMs as placed.
+
+
+Data flow
+---------
+
+On the receive side each partition takes one 10-bit symbol and an erasure flag
+from its PHY in each clk_sym cycle. The symbols pass a 16-branch convolutional
+deinterleaver held in two two-port SRAMs, and are then decoded as shortened
+Reed-Solomon codewords in five stages. A third two-port SRAM holds each codeword
+while it is decoded. The corrected data symbols carry A-packet bytes, which the
+delineator hands to the top one byte a clk_sym cycle on ``dn_*``. In the top, the
+bytes of each port are packed into 128-bit beats, buffered in two single-port SRAMs
+when the output is busy, and arbitrated with the configuration responses onto
+the 128-bit output stream ``m_axis_*`` on clk_half.
+
+On the uplink side the host sends 32-bit words on ``s_axis_*``. The configuration
+engine routes each packet by TDEST to the ``up_*`` interface of a partition or
+executes it as a configuration request. The partition frames the bytes as
+A-packet symbols, encodes them into Reed-Solomon codewords and sends one symbol
+to the PHY in each clk_qtr cycle, with clk_qtr forwarded as the uplink clock.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - level
+     - unit
+     - clocks
+     - function
+   * - fec_port
+     - port_deinterleaver
+     - clk_sym, clk_half
+     - frame alignment, 16-branch deinterleaver in SRAM A and SRAM B
+   * - fec_port
+     - rs_syndrome
+     - clk_sym
+     - 16 syndromes by Horner's rule, one symbol a cycle
+   * - fec_port
+     - rs_erasure_locator
+     - clk_sym
+     - erasure locator and erasure count, built while the codeword arrives
+   * - fec_port
+     - rs_key_equation
+     - clk_sym
+     - errors-and-erasures Berlekamp-Massey on PE_COUNT processing elements,
+       errata evaluator
+   * - fec_port
+     - rs_chien_search
+     - clk_sym
+     - one candidate position a cycle over the 256 positions
+   * - fec_port
+     - rs_forney
+     - clk_sym
+     - error values, list of up to 16 corrections, failure decision, status
+   * - fec_port
+     - codeword_buffer
+     - clk_sym, clk_half
+     - received symbols in SRAM C, corrected from the list on the way out
+   * - fec_port
+     - packet_delineator
+     - clk_sym
+     - A-packet framing of the corrected data symbols
+   * - fec_port
+     - uplink_encoder
+     - clk_half, clk_qtr
+     - uplink FIFO, framer and systematic encoder
+   * - fec_top
+     - clock_reset
+     - clk_sym
+     - divider, clock muxes, matched delay, reset synchronizers, host_clk
+   * - fec_top
+     - port_buffer (four)
+     - clk_sym, clk_half
+     - byte packing, beat assembly, bypass, two 256x64 SRAMs, packet-end
+       descriptors
+   * - fec_top
+     - output_arbiter
+     - clk_half
+     - round-robin by beat over four ports and the response queue
+   * - fec_top
+     - config_engine
+     - clk_half
+     - uplink routing, configuration requests, registers and counters
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper module.
+The port and register level view of the block is given in the Karlskrona-FEC
+interface.
+
+A port receives 175 Msymbol/s, of which 240 in 256 symbols are data. It
+delivers at most 1.875 bytes per clk_half cycle, and four ports give 7.5 bytes
+per clk_half cycle against 16 at the output. The output is therefore at most 47%
+loaded by received data. On the uplink a PHY takes 240 bytes in 256 clk_qtr
+cycles, which is 0.47 bytes per clk_half cycle, while the host can offer 4.
+Back-pressure on the uplink stream is therefore the normal case.
+
+
+Code
+----
+
+Symbols are elements of GF(2^10) built with the primitive polynomial
+x^10 + x^3 + 1 (0x409). Bit i of a symbol is the coefficient of x^i, and
+alpha = 0x002. The code is Reed-Solomon over this field shortened to 256 symbols,
+with 240 data and 16 check symbols. Its generator has the 16 consecutive roots
+alpha^0 to alpha^15::
+
+    g(x) = (x + alpha^0)(x + alpha^1) ... (x + alpha^15)
+
+Symbol k of a codeword (k = 0 to 255, in the order sent) is the coefficient of
+x^(255 - k), and position k has the locator X_k = alpha^(255 - k). Symbols 0 to 239
+are data and 240 to 255 are check symbols, and the encoding is systematic::
+
+    c(x) = d(x) x^16 + (d(x) x^16 mod g(x))
+
+The syndromes are S_i = c(alpha^i) for i = 0 to 15. A codeword with e errors and
+f erasures is corrected when 2e + f <= 16.
+
+A data symbol is ``{type[1:0], byte[7:0]}``. The type is 0 for idle (with byte 0),
+1 for the first byte of an A-packet, 2 for a middle byte and 3 for the last byte.
+Check symbols carry no bytes, and packets cross codeword boundaries freely.
+
+
+Deinterleaver
+-------------
+
+The transmitter's interleaver has B = 16 branches and M = 16. The symbol sent at
+stream time t goes to branch j = t mod 16 and is delayed by 16j branch visits,
+which is 256j symbol periods. Branch j of the receiver delays by (15 - j) x 16
+visits. A symbol is thus delayed by 3,840 clk_sym cycles end to end on any
+branch, and the receive side alone contributes (15 - j) x 256 cycles on branch j.
+The transmitter starts each codeword on branch 0, and codeword symbol k travels
+on branch k mod 16.
+
+Branch j holds (15 - j) x 16 entries, 1,920 in all, and branch 15 has no storage.
+An entry is ``{erasure, symbol}``, 11 bits. Two entries of one branch share a
+32-bit word, the earlier in bits 10:0 and the later in bits 26:16, with the other
+bits zero. SRAM A holds the even branches and SRAM B the odd ones.
+
+.. list-table:: Deinterleaver storage
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - branch
+     - SRAM
+     - entries
+     - words
+     - first word
+   * - 0
+     - A
+     - 240
+     - 120
+     - 0
+   * - 1
+     - B
+     - 224
+     - 112
+     - 0
+   * - 2
+     - A
+     - 208
+     - 104
+     - 120
+   * - 3
+     - B
+     - 192
+     - 96
+     - 112
+   * - 4
+     - A
+     - 176
+     - 88
+     - 224
+   * - 5
+     - B
+     - 160
+     - 80
+     - 208
+   * - 6
+     - A
+     - 144
+     - 72
+     - 312
+   * - 7
+     - B
+     - 128
+     - 64
+     - 288
+   * - 8
+     - A
+     - 112
+     - 56
+     - 384
+   * - 9
+     - B
+     - 96
+     - 48
+     - 352
+   * - 10
+     - A
+     - 80
+     - 40
+     - 440
+   * - 11
+     - B
+     - 64
+     - 32
+     - 400
+   * - 12
+     - A
+     - 48
+     - 24
+     - 480
+   * - 13
+     - B
+     - 32
+     - 16
+     - 432
+   * - 14
+     - A
+     - 16
+     - 8
+     - 504
+   * - 15
+     - none
+     - 0
+     - 0
+     -
+
+SRAM A uses all 512 of its words and SRAM B uses 448.
+
+Each branch keeps a word pointer. On an even visit the word at the pointer is
+read, and it supplies the entries that leave on that visit and the next. On an
+odd visit the two newest entries of the branch are written to the same word and
+the pointer advances. A word is therefore read and rewritten 16 clk_sym cycles
+apart, and the two ports of an SRAM never address one word in the same cycle.
+The two symbols of a clk_half cycle are on consecutive branches, one even and one
+odd, so each SRAM sees at most one access a clk_half cycle.
+
+The frame marker can arrive in either half of a clk_half cycle, and the parity
+of the branch of a symbol is not tied to the divider's phase. The gearboxes route by
+parity. Beyond the structural delay, a symbol takes 12 clk_sym cycles from the
+PHY pins to the deinterleaver output on any branch and at any alignment. A
+symbol that the input register loads at edge c is on the output in cycle
+c + 12 + (15 - j) x 256. The output carries one symbol a cycle while the receiver
+is locked, with its erasure flag (masked to 0 when erasures are disabled), its
+position in the codeword, a codeword-start flag and the good flag of its codeword.
+
+
+Frame alignment
+---------------
+
+``phy_rx_frame`` is asserted with each symbol that begins a codeword on branch 0
+of the transmitter's interleaver, once in 256 symbols. The receiver
+keeps a position counter (0 to 255) whose value selects the branch, and has two
+states.
+
+.. list-table:: Receiver states
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - state
+     - event
+     - action
+   * - HUNT
+     - any symbol without the marker
+     - the symbol is discarded
+   * - HUNT
+     - marker
+     - position 0, go to LOCKED, start the flush
+   * - LOCKED
+     - marker at position 0
+     - none, lock is kept
+   * - LOCKED
+     - no marker at position 0
+     - none, the counter runs on (flywheel)
+   * - LOCKED
+     - marker at any other position
+     - resync, with position 0, a stat_resync report, the codeword in progress
+       cut and the flush restarted
+   * - any
+     - receive-path reset, or rx_enable cleared
+     - go to HUNT
+
+The first lock after HUNT is not a resync and is not reported. A resync is
+reported once on ``stat_resync`` and counted in RESYNCS.
+
+After lock the deinterleaver still holds entries from before it. The codeword
+that leaves the deinterleaver n codeword periods after lock (n = 0 for the first)
+takes its branch j entries from n - (15 - j) periods after lock, and these were
+received after lock only when j >= 15 - n. Branch 0 needs n >= 15, and codewords
+0 to 14 hold stale entries from the SRAMs' initial contents or from before the
+resync. The receiver marks these 15 codewords, and a codeword cut by a resync, as
+not good. A codeword that is not good is decoded but neither delivered on
+``dn_*`` nor reported on ``stat_*``. Because the flush equals the structural delay
+of 15 codeword periods, the first codeword delivered is the one whose symbol 0
+carried the marker that gave lock.
+
+
+Decoder
+-------
+
+The decoder has five stages, each a unit of its own. A codeword is decoded in
+full before its first byte leaves.
+
+1. Syndromes. ``rs_syndrome`` computes S_0 to S_15 by Horner's rule as the symbols
+   arrive, one a cycle.
+2. Erasure locator. ``rs_erasure_locator`` builds
+   Gamma(x) = product of (1 + X_k x) over the erased positions, one erasure a
+   cycle while the codeword arrives, and counts the erasures f (0 to 256). It
+   stops multiplying after 16 erasures and flags f > 16.
+3. Key equation. ``rs_key_equation`` runs inversion-free Berlekamp-Massey for 16
+   iterations, started from Gamma, and gives the errata locator Lambda(x) of
+   degree L. Its errata evaluator then forms
+   Omega(x) = S(x) Lambda(x) mod x^16, which takes 136 products.
+4. Chien search. ``rs_chien_search`` evaluates Lambda and Omega at X_k^-1 for all
+   256 positions, one a cycle, and marks each root.
+5. Forney. ``rs_forney`` computes the error value at each root as
+   Omega(X_k^-1) / Lambda_odd(X_k^-1), where Lambda_odd holds the odd-power
+   terms of Lambda. This form holds because the first root of g(x) is alpha^0.
+   The positions and values go into a list of up to 16 entries in increasing
+   position, with the root count.
+
+A codeword fails when f > 16, when 2L - f > 16, or when the root count differs
+from L. The codeword buffer then passes it uncorrected, with ``dn_error`` on every
+byte. Otherwise each data symbol whose position is in the list is XORed with the
+value from the list on its way out.
+
+Codewords follow back to back, one in 256 cycles, and the syndromes, the key
+equation, the Chien search and the read-out each work on a different codeword.
+Each unit holds its results until its next completion, with double-buffered
+coefficient registers between the stages. The correction of data symbol 239 ends
+before the next list is complete, which makes one copy of the list enough at the
+output. SRAM C is written with each received symbol, two a word, as a circular
+buffer, and is read at a fixed lag. It holds about 630 symbols at a time, 315 of
+its 512 words.
+
+The iteration of the key equation takes 2 x ceil(17 / PE_COUNT) clk_sym cycles,
+because Lambda has up to 17 coefficients and each fold of PE_COUNT coefficients
+takes one discrepancy cycle and one update cycle. The Karlskrona-FEC
+requirements, section Targets, bound an iteration by four cycles.
+
+.. list-table:: PE_COUNT
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - PE_COUNT
+     - cycles an iteration
+     - result
+   * - 1 to 8
+     - 6 or more
+     - breaks the iteration bound
+   * - 9
+     - 4
+     - smallest legal value
+   * - 10 to 16
+     - 4
+     - idle elements, no cycle or bit changes
+   * - 17
+     - 2
+     - one fold
+
+PE_COUNT is therefore 9 or 17. The discrepancy path is one GF multiply feeding a
+sum of PE_COUNT products in one cycle, and must meet 5.714 ns at the slow corner
+at both values without further pipeline stages, because the iteration bound and
+the fixed latency leave no room for one. The GF multiplier is a balanced XOR tree.
+
+
+Decoder schedule
+----------------
+
+The schedule is fixed. Each symbol of each codeword has the same latency,
+whatever its error and erasure count and whether it decodes. Let d0 be the cycle
+in which symbol 0 of a codeword is on the deinterleaver output. Each stage gives
+its results, with a one-cycle completion pulse, in the cycle shown.
+
+.. list-table:: Decoder schedule in clk_sym cycles
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - step
+     - PE_COUNT 9
+     - PE_COUNT 17
+     - results at 9
+     - results at 17
+   * - PHY pins to deinterleaver output, beyond the structural delay
+     - 12
+     - 12
+     - d0
+     - d0
+   * - codeword arrival, syndromes and erasure locator
+     - 258
+     - 258
+     - d0 + 258
+     - d0 + 258
+   * - key equation, 16 iterations
+     - 64
+     - 32
+     - d0 + 322
+     - d0 + 290
+   * - errata evaluator, 136 products
+     - 16
+     - 8
+     - d0 + 338
+     - d0 + 298
+   * - Chien search and Forney, 256 positions
+     - 256
+     - 256
+     - d0 + 594
+     - d0 + 554
+   * - read from SRAM C, correction, delineation, output register
+     - 20
+     - 20
+     - d0 + 614
+     - d0 + 574
+   * - total, PHY pins to ``dn_data``
+     - 626
+     - 586
+     -
+     -
+
+The byte of data symbol k is on ``dn_data`` in cycle d0 + 614 + k at PE_COUNT 9
+and d0 + 574 + k at PE_COUNT 17. Added to the structural delay of
+(15 - j) x 256 cycles on branch j, a symbol takes 626 + (15 - j) x 256 cycles from
+the PHY pins to ``dn_data`` at PE_COUNT 9. Each stage finishes within the
+256-cycle codeword period, and the Chien search takes all of it.
+
+
+Corrected symbols and A-packets
+-------------------------------
+
+``packet_delineator`` reads the data symbols (positions 0 to 239) of good codewords
+and gives one byte a cycle on ``dn_data`` with ``dn_valid``, marking the first
+byte of a packet with ``dn_first`` and the last with ``dn_last``. An A-packet holds
+2 to 1024 bytes, a first byte, any number of middle bytes and a last byte.
+
+.. list-table:: Delineation
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - packet
+     - symbol
+     - output
+   * - none open
+     - first
+     - byte with dn_first, the packet opens
+   * - none open
+     - idle
+     - nothing
+   * - none open
+     - middle or last
+     - nothing, the stray byte is dropped
+   * - open
+     - middle
+     - byte
+   * - open
+     - last
+     - byte with dn_last, the packet closes
+   * - open
+     - first
+     - byte with dn_first, which ends the open packet as cut and opens a new one
+   * - open
+     - idle
+     - abort marker, the packet closes
+   * - open
+     - 1025th byte
+     - abort marker in place of the byte, then bytes are dropped up to the next
+       first
+
+The abort marker is one cycle with ``dn_valid`` low and ``dn_last`` and ``dn_error``
+high. It ends the open packet as cut without a byte. An open packet is also ended
+by an abort marker when a codeword that is not good follows (in the cycle of its
+symbol 0) and when rx_enable is cleared. ``dn_error`` is high on every byte of a
+failed codeword. The 16 check symbols of each codeword leave a gap of 16 cycles
+without bytes.
+
+
+Uplink path
+-----------
+
+``uplink_encoder`` writes the ``up_*`` words into a FIFO on clk_half and reads them
+on clk_qtr. The framer takes the bytes whose ``up_keep`` bit is set, byte 0
+(bits 7:0) first, and makes them A-packet symbols. A packet of fewer than 2 bytes
+is dropped. A packet of more than 1024 bytes is sent with its 1024th byte as the
+last, and the rest is dropped up to ``up_last``. The router at the top counts both
+cases in UP_MALFORMED. With no byte ready the framer sends idle symbols. An idle
+symbol inside a packet ends it as cut at the far end. A host that pauses inside
+a packet until the FIFO runs empty therefore has that packet cut.
+
+The encoder sends codewords back to back, 240 data symbols followed by 16 check
+symbols, with ``phy_tx_frame`` high on symbol 0. There is no uplink interleaver.
+When tx_enable is cleared the framer sends idle symbols only and stops reading
+the FIFO, which then fills and holds ``up_ready`` low.
+
+
+Port buffers
+------------
+
+``port_buffer`` packs the bytes of a port in pairs on clk_sym and hands each pair
+to clk_half under the clk_sym to clk_half rule. A port delivers at most two bytes
+a clk_half cycle. The pairs are assembled into 16-byte beats, byte 0 in
+``tdata[7:0]``, and a beat only ever holds bytes of one packet.
+
+A beat leaves the beat register when it holds 16 bytes, when its packet ends,
+or, only while its port's queue is empty, when its first byte has waited
+AGE_LIMIT clk_half cycles. The queue is empty when the port's SRAMs hold no beat
+and no descriptor. A port with an empty queue sends its beat around the SRAMs,
+straight from the beat register to the output register. A byte that closes its
+beat reaches the output transfer |BYPASS_DEPTH| clk_half cycles after the clk_sym
+cycle in which it was on ``dn_data``, when ``m_axis_tready`` is high and no other
+source requests. The first byte of an aged beat takes AGE_LIMIT cycles more. The
+bound of 10 clk_half cycles at the top therefore holds at any setting up to
+AGE_MAX = 10 - bypass depth, which is |AGE_MAX|. AGE_LIMIT resets to AGE_MAX and a
+larger written value is clamped to it. While the queue holds beats, beats fill
+to 16 bytes.
+
+While the output is blocked, beats go into the port's two
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, one 128-bit beat across the pair at one
+address, 256 beats a port. Only the last beat of a packet can be partial there.
+Its byte count and flags go into a packet-end descriptor queue of 16 entries
+beside the SRAMs. A descriptor holds the packet's beat count, the byte count of
+its last beat (0 to 16, where 0 is a null beat) and its error flag. A packet may
+start only when a descriptor is free, and the descriptor is reserved for it.
+
+.. list-table:: Packet ends and drops
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - output
+   * - ``dn_last``
+     - last beat with TLAST, and TUSER when a byte of the packet had dn_error
+   * - ``dn_first`` while a packet is open
+     - the pending bytes as a last beat with TLAST and TUSER, or a null beat if
+       no byte is pending, then the new packet
+   * - abort marker
+     - as for dn_first while a packet is open
+   * - SRAMs full
+     - the rest of the packet is dropped, and the packet ends at the last beat
+       written, with TLAST and TUSER (DROPPED counts it)
+   * - no free descriptor when the packet starts
+     - the whole packet is dropped (DROPPED counts it)
+
+A null beat carries no byte and has TLAST and TUSER set. When the SRAMs are full
+before any beat of a packet is written, the whole packet is dropped, because no beat of it
+can have left around them.
+
+
+Output arbitration
+------------------
+
+``output_arbiter`` serves five sources, ports 0 to 3 and the response queue, by
+round-robin over beats. Beats of different TDEST therefore interleave on the
+output. The pointer is at port 0 after reset and moves to the source after each
+one granted. A beat in the output register stays there, unchanged, until it is
+transferred. The output sustains one beat a clk_half cycle, 16 bytes, while two
+or more ports hold full beats.
+
+
+Configuration
+-------------
+
+``config_engine`` routes the uplink stream by the TDEST of each packet's first
+beat. TDEST 0 to 3 sends the packet to that port's ``up_*``, TDEST 4 to the
+configuration engine, and TDEST 5 to 7 discards it and counts it in
+TDEST_INVALID. A port whose FIFO is full holds ``s_axis_tready`` low and blocks the
+whole stream (head of line).
+
+A configuration request is a packet of 32-bit words, each with TKEEP 0xF. Word 0
+is ``{opcode[31:24], tag[23:16], address[15:0]}`` with a word address. Opcode
+0x01 reads one register in a one-word packet. Opcode 0x02 writes one register in
+a two-word packet, with the data in word 1. A request executes in the clk_half
+cycle in which its last beat is transferred. A write takes effect there only if
+the packet is well formed, and a read returns the value held in that cycle.
+
+Each request is answered with one response beat on the output stream, with
+TDEST 4 and TKEEP 0x01FF, laid out as below.
+
+.. list-table:: Response beat
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - contents
+   * - ``tdata[31:0]``
+     - word 0 of the request
+   * - ``tdata[63:32]``
+     - read data, or the value stored after a write, otherwise 0
+   * - ``tdata[71:64]``
+     - status
+   * - ``tdata[127:72]``
+     - 0
+
+The checks are made in the order below, and the first that fails gives the
+status. A write must have two words and any other request one. An unknown
+opcode in a longer packet is therefore reported as a bad length. A packet that fails a
+check is consumed up to TLAST, answered once and counted in CFG_MALFORMED.
+
+.. list-table:: Status
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - status
+     - name
+     - cause
+   * - 0x03
+     - bad keep
+     - a word with TKEEP other than 0xF
+   * - 0x02
+     - bad length
+     - a write of other than two words, or another request of other than one
+   * - 0x01
+     - unknown opcode
+     - opcode other than 0x01 or 0x02
+   * - 0x04
+     - unmapped address
+     - no register at the address
+   * - 0x05
+     - read-only
+     - write to ID
+   * - 0x00
+     - OK
+     - all checks passed, executed
+
+The response queue holds four responses. A configuration packet's first beat is
+accepted only when an entry is free, and that entry is reserved for its answer.
+
+Registers are 32 bits at word addresses. Counters are 16 bits wide in bits 15:0,
+wrap from 0xFFFF to 0, and can be written. Bits outside the fields of a register read
+as 0 and ignore writes. Port N (0 to 3) has its counters at 0x010 + 0x10 x N.
+All other addresses are unmapped.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 18 12 14 42
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B460100
+     - block identifier
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0x00000FFF
+     - bits 3:0 rx_enable, 7:4 tx_enable, 11:8 erasure_enable, bit N of each
+       for port N
+   * - 0x002
+     - AGE_LIMIT
+     - RW
+     - AGE_MAX
+     - bits 3:0 age limit in clk_half cycles, clamped to AGE_MAX
+   * - 0x003
+     - SCRATCH
+     - RW
+     - 0
+     - bits 31:0
+   * - 0x008
+     - CFG_MALFORMED
+     - counter
+     - 0
+     - malformed configuration packets
+   * - 0x009
+     - CFG_DISCARDED
+     - counter
+     - 0
+     - configuration packets discarded after a reset cut them
+   * - 0x00A
+     - TDEST_INVALID
+     - counter
+     - 0
+     - host packets with TDEST 5 to 7
+   * - base + 0
+     - CODEWORDS
+     - counter
+     - 0
+     - good codewords decoded
+   * - base + 1
+     - FAILED
+     - counter
+     - 0
+     - good codewords that failed
+   * - base + 2
+     - CORRECTED
+     - counter
+     - 0
+     - sum of the corrected symbols
+   * - base + 3
+     - ERASURES
+     - counter
+     - 0
+     - sum of the erasures, saturated at 31 for each codeword
+   * - base + 4
+     - RESYNCS
+     - counter
+     - 0
+     - resyncs
+   * - base + 5
+     - DROPPED
+     - counter
+     - 0
+     - downlink packets cut or dropped by a full buffer or descriptor queue
+   * - base + 6
+     - UP_DISCARDED
+     - counter
+     - 0
+     - uplink packets discarded after a reset cut them
+   * - base + 7
+     - UP_MALFORMED
+     - counter
+     - 0
+     - uplink packets shorter than 2 or longer than 1024 bytes
+
+CONTROL and AGE_LIMIT are static in traffic. The partitions capture the enables
+under the crossing rules. The status outputs of each partition are captured on
+clk_half and counted there.
+
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 28 14 36
+
+   * - clock
+     - source
+     - period
+     - use
+   * - clk_sym
+     - port clk_sym
+     - 5.714 ns
+     - PHY receive, decoder, crossing registers
+   * - clk_half
+     - divider, /2
+     - 11.428 ns
+     - all SRAMs, host streams, configuration
+   * - clk_qtr
+     - divider, /4
+     - 22.856 ns
+     - uplink encoder, forwarded to each PHY
+   * - host_clk
+     - clk_half forwarded on port host_clk
+     - 11.428 ns
+     - clock of the bridge
+   * - phy0_tx_clk to phy3_tx_clk
+     - clk_qtr forwarded by each partition
+     - 22.856 ns
+     - clock of the uplink serializer in the PHY
+   * - clk_scan
+     - port clk_scan
+     - 40 ns
+     - scan shift only
+
+The divider is one 2-bit register ``phase`` on clk_sym, placed beside the clock
+pin, with clk_half = NOT phase[0] and clk_qtr = NOT phase[1]. Phase p is the
+clk_sym cycle that begins at an edge where the register is loaded with p. Phase 0
+begins at a common rising edge of clk_half and clk_qtr.
+
+.. list-table:: Divider phases
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - phase
+     - clk_half
+     - clk_qtr
+     - at the clk_sym edge that begins it
+   * - 0
+     - 1
+     - 1
+     - clk_half and clk_qtr rise
+   * - 1
+     - 0
+     - 1
+     - clk_half falls
+   * - 2
+     - 1
+     - 0
+     - clk_half rises, clk_qtr falls
+   * - 3
+     - 0
+     - 0
+     - clk_half falls
+
+The divider's outputs carry its clock-to-output delay. The clk_sym branch
+therefore passes a matched delay element (one kit cell) at the same point of the root.
+host_clk is taken at the divider root, ahead of the tree. Each partition receives
+clk_sym, clk_half and clk_qtr on its own clock pins and forwards clk_qtr to its
+PHY as ``phy_tx_clk``.
+
+The top sends ``div_phase[1:0]`` from a clk_sym register to each partition. In a
+given cycle it holds the phase of that cycle. The partition loads a register with
+div_phase + 1, which then holds the current phase, and the units take the phase
+from it.
+
+All crossings between clk_sym, clk_half and clk_qtr are synchronous and timed as
+one domain. The RTL keeps each crossing word stable for the whole slow-clock
+cycle, marked by the phase, and the constraints need only the multicycle paths
+that the 2:1 and 4:1 ratios define. A cycle below is a clk_sym cycle unless
+stated otherwise.
+
+.. list-table:: Crossing rules
+   :header-rows: 1
+   :widths: 17 43 40
+
+   * - direction
+     - rule
+     - constraint
+   * - clk_sym to clk_half
+     - the source loads only at edges that begin phase 1 or 3, and clk_half
+       captures at the next edge
+     - none, one clk_sym period (5.714 ns), hold at the shared edge
+   * - clk_sym to clk_qtr
+     - the source loads only at the edge that begins phase 3
+     - none, one clk_sym period
+   * - clk_half to clk_sym
+     - the destination loads only at edges that begin phase 0 or 2, which end
+       the clk_half cycle
+     - set_multicycle_path -setup 2 -end, -hold 1 -end
+   * - clk_qtr to clk_sym
+     - the destination loads only at the edge that begins phase 0
+     - set_multicycle_path -setup 4 -end, -hold 3 -end
+   * - clk_half to clk_qtr
+     - the clk_half source loads only at the edge that begins phase 2
+     - none, one clk_half period (11.428 ns)
+   * - clk_qtr to clk_half
+     - the clk_half destination loads only at the edge that begins phase 0
+     - set_multicycle_path -setup 2 -end, -hold 1 -end
+
+The reason for each multicycle path is the same. The source is a slow-clock
+register that changes only at its own rising edge, and the destination's enable
+admits the word only at the edge that ends the slow cycle. The word thus has
+the whole slow period, and the multicycle path times that capture and no other. An earlier
+capture would be a single-cycle path that the exception times as a longer one,
+so a destination that needs the word earlier must take it through a register that
+keeps the rule. Each crossing register carries an assertion of its rule, and
+for a slow source the assertion checks the destination's capture phase, because
+the source side of such a path always holds.
+
+A fast-side source launches one clk_sym cycle before the slow capture edge and
+keeps its word stable across that edge. A zero-delay simulation sees a divided
+clock's edge one delta after clk_sym's, and the two divided clocks need not
+reach a register in the same delta. A clk_sym register that changed at a
+divided-clock rising edge would be captured in that same edge in RTL and gate
+simulation, one cycle early, while silicon captures the old value. With the
+source launched a cycle earlier both see the same word.
+
+
+Resets
+------
+
+The reset pins rst_sym_n, rst_half_n and rst_qtr_n are asynchronous. At the top
+each passes a two-flop synchronizer on clk_sym and then a register that changes
+only at an edge that begins phase 3, for assertion and release alike. No divided
+clock rises at that edge. The zero-delay simulation and silicon then agree on the
+cycle in which a divided-clock register first sees the change, and a release
+leaves a full clk_sym cycle of recovery before the next divided edge at phase 0.
+Each domain sees its reset change at an edge that its multicycle paths assume.
+An internal reset follows its pin after the synchronizer and at most one clk_qtr
+cycle of alignment, within eight clk_sym edges. The
+registers use asynchronous active-low reset inputs driven by these synchronized
+resets, which makes assertion and release synchronous events. In scan shift mode the
+synchronizers are bypassed and the internal resets follow the pins.
+
+The divider is cleared synchronously and never through an asynchronous pin, so
+no clock pulse is cut short. When rst_sym_n takes effect, at an edge that begins
+phase 3, all domains are already in reset and the divider holds phase 3 from
+then on. clk_half and clk_qtr stop low after a full last pulse. While the divider
+is held each edge loads phase 3, so the release takes effect as soon as the
+synchronized pin arrives, and the next edge begins phase 0 with both divided
+clocks rising. "The first cycle after a reset" below is the cycle that begins at that
+phase-0 edge, in all domains.
+
+.. list-table:: Reset scopes
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - internal reset (partition pin)
+     - asserted by
+     - resets
+   * - rst_sym_int_n (rst_sym_n)
+     - rst_sym_n
+     - everything except the host open-packet records, divider included
+   * - rst_half_int_n (rst_half_n)
+     - rst_sym_n or rst_half_n
+     - the receive path of each partition in both domains (deinterleaver,
+       decoder, codeword buffer, delineator, status), the port buffers, the
+       arbiter, the configuration registers and counters, the uplink router
+   * - rst_qtr_int_n (rst_qtr_n)
+     - rst_sym_n or rst_qtr_n
+     - the encoder's codeword sequence (position and parity)
+   * - uplink FIFO and framer reset, formed in the partition
+     - any of the three
+     - both FIFO pointers and the framer's packet state
+   * - host record reset
+     - rst_half_n
+     - the router's open-packet record and the output's open flag for each TDEST
+
+The partition forms the uplink FIFO and framer reset as the AND of its rst_half_n
+and rst_qtr_n, so one reset alone never leaves the two FIFO pointers or the
+framer out of step. The AND can glitch only at an edge that begins phase 3, where
+neither divided clock rises.
+
+The bridge shares rst_half_n, and its clock stops with the block's during
+rst_sym_n without the bridge being reset. The host open-packet records are
+therefore cleared by rst_half_n alone. While a path is in reset no port behind it
+accepts a transfer, codewords in flight are dropped, and a receive path that
+leaves reset starts in HUNT and suppresses 15 codewords after lock.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - domain
+     - rst_sym_n
+     - rst_half_n
+     - rst_qtr_n
+   * - divider
+     - held in phase 3, clocks stopped low
+     - runs
+     - runs
+   * - clk_sym logic
+     - reset
+     - receive path and byte packing reset
+     - runs
+   * - clk_half logic
+     - reset
+     - receive path, port buffers, arbiter, registers, counters, router and
+       uplink FIFOs reset
+     - uplink FIFOs and framers reset
+   * - clk_qtr logic
+     - reset
+     - framer reset, codeword sequence runs on
+     - reset
+   * - host records
+     - kept
+     - cleared
+     - kept
+
+.. list-table:: Ports during rst_sym_n and in the first cycle after it
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - port
+     - during
+     - first cycle after
+   * - host_clk, phyN_tx_clk
+     - stopped low
+     - first rising edge begins it
+   * - phyN_tx_symbol, phyN_tx_frame
+     - 0
+     - symbol 0 of a new codeword, phy_tx_frame 1
+   * - phyN_rx_*
+     - discarded
+     - taken, HUNT, a marker here gives lock
+   * - m_axis_*
+     - tvalid low, all 0
+     - the next beat of each TDEST whose packet was open is a null beat
+   * - s_axis_tready
+     - low
+     - high by the second clk_half cycle, and the rest of a packet open before
+       the reset is discarded up to TLAST and counted
+   * - div_phase (partition)
+     - 3
+     - 0
+   * - dn_*, stat_* (partition)
+     - low
+     - low until the first good codeword
+   * - up_ready (partition)
+     - low
+     - high by the second clk_half cycle
+
+.. list-table:: Ports during rst_half_n and in the first cycle after it
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - port
+     - during
+     - first cycle after
+   * - host_clk, phyN_tx_clk
+     - running
+     - running
+   * - phyN_tx_symbol, phyN_tx_frame
+     - idle symbols, which cut a packet open at the framer at the far end, with
+       the codeword sequence and phy_tx_frame unbroken
+     - idle symbols until bytes arrive
+   * - phyN_rx_*
+     - discarded
+     - taken, HUNT, a marker here gives lock
+   * - m_axis_*
+     - tvalid low, all 0
+     - no packet open, tvalid low until a response or a delivered packet
+   * - s_axis_tready
+     - low
+     - high by the second clk_half cycle, and the next beat starts a packet
+   * - div_phase (partition)
+     - counts on
+     - counts on
+   * - dn_*, stat_* (partition)
+     - low
+     - low until the first good codeword
+   * - up_ready (partition)
+     - low
+     - high by the second clk_half cycle
+
+.. list-table:: Ports during rst_qtr_n and in the first cycle after it
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - port
+     - during
+     - first cycle after
+   * - host_clk, phyN_tx_clk
+     - running
+     - running
+   * - phyN_tx_symbol, phyN_tx_frame
+     - 0
+     - symbol 0 of a new codeword, phy_tx_frame 1
+   * - phyN_rx_*, m_axis_*, div_phase, dn_*, stat_*
+     - unaffected
+     - unaffected
+   * - s_axis_tready
+     - low for a packet to port 0 to 3, unaffected for TDEST 4 to 7
+     - high by the second clk_half cycle, and the rest of a packet to a port
+       open before the reset is discarded up to TLAST and counted in that
+       port's UP_DISCARDED
+   * - up_ready (partition)
+     - low
+     - high by the second clk_half cycle
+
+A packet discarded after rst_sym_n is counted in UP_DISCARDED of its port, or in
+CFG_DISCARDED for TDEST 4. These counters were cleared by the reset, and the
+count starts again from that packet.
+
+
+Scan
+----
+
+The block has 20 scan chains. Chains 4p to 4p + 3 of the top's ``scan_in`` and
+``scan_out`` run through partition p on its ``scan_in[3:0]`` and ``scan_out[3:0]``,
+and chains 16 to 19 run through the top's own registers. The scan ports stand in
+the RTL with their outputs tied low, and the chains are stitched in the layout by
+location after a first global placement. A lockup latch is placed wherever a
+chain passes from one clock tree to another, and no chain ends on the first
+stage of a synchronizer. The SRAMs are not scanned, and their BIST inputs are
+inactive.
+
+In the shift mode scan_mode and scan_en are 1. The three clock muxes select
+clk_scan, the divider is bypassed, the reset synchronizers pass the pins through,
+and the clock gates are opened by their test enable (scan_en). Each partition's
+clk_sym, clk_half and clk_qtr pins then all carry clk_scan. Shift runs at 25 MHz.
+
+
+Floorplan
+---------
+
+The partition is about 1,150 x 1,400 um at 53% utilization, counted as cell and
+macro area over the core area. Its three RM_IHPSG13_2P_512x32_c2_bm_bist macros
+are 685.49 x 219.77 um each, 0.452 mm2 together. The 18,000 cells take 0.396 mm2
+at a mean of 22 um2 a placed cell, which assumes one cell in five a scan flop of
+69 um2 and the rest mostly gates of 7 to 15 um2. The total of 0.848 mm2 at 53%
+gives 1.60 mm2, and 1,150 x 1,400 um is 1.61 mm2. The width takes one macro with
+a 465 um column beside it, and the three macros use 659 um of the height, which
+leaves 741 um of rows for the logic.
+
+PHY pins are on the partition's south edge and all other pins on its north
+edge, with the clock pins at its centre. The data flows north. SRAM A stands
+nearest the PHY pins, mirrored so that its pins face north, and SRAM B stands
+above it with its pins facing south, across a 100 um logic channel that both
+pin edges share. SRAM C sits between the key-equation logic below it and the
+Chien and Forney logic above it. The uplink path runs down the east side to the
+PHY uplink pins. Each macro keeps a 10 um halo free of cells. The partition
+routes signals on Metal1 to Metal5.
+
+The four partitions stand in a row along the south edge of the top in port
+order, with channels of at most 40 um between them. The row is at most
+4 x 1,150 + 3 x 40 = 4,720 um wide, and with its core margins the top is about
+4,800 um wide and, at 2.5:1, about 1,920 um high. The exact outline follows
+from the synthesized partition. Above each partition, 40 um clear of it, its two
+RM_IHPSG13_1P_256x64_c2_bm_bist macros (784.48 x 118.78 um) face each other
+across an 80 um channel that holds the port's buffer logic, 318 um in all. The
+remaining band of about 140 um along the north edge holds the arbiter, the
+output registers and the configuration engine, under the host pins. The clock
+pins are at the centre of the north edge with the clock unit below them, so an
+H-shaped trunk reaches the four partitions' clock pins at equal length. The
+top's PHY pins are on the south edge in port order, each port's just south of
+its partition's PHY pins.
+
+The top's own 14,000 cells (0.308 mm2) and eight macros (0.745 mm2) use 38% of
+the 2.78 mm2 outside the partitions. The spare area is for the 128-bit output
+path, which crosses the top from the port buffers to the north edge.
+
+
+Power grid
+----------
+
+In the partition, the standard cells' Metal1 rails are joined by vertical
+TopMetal1 straps, which are also the partition's supply pins. Horizontal Metal5
+straps cross each SRAM's Metal4 supply pins and join the TopMetal1 straps above.
+At the top, horizontal TopMetal2 straps cross the whole block, partitions
+included, and join the partitions' TopMetal1 pins. Vertical TopMetal1 straps
+serve the top's own area, and the top routes signals on Metal1 to Metal5. The
+supplies are fed where the chip grid reaches the block, and those points are
+declared as feed points in the analysis rather than all straps.
+
+The static IR drop limit is 3% a rail. The drops of the two levels add, because
+the partition's pins are fed through the top's straps. The budget is 2.0% in the
+partition and 1.0% at the top, 24 mV and 12 mV at 1.20 V. The partition gets the
+larger share because its current reaches the cells through Metal1 rails and a
+single 2 um TopMetal1 layer, while the top carries it over the 3 um TopMetal2.
+
+
+Clock trees
+-----------
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+   :widths: 45 55
+
+   * - target
+     - value
+   * - insertion delay, clk_sym pin to any flop or SRAM, all clocks
+     - at most 5.1 ns at the slow corner
+   * - skew within a clock, across the hierarchy
+     - 0.6 ns
+   * - clk_sym against each divided clock at crossing registers
+     - within 0.5 ns, at the slow and the fast corner
+   * - root and H-trunk, clk_sym pin to each partition clock pin
+     - at most 2.4 ns
+   * - partition trees, from the partition's pins
+     - at most 2.7 ns, one latency for all three clocks
+
+Each tree, at the top and in each partition, is built to one insertion target of
+at most 5.1 ns at the slow corner, which is also where the neighbours' trees
+arrive. Each partition builds its three trees to one latency from its clock pins,
+so the top only balances the arrival at the partition pins. The divided clocks
+come out of the divider late by its clock-to-output delay, and the matched delay
+on clk_sym takes that out at the root.
+
+The bridge clocks its registers from host_clk through a tree of its own, so
+host_clk's pin latency must be the neighbours' arrival less that tree's delay.
+For integration the bridge's tree is assumed to take 1.5 ns at the slow corner
+and 0.7 ns at the fast corner, and chip integration must confirm these figures.
+The neighbours' arrival at the fast corner is 2.3 ns, the 5.1 ns scaled by the
+kit's fast-to-slow cell delay ratio of about 0.45.
+
+.. list-table:: host_clk pin latency from the clk_sym pin
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - neighbours' arrival
+     - bridge tree (assumed)
+     - host_clk pin latency
+   * - slow_1p08V_125C
+     - 5.1 ns
+     - 1.5 ns
+     - 3.6 ns
+   * - fast_1p32V_m40C
+     - 2.3 ns
+     - 0.7 ns
+     - 1.6 ns
+
+The measured pin latency plus the assumed bridge delay must lie within 0.3 ns of
+the mean clk_half arrival at the block's host-stream registers at each corner,
+which leaves the rest of the 0.6 ns skew to the bridge.
+
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the block's port registers,
+which is where the neighbours' registers are clocked. The margins below take off
+the setup uncertainty of 3% of the period.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - ports
+     - clock
+     - external delay
+     - left inside the block
+   * - phyN_rx_*
+     - clk_sym
+     - input 2.3 ns
+     - 3.24 ns, pin to the input register
+   * - phyN_tx_symbol, phyN_tx_frame
+     - phyN_tx_clk, at the pin
+     - output 9.1 ns
+     - 13.07 ns, after the forwarded clock edge at the pin
+   * - m_axis_*, s_axis_*
+     - clk_half
+     - 5.7 ns both ways
+     - 5.39 ns, register to pin or pin to register
+   * - test and other ports
+     - their clock
+     - 30% of the period
+     -
+
+The budgets of the partition derive from those of the top. Its PHY pins lie a few
+micrometres from the top's, and 0.1 ns is kept for the top's wire. Its north pins
+are registered on both sides. The top gets 60% of the period for its side,
+because its wires reach the port buffers above the partition and, for up_*,
+cfg_* and div_phase, come from the north edge.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - ports
+     - clock
+     - delay, max and min
+     - derivation
+   * - phy_rx_*
+     - clk_sym
+     - input 2.4 ns, 0 ns
+     - 2.3 ns at the top, and the wire to the top pin
+   * - phy_tx_symbol, phy_tx_frame
+     - phy_tx_clk
+     - output 9.2 ns, -0.1 ns
+     - top's 9.1 ns, with 0.1 ns for the clock and data wires differing
+   * - dn_*, stat_*, div_phase, up_*, cfg_*, resets
+     - their clock
+     - 60% of the period
+     - launch or capture at the top, and its wire
+   * - scan ports
+     - clk_scan
+     - 30% of the period
+     - as at the top
+
+
+Latency budget
+--------------
+
+The latency of the partition is counted for each data symbol in clk_sym cycles, from
+its sampling at the PHY pins to its byte on ``dn_data``, less the structural delay
+of the deinterleaver. That delay is set by the code and is the same in any
+implementation. The limit is 660 cycles, and the latency must be one constant
+for all symbols.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - PE_COUNT 9
+     - PE_COUNT 17
+     - limit
+   * - partition, clk_sym cycles
+     - 626
+     - 586
+     - 660
+   * - margin, clk_sym cycles
+     - 34
+     - 74
+     -
+   * - top, clk_half cycles
+     - bypass depth + AGE_LIMIT
+     - bypass depth + AGE_LIMIT
+     - 10
+
+The latency of the top runs from the clk_sym cycle in which a byte is on ``dn_data`` to
+the clk_half edge at which the output transfer carrying it completes, with
+``m_axis_tready`` high and no other source requesting. Without the bypass, the
+crossing, SRAM write, SRAM read (5.2 ns at the slow corner), read register and
+output register would take 12 or 13 cycles. A beat that straddles the 16 check
+symbols fills in 15.5 cycles, which the age limit cuts short.
+
+
+Sizing
+------
+
+.. list-table:: Sizing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - estimate as placed
+     - sign-off ceiling
+   * - fec_port
+     - 18,000 cells
+     - 36,000 cells
+   * - fec_top own logic, descriptor queues included
+     - 14,000 cells
+     - 28,000 cells
+   * - whole block
+     - 86,000 cells and 20 SRAMs
+     -
+
+The 20 SRAMs are three RM_IHPSG13_2P_512x32_c2_bm_bist in each partition and
+eight RM_IHPSG13_1P_256x64_c2_bm_bist at the top. PE_COUNT is 9 in the plan and
+is set once from the first synthesis to 9 or 17, whichever comes nearer the
+estimate. Where the design still differs from the estimate, the planned size is
+corrected and never padded or cut. The partition outline then follows from the
+synthesized area at 53% utilization, and the top outline from the partitions at
+2.5:1.
+
+The SRAMs' clock-to-output is 6.6 ns (two-port) and 5.2 ns (single-port) at the
+slow corner, out of an 11.428 ns clk_half period. Read data therefore goes
+straight into a clk_half register beside the SRAM. Their input hold is 1.0 to
+1.4 ns. Each SRAM input is therefore driven from a register on the same branch of the
+tree as the SRAM's clock pin, and delay cells are budgeted there for hold. The
+kit's fast SRAM views are at -55 C and are used with the -40 C cell views at the
+fast corner. The DLY pins are tied to 1.
