@@ -1,0 +1,126 @@
+from dataclasses import dataclass, field
+
+BEAT_BYTES = 16
+BUFFER_BEATS = 256
+DESCRIPTORS = 16
+PORTS = 4
+SOURCES = PORTS + 1
+
+
+@dataclass
+class Packet:
+    data: list = field(default_factory=list)
+    user: bool = False
+    cut: bool = False
+
+
+def packets(events):
+    """Output packets of one port from its dn_* events, in order.
+
+    A dn_first while a packet is open and an abort marker both end the open
+    packet as cut, with TUSER. A packet that ends on dn_last has TUSER when
+    any of its bytes had dn_error. A packet still open at the end is left
+    out, because nothing has left for it yet but whole beats.
+    """
+    result = []
+    current = None
+    for event in events:
+        if event.is_abort:
+            if current is not None:
+                current.user = True
+                current.cut = True
+                result.append(current)
+                current = None
+            continue
+
+        if event.first:
+            if current is not None:
+                current.user = True
+                current.cut = True
+                result.append(current)
+            current = Packet()
+
+        current.data.append(event.data)
+        current.user = current.user or event.error
+        if event.last:
+            result.append(current)
+            current = None
+    return result
+
+
+def output_lines(port_packets):
+    """Lines of NAME.out.hex: bit 9 ends the packet, bit 8 TUSER, bits 7:0 byte."""
+    lines = []
+    for packet in port_packets:
+        for index, byte in enumerate(packet.data):
+            value = byte
+            if index == len(packet.data) - 1:
+                value |= 1 << 9
+                if packet.user:
+                    value |= 1 << 8
+            lines.append(value)
+    return lines
+
+
+def beats(packet):
+    """Beats of one packet as (bytes, tkeep, tlast, tuser), full beats first.
+
+    An empty packet, left when a cut finds no byte pending, is one null beat.
+    """
+    chunks = [packet.data[start:start + BEAT_BYTES] for start in range(0, len(packet.data), BEAT_BYTES)]
+    if not chunks:
+        chunks = [[]]
+    result = []
+    for index, chunk in enumerate(chunks):
+        last = index == len(chunks) - 1
+        keep = (1 << len(chunk)) - 1
+        result.append((chunk, keep, last, packet.user and last))
+    return result
+
+
+def blocked_buffer(port_packets, buffer_beats=BUFFER_BEATS, descriptors=DESCRIPTORS):
+    """Packets that one port buffer keeps while m_axis_tready stays low, and DROPPED.
+
+    Only the SRAM beats and the packet-end descriptors are counted. The beat
+    register and the output register hold a little more in the hardware, so
+    the hardware keeps at least what this returns.
+    """
+    kept = []
+    dropped = 0
+    beats_used = 0
+    descriptors_used = 0
+    for packet in port_packets:
+        if descriptors_used == descriptors or beats_used == buffer_beats:
+            dropped += 1
+            continue
+        needed = max(1, -(-len(packet.data) // BEAT_BYTES))
+        room = buffer_beats - beats_used
+        descriptors_used += 1
+        if needed <= room:
+            beats_used += needed
+            kept.append(packet)
+            continue
+        beats_used += room
+        dropped += 1
+        kept.append(Packet(packet.data[:room * BEAT_BYTES], True, True))
+    return kept, dropped
+
+
+def round_robin(beats_held, sources=SOURCES):
+    """Grant order by beat. Source 4 is the response queue.
+
+    The pointer starts at port 0 and moves past each grant. Every source is
+    taken to hold all its beats from the start, with m_axis_tready high.
+    """
+    remaining = list(beats_held)
+    pointer = 0
+    order = []
+    while any(remaining):
+        for offset in range(sources):
+            source = (pointer + offset) % sources
+            if remaining[source]:
+                break
+        order.append(source)
+        remaining[source] -= 1
+        pointer = (source + 1) % sources
+    return order
