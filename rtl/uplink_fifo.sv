@@ -1,0 +1,106 @@
+module uplink_fifo (
+  input  logic        clk_half,
+  input  logic        clk_qtr,
+  input  logic        rst_n,
+  input  logic        first_half,
+  input  logic        scan_en,
+
+  input  logic [31:0] up_data,
+  input  logic [3:0]  up_keep,
+  input  logic        up_last,
+  input  logic        up_valid,
+  output logic        up_ready,
+
+  output logic        read_available,
+  output logic [31:0] read_data,
+  output logic [3:0]  read_keep,
+  output logic        read_last,
+  input  logic        read_take
+);
+
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic        last;
+    logic [3:0]  keep;
+    logic [31:0] data;
+  } word_t;
+
+  word_t      entry [DEPTH];
+  logic [3:0] write_pointer_q;
+  logic [3:0] read_pointer_q;
+  logic [3:0] read_pointer_half_q;
+  logic [3:0] write_pointer_qtr_q;
+
+  // Entries and the write pointer change only at the edge that begins phase 2. A word without bytes
+  // is accepted and not stored unless it ends a packet.
+  logic accept;
+  logic store;
+  logic capture_read_pointer;
+  logic [3:0] fill;
+
+  assign accept = up_valid && up_ready;
+  assign store = accept && (up_keep != 4'd0 || up_last);
+  assign capture_read_pointer = !first_half;
+  assign fill = write_pointer_q - read_pointer_half_q;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_half_q <= '0;
+      up_ready <= 1'b0;
+    end else begin
+      if (store) begin
+        assert (first_half);
+        write_pointer_q <= write_pointer_q + 4'd1;
+      end
+      if (capture_read_pointer) begin
+        assert (!first_half);
+        read_pointer_half_q <= read_pointer_q;
+      end
+      // one transfer a clk_qtr cycle, in the clk_half cycle that ends at the phase-2 edge
+      up_ready <= capture_read_pointer && fill != 4'(DEPTH);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic  entry_clk;
+    word_t stored_q;
+
+    clock_gate u_gate (
+      .clk(clk_half),
+      .enable(store && write_pointer_q[2:0] == 3'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_q <= {up_last, up_keep, up_data};
+    end
+
+    assign entry[i] = stored_q;
+  end
+
+  // read side on clk_qtr
+
+  word_t head;
+
+  assign head = entry[read_pointer_q[2:0]];
+  assign read_available = write_pointer_qtr_q != read_pointer_q;
+  assign read_data = head.data;
+  assign read_keep = head.keep;
+  assign read_last = head.last;
+
+  always_ff @(posedge clk_qtr or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_qtr_q <= '0;
+      read_pointer_q <= '0;
+    end else begin
+      write_pointer_qtr_q <= write_pointer_q;
+      if (read_take && read_available) begin
+        read_pointer_q <= read_pointer_q + 4'd1;
+      end
+    end
+  end
+
+endmodule
