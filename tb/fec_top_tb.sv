@@ -1,0 +1,1473 @@
+`timescale 1ns/1ps
+
+module fec_top_tb;
+  import fec_tb_pkg::*;
+
+  real period_ns = 5.714;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  int error_limit = 30;
+  longint cycle = 0;
+  bit armed = 0;
+
+  logic clk_sym = 0;
+  logic clk_scan = 0;
+  logic host_clk;
+  logic rst_sym_n = 1;
+  logic rst_half_n = 1;
+  logic rst_qtr_n = 1;
+  logic [19:0] scan_out;
+
+  logic [9:0] rx_symbol[4];
+  logic rx_erasure[4];
+  logic rx_frame[4];
+  logic tx_clk[4];
+  logic [9:0] tx_symbol[4];
+  logic tx_frame[4];
+
+  logic [127:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [2:0] m_axis_tdest;
+  logic m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 0;
+  logic [31:0] s_axis_tdata = 0;
+  logic [3:0] s_axis_tkeep = 0;
+  logic s_axis_tlast = 0;
+  logic [2:0] s_axis_tdest = 0;
+  logic s_axis_tvalid = 0;
+  logic s_axis_tready;
+
+  fec_top dut (
+    .clk_sym(clk_sym),
+    .clk_scan(clk_scan),
+    .host_clk(host_clk),
+    .rst_sym_n(rst_sym_n),
+    .rst_half_n(rst_half_n),
+    .rst_qtr_n(rst_qtr_n),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out),
+    .phy0_rx_symbol(rx_symbol[0]),
+    .phy0_rx_erasure(rx_erasure[0]),
+    .phy0_rx_frame(rx_frame[0]),
+    .phy0_tx_clk(tx_clk[0]),
+    .phy0_tx_symbol(tx_symbol[0]),
+    .phy0_tx_frame(tx_frame[0]),
+    .phy1_rx_symbol(rx_symbol[1]),
+    .phy1_rx_erasure(rx_erasure[1]),
+    .phy1_rx_frame(rx_frame[1]),
+    .phy1_tx_clk(tx_clk[1]),
+    .phy1_tx_symbol(tx_symbol[1]),
+    .phy1_tx_frame(tx_frame[1]),
+    .phy2_rx_symbol(rx_symbol[2]),
+    .phy2_rx_erasure(rx_erasure[2]),
+    .phy2_rx_frame(rx_frame[2]),
+    .phy2_tx_clk(tx_clk[2]),
+    .phy2_tx_symbol(tx_symbol[2]),
+    .phy2_tx_frame(tx_frame[2]),
+    .phy3_rx_symbol(rx_symbol[3]),
+    .phy3_rx_erasure(rx_erasure[3]),
+    .phy3_rx_frame(rx_frame[3]),
+    .phy3_tx_clk(tx_clk[3]),
+    .phy3_tx_symbol(tx_symbol[3]),
+    .phy3_tx_frame(tx_frame[3]),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tdest(m_axis_tdest),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tdest(s_axis_tdest),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready)
+  );
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors > error_limit) begin
+      return;
+    end
+    $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
+    if (errors == error_limit) begin
+      quiet = 1;
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      #(period_ns / 2.0) clk_sym = 1;
+      #(period_ns / 2.0) clk_sym = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #20 clk_scan = ~clk_scan;
+    end
+  end
+
+
+
+  // model of the reset synchronizers and the divider, with the synchronizer depth measured at power-up
+  int sync_depth = 2;
+  logic [7:0] sync_sym = 0;
+  logic [7:0] sync_half = 0;
+  logic [7:0] sync_qtr = 0;
+  logic synced_sym;
+  logic synced_half;
+  logic synced_qtr;
+  logic int_sym_n = 0;
+  logic int_half_n = 0;
+  logic int_qtr_n = 0;
+  logic [1:0] phase = 2'd3;
+  logic [1:0] next_phase;
+  longint release_edge[3];
+  longint assert_edge[3];
+
+  assign next_phase = int_sym_n ? phase + 2'd1 : 2'd3;
+  assign synced_sym = sync_sym[sync_depth - 1];
+  assign synced_half = sync_half[sync_depth - 1];
+  assign synced_qtr = sync_qtr[sync_depth - 1];
+
+  always @(posedge clk_sym) begin
+    cycle = cycle + 1;
+    if (next_phase == 2'd3) begin
+      if (int_sym_n && !synced_sym) assert_edge[0] = cycle;
+      if (int_half_n && !(synced_sym && synced_half)) assert_edge[1] = cycle;
+      if (int_qtr_n && !(synced_sym && synced_qtr)) assert_edge[2] = cycle;
+      if (!int_sym_n && synced_sym) release_edge[0] = cycle;
+      if (!int_half_n && synced_sym && synced_half) release_edge[1] = cycle;
+      if (!int_qtr_n && synced_sym && synced_qtr) release_edge[2] = cycle;
+      int_sym_n <= synced_sym;
+      int_half_n <= synced_sym && synced_half;
+      int_qtr_n <= synced_sym && synced_qtr;
+    end
+    sync_sym <= {sync_sym[6:0], rst_sym_n};
+    sync_half <= {sync_half[6:0], rst_half_n};
+    sync_qtr <= {sync_qtr[6:0], rst_qtr_n};
+    phase <= next_phase;
+  end
+
+  // tasks act a little after the edge, once every register has settled
+  task automatic step();
+    @(posedge clk_sym);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic edges(int count);
+    repeat (count) step();
+  endtask
+
+  task automatic until_cycle(longint target);
+    while (cycle < target) begin
+      step();
+    end
+  endtask
+
+  // forwarded clocks against the model, and their pulse widths
+  realtime host_rise = 0;
+  realtime host_fall = 0;
+  realtime tx_rise[4];
+  realtime tx_fall[4];
+  int pulse_errors = 0;
+
+  // the specification leaves the cycle of a reset assertion some freedom, so the model is checked away from pin changes
+  longint pin_change = 0;
+
+  always @(negedge clk_sym) begin
+    if (armed && rst_sym_n && cycle > pin_change + 16) begin
+      if (host_clk !== ~phase[0]) begin
+        fail($sformatf("host_clk is %b in phase %0d", host_clk, phase));
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (tx_clk[n] !== ~phase[1]) begin
+          fail($sformatf("phy%0d_tx_clk is %b in phase %0d", n, tx_clk[n], phase));
+        end
+      end
+    end
+  end
+
+  always @(posedge host_clk) begin
+    if (armed && host_fall > 0 && $realtime - host_fall < period_ns * 0.99) begin
+      fail($sformatf("host_clk low for %0.3f ns", $realtime - host_fall));
+    end
+    host_rise = $realtime;
+  end
+
+  always @(negedge host_clk) begin
+    if (armed && host_rise > 0 && ($realtime - host_rise < period_ns * 0.99 || $realtime - host_rise > period_ns * 1.01)) begin
+      fail($sformatf("host_clk high for %0.3f ns", $realtime - host_rise));
+    end
+    host_fall = $realtime;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : tx_clock_check
+    always @(posedge tx_clk[n]) begin
+      if (armed && tx_fall[n] > 0 && $realtime - tx_fall[n] < 2.0 * period_ns * 0.99) begin
+        fail($sformatf("phy%0d_tx_clk low for %0.3f ns", n, $realtime - tx_fall[n]));
+      end
+      tx_rise[n] = $realtime;
+    end
+
+    always @(negedge tx_clk[n]) begin
+      if (armed && tx_rise[n] > 0 && ($realtime - tx_rise[n] < 2.0 * period_ns * 0.99
+          || $realtime - tx_rise[n] > 2.0 * period_ns * 1.01)) begin
+        fail($sformatf("phy%0d_tx_clk high for %0.3f ns", n, $realtime - tx_rise[n]));
+      end
+      tx_fall[n] = $realtime;
+    end
+  end
+
+  // phy receive streams
+  link_stream links[4];
+  bit marker_at[4][longint];
+
+  always @(negedge clk_sym) begin
+    longint tau;
+    int value;
+    for (int n = 0; n < 4; n++) begin
+      if (links[n] != null) begin
+        tau = cycle + 1 - links[n].origin;
+        value = links[n].pin_value(tau);
+        rx_symbol[n] <= value[9:0];
+        rx_erasure[n] <= value[10];
+        rx_frame[n] <= (tau >= 0) && (tau % 256 == 0) && !links[n].marker_missing(tau / 256)
+                       || marker_at[n].exists(cycle + 1);
+      end else begin
+        rx_symbol[n] <= 0;
+        rx_erasure[n] <= 0;
+        rx_frame[n] <= marker_at[n].exists(cycle + 1);
+      end
+    end
+  end
+
+  typedef struct {
+    int data;
+    int keep;
+    bit last;
+    int dest;
+    int packet;
+  } host_word_t;
+  host_word_t host_words[$];
+  uplink_packet host_packets[int];
+  int next_packet_id = 0;
+  bit in_packet_to_config = 0;
+  int open_packet = -1;
+  int open_dest = -1;
+  int up_malformed[4];
+
+  // output checking, by tdest
+  packet_record expected[4][$];
+  bit matched_whole[4][int];
+  bit bad_codeword[4][int];
+  int received_index[4];
+  int cursor[4];
+  int partial[4][$];
+  bit relaxed[4];
+  bit open[4];
+  bit expect_null[4];
+  int intact[4];
+  int cut_packets[4];
+  int bytes_received[4];
+  bit check_latency = 1;
+  int latency_worst = 0;
+  int latency_worst_alone = -1;
+  int codeword_late[4][int];
+  int dest_of_edge[longint];
+  int responses_status[$];
+  int responses_data[$];
+  int responses_word[$];
+  int beats = 0;
+
+  function automatic int count_others(int dest, longint from, longint to);
+    int count;
+    count = 0;
+    for (longint e = from + 1; e < to; e++) begin
+      if (dest_of_edge.exists(e) && dest_of_edge[e] != dest) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void mark_bad(int dest, longint ready);
+    if (links[dest] != null) begin
+      bad_codeword[dest][int'((ready - links[dest].origin - STRUCTURAL_DELAY - 626) / CODE_LENGTH)] = 1;
+    end
+  endfunction
+
+  function automatic void strict_bytes(input int dest, ref int bytes[$], input bit last, input bit user, input longint at);
+    packet_record packet;
+    int index;
+    int delay;
+    int others;
+    foreach (bytes[i]) begin
+      if (expected[dest].size() == 0) begin
+        fail($sformatf("tdest %0d: byte %02h with no packet expected", dest, bytes[i]));
+        return;
+      end
+      packet = expected[dest][0];
+      index = received_index[dest];
+      if (index >= packet.bytes.size()) begin
+        fail($sformatf("tdest %0d: packet runs past its %0d bytes", dest, packet.bytes.size()));
+        return;
+      end
+      if (bytes[i] != packet.bytes[index]) begin
+        fail($sformatf("tdest %0d: byte %0d of packet is %02h, expected %02h", dest, index, bytes[i], packet.bytes[index]));
+        mark_bad(dest, packet.ready_cycle[index]);
+      end
+      if (check_latency && packet.ready_cycle[index] > 0) begin
+        delay = int'(at - packet.ready_cycle[index]);
+        others = count_others(dest, packet.ready_cycle[index], at);
+        if (delay > latency_worst) latency_worst = delay;
+        if (others == 0 && delay > latency_worst_alone) latency_worst_alone = delay;
+        if (delay < 1 || delay > 20 + 2 * others) begin
+          mark_bad(dest, packet.ready_cycle[index]);
+          fail($sformatf("tdest %0d: byte %0d of packet left %0d clk_sym cycles after dn_data with %0d other beats between",
+            dest, index, delay, others));
+        end
+      end
+      received_index[dest]++;
+      bytes_received[dest]++;
+    end
+    if (last) begin
+      packet = expected[dest][0];
+      if (received_index[dest] != packet.bytes.size()) begin
+        fail($sformatf("tdest %0d: packet ended after %0d bytes, expected %0d", dest, received_index[dest], packet.bytes.size()));
+      end
+      if (user != packet.tuser) begin
+        fail($sformatf("tdest %0d: packet of %0d bytes ended with tuser %b, expected %b", dest, packet.bytes.size(), user, packet.tuser));
+      end
+      if (user) cut_packets[dest]++;
+      else intact[dest]++;
+      void'(expected[dest].pop_front());
+      received_index[dest] = 0;
+    end
+  endfunction
+
+  function automatic void relaxed_end(int dest, bit user);
+    packet_record packet;
+    bit same;
+    bytes_received[dest] += partial[dest].size();
+    if (partial[dest].size() == 0) begin
+      if (!user) begin
+        fail($sformatf("tdest %0d: empty packet without tuser", dest));
+      end
+      cut_packets[dest]++;
+      return;
+    end
+    for (int i = cursor[dest]; i < expected[dest].size(); i++) begin
+      packet = expected[dest][i];
+      if (packet.bytes.size() < partial[dest].size()) continue;
+      same = 1;
+      foreach (partial[dest][j]) begin
+        if (partial[dest][j] != packet.bytes[j]) begin
+          same = 0;
+          break;
+        end
+      end
+      if (!same) continue;
+      if (!user && (packet.bytes.size() != partial[dest].size() || packet.tuser)) continue;
+      cursor[dest] = i + 1;
+      if (!user || (packet.tuser && packet.bytes.size() == partial[dest].size())) begin
+        intact[dest]++;
+        matched_whole[dest][i] = 1;
+      end else begin
+        cut_packets[dest]++;
+      end
+      partial[dest].delete();
+      return;
+    end
+    fail($sformatf("tdest %0d: packet of %0d bytes (tuser %b, first %02h) matches no expected packet",
+      dest, partial[dest].size(), user, partial[dest][0]));
+    partial[dest].delete();
+  endfunction
+
+  // a beat as sampled before the clk_half edge that transferred it
+  function automatic void output_beat(longint at);
+    int count;
+    int bytes[$];
+    int dest;
+    dest = beat_dest;
+    beats++;
+    dest_of_edge[at] = dest;
+    if (dest_of_edge.exists(at - 400)) dest_of_edge.delete(at - 400);
+    count = 0;
+    while (count < 16 && beat_keep[count]) count++;
+    if (beat_keep != 16'((32'h1 << count) - 1)) begin
+      fail($sformatf("tdest %0d: tkeep %04h not contiguous from byte 0", dest, beat_keep));
+    end
+    if (beat_user && !beat_last) begin
+      fail($sformatf("tdest %0d: tuser on a beat without tlast", dest));
+    end
+    if (dest == 4) begin
+      if (beat_keep != 16'h01FF || !beat_last || beat_user || beat_data[127:72] != 0) begin
+        fail($sformatf("response beat: tkeep %04h tlast %b tuser %b upper %h", beat_keep, beat_last, beat_user, beat_data[127:72]));
+      end
+      responses_word.push_back(beat_data[31:0]);
+      responses_data.push_back(beat_data[63:32]);
+      responses_status.push_back(beat_data[71:64]);
+      return;
+    end
+    if (dest > 4) begin
+      fail($sformatf("beat with tdest %0d", dest));
+      return;
+    end
+    if (count == 0 && !(beat_last && beat_user)) begin
+      fail($sformatf("tdest %0d: empty beat that is not a null beat", dest));
+    end
+    if (expect_null[dest]) begin
+      expect_null[dest] = 0;
+      if (count != 0 || !beat_last || !beat_user) begin
+        fail($sformatf("tdest %0d: first beat after rst_sym_n is not a null beat", dest));
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      bytes.push_back(beat_data[8*i +: 8]);
+    end
+    open[dest] = !beat_last;
+    if (relaxed[dest]) begin
+      foreach (bytes[i]) partial[dest].push_back(bytes[i]);
+      if (beat_last) relaxed_end(dest, beat_user);
+    end else begin
+      strict_bytes(dest, bytes, beat_last, beat_user, at);
+    end
+  endfunction
+
+  // host side: sampled mid-cycle, committed when clk_half has risen
+  bit m_seen;
+  bit s_seen;
+  logic [151:0] m_sample;
+  logic [127:0] beat_data;
+  logic [15:0] beat_keep;
+  logic beat_last;
+  logic [2:0] beat_dest;
+  logic beat_user;
+  logic [151:0] m_held = 0;
+  bit m_waiting = 0;
+  logic host_clk_before;
+  logic tx_clk_before[4];
+  logic [10:0] tx_sample[4];
+  uplink_monitor monitors[4];
+  longint first_frame_due[4];
+  bit ready_random = 0;
+  bit ready_hold_low = 0;
+
+  always @(negedge clk_sym) begin
+    host_clk_before = host_clk;
+    m_seen = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+    s_seen = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    m_sample = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tdest, m_axis_tuser, m_axis_tvalid, m_axis_tready, 1'b0};
+    for (int n = 0; n < 4; n++) begin
+      tx_clk_before[n] = tx_clk[n];
+      tx_sample[n] = {tx_frame[n], tx_symbol[n]};
+    end
+    if (armed && !int_half_n) begin
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while clk_half logic is in reset");
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready high while clk_half logic is in reset");
+    end
+    if (armed && !int_qtr_n && s_axis_tvalid && s_axis_tdest < 4 && s_axis_tready !== 1'b0 && !in_packet_to_config) begin
+      fail("s_axis_tready high for a port packet while the uplink is in reset");
+    end
+  end
+
+  always @(posedge clk_sym) begin
+    #(period_ns / 8.0);
+    if (armed && host_clk === 1'b1 && host_clk_before === 1'b0) begin
+      half_edge();
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (armed && tx_clk[n] === 1'b1 && tx_clk_before[n] === 1'b0) begin
+        if (first_frame_due[n] > 0 && cycle >= first_frame_due[n]) begin
+          first_frame_due[n] = 0;
+          if (tx_sample[n][10] !== 1'b1) begin
+            fail($sformatf("phy%0d: first uplink symbol after the encoder reset carries no phy_tx_frame", n));
+          end
+        end
+        monitors[n].sample(tx_sample[n][9:0], tx_sample[n][10]);
+        if (monitors[n].errors > 0) begin
+          errors += monitors[n].errors;
+          monitors[n].errors = 0;
+        end
+      end
+    end
+  end
+
+  // axi stream rule: a waiting beat stays unchanged
+  task automatic half_edge();
+    if (m_waiting && int_half_n && m_sample[151:3] !== m_held[151:3]) begin
+      fail("m_axis beat changed or withdrawn before it was transferred");
+    end
+    m_waiting = m_sample[2] === 1'b1 && m_sample[1] !== 1'b1;
+    m_held = m_sample;
+    if (m_seen && rst_half_n === 1'b1) begin
+      {beat_data, beat_keep, beat_last, beat_dest, beat_user} = m_sample[151:3];
+      output_beat(cycle);
+    end
+    if (s_seen && rst_half_n === 1'b1) begin
+      host_word_taken();
+    end
+    drive_host();
+    if (rst_half_n === 1'b0) begin
+      m_axis_tready <= 0;
+    end else if (ready_hold_low) begin
+      m_axis_tready <= 0;
+    end else if (ready_random) begin
+      m_axis_tready <= random_below(4) != 0;
+    end else begin
+      m_axis_tready <= 1;
+    end
+  endtask
+
+  // uplink stream source, acting as the bridge
+
+  task automatic drive_host();
+    if (rst_half_n === 1'b0 || host_words.size() == 0) begin
+      s_axis_tvalid <= 0;
+      return;
+    end
+    s_axis_tdata <= host_words[0].data;
+    s_axis_tkeep <= host_words[0].keep[3:0];
+    s_axis_tlast <= host_words[0].last;
+    s_axis_tdest <= host_words[0].dest[2:0];
+    s_axis_tvalid <= 1;
+  endtask
+
+  function automatic void host_word_taken();
+    host_word_t word;
+    int link_bytes[$];
+    word = host_words.pop_front();
+    open_packet = word.last ? -1 : word.packet;
+    open_dest = word.last ? -1 : word.dest;
+    in_packet_to_config = !word.last && word.dest >= 4;
+    if (word.last && host_packets.exists(word.packet)) begin
+      if (word.dest < 4) begin
+        host_packets[word.packet].on_link(link_bytes);
+        monitors[word.dest].expect_packet(link_bytes);
+      end
+      host_packets.delete(word.packet);
+    end
+  endfunction
+
+  function automatic int send_words(int dest, ref int words[$], ref int keeps[$]);
+    host_word_t word;
+    int id;
+    id = next_packet_id++;
+    foreach (words[i]) begin
+      word.data = words[i];
+      word.keep = keeps[i];
+      word.last = (i == words.size() - 1);
+      word.dest = dest;
+      word.packet = id;
+      host_words.push_back(word);
+    end
+    return id;
+  endfunction
+
+  function automatic int send_uplink(int dest, int length, int null_percent);
+    uplink_packet packet;
+    int words[$];
+    int keeps[$];
+    int value;
+    int mask;
+    int id;
+    packet = new();
+    packet.destination = dest;
+    packet.fill(length, null_percent);
+    for (int base = 0; base < length; base += 4) begin
+      value = 0;
+      mask = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (base + lane < length) begin
+          value |= packet.bytes[base + lane] << (8 * lane);
+          mask |= packet.keep[base + lane] << lane;
+        end
+      end
+      words.push_back(value);
+      keeps.push_back(mask);
+    end
+    id = send_words(dest, words, keeps);
+    host_packets[id] = packet;
+    if (dest < 4 && packet.malformed()) up_malformed[dest]++;
+    return id;
+  endfunction
+
+  task automatic wait_host_idle(int limit);
+    longint stop;
+    stop = cycle + limit;
+    while (host_words.size() > 0 && cycle < stop) begin
+      step();
+    end
+    if (host_words.size() > 0) begin
+      fail($sformatf("uplink stream stalled with %0d words left", host_words.size()));
+    end
+  endtask
+
+  // configuration access
+  int tag = 0;
+
+  function automatic void config_send(int opcode, int address, int data, int length = -1, int bad_keep = -1);
+    int words[$];
+    int keeps[$];
+    if (length < 0) length = (opcode == 2) ? 2 : 1;
+    words.push_back((opcode << 24) | ((tag & 'hFF) << 16) | (address & 'hFFFF));
+    tag++;
+    for (int i = 1; i < length; i++) begin
+      words.push_back(i == 1 ? data : int'(next_random()));
+    end
+    foreach (words[i]) keeps.push_back(i == bad_keep ? 4'h7 : 4'hF);
+    void'(send_words(4, words, keeps));
+  endfunction
+
+  task automatic config_result(output int status, output int data, output int word);
+    longint stop;
+    stop = cycle + 4000;
+    while (responses_status.size() == 0 && cycle < stop) begin
+      step();
+    end
+    if (responses_status.size() == 0) begin
+      fail("no configuration response");
+      status = -1;
+      data = 0;
+      word = 0;
+      return;
+    end
+    status = responses_status.pop_front();
+    data = responses_data.pop_front();
+    word = responses_word.pop_front();
+  endtask
+
+  task automatic read_register(int address, output int data);
+    int status;
+    int word;
+    config_send(1, address, 0);
+    config_result(status, data, word);
+    if (status != 0 || word[15:0] != address[15:0] || word[31:24] != 1) begin
+      fail($sformatf("read of %03h: status %0d, echoed word %08h", address, status, word));
+    end
+  endtask
+
+  task automatic write_register(int address, int value, output int stored);
+    int status;
+    int word;
+    config_send(2, address, value);
+    config_result(status, stored, word);
+    if (status != 0 || word[15:0] != address[15:0] || word[31:24] != 2) begin
+      fail($sformatf("write of %03h: status %0d, echoed word %08h", address, status, word));
+    end
+  endtask
+
+  task automatic expect_register(int address, int value, string name);
+    int data;
+    read_register(address, data);
+    if (data != value) begin
+      fail($sformatf("%s reads %08h, expected %08h", name, data, value));
+    end
+  endtask
+
+  // resets as the model sees them take effect
+  function automatic void on_reset_edge(int which);
+    if (which == 0) begin
+      for (int n = 0; n < 4; n++) expect_null[n] = open[n];
+    end
+
+    // the rest of a host packet cut here is discarded, so nothing of it reaches a link
+    if (open_packet >= 0 && (which == 0 || (which == 2 && open_dest < 4)) && host_packets.exists(open_packet)) begin
+      host_packets.delete(open_packet);
+    end
+    for (int n = 0; n < 4; n++) begin
+      monitors[n].expected.delete();
+      monitors[n].tolerate_cut = monitors[n].in_packet;
+      if (which != 1) begin
+        monitors[n].restart();
+      end
+    end
+  endfunction
+
+  longint last_assert[3] = '{0, 0, 0};
+  longint last_release[3] = '{0, 0, 0};
+
+  always @(posedge clk_sym) begin
+    #(period_ns / 16.0);
+    for (int which = 0; which < 3; which++) begin
+      if (assert_edge[which] == cycle && last_assert[which] != cycle) begin
+        last_assert[which] = cycle;
+        if (armed) on_reset_edge(which);
+      end
+      if (release_edge[which] == cycle && last_release[which] != cycle) begin
+        last_release[which] = cycle;
+        if (armed && which != 1) begin
+          for (int n = 0; n < 4; n++) first_frame_due[n] = cycle + 5;
+        end
+      end
+    end
+  end
+
+  // bridge behaviour at its own reset: it forgets open packets in both directions
+  task automatic bridge_reset();
+    int id;
+    if (host_words.size() > 0 && open_packet >= 0) begin
+      id = open_packet;
+      while (host_words.size() > 0 && host_words[0].packet == id) begin
+        void'(host_words.pop_front());
+      end
+      if (host_packets.exists(id)) host_packets.delete(id);
+    end
+    open_packet = -1;
+    in_packet_to_config = 0;
+    for (int n = 0; n < 4; n++) begin
+      partial[n].delete();
+      open[n] = 0;
+      received_index[n] = 0;
+    end
+  endtask
+
+  task automatic pulse_pin(int which, int length);
+    step();
+    pin_change = cycle;
+    if (which == 0) rst_sym_n = 0;
+    if (which == 1) begin
+      rst_half_n = 0;
+      bridge_reset();
+    end
+    if (which == 2) rst_qtr_n = 0;
+    edges(length);
+    rst_sym_n = 1;
+    rst_half_n = 1;
+    rst_qtr_n = 1;
+    pin_change = cycle;
+    while (release_edge[which] <= last_assert[which]) step();
+  endtask
+
+  // the receive link of a port, starting at edge start
+  function automatic link_stream new_link(int port, longint start);
+    link_stream s;
+    s = new();
+    s.origin = start;
+    links[port] = s;
+    return s;
+  endfunction
+
+  function automatic void expect_link(int port, link_stream s, int first_codeword = 0, int last_codeword = -1);
+    s.predict(first_codeword, last_codeword);
+    foreach (s.packets[i]) begin
+      expected[port].push_back(s.packets[i]);
+    end
+  endfunction
+
+  // a case from the reference model, sent as the first codewords after lock
+  logic [11:0] words[65536];
+
+  function automatic void load_case(link_stream s, string name, int codeword_limit = 0);
+    int count;
+    int lines[$];
+    int index;
+    packet_record packet;
+    int end_bit;
+    foreach (words[i]) words[i] = 12'hFFF;
+    $readmemh({"tests/cases/", name, ".rx.hex"}, words);
+    count = 0;
+    while (count < 65536 && words[count] != 12'hFFF) count++;
+    count = count / CODE_LENGTH;
+    if (count == 0) begin
+      fail($sformatf("case %s has no codewords", name));
+      return;
+    end
+    for (int i = 0; i < count * CODE_LENGTH; i++) begin
+      s.sent.push_back(words[i][9:0]);
+      s.received.push_back(words[i][9:0]);
+      s.erased.push_back(words[i][10]);
+    end
+    s.codewords = count;
+    s.predict();
+
+    // the bench's own decoder and framing against the reference model
+    foreach (words[i]) words[i] = 12'hFFF;
+    $readmemh({"tests/cases/", name, ".cw.hex"}, words);
+    for (int i = 0; i < count; i++) begin
+      if (words[i] != {1'b0, s.results[i].failed, 5'(s.results[i].failed ? 0 : s.results[i].corrected),
+                       5'(s.results[i].erasure_count > 31 ? 31 : s.results[i].erasure_count)}) begin
+        fail($sformatf("case %s codeword %0d: reference model reports %03h, bench decoder failed %b corrected %0d erasures %0d",
+          name, i, words[i], s.results[i].failed, s.results[i].corrected, s.results[i].erasure_count));
+      end
+    end
+    foreach (words[i]) words[i] = 12'hFFF;
+    $readmemh({"tests/cases/", name, ".out.hex"}, words);
+    index = 0;
+    foreach (s.packets[i]) begin
+      packet = s.packets[i];
+      foreach (packet.bytes[j]) begin
+        end_bit = (j == packet.bytes.size() - 1);
+        if (words[index] != {2'b00, end_bit[0], end_bit[0] & packet.tuser, packet.bytes[j][7:0]}) begin
+          fail($sformatf("case %s output line %0d: reference model %03h, bench model %03h", name, index + 1, words[index],
+            {2'b00, end_bit[0], end_bit[0] & packet.tuser, packet.bytes[j][7:0]}));
+          return;
+        end
+        index++;
+      end
+    end
+    if (words[index] != 12'hFFF) begin
+      fail($sformatf("case %s: reference model has more output than the bench model (%0d lines)", name, index));
+    end
+    if (codeword_limit > 0 && codeword_limit < count) begin
+      s.truncate(codeword_limit);
+      s.predict();
+    end
+  endfunction
+
+  function automatic longint last_ready();
+    longint result;
+    result = 0;
+    for (int n = 0; n < 4; n++) begin
+      foreach (expected[n][i]) begin
+        foreach (expected[n][i].ready_cycle[j]) begin
+          if (expected[n][i].ready_cycle[j] > result) result = expected[n][i].ready_cycle[j];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic wait_output(longint extra);
+    longint stop;
+    stop = last_ready() + extra;
+    until_cycle(stop);
+    for (int n = 0; n < 4; n++) begin
+      if (!relaxed[n] && expected[n].size() > 0) begin
+        fail($sformatf("tdest %0d: %0d packets not delivered", n, expected[n].size()));
+      end
+    end
+  endtask
+
+  task automatic wait_uplink(int limit);
+    longint stop;
+    bit busy;
+    stop = cycle + limit;
+    do begin
+      busy = host_words.size() > 0;
+      for (int n = 0; n < 4; n++) begin
+        busy |= monitors[n].expected.size() > 0 || monitors[n].in_packet;
+      end
+      if (busy) edges(32);
+    end while (busy && cycle < stop);
+    for (int n = 0; n < 4; n++) begin
+      if (monitors[n].expected.size() > 0) begin
+        fail($sformatf("phy%0d: %0d uplink packets never sent", n, monitors[n].expected.size()));
+      end
+    end
+  endtask
+
+  function automatic int counter(int port, int offset);
+    return 'h010 + 'h10 * port + offset;
+  endfunction
+
+  // power-up and the first cycle after release
+  // the pins start high, so that the internal resets fall at least once whatever state the synchronizers start in
+  task automatic start();
+    longint released;
+    edges(8);
+    rst_sym_n = 0;
+    rst_half_n = 0;
+    rst_qtr_n = 0;
+    edges(16);
+    rst_sym_n = 1;
+    rst_half_n = 1;
+    rst_qtr_n = 1;
+    released = cycle;
+    while (host_clk !== 1'b1 && cycle < released + 12) step();
+    sync_depth = int'(cycle - released) - 2;
+    if (sync_depth < 1 || sync_depth > 7) begin
+      fail($sformatf("host_clk starts %0d cycles after the reset pins are released", cycle - released));
+      sync_depth = 2;
+    end
+    phase = 2'd0;
+    while (!(int_sym_n && int_half_n && int_qtr_n)) step();
+    while (phase != 2'd3) step();
+    armed = 1;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    link_stream s;
+    int corrected[4];
+    int erasures[4];
+    int value;
+    int decoded;
+    real rate;
+    real lowest;
+    start();
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + n * 37);
+      load_case(s, $sformatf("workload_p%0d", n), 14);
+      expect_link(n, s);
+      for (int i = 0; i < s.codewords; i++) begin
+        corrected[n] += s.results[i].corrected;
+        erasures[n] += s.results[i].erasure_count;
+      end
+    end
+    wait_output(60);
+
+    // codewords whose every byte left intact and in time, over the codewords sent
+    lowest = 1.0;
+    for (int n = 0; n < 4; n++) begin
+      foreach (expected[n][i]) begin
+        mark_bad(n, expected[n][i].ready_cycle[0]);
+      end
+      decoded = 0;
+      for (int i = 0; i < links[n].codewords; i++) begin
+        decoded += !bad_codeword[n].exists(i);
+      end
+      rate = real'(decoded) / real'(links[n].codewords);
+      if (rate < lowest) lowest = rate;
+      expect_register(counter(n, 1), 0, "FAILED");
+      expect_register(counter(n, 2), corrected[n], "CORRECTED");
+      expect_register(counter(n, 3), erasures[n], "ERASURES");
+      read_register(counter(n, 0), value);
+      if (value < links[n].codewords) begin
+        fail($sformatf("port %0d CODEWORDS %0d, at least %0d expected", n, value, links[n].codewords));
+      end
+    end
+    $display("FIGURE decoded_symbols_per_cycle %0.3f", lowest);
+    $display("FIGURE top_latency_clk_half %0.1f", latency_worst_alone / 2.0);
+    $display("top latency: worst %0d clk_sym cycles, worst without other beats %0d", latency_worst, latency_worst_alone);
+  endtask
+
+  task automatic run_decoder_limits();
+    link_stream s;
+    int failed[4];
+    int corrected[4];
+    int erasures[4];
+    start();
+    s = new_link(0, cycle + 1);
+    load_case(s, "limits");
+    expect_link(0, s);
+    for (int n = 1; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 61 * n);
+      s.add_traffic(8, 20, 600, 2);
+      s.encode_all();
+    end
+    links[1].corrupt(1, 9, 0);
+    links[1].corrupt(2, 0, 16);
+    links[1].corrupt(3, 4, 9);
+    links[1].corrupt(5, 8, 0, DATA_LENGTH);
+    links[2].corrupt(0, 0, 17);
+    links[2].corrupt(2, 1, 15);
+    links[2].corrupt(4, 9, 0);
+    links[2].corrupt(6, 4, 8);
+    links[3].corrupt(1, 10, 0);
+    links[3].corrupt(3, 2, 12);
+    links[3].corrupt(4, 0, 40);
+    for (int n = 1; n < 4; n++) expect_link(n, links[n]);
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < links[n].codewords; i++) begin
+        failed[n] += links[n].results[i].failed;
+        corrected[n] += links[n].results[i].failed ? 0 : links[n].results[i].corrected;
+        erasures[n] += links[n].results[i].erasure_count > 31 ? 31 : links[n].results[i].erasure_count;
+      end
+    end
+    wait_output(60);
+    for (int n = 0; n < 4; n++) begin
+      expect_register(counter(n, 1), failed[n], "FAILED");
+      expect_register(counter(n, 2), corrected[n], "CORRECTED");
+      expect_register(counter(n, 3), erasures[n], "ERASURES");
+    end
+  endtask
+
+  task automatic run_link_loss();
+    link_stream s;
+    int erasures;
+    int value;
+    start();
+    s = new_link(0, cycle + 1);
+    load_case(s, "link_loss");
+    expect_link(0, s);
+    // random symbols under the erasure flags give bursts of short cut packets, which may overflow the descriptors
+    s = new_link(2, cycle + 90);
+    s.add_traffic(8, 100, 900, 0);
+    s.encode_all();
+    for (int i = 3; i < 6; i++) s.corrupt(i, 0, 256);
+    expect_link(2, s);
+    relaxed[2] = 1;
+    wait_output(60);
+    read_register(counter(2, 5), value);
+    if (value != links[2].packets.size() - intact[2]) begin
+      fail($sformatf("port 2: DROPPED %0d, but %0d of %0d packets did not arrive whole", value,
+        links[2].packets.size() - intact[2], links[2].packets.size()));
+    end
+    erasures = 0;
+    for (int i = 0; i < links[0].codewords; i++) begin
+      erasures += links[0].results[i].erasure_count > 31 ? 31 : links[0].results[i].erasure_count;
+    end
+    expect_register(counter(0, 3), erasures, "ERASURES");
+    expect_register(counter(2, 3), 93, "ERASURES");
+    expect_register(counter(2, 1), 3, "FAILED");
+  endtask
+
+  task automatic add_framing_cases(link_stream s);
+    s.add_packet(2);
+    s.add_packet(17);
+    s.add_idle(5);
+    s.add_packet(1025);
+    s.add_symbol(TYPE_FIRST, 8'h11);
+    s.add_symbol(TYPE_MIDDLE, 8'h22);
+    s.add_symbol(TYPE_IDLE, 0);
+    s.add_symbol(TYPE_MIDDLE, 8'h33);
+    s.add_symbol(TYPE_LAST, 8'h44);
+    s.add_symbol(TYPE_FIRST, 8'h55);
+    s.add_symbol(TYPE_MIDDLE, 8'h66);
+    s.add_symbol(TYPE_FIRST, 8'h77);
+    s.add_symbol(TYPE_LAST, 8'h88);
+    s.add_packet(40);
+    s.add_symbol(TYPE_FIRST, 8'h99);
+    s.add_symbol(TYPE_IDLE, 0);
+    s.add_packet(2);
+    s.add_traffic(1, 2, 40, 2);
+  endtask
+
+  task automatic run_framing();
+    link_stream a;
+    link_stream early;
+    link_stream late;
+    longint early_marker;
+    longint late_marker;
+    int value;
+    start();
+    a = new_link(0, cycle + 1);
+    load_case(a, "framing");
+    expect_link(0, a);
+
+    // a marker 100 symbols early: nothing of the first stream is delivered
+    a = new_link(1, cycle + 20);
+    a.add_traffic(6, 2, 300, 2);
+    a.encode_all();
+    early_marker = a.origin + 256 * 3 - 100;
+    early = new();
+    early.origin = early_marker;
+    early.add_traffic(6, 2, 300, 2);
+    early.encode_all();
+    expect_link(1, early);
+
+    // two missing markers, then one 100 symbols late
+    a = new_link(2, cycle + 40);
+    a.add_traffic(6, 2, 300, 2);
+    a.encode_all();
+    a.no_marker[1] = 1;
+    a.no_marker[2] = 1;
+    late_marker = a.origin + 256 * 3 + 100;
+    late = new();
+    late.origin = late_marker;
+    late.add_traffic(6, 2, 300, 2);
+    late.encode_all();
+    expect_link(2, late);
+
+    a = new_link(3, cycle + 60);
+    add_framing_cases(a);
+    a.encode_all();
+    a.corrupt(2, 9, 0);
+    expect_link(3, a);
+
+    until_cycle(early_marker - 4);
+    links[1] = early;
+    until_cycle(late_marker - 4);
+    links[2] = late;
+    wait_output(60);
+    expect_register(counter(0, 4), 0, "RESYNCS");
+    expect_register(counter(1, 4), 1, "RESYNCS");
+    expect_register(counter(2, 4), 1, "RESYNCS");
+    expect_register(counter(3, 4), 0, "RESYNCS");
+    read_register(counter(3, 1), value);
+    if (value != 1) fail($sformatf("port 3 FAILED %0d, expected 1", value));
+  endtask
+
+  task automatic run_registers();
+    int value;
+    int stored;
+    int age_max;
+    int coincided;
+    link_stream s;
+    start();
+
+    // reset values
+    expect_register('h000, 'h4B460100, "ID");
+    expect_register('h001, 'h00000FFF, "CONTROL");
+    read_register('h002, age_max);
+    if (age_max < 0 || age_max > 15) fail($sformatf("AGE_LIMIT resets to %0d", age_max));
+    expect_register('h003, 0, "SCRATCH");
+    for (int address = 'h008; address <= 'h00A; address++) expect_register(address, 0, "counter");
+    for (int n = 0; n < 4; n++) begin
+      for (int offset = 0; offset < 8; offset++) expect_register(counter(n, offset), 0, "counter");
+    end
+
+    // every writable register
+    write_register('h003, 'hA5C3_0F96, stored);
+    if (stored != 'hA5C3_0F96) fail($sformatf("SCRATCH stores %08h", stored));
+    expect_register('h003, 'hA5C3_0F96, "SCRATCH");
+    write_register('h001, 'hFFFF_F5A3, stored);
+    if (stored != 'h0000_05A3) fail($sformatf("CONTROL stores %08h", stored));
+    write_register('h001, 'h0000_0FFF, stored);
+    write_register('h002, 'hFFFF_FFFF, stored);
+    if (stored != age_max) fail($sformatf("AGE_LIMIT stores %0d after writing 15, AGE_MAX is %0d", stored, age_max));
+    write_register('h002, 0, stored);
+    if (stored != 0) fail($sformatf("AGE_LIMIT stores %0d after writing 0", stored));
+    write_register('h002, age_max, stored);
+    for (int address = 'h008; address <= 'h00A; address++) begin
+      write_register(address, 'h1234_5678 + address, stored);
+      if (stored != ('h5678 + address)) fail($sformatf("counter %03h stores %08h", address, stored));
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        write_register(counter(n, offset), 'hFFFF_0000 | (n * 16 + offset + 1) * 'h111, stored);
+        expect_register(counter(n, offset), ((n * 16 + offset + 1) * 'h111) & 'hFFFF, "counter");
+      end
+    end
+
+    // markers on port 0 every 9 cycles resync it each time, which gives a fast counter
+    marker_at[0][cycle + 20] = 1;
+    for (int i = 0; i < 200; i++) marker_at[0][cycle + 40 + 9 * i] = 1;
+    write_register(counter(0, 4), 0, stored);
+    coincided = 0;
+    for (int i = 0; i < 40; i++) begin
+      write_register(counter(0, 4), 'h100 * i, stored);
+      if (stored != 'h100 * i && stored != 'h100 * i + 1) begin
+        fail($sformatf("RESYNCS write of %04h during increments stores %04h", 'h100 * i, stored));
+      end
+      coincided += stored != 'h100 * i;
+    end
+    $display("writes that met an increment: %0d of 40", coincided);
+    marker_at[0].delete();
+    edges(40);
+
+    // wrap, with markers away from position 0 of the alignment that the first one sets
+    marker_at[0][cycle + 20] = 1;
+    edges(60);
+    write_register(counter(0, 4), 'hFFFE, stored);
+    for (int i = 0; i < 3; i++) marker_at[0][cycle + 20 + 100 * i] = 1;
+    edges(260);
+    expect_register(counter(0, 4), 1, "RESYNCS after wrap");
+  endtask
+
+  task automatic run_config_errors();
+    int status;
+    int data;
+    int word;
+    int stored;
+    int malformed;
+    int ids[$];
+    start();
+    write_register('h003, 'h0BAD_CAFE, stored);
+    malformed = 0;
+
+    // each status, and the order of the checks
+    config_send(3, 'h003, 0);
+    config_result(status, data, word);
+    if (status != 1 || data != 0) fail($sformatf("unknown opcode: status %0d data %08h", status, data));
+    config_send(2, 'h003, 'h1111_1111, 3);
+    config_result(status, data, word);
+    if (status != 2) fail($sformatf("write of three words: status %0d", status));
+    config_send(2, 'h003, 0, 1);
+    config_result(status, data, word);
+    if (status != 2) fail($sformatf("write of one word: status %0d", status));
+    config_send(1, 'h003, 0, 2);
+    config_result(status, data, word);
+    if (status != 2) fail($sformatf("read of two words: status %0d", status));
+    config_send(7, 'h003, 0, 2);
+    config_result(status, data, word);
+    if (status != 2) fail($sformatf("unknown opcode in two words: status %0d", status));
+    config_send(2, 'h003, 'h2222_2222, 2, 1);
+    config_result(status, data, word);
+    if (status != 3) fail($sformatf("bad keep: status %0d", status));
+    config_send(2, 'h003, 'h2222_2222, 3, 0);
+    config_result(status, data, word);
+    if (status != 3) fail($sformatf("bad keep and bad length: status %0d", status));
+    config_send(1, 'h005, 0);
+    config_result(status, data, word);
+    if (status != 4) fail($sformatf("unmapped 005: status %0d", status));
+    config_send(1, 'h04F, 0);
+    config_result(status, data, word);
+    if (status != 4) fail($sformatf("unmapped 04F: status %0d", status));
+    config_send(2, 'h100, 1);
+    config_result(status, data, word);
+    if (status != 4) fail($sformatf("unmapped 100: status %0d", status));
+    config_send(2, 'h000, 1);
+    config_result(status, data, word);
+    if (status != 5 || data != 0) fail($sformatf("write to ID: status %0d data %08h", status, data));
+    malformed = 11;
+    expect_register('h003, 'h0BAD_CAFE, "SCRATCH after malformed writes");
+    expect_register('h000, 'h4B460100, "ID");
+    expect_register('h008, malformed, "CFG_MALFORMED");
+
+    // tdest 5 to 7 are discarded
+    void'(send_uplink(5, 12, 0));
+    void'(send_uplink(6, 1, 0));
+    void'(send_uplink(7, 40, 0));
+    expect_register('h00A, 3, "TDEST_INVALID");
+
+    // four responses queue while the output is blocked, one more may wait in the output register
+    ready_hold_low = 1;
+    edges(4);
+    for (int i = 0; i < 8; i++) config_send(1, 'h003, 0);
+    edges(200);
+    if (host_words.size() != 3 && host_words.size() != 4) begin
+      fail($sformatf("%0d of 8 read requests accepted while the output is blocked, expected 4 or 5", 8 - host_words.size()));
+    end
+    ready_hold_low = 0;
+    for (int i = 0; i < 8; i++) begin
+      config_result(status, data, word);
+      if (status != 0 || data != 'h0BAD_CAFE) fail($sformatf("queued read %0d: status %0d data %08h", i, status, data));
+    end
+    expect_register('h008, malformed, "CFG_MALFORMED");
+  endtask
+
+  task automatic run_uplink();
+    int stored;
+    start();
+    void'(send_uplink(0, 40, 10));
+    void'(send_uplink(1, 9, 30));
+    void'(send_uplink(2, 1, 0));
+    void'(send_uplink(3, 2, 0));
+    void'(send_uplink(0, 6, 100));
+    void'(send_uplink(1, 17, 0));
+    void'(send_uplink(2, 300, 5));
+    void'(send_uplink(3, 33, 0));
+    wait_uplink(20000);
+
+    // a long packet to port 3 fills its fifo and holds the stream, head of line
+    void'(send_uplink(3, 600, 0));
+    void'(send_uplink(0, 20, 0));
+    edges(400);
+    if (host_words.size() == 0) fail("packet behind a full fifo was not held back");
+    if (monitors[0].expected.size() > 0 || monitors[0].in_packet) fail("packet behind a full fifo already sent");
+    wait_uplink(20000);
+
+    // port 3 stopped: a short packet waits in its fifo until the port is started again
+    write_register('h001, 'h0000_0F7F, stored);
+    monitors[3].data_symbols = 0;
+    void'(send_uplink(3, 8, 0));
+    edges(2000);
+    if (monitors[3].data_symbols != 0) fail("data symbols on phy3 while its tx_enable is 0");
+    if (host_words.size() != 0) fail("short packet to a stopped port not accepted into its fifo");
+    write_register('h001, 'h0000_0FFF, stored);
+    wait_uplink(20000);
+
+    // long packets
+    void'(send_uplink(1, 1025, 0));
+    void'(send_uplink(2, 1024, 0));
+    void'(send_uplink(1, 2, 0));
+    wait_uplink(30000);
+    for (int n = 0; n < 4; n++) begin
+      expect_register(counter(n, 7), up_malformed[n], $sformatf("UP_MALFORMED port %0d", n));
+    end
+  endtask
+
+  task automatic run_latency_age();
+    link_stream s;
+    int age_max;
+    int stored;
+    longint quiet;
+    start();
+    read_register('h002, age_max);
+
+    // each codeword: the tail of a packet across the check symbols, a quiet gap, two packets
+    s = new_link(2, cycle + 1);
+    s.add_packet(40);
+    for (int setting = 0; setting <= age_max + 1; setting++) begin
+      s.add_idle(100);
+      s.add_packet(60 + setting);
+      s.add_packet(80 - setting);
+    end
+    s.add_idle(100);
+    s.pad_codeword();
+    s.encode_all();
+    expect_link(2, s);
+
+    // a setting changes while the port's output is quiet
+    for (int setting = 0; setting <= age_max; setting++) begin
+      quiet = s.event_cycle(setting, 40, 626) + 24;
+      until_cycle(quiet);
+      write_register('h002, setting, stored);
+      if (stored != setting) fail($sformatf("AGE_LIMIT stores %0d, %0d written", stored, setting));
+      if (cycle > s.event_cycle(setting, 140, 626)) fail("bench: AGE_LIMIT write came late");
+    end
+    wait_output(60);
+    $display("FIGURE top_latency_clk_half %0.1f", latency_worst_alone / 2.0);
+    $display("AGE_MAX %0d, worst top latency %0d clk_sym cycles", age_max, latency_worst_alone);
+  endtask
+
+  task automatic run_backpressure();
+    link_stream s;
+    int dropped[4];
+    int total;
+    start();
+    relaxed = '{1, 1, 1, 1};
+    check_latency = 0;
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 23 * n);
+      if (n == 0) begin
+        for (int i = 0; i < 300; i++) begin
+          s.add_packet(2);
+          s.add_idle(1);
+        end
+      end else if (n == 1) begin
+        for (int i = 0; i < 150; i++) s.add_packet(17);
+      end else if (n == 2) begin
+        for (int i = 0; i < 5; i++) s.add_packet(1024);
+      end else begin
+        s.add_traffic(20, 2, 1024, 0);
+      end
+      s.pad_codeword();
+      s.encode_all();
+      expect_link(n, s);
+    end
+    ready_hold_low = 1;
+    until_cycle(links[0].origin + STRUCTURAL_DELAY + 626 + 256 * 18);
+    ready_random = 1;
+    ready_hold_low = 0;
+    wait_output(4000);
+    ready_random = 0;
+    edges(400);
+    for (int n = 0; n < 4; n++) begin
+      total = links[n].packets.size();
+      read_register(counter(n, 5), dropped[n]);
+      $display("port %0d: %0d packets, %0d intact, %0d cut, DROPPED %0d", n, total, intact[n], cut_packets[n], dropped[n]);
+      if (dropped[n] != total - intact[n]) begin
+        fail($sformatf("port %0d: DROPPED %0d, but %0d of %0d packets did not arrive whole", n, dropped[n], total - intact[n], total));
+      end
+    end
+    if (dropped[0] == 0 || dropped[2] == 0) begin
+      fail("back-pressure never filled the descriptor queue or the buffer");
+    end
+  endtask
+
+  // resets in traffic, both directions
+  task automatic reset_traffic(int which);
+    link_stream s;
+    int first_new[4];
+    int status;
+    int data;
+    int word;
+    int value;
+    start();
+    relaxed = '{1, 1, 1, 1};
+    check_latency = 0;
+    if (which == 2) relaxed = '{0, 0, 0, 0};
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 17 * n);
+      s.add_traffic(which == 2 ? 8 : 6, 2, 700, 3);
+      s.encode_all();
+      for (int i = 0; i < s.codewords; i++) s.corrupt_random(i);
+      expect_link(n, s);
+    end
+    for (int i = 0; i < 6; i++) void'(send_uplink(i % 4, random_range(2, 200), 5));
+    until_cycle(links[0].origin + STRUCTURAL_DELAY + 626 + 256 * 2 + 90);
+    void'(send_uplink(2, 900, 0));
+    edges(60);
+    if (open_dest != 2) fail("bench: host not inside the packet to port 2 at the reset");
+    pulse_pin(which, 9);
+
+    // new links with a marker in the first cycle after the release
+    if (which != 2) begin
+      for (int n = 0; n < 4; n++) begin
+        s = new_link(n, release_edge[which] + 1);
+        s.add_packet(60 + n);
+        s.add_traffic(2, 2, 300, 3);
+        s.encode_all();
+        first_new[n] = expected[n].size();
+        expect_link(n, s);
+      end
+    end
+    void'(send_uplink(0, 30, 0));
+    config_send(1, 'h003, 0);
+    config_result(status, data, word);
+    if (status != 0) fail($sformatf("read after the reset: status %0d", status));
+    wait_uplink(20000);
+    wait_output(60);
+    if (which != 2) begin
+      for (int n = 0; n < 4; n++) begin
+        if (!matched_whole[n].exists(first_new[n])) begin
+          fail($sformatf("tdest %0d: first packet after the release not delivered whole", n));
+        end
+      end
+    end
+    read_register(counter(2, 6), value);
+    if (value != (which == 1 ? 0 : 1)) fail($sformatf("UP_DISCARDED of port 2 is %0d, expected %0d", value, which == 1 ? 0 : 1));
+    for (int n = 0; n < 4; n++) begin
+      if (expect_null[n]) fail($sformatf("tdest %0d: no null beat after rst_sym_n", n));
+    end
+
+    // a configuration packet cut by rst_sym_n is discarded after the release and counted
+    if (which == 0) begin
+      config_send(1, 'h003, 0, 400);
+      edges(40);
+      if (open_dest != 4) fail("bench: host not inside the configuration packet at the reset");
+      pulse_pin(0, 9);
+      wait_host_idle(4000);
+      edges(40);
+      responses_status.delete();
+      responses_data.delete();
+      responses_word.delete();
+      expect_register('h009, 1, "CFG_DISCARDED");
+      expect_register('h008, 0, "CFG_MALFORMED");
+    end
+  endtask
+
+  // run control
+  initial begin
+    longint limit;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    setup_tables();
+    seed_random(seed);
+    for (int n = 0; n < 4; n++) begin
+      monitors[n] = new($sformatf("phy%0d uplink", n));
+      first_frame_due[n] = 0;
+    end
+    limit = 60000;
+    fork
+      begin
+        edges(limit);
+        fail($sformatf("watchdog after %0d cycles", limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    $display("run %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "decoder_limits": run_decoder_limits();
+      "link_loss": run_link_loss();
+      "framing": run_framing();
+      "reset_sym": reset_traffic(0);
+      "reset_half": reset_traffic(1);
+      "reset_qtr": reset_traffic(2);
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      "config_errors": run_config_errors();
+      "uplink": run_uplink();
+      "latency_age": run_latency_age();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("beats %0d, bytes by port %0d %0d %0d %0d, cycles %0d", beats,
+      bytes_received[0], bytes_received[1], bytes_received[2], bytes_received[3], cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
