@@ -650,8 +650,11 @@ Where requests meet
      - the FIFO fills and then blocks the stream as above, until rst_qtr_n or
        rst_half_n clears it. The host must not send to a disabled port.
    * - configuration packet while the response queue is full
-     - its first beat waits with s_axis_tready low until the arbiter sends a
-       response, and the stream waits behind it
+     - with m_axis_tready held low, six requests are answered (four responses
+       wait in the queue, one in the output register and one in the skid
+       register behind it). The first beat of a seventh request is taken into
+       the input register and waits there, and s_axis_tready then stays low
+       until a response is transferred
    * - configuration responses against port beats
      - the response queue is one arbitration source, and responses leave in
        request order

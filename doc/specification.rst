@@ -1,11 +1,8 @@
 Karlskrona-FEC specification
 ============================
 
-.. The two values below are read from the RTL of port_buffer and set here once.
-   AGE_MAX is 10 less the bypass depth.
-
-.. |BYPASS_DEPTH| replace:: **[bypass depth, set from the RTL]**
-.. |AGE_MAX| replace:: **[AGE_MAX, set from the RTL]**
+.. |BYPASS_DEPTH| replace:: 4.5 clk_half cycles
+.. |AGE_MAX| replace:: 5
 
 Karlskrona-FEC is the forward-error-correction layer of a four-link automotive
 camera deserializer in IHP SG13G2. It sits between four camera-link PHYs and the
@@ -524,7 +521,9 @@ beat reaches the output transfer |BYPASS_DEPTH| clk_half cycles after the clk_sy
 cycle in which it was on ``dn_data``, when ``m_axis_tready`` is high and no other
 source requests. The first byte of an aged beat takes AGE_LIMIT cycles more. The
 bound of 10 clk_half cycles at the top therefore holds at any setting up to
-AGE_MAX = 10 - bypass depth, which is |AGE_MAX|. AGE_LIMIT resets to AGE_MAX and a
+AGE_MAX, the largest whole number not above 10 less the bypass depth, which is
+|AGE_MAX|. The bypass depth is the worst of the four alignments of the byte's
+clk_sym cycle to the divider's phase. AGE_LIMIT resets to AGE_MAX and a
 larger written value is clamped to it. While the queue holds beats, beats fill
 to 16 bytes.
 
