@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+BUILD := build
+
+# layout results, where the flow writes them
+PORT_PLACED_DEF ?= $(BUILD)/flow/fec_port/placed.def
+PORT_PLACED_NETLIST ?= $(BUILD)/flow/fec_port/placed.v
+PORT_VIEW_LIB_SLOW ?= $(BUILD)/flow/fec_port/views/fec_port_slow.lib
+PORT_VIEW_LEF ?= $(BUILD)/flow/fec_port/views/fec_port.lef
+
+.PHONY: all synth synth-port synth-top count equiv equiv-port equiv-top equiv-placed \
+        lock-design bench bench-port bench-top early early-port early-top ci
+
+all: synth
+
+include tools/tools.mk
+# The layout flow reads the level configurations in flow/ itself, so only its make files come in here.
+-include $(filter-out flow/fec_port.mk flow/fec_top.mk,$(wildcard flow/*.mk))
+
+# synthesis
+synth: synth-port synth-top
+synth-port: $(BUILD)/synth/fec_port/synth.v
+synth-top: $(BUILD)/synth/fec_top/synth.v
+
+# cell counts of the partition at both PE_COUNT values of the specification
+count: $(BUILD)/synth/count_pe9/cells.txt $(BUILD)/synth/count_pe17/cells.txt
+
+# equivalence of each netlist with the RTL
+equiv: equiv-port equiv-top
+equiv-port: $(BUILD)/equiv/fec_port/passed
+equiv-top: $(BUILD)/equiv/fec_top/passed
+
+# the partition's netlist after global placement, as CI proves it
+equiv-placed: $(PORT_PLACED_NETLIST)
+	rm -f $(BUILD)/equiv/fec_port/passed
+	$(MAKE) equiv-port EQUIV_PORT_NETLIST=$(PORT_PLACED_NETLIST)
+
+# design descriptions and testbenches
+lock-design:
+	signoff run signoff/fec_port.toml --only lock,design --out $(BUILD)/signoff-lock-port
+	signoff run signoff/fec_top.toml --only lock,design --out $(BUILD)/signoff-lock-top
+
+bench: bench-port bench-top
+bench-port:
+	signoff run signoff/fec_port.toml --only lock,design,bench --out $(BUILD)/signoff-bench-port
+bench-top:
+	signoff run signoff/fec_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench-top
+
+# constraints against the placed partition and the synthesized top
+early: early-port early-top
+early-port: $(PORT_PLACED_DEF)
+	signoff run signoff/fec_port.toml --early $(PORT_PLACED_DEF) --out $(BUILD)/signoff-early-port
+early-top: $(BUILD)/synth/fec_top/synth.v
+	signoff run signoff/fec_top.toml --early $(BUILD)/synth/fec_top/synth.v --out $(BUILD)/signoff-early-top
+
+ci: bench early equiv-placed

@@ -1,0 +1,77 @@
+# clocks
+create_clock -name clk_sym -period 5.714 [get_ports clk_sym]
+
+# The top divides clk_sym and delivers all three clocks at one pin arrival, so the divided clocks are
+# declared here with the divider's waveform: both rise with clk_sym at the edge that begins phase 0.
+# Generated clocks would need a path back to clk_sym, which the partition does not hold.
+create_clock -name clk_half -period 11.428 -waveform {0 5.714} [get_ports clk_half]
+create_clock -name clk_qtr -period 22.856 -waveform {0 11.428} [get_ports clk_qtr]
+
+# forwarded uplink clock
+create_generated_clock -name phy_tx_clk -source [get_ports clk_qtr] -master_clock clk_qtr -divide_by 1 [get_ports phy_tx_clk]
+
+set_clock_uncertainty -setup 0.1715 [get_clocks clk_sym]
+set_clock_uncertainty -setup 0.3429 [get_clocks clk_half]
+set_clock_uncertainty -setup 0.6857 [get_clocks {clk_qtr phy_tx_clk}]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan is off in functional mode
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers. The top builds its own trees and the
+# partitions' to one insertion delay, so that arrival is the same at both levels.
+source /opt/signoff/sdc.tcl
+
+# phy receive: the top's 2.3 ns and 0.1 ns for the top's wire to the pin
+set phy_inputs [get_ports {phy_rx_symbol[*] phy_rx_erasure phy_rx_frame}]
+set_input_delay {*}[at_mean_arrival clk_sym] -max 2.4 $phy_inputs
+set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $phy_inputs
+
+# phy uplink: the top's 9.1 ns, widened by 0.1 ns either way for the top's clock and data wires
+set phy_outputs [get_ports {phy_tx_symbol[*] phy_tx_frame}]
+set_output_delay -clock phy_tx_clk -max 9.2 $phy_outputs
+set_output_delay -clock phy_tx_clk -min -0.1 $phy_outputs
+
+# North pins are registered on both sides, and the top keeps 60% of the period because its wires run
+# up to the north edge and along it.
+set north_sym_inputs [get_ports {div_phase[*] rst_sym_n rst_half_n rst_qtr_n}]
+set_input_delay {*}[at_mean_arrival clk_sym] -max 3.429 $north_sym_inputs
+set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $north_sym_inputs
+
+set north_sym_outputs [get_ports {dn_data[*] dn_valid dn_first dn_last dn_error stat_*}]
+set_output_delay {*}[at_mean_arrival clk_sym] -max 3.429 $north_sym_outputs
+set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 $north_sym_outputs
+
+set north_half_inputs [get_ports {up_data[*] up_keep[*] up_last up_valid cfg_*}]
+set_input_delay {*}[at_mean_arrival clk_half] -max 6.857 $north_half_inputs
+set_input_delay {*}[at_mean_arrival clk_half] -min 0.0 $north_half_inputs
+
+set_output_delay {*}[at_mean_arrival clk_half] -max 6.857 [get_ports up_ready]
+set_output_delay {*}[at_mean_arrival clk_half] -min 0.0 [get_ports up_ready]
+
+# test ports
+set_input_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_out[*]}]
+
+# The clk_sym capture registers of clk_half words (the deinterleaver's configuration and capture_* registers,
+# the codeword buffer's capture_symbol_q) load only at the edges that begin phases 0 and 2, a whole clk_half
+# cycle after launch, and hold at the launching edge. The assertions on phase[0] in their load branches
+# guard it.
+set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_clocks clk_sym]
+set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_clocks clk_sym]
+
+# The uplink FIFO's read_pointer_half_q takes the clk_qtr read pointer only at the clk_half edge that begins
+# phase 0, two clk_half cycles after launch. The assertion on first_half at its load guards it.
+set_multicycle_path -setup 2 -end -from [get_clocks clk_qtr] -to [get_clocks clk_half]
+set_multicycle_path -hold 1 -end -from [get_clocks clk_qtr] -to [get_clocks clk_half]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -1,0 +1,67 @@
+# clocks
+create_clock -name clk_sym -period 5.714 [get_ports clk_sym]
+
+# The divided clocks are declared at the clock muxes behind the divider, because a generated clock on
+# the divider register's own output stops the clock tree builder. Both rise with clk_sym at the edge
+# that begins phase 0.
+create_generated_clock -name clk_half -source [get_ports clk_sym] -divide_by 2 [get_pins u_clock_reset.u_half_mux.u_cell/X]
+create_generated_clock -name clk_qtr -source [get_ports clk_sym] -divide_by 4 [get_pins u_clock_reset.u_qtr_mux.u_cell/X]
+
+# forwarded clocks
+create_generated_clock -name host_clk -source [get_pins u_clock_reset.u_half_mux.u_cell/X] -master_clock clk_half \
+  -divide_by 1 -combinational [get_ports host_clk]
+foreach port {0 1 2 3} {
+  create_generated_clock -name phy${port}_tx_clk -source [get_pins u_port${port}/clk_qtr] -master_clock clk_qtr \
+    -divide_by 1 -combinational [get_ports phy${port}_tx_clk]
+}
+
+set_clock_uncertainty -setup 0.1715 [get_clocks clk_sym]
+set_clock_uncertainty -setup 0.3429 [get_clocks {clk_half host_clk}]
+set_clock_uncertainty -setup 0.6857 [get_clocks {clk_qtr phy*_tx_clk}]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan is off, so the clock muxes pass the functional clocks
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# phy receive
+set phy_inputs [get_ports {phy*_rx_symbol[*] phy*_rx_erasure phy*_rx_frame}]
+set_input_delay {*}[at_mean_arrival clk_sym] -max 2.3 $phy_inputs
+set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $phy_inputs
+
+# phy uplink, against each forwarded clock at its pin
+foreach port {0 1 2 3} {
+  set phy_outputs [get_ports [list "phy${port}_tx_symbol\[*\]" phy${port}_tx_frame]]
+  set_output_delay -clock phy${port}_tx_clk -max 9.1 $phy_outputs
+  set_output_delay -clock phy${port}_tx_clk -min 0.0 $phy_outputs
+}
+
+# host streams
+set host_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tdest[*] s_axis_tvalid m_axis_tready}]
+set_input_delay {*}[at_mean_arrival clk_half] -max 5.7 $host_inputs
+set_input_delay {*}[at_mean_arrival clk_half] -min 0.0 $host_inputs
+set host_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tdest[*] m_axis_tuser m_axis_tvalid s_axis_tready}]
+set_output_delay {*}[at_mean_arrival clk_half] -max 5.7 $host_outputs
+set_output_delay {*}[at_mean_arrival clk_half] -min 0.0 $host_outputs
+
+# test ports
+set_input_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_out[*]}]
+
+# The reset pins are asynchronous and reach only the first stages of their synchronizers here. Their
+# delay is bounded to one clk_sym period, and the synchronizer takes the place of a hold check.
+set reset_inputs [get_ports {rst_sym_n rst_half_n rst_qtr_n}]
+set_max_delay 5.714 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
