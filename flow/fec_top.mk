@@ -1,0 +1,71 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_BUILD ?= $(PROJECT_DIR)/build/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PARTITION_VIEWS ?= $(LAYOUT_BUILD)/fec_port/views
+PARTITION_GDS ?= $(LAYOUT_BUILD)/fec_port/results/ihp-sg13g2/fec_port/base/6_final.gds
+PARTITION_DIR = $(abspath $(PARTITION_VIEWS))
+FLOORPLAN_DIR = $(LAYOUT_BUILD)/fec_top/floorplan
+
+export DESIGN_NAME = fec_top
+export DESIGN_NICKNAME = fec_top
+export PLATFORM = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/fec_top/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/build/synth/fec_top/func.sdc
+
+# the partition enters as its abstract, with a timing view for each corner
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PARTITION_DIR)/fec_port.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(abspath $(PARTITION_GDS))
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PARTITION_DIR)/fec_port_slow.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PARTITION_DIR)/fec_port_typ.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PARTITION_DIR)/fec_port_fast.lib
+export CORNERS = slow fast
+
+# floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/top_floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# The placement steps size only for slew and load, so detailed placement ends with a setup repair.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# clock tree
+# The builder makes the top's own trees only. The partitions hang on a trunk of placed buffers, and
+# each tree is then delayed to the partitions' register arrival.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_repair.tcl
+export FLOW_FUNC_SDC ?= $(PROJECT_DIR)/build/synth/fec_top/func.sdc
+export FLOW_SHIFT_SDC ?= $(PROJECT_DIR)/build/synth/fec_top/shift.sdc
+
+# repair
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# routing
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_antennas.tcl
+export ANTENNA_CELL = sg13g2_antennanp
+
+# Decap cells break M1.b next to some cells, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# final
+export GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

@@ -1,0 +1,207 @@
+LAYOUT_EXE = $(if $(ROUTER),$(ROUTER),$(shell command -v openroad))
+LAYOUT_BUILD ?= build/flow
+LAYOUT_CORES ?= 8
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+PORT_NETLIST ?= build/synth/fec_port/synth.v
+PORT_SDC ?= build/synth/fec_port/func.sdc
+PORT_WORK = $(LAYOUT_BUILD)/fec_port
+PORT_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/fec_port/base
+PORT_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+PORT_SLOW_VIEWS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+PORT_TYP_VIEWS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+PORT_FAST_VIEWS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+PORT_ABSTRACT_SDC ?= build/synth/fec_port/abstract.sdc
+
+# A new netlist or SDC sends the flow back to its start, and a hook that changed to its own stage,
+# which ORFS alone would not notice.
+LAYOUT_HOOKS = tracks.tcl:2_1_floorplan fastroute.tcl:2_1_floorplan scan_replace.tcl:2_1_floorplan \
+  scan_stitch.tcl:3_3_place_gp place_repair.tcl:3_5_place_dp cts_prepare.tcl:4_1_cts cts_repair.tcl:4_1_cts \
+  route_prepare.tcl:5_1_grt route_antennas.tcl:5_1_grt detail_antennas.tcl:5_2_route eco.tcl:5_3_fillcell
+LAYOUT_HOOKS_fec_top = top_floorplan.tcl:2_1_floorplan top_cts_prepare.tcl:4_1_cts top_cts_repair.tcl:4_1_cts \
+  top_route_prepare.tcl:5_1_grt
+layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
+  for input in 1_2_yosys.v 1_2_yosys.sdc; do \
+  if [ -f $$results/1_synth.odb ] && [ $$results/$$input -nt $$results/1_synth.odb ]; then rm $$results/1_synth.odb; fi; done; \
+  for hook in $(LAYOUT_HOOKS) $(LAYOUT_HOOKS_$(1)); do \
+  stage=$$results/$${hook\#*:}.odb; \
+  if [ -f $$stage ] && [ $(CURDIR)/flow/$${hook%%:*} -nt $$stage ]; then rm $$stage; fi; done
+
+# ORFS for one level; the netlist and the SDC are copied in, so it never synthesizes
+layout_flow = $(call layout_restart,$(1)) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(LAYOUT_BUILD)/$(1)) \
+  NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
+  SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
+  -o $(abspath $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v) \
+  -o $(abspath $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc)
+
+# The placed database is held to its constraints, macros and supplies, then to the floorplan targets.
+# A constraint that matches nothing is only a warning of the timer, so the log is searched for it.
+layout_check = mkdir -p $(LAYOUT_BUILD)/$(1)/check && \
+  CHECK_DB=$(2) CHECK_SDC=$(3) CHECK_LIBERTY="$(4)" CHECK_DIR=$(LAYOUT_BUILD)/$(1)/check $(if $(6),CHECK_NETLIST=$(6)) \
+  $(LAYOUT_EXE) -exit $(CURDIR)/flow/check_place.tcl > $(LAYOUT_BUILD)/$(1)/check/check.log 2>&1; \
+  status=$$?; grep -E "^check:|STA-0" $(LAYOUT_BUILD)/$(1)/check/check.log; \
+  test $$status -eq 0 && \
+  ! grep -q -E "STA-03(49|5[0-9]|6[0-9])|STA-0471" $(LAYOUT_BUILD)/$(1)/check/check.log && \
+  python3 $(CURDIR)/scripts/check_floorplan.py --design $(1) $(5) \
+    --def $(LAYOUT_BUILD)/$(1)/check/placed.def --config $(CURDIR)/flow/$(1).mk
+
+layout_timing = mkdir -p $(LAYOUT_BUILD)/$(1)/timing && \
+  TIMING_DB=$(2) TIMING_SDC=$(3) TIMING_VIEWS="$(4)" TIMING_DIR=$(LAYOUT_BUILD)/$(1)/timing \
+  $(LAYOUT_EXE) -exit $(CURDIR)/flow/report_timing.tcl > $(LAYOUT_BUILD)/$(1)/timing/timing.log 2>&1 && \
+  cat $(LAYOUT_BUILD)/$(1)/timing/summary.csv
+
+# routed timing, one mode and corner a session as sign-off times them
+layout_routed_timing = mkdir -p $(LAYOUT_BUILD)/$(1)/routed && \
+  TIMING_DB=$(2) TIMING_SDC=$(3) TIMING_VIEWS="$(4)" TIMING_MODE=$(5) TIMING_CORNER=$(6) \
+  TIMING_DIR=$(LAYOUT_BUILD)/$(1)/routed \
+  $(LAYOUT_EXE) -exit -threads $(LAYOUT_CORES) $(CURDIR)/flow/routed_timing.tcl \
+  > $(LAYOUT_BUILD)/$(1)/routed/$(5)_$(6).log 2>&1 && tail -1 $(LAYOUT_BUILD)/$(1)/routed/$(5)_$(6).csv
+
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(2)" IMAGE_DEF=$(3) IMAGE_FILE=$(4) IMAGE_RESOLUTION=$(5) \
+  openroad -exit $(CURDIR)/flow/layout_image.tcl > $(dir $(4))image.log 2>&1
+
+layout_abstract = mkdir -p $(LAYOUT_BUILD)/$(1)/views && \
+  DESIGN_NAME=$(1) ABSTRACT_DB=$(2) ABSTRACT_SDC=$(3) ABSTRACT_CORNER=$(4) ABSTRACT_VIEWS="$(5)" \
+  ABSTRACT_DIR=$(LAYOUT_BUILD)/$(1)/views \
+  $(LAYOUT_EXE) -exit $(CURDIR)/flow/write_abstract.tcl > $(LAYOUT_BUILD)/$(1)/views/$(4).log 2>&1
+
+# partition
+$(PORT_WORK)/floorplan/floorplan.mk: $(PORT_NETLIST) $(CURDIR)/flow/floorplan.py
+	python3 $(CURDIR)/flow/floorplan.py --design fec_port --netlist $(PORT_NETLIST) \
+	  --liberty $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(PORT_LEFS) $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --output $(PORT_WORK)/floorplan
+
+$(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST)
+	mkdir -p $(PORT_RESULTS)
+	cp $< $@
+
+$(PORT_RESULTS)/1_2_yosys.sdc: $(PORT_SDC)
+	mkdir -p $(PORT_RESULTS)
+	cp $< $@
+
+PORT_INPUTS = $(PORT_WORK)/floorplan/floorplan.mk $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: fec_port-floorplan fec_port-place fec_port-detail-place fec_port-timing fec_port-abstract fec_port-image \
+        fec_port-cts fec_port-global-route fec_port-route fec_port-final fec_port-routed-timing
+
+fec_port-floorplan: $(PORT_INPUTS)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/2_floorplan.odb
+
+# what CI runs: through global placement, then the checks; the DEF and netlist go to the early
+# sign-off and the equivalence check
+fec_port-place: $(PORT_WORK)/placed.def
+
+$(PORT_WORK)/placed.def $(PORT_WORK)/placed.v: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(wildcard $(CURDIR)/flow/*.tcl)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/3_3_place_gp.odb
+	$(call layout_check,fec_port,$(PORT_RESULTS)/3_3_place_gp.odb,$(PORT_RESULTS)/1_2_yosys.sdc,$(PORT_SLOW_VIEWS),,$(PORT_WORK)/placed.v)
+	cp $(PORT_WORK)/check/placed.def $(PORT_WORK)/placed.def
+
+fec_port-detail-place: $(PORT_INPUTS)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/3_place.odb
+	$(call layout_check,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/1_2_yosys.sdc,$(PORT_SLOW_VIEWS),--legal)
+
+fec_port-cts: $(PORT_INPUTS)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/4_cts.odb
+
+fec_port-global-route: $(PORT_INPUTS)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/5_1_grt.odb
+
+fec_port-route: $(PORT_INPUTS)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/5_route.odb
+
+fec_port-final: $(PORT_INPUTS)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/6_final.gds
+
+PORT_FINAL_DB = $(PORT_RESULTS)/6_final.odb
+
+fec_port-routed-timing:
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call layout_routed_timing,fec_port,$(PORT_FINAL_DB),constraints/fec_port.$${mode}.sdc,$$(if [ $${corner} = slow ]; then echo $(PORT_SLOW_VIEWS); else echo $(PORT_FAST_VIEWS); fi),$${mode},$${corner}) || exit 1; \
+	done; done
+
+fec_port-timing: fec_port-detail-place
+	$(call layout_timing,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/1_2_yosys.sdc,$(PORT_SLOW_VIEWS))
+
+# views of the placed partition for the top, each corner in a session of its own
+fec_port-abstract: $(PORT_WORK)/views/fec_port.lef
+
+$(PORT_WORK)/views/fec_port.lef: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(PORT_ABSTRACT_SDC) \
+  $(wildcard $(PORT_WORK)/floorplan/*.tcl $(PORT_RESULTS)/3_place.odb)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/3_place.odb
+	$(call layout_abstract,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_ABSTRACT_SDC),slow,$(PORT_SLOW_VIEWS))
+	$(call layout_abstract,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_ABSTRACT_SDC),typ,$(PORT_TYP_VIEWS))
+	$(call layout_abstract,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_ABSTRACT_SDC),fast,$(PORT_FAST_VIEWS))
+
+fec_port-image: fec_port-detail-place
+	$(call layout_image,fec_port,$(PORT_LEFS),$(PORT_WORK)/check/placed.def,$(PORT_WORK)/placed.png,1.5)
+
+# top
+# The partition's views and GDS can be taken from a copy, so that a new partition run does not change
+# a top run under way.
+TOP_NETLIST ?= build/synth/fec_top/synth.v
+TOP_SDC ?= build/synth/fec_top/func.sdc
+TOP_WORK = $(LAYOUT_BUILD)/fec_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/fec_top/base
+PARTITION_VIEWS ?= $(PORT_WORK)/views
+PARTITION_GDS ?= $(PORT_RESULTS)/6_final.gds
+export PARTITION_VIEWS PARTITION_GDS
+TOP_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PARTITION_VIEWS)/fec_port.lef
+TOP_SLOW_VIEWS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PARTITION_VIEWS)/fec_port_slow.lib
+TOP_FAST_VIEWS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/fec_port_fast.lib
+
+$(TOP_WORK)/floorplan/floorplan.mk: $(TOP_NETLIST) $(PARTITION_VIEWS)/fec_port.lef $(CURDIR)/flow/floorplan.py
+	python3 $(CURDIR)/flow/floorplan.py --design fec_top --netlist $(TOP_NETLIST) \
+	  --liberty $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --partition-lef $(PARTITION_VIEWS)/fec_port.lef \
+	  --output $(TOP_WORK)/floorplan
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+
+TOP_INPUTS = $(TOP_WORK)/floorplan/floorplan.mk $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: fec_top-place fec_top-detail-place fec_top-timing fec_top-image fec_top-cts fec_top-global-route \
+        fec_top-route fec_top-final
+
+fec_top-place: $(TOP_INPUTS)
+	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/3_3_place_gp.odb
+	$(call layout_check,fec_top,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_SLOW_VIEWS),--partition-lef $(PARTITION_VIEWS)/fec_port.lef)
+
+fec_top-detail-place: $(TOP_INPUTS)
+	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/3_place.odb
+	$(call layout_check,fec_top,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_SLOW_VIEWS),--legal --partition-lef $(PARTITION_VIEWS)/fec_port.lef)
+
+fec_top-cts: $(TOP_INPUTS)
+	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/4_cts.odb
+
+fec_top-global-route: $(TOP_INPUTS)
+	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/5_1_grt.odb
+
+fec_top-route: $(TOP_INPUTS)
+	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/5_route.odb
+
+fec_top-final: $(TOP_INPUTS)
+	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/6_final.gds
+
+fec_top-timing: fec_top-detail-place
+	$(call layout_timing,fec_top,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_SLOW_VIEWS))
+
+fec_top-image: fec_top-detail-place
+	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_WORK)/check/placed.def,$(TOP_WORK)/placed.png,2)
+
+# the constraints are copied beside each netlist when it is written
+$(PORT_SDC) $(PORT_ABSTRACT_SDC): $(PORT_NETLIST)
+$(TOP_SDC): $(TOP_NETLIST)

@@ -1,0 +1,41 @@
+# antenna diodes at the partitions
+# The partition's abstract carries no antenna values, so a long top wire into one of its inputs, or
+# from one of its outputs to a gate, could break the rule in the merged GDS unseen. A diode goes
+# beside each partition input pin and beside each gate that a partition output drives.
+set block [ord::get_db_block]
+set diodes 0
+proc place_diode { name net x y } {
+  set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ANTENNA_CELL)] $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "fec_port" } {
+    continue
+  }
+  set partition [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { [$iterm isInputSignal] } {
+      place_diode "${partition}_input_diode_$diodes" $net [$box xCenter] [expr { [$box yMax] + 2000 }]
+      incr diodes
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [$load getInst] != $inst && ![[[$load getInst] getMaster] isBlock] } {
+        lassign [[$load getInst] getLocation] x y
+        place_diode "${partition}_load_diode_$diodes" $net $x $y
+        incr diodes
+      }
+    }
+  }
+}
+puts "route: $diodes antenna diodes at the partition pins"
+
+source [file join [file dirname [info script]] route_prepare.tcl]
