@@ -1,6 +1,7 @@
 module config_engine (
   input  logic             clk_half,
   input  logic             rst_n,
+  input  logic             reset_seen,
   input  logic             rst_record_n,
   input  logic             uplink_reset_n,
   input  logic             scan_en,
@@ -83,6 +84,7 @@ module config_engine (
   logic             keep_bad_now;
   logic [7:0]       status_now;
   logic [7:0]       opcode_now;
+  logic [1:0]       length_now;
   logic [15:0]      address_now;
 
   logic             execute_valid;
@@ -183,12 +185,13 @@ module config_engine (
 
   assign opcode_now = header_now[31:24];
   assign address_now = header_now[15:0];
+  assign length_now = (opcode_now == OPCODE_WRITE) ? 2'd2 : 2'd1;
 
   // checks in the order keep, length, opcode, address, read-only
   always_comb begin
     if (keep_bad_now) begin
       status_now = STATUS_KEEP;
-    end else if ((opcode_now == OPCODE_READ && word_count_now != 2'd1) || (opcode_now == OPCODE_WRITE && word_count_now != 2'd2)) begin
+    end else if (word_count_now != length_now) begin
       status_now = STATUS_LENGTH;
     end else if (opcode_now != OPCODE_READ && opcode_now != OPCODE_WRITE) begin
       status_now = STATUS_OPCODE;
@@ -224,11 +227,11 @@ module config_engine (
       end
 
       execute_valid <= config_valid && config_last;
+      execute_write <= config_valid && config_last && (status_now == STATUS_OK) && (opcode_now == OPCODE_WRITE);
       if (config_valid && config_last) begin
         execute_header <= header_now;
         execute_data <= write_data_now;
         execute_status <= status_now;
-        execute_write <= (status_now == STATUS_OK) && (opcode_now == OPCODE_WRITE);
       end
 
       // the answer reads the register after the write has been stored
@@ -293,7 +296,7 @@ module config_engine (
   end
 
   always_ff @(posedge clk_half) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (reserved <= 3'(RESPONSE_DEPTH))
         else $error("config_engine: response reservations out of range");
       assert (!answer_valid || response_fill < 3'(RESPONSE_DEPTH))
@@ -339,7 +342,7 @@ module config_engine (
 
   // the partitions load their status registers only at edges that begin phase 1 or 3
   always_ff @(posedge clk_half) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!phase[0])
         else $error("config_engine: status captured outside phase 0 or 2");
     end

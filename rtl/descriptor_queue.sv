@@ -4,6 +4,7 @@ module descriptor_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             reset_seen,
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -41,10 +42,12 @@ module descriptor_queue #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!push || !(fill == (POINTER_WIDTH + 1)'(DEPTH)) || pop)
-      else $error("descriptor_queue: push into a full queue");
-    assert (!pop || !empty)
-      else $error("descriptor_queue: pop from an empty queue");
+    if (reset_seen && rst_n) begin
+      assert (!push || !(fill == (POINTER_WIDTH + 1)'(DEPTH)) || pop)
+        else $error("descriptor_queue: push into a full queue");
+      assert (!pop || !empty)
+        else $error("descriptor_queue: pop from an empty queue");
+    end
   end
 
   // entry storage

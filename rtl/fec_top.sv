@@ -60,10 +60,14 @@ module fec_top (
   logic              clk_half;
   logic              clk_qtr;
   logic [1:0]        div_phase;
-  logic              rst_sym_int_n;
   logic              rst_half_int_n;
   logic              rst_qtr_int_n;
   logic              rst_host_n;
+  logic [3:0][1:0]   port_div_phase;
+  logic [3:0]        port_rst_sym_n;
+  logic [3:0]        port_rst_half_n;
+  logic [3:0]        port_rst_qtr_n;
+  logic              reset_seen;
 
   logic [3:0][7:0]   dn_data;
   logic [3:0]        dn_valid;
@@ -108,21 +112,25 @@ module fec_top (
 
   // clocks and resets
   clock_reset u_clock_reset (
-    .clk_sym        (clk_sym),
-    .clk_scan       (clk_scan),
-    .scan_mode      (scan_mode),
-    .rst_sym_n      (rst_sym_n),
-    .rst_half_n     (rst_half_n),
-    .rst_qtr_n      (rst_qtr_n),
-    .clk_sym_tree   (clk_sym_tree),
-    .clk_half       (clk_half),
-    .clk_qtr        (clk_qtr),
-    .host_clk       (host_clk),
-    .div_phase      (div_phase),
-    .rst_sym_int_n  (rst_sym_int_n),
-    .rst_half_int_n (rst_half_int_n),
-    .rst_qtr_int_n  (rst_qtr_int_n),
-    .rst_host_n     (rst_host_n)
+    .clk_sym         (clk_sym),
+    .clk_scan        (clk_scan),
+    .scan_mode       (scan_mode),
+    .rst_sym_n       (rst_sym_n),
+    .rst_half_n      (rst_half_n),
+    .rst_qtr_n       (rst_qtr_n),
+    .clk_sym_tree    (clk_sym_tree),
+    .clk_half        (clk_half),
+    .clk_qtr         (clk_qtr),
+    .host_clk        (host_clk),
+    .div_phase       (div_phase),
+    .rst_half_int_n  (rst_half_int_n),
+    .rst_qtr_int_n   (rst_qtr_int_n),
+    .rst_host_n      (rst_host_n),
+    .port_div_phase  (port_div_phase),
+    .port_rst_sym_n  (port_rst_sym_n),
+    .port_rst_half_n (port_rst_half_n),
+    .port_rst_qtr_n  (port_rst_qtr_n),
+    .reset_seen      (reset_seen)
   );
 
   // phy pins by port
@@ -151,10 +159,10 @@ module fec_top (
     .clk_sym            (clk_sym_tree),
     .clk_half           (clk_half),
     .clk_qtr            (clk_qtr),
-    .rst_sym_n          (rst_sym_int_n),
-    .rst_half_n         (rst_half_int_n),
-    .rst_qtr_n          (rst_qtr_int_n),
-    .div_phase          (div_phase),
+    .rst_sym_n          (port_rst_sym_n[0]),
+    .rst_half_n         (port_rst_half_n[0]),
+    .rst_qtr_n          (port_rst_qtr_n[0]),
+    .div_phase          (port_div_phase[0]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
@@ -189,10 +197,10 @@ module fec_top (
     .clk_sym            (clk_sym_tree),
     .clk_half           (clk_half),
     .clk_qtr            (clk_qtr),
-    .rst_sym_n          (rst_sym_int_n),
-    .rst_half_n         (rst_half_int_n),
-    .rst_qtr_n          (rst_qtr_int_n),
-    .div_phase          (div_phase),
+    .rst_sym_n          (port_rst_sym_n[1]),
+    .rst_half_n         (port_rst_half_n[1]),
+    .rst_qtr_n          (port_rst_qtr_n[1]),
+    .div_phase          (port_div_phase[1]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
@@ -227,10 +235,10 @@ module fec_top (
     .clk_sym            (clk_sym_tree),
     .clk_half           (clk_half),
     .clk_qtr            (clk_qtr),
-    .rst_sym_n          (rst_sym_int_n),
-    .rst_half_n         (rst_half_int_n),
-    .rst_qtr_n          (rst_qtr_int_n),
-    .div_phase          (div_phase),
+    .rst_sym_n          (port_rst_sym_n[2]),
+    .rst_half_n         (port_rst_half_n[2]),
+    .rst_qtr_n          (port_rst_qtr_n[2]),
+    .div_phase          (port_div_phase[2]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
@@ -265,10 +273,10 @@ module fec_top (
     .clk_sym            (clk_sym_tree),
     .clk_half           (clk_half),
     .clk_qtr            (clk_qtr),
-    .rst_sym_n          (rst_sym_int_n),
-    .rst_half_n         (rst_half_int_n),
-    .rst_qtr_n          (rst_qtr_int_n),
-    .div_phase          (div_phase),
+    .rst_sym_n          (port_rst_sym_n[3]),
+    .rst_half_n         (port_rst_half_n[3]),
+    .rst_qtr_n          (port_rst_qtr_n[3]),
+    .div_phase          (port_div_phase[3]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
@@ -305,6 +313,7 @@ module fec_top (
       .clk_sym    (clk_sym_tree),
       .clk_half   (clk_half),
       .rst_n      (rst_half_int_n),
+      .reset_seen (reset_seen),
       .scan_en    (scan_en),
       .phase      (div_phase),
       .dn_data    (dn_data[port]),
@@ -327,6 +336,7 @@ module fec_top (
   output_arbiter u_arbiter (
     .clk_half      (clk_half),
     .rst_n         (rst_half_int_n),
+    .reset_seen    (reset_seen),
     .rst_record_n  (rst_host_n),
     .scan_en       (scan_en),
     .source_valid  (source_valid),
@@ -348,6 +358,7 @@ module fec_top (
   config_engine u_config (
     .clk_half           (clk_half),
     .rst_n              (rst_half_int_n),
+    .reset_seen         (reset_seen),
     .rst_record_n       (rst_host_n),
     .uplink_reset_n     (rst_qtr_int_n),
     .scan_en            (scan_en),

@@ -1,6 +1,7 @@
 module output_arbiter (
   input  logic             clk_half,
   input  logic             rst_n,
+  input  logic             reset_seen,
   input  logic             rst_record_n,
   input  logic             scan_en,
   input  logic [4:0]       source_valid,
@@ -184,7 +185,7 @@ module output_arbiter (
   end
 
   always_ff @(posedge clk_half) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(load_skid && skid_valid))
         else $error("output_arbiter: skid register overwritten");
       assert ((source_grant & (source_grant - 5'd1)) == 5'd0)

@@ -2,6 +2,7 @@ module port_buffer (
   input  logic         clk_sym,
   input  logic         clk_half,
   input  logic         rst_n,
+  input  logic         reset_seen,
   input  logic         scan_en,
   input  logic [1:0]   phase,
   input  logic [7:0]   dn_data,
@@ -159,7 +160,7 @@ module port_buffer (
   end
 
   always_ff @(posedge clk_sym) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!pair_load || phase == 2'd0 || phase == 2'd2)
         else $error("port_buffer: pair register loaded at an edge that begins phase 0 or 2");
     end
@@ -175,7 +176,7 @@ module port_buffer (
   end
 
   always_ff @(posedge clk_half) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!phase[0])
         else $error("port_buffer: clk_half edge outside phase 0 or 2");
     end
@@ -197,7 +198,6 @@ module port_buffer (
     slot_t slot;
     logic  close_now;
     logic  close_user;
-    logic  close_is_cut;
     logic  full_now;
     logic  space_free;
 
@@ -223,15 +223,12 @@ module port_buffer (
       slot = captured[index];
       close_now = 1'b0;
       close_user = 1'b0;
-      close_is_cut = 1'b0;
       full_now = 1'b0;
 
       // a first byte or an abort marker cuts the open packet
       if (work_open && (slot.first || (!slot.valid && slot.last))) begin
         close_now = 1'b1;
         close_user = 1'b1;
-        close_is_cut = 1'b1;
-        drop_events = drop_events + 2'd1;
       end
 
       // middle and last bytes
@@ -269,7 +266,7 @@ module port_buffer (
         end else begin
           work_used = work_used - 5'd1;
         end
-        if (work_count != 5'd0 && !space_free && !close_is_cut) begin
+        if (work_count != 5'd0 && !space_free) begin
           drop_events = drop_events + 2'd1;
         end
         work_open = 1'b0;
@@ -377,7 +374,7 @@ module port_buffer (
   end
 
   always_ff @(posedge clk_half) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (closed_after_pop + 3'(push_count) <= 3'(CLOSED_DEPTH))
         else $error("port_buffer: closed beat queue overflow");
       assert (descriptors_used <= 5'(DESCRIPTOR_COUNT))
@@ -445,14 +442,15 @@ module port_buffer (
     .WIDTH ($bits(descriptor_t)),
     .DEPTH (DESCRIPTOR_COUNT)
   ) u_descriptors (
-    .clk       (clk_half),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (closed_descriptor),
-    .push_data (descriptor_new),
-    .pop       (descriptor_pop),
-    .empty     (descriptor_empty),
-    .head_data (descriptor_head)
+    .clk        (clk_half),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen),
+    .scan_en    (scan_en),
+    .push       (closed_descriptor),
+    .push_data  (descriptor_new),
+    .pop        (descriptor_pop),
+    .empty      (descriptor_empty),
+    .head_data  (descriptor_head)
   );
 
   // read scheduling, writes first
@@ -515,7 +513,7 @@ module port_buffer (
   end
 
   always_ff @(posedge clk_half) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (sram_beats <= 9'(SRAM_BEATS))
         else $error("port_buffer: sram overfilled");
       assert (!(closed_bypass && !queue_empty))
