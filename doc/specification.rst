@@ -972,7 +972,7 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - discarded
      - taken, HUNT, a marker here gives lock
    * - m_axis_*
-     - tvalid low, all 0
+     - tvalid low, tkeep, tlast, tdest and tuser 0, tdata undefined
      - the next beat of each TDEST whose packet was open is a null beat
    * - s_axis_tready
      - low
@@ -1006,7 +1006,7 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - discarded
      - taken, HUNT, a marker here gives lock
    * - m_axis_*
-     - tvalid low, all 0
+     - tvalid low, tkeep, tlast, tdest and tuser 0, tdata undefined
      - no packet open, tvalid low until a response or a delivered packet
    * - s_axis_tready
      - low

@@ -130,12 +130,24 @@ module output_arbiter (
   always_ff @(posedge output_clock) begin
     if (skid_to_output) begin
       m_axis_tdata <= skid_data;
+    end else begin
+      m_axis_tdata <= load_data;
+    end
+  end
+
+  // the qualifiers are reset so that no control output is unknown before the first beat
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tdest <= '0;
+      m_axis_tuser <= 1'b0;
+    end else if (skid_to_output) begin
       m_axis_tkeep <= skid_keep;
       m_axis_tlast <= skid_last;
       m_axis_tdest <= skid_dest;
       m_axis_tuser <= skid_user;
     end else begin
-      m_axis_tdata <= load_data;
       m_axis_tkeep <= load_keep;
       m_axis_tlast <= load_last;
       m_axis_tdest <= load_dest;
