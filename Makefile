@@ -13,6 +13,7 @@ PORT_VIEW_LEF ?= $(BUILD)/flow/fec_port/views/fec_port.lef
 all: synth
 
 include tools/tools.mk
+include scripts/checks.mk
 # The layout flow reads the level configurations in flow/ itself, so only its make files come in here.
 -include $(filter-out flow/fec_port.mk flow/fec_top.mk,$(wildcard flow/*.mk))
 

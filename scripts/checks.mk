@@ -1,0 +1,137 @@
+CHECKS = $(BUILD)/checks
+TIMER ?= openroad
+FLAT_TIMER ?= sta
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# views by corner, with the kit's fast SRAM views at -55 C
+CELL_VIEW_slow = slow_1p08V_125C
+CELL_VIEW_fast = fast_1p32V_m40C
+SRAM_VIEW_slow = slow_1p08V_125C
+SRAM_VIEW_fast = fast_1p32V_m55C
+cell_view = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CELL_VIEW_$(1)).lib
+sram_view = $(CHECK_SRAMS)/lib/RM_IHPSG13_$(2)_$(SRAM_VIEW_$(1)).lib
+SRAM_2P = 2P_512x32_c2_bm_bist
+SRAM_1P = 1P_256x64_c2_bm_bist
+
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECK_SRAMS)/lef/RM_IHPSG13_$(SRAM_2P).lef $(CHECK_SRAMS)/lef/RM_IHPSG13_$(SRAM_1P).lef
+
+# Layouts under check. The defaults are the placed levels; after the clock tree set CLOCK_TREE = 1 and
+# point these at the later DEFs and netlists, and after routing give each corner's SPEF. The checks
+# take the layouts as they are and never start the flow, so a missing one fails the check.
+TOP_PLACED_DEF ?= $(BUILD)/flow/fec_top/check/placed.def
+PORT_VIEWS ?= $(dir $(PORT_VIEW_LEF))
+TOP_PLACED_NETLIST ?= $(CHECKS)/fec_top/placed.v
+PORT_CHECK_DEF ?= $(PORT_PLACED_DEF)
+TOP_CHECK_DEF ?= $(TOP_PLACED_DEF)
+PORT_CHECK_NETLIST ?= $(PORT_PLACED_NETLIST)
+TOP_CHECK_NETLIST ?= $(TOP_PLACED_NETLIST)
+CLOCK_TREE ?= 0
+PORT_SPEF_slow ?=
+PORT_SPEF_fast ?=
+TOP_SPEF_slow ?=
+TOP_SPEF_fast ?=
+flat_spef = $(strip $(if $(PORT_SPEF_$(1)),$(foreach port,0 1 2 3,u_port$(port)=$(PORT_SPEF_$(1)))) $(TOP_SPEF_$(1)))
+
+PORT_INSERTION_LIMIT = 2.7
+TOP_INSERTION_LIMIT = 5.1
+ROOT_REGISTERS = u_clock_reset.divider* u_clock_reset.u_sym_sync.*
+CHECK_TIME_LIMIT = 1800
+
+.PHONY: checks check-cases floorplan-measure clock-report clock-report-port clock-report-top clock-report-flat \
+        flat-timing
+
+checks: x-check scan-shift floorplan-measure clock-report flat-timing
+
+# netlist of the placed top with its chains, for the scan and flat checks
+$(CHECKS)/fec_top/placed.v: $(TOP_PLACED_DEF)
+	mkdir -p $(@D)
+	NETLIST_LEF="$(CHECK_LEFS) $(PORT_VIEW_LEF)" NETLIST_DEF=$(TOP_PLACED_DEF) NETLIST_OUT=$@ \
+	  timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# channels between the partitions
+floorplan-measure:
+	python3 scripts/measure_floorplan.py --def $(TOP_CHECK_DEF) --partition-lef $(PORT_VIEW_LEF)
+
+# clock trees, one session a corner
+clock-report: clock-report-port clock-report-top clock-report-flat
+clock-report-port: clock-report-port-slow clock-report-port-fast
+clock-report-top: clock-report-top-slow clock-report-top-fast
+clock-report-flat: clock-report-flat-slow clock-report-flat-fast
+
+# A level is read from its DEF, or flat from the netlists of both levels. The flat reads go to sta,
+# because openroad's hierarchical link left about 170 more drivers of the same SPEF without wires.
+define clock_run
+	mkdir -p $(CHECKS)/clock/$(1)
+	rm -f $(CHECKS)/clock/$(1)/$(2).txt
+	$(3) LAYOUT_SDC=constraints/$(strip $(4)).func.sdc LAYOUT_TREE=$(CLOCK_TREE) \
+	CLOCK_CORNER=$(2) CLOCK_INSERTION_LIMIT=$(strip $(5)) CLOCK_ROOT_REGISTERS="$(ROOT_REGISTERS)" CLOCK_REPORT=$(CHECKS)/clock/$(1)/$(2).txt \
+	  timeout $(CHECK_TIME_LIMIT) $(if $(filter flat,$(1)),$(FLAT_TIMER),$(TIMER)) -exit -threads 4 scripts/clock_report.tcl \
+	  > $(CHECKS)/clock/$(1)/$(2).log 2>&1; \
+	  status=$$?; cat $(CHECKS)/clock/$(1)/$(2).txt 2>/dev/null || tail -20 $(CHECKS)/clock/$(1)/$(2).log; exit $$status
+endef
+
+clock-report-port-%:
+	$(call clock_run,fec_port,$*,LAYOUT_TOP=fec_port LAYOUT_DEF=$(PORT_CHECK_DEF) LAYOUT_LEF="$(CHECK_LEFS)" \
+	  LAYOUT_SPEF="$(PORT_SPEF_$*)" \
+	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_2P))",fec_port,$(PORT_INSERTION_LIMIT))
+
+clock-report-top-%:
+	$(call clock_run,fec_top,$*,LAYOUT_TOP=fec_top LAYOUT_DEF=$(TOP_CHECK_DEF) LAYOUT_LEF="$(CHECK_LEFS) $(PORT_VIEW_LEF)" \
+	  LAYOUT_SPEF="$(TOP_SPEF_$*)" \
+	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$*.lib",\
+	  fec_top,$(TOP_INSERTION_LIMIT))
+
+clock-report-flat-%: $(filter $(CHECKS)/%,$(TOP_CHECK_NETLIST))
+	$(call clock_run,flat,$*,LAYOUT_TOP=fec_top LAYOUT_NETLIST="$(PORT_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" \
+	  LAYOUT_LEF="$(CHECK_LEFS)" \
+	  LAYOUT_SPEF="$(call flat_spef,$*)" \
+	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_2P)) $(call sram_view,$*,$(SRAM_1P))",\
+	  fec_top,$(TOP_INSERTION_LIMIT))
+
+# setup and hold of the whole block, each partition's parasitics under its instance
+flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
+
+define flat_timing_run
+	mkdir -p $(CHECKS)/flat
+	rm -f $(CHECKS)/flat/$(1)_$(2).txt
+	LAYOUT_TOP=fec_top LAYOUT_NETLIST="$(PORT_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" LAYOUT_LEF="$(CHECK_LEFS)" \
+	LAYOUT_LIBERTY="$(call cell_view,$(2)) $(call sram_view,$(2),$(SRAM_2P)) $(call sram_view,$(2),$(SRAM_1P))" \
+	LAYOUT_SPEF="$(call flat_spef,$(2))" LAYOUT_SDC=constraints/fec_top.$(1).sdc LAYOUT_TREE=$(CLOCK_TREE) \
+	TIMING_CORNER=$(2) TIMING_MODE=$(1) TIMING_REPORT=$(CHECKS)/flat/$(1)_$(2).txt \
+	  timeout $(CHECK_TIME_LIMIT) $(FLAT_TIMER) -exit -threads 4 scripts/flat_timing.tcl > $(CHECKS)/flat/$(1)_$(2).log 2>&1; \
+	  status=$$?; sed -n '1,/^flat timing:/p' $(CHECKS)/flat/$(1)_$(2).txt 2>/dev/null || \
+	  tail -20 $(CHECKS)/flat/$(1)_$(2).log; exit $$status
+endef
+
+flat-timing-func-%: $(filter $(CHECKS)/%,$(TOP_CHECK_NETLIST))
+	$(call flat_timing_run,func,$*)
+
+flat-timing-shift-%: $(filter $(CHECKS)/%,$(TOP_CHECK_NETLIST))
+	$(call flat_timing_run,shift,$*)
+
+# Each check must fail on its bad input in tests/cases with the lines of its .expected file.
+expect_failure = if $(1) > $(strip $(2)) 2>&1; then echo "$(strip $(3)): passed a bad input"; exit 1; fi; \
+  while IFS= read -r line; do \
+    grep -qF -- "$$line" $(strip $(2)) || { echo "$(strip $(3)): no line '$$line' in $(strip $(2))"; exit 1; }; \
+  done < $(strip $(4)); echo "$(strip $(3)): failed as expected"
+
+check-cases: x-check-case scan-shift-case
+	mkdir -p $(CHECKS)/cases
+	$(call expect_failure,python3 scripts/measure_floorplan.py --def tests/cases/measure_floorplan/overlap.def \
+	  --partition-lef tests/cases/measure_floorplan/fec_port.lef,$(CHECKS)/cases/measure_floorplan.log,\
+	  floorplan measure,tests/cases/measure_floorplan/overlap.expected)
+	$(call expect_failure,LAYOUT_TOP=clock_case LAYOUT_NETLIST=tests/cases/clock_report/skewed.v \
+	  LAYOUT_LEF="$(CHECK_LEFS)" LAYOUT_LIBERTY="$(call cell_view,slow)" LAYOUT_SDC=tests/cases/clock_report/skewed.sdc \
+	  CLOCK_CORNER=slow CLOCK_REPORT=$(CHECKS)/cases/clock_report.txt \
+	  timeout 300 $(TIMER) -exit scripts/clock_report.tcl,$(CHECKS)/cases/clock_report.log,\
+	  clock report,tests/cases/clock_report/skewed.expected)
+	$(call expect_failure,LAYOUT_TOP=flat_case LAYOUT_NETLIST=tests/cases/flat_timing/loaded.v \
+	  LAYOUT_LEF="$(CHECK_LEFS)" LAYOUT_LIBERTY="$(call cell_view,slow)" LAYOUT_SDC=tests/cases/flat_timing/loaded.sdc \
+	  LAYOUT_SPEF=u_block=tests/cases/flat_timing/block.spef TIMING_CORNER=slow TIMING_MODE=func \
+	  TIMING_REPORT=$(CHECKS)/cases/flat_timing.txt timeout 300 $(FLAT_TIMER) -exit scripts/flat_timing.tcl,\
+	  $(CHECKS)/cases/flat_timing.log,flat timing,tests/cases/flat_timing/loaded.expected)
+
+# the simulation checks, after the layouts they read are named above
+include tools/checks.mk

@@ -1,0 +1,5 @@
+create_clock -name clk_sym -period 5.714 [get_ports clk_sym]
+create_clock -name clk_half -period 11.428 -waveform {0 5.714} [get_ports clk_half]
+create_clock -name clk_qtr -period 22.856 -waveform {0 11.428} [get_ports clk_qtr]
+set_input_delay -clock clk_sym 0 [get_ports {rst_n data_in}]
+set_output_delay -clock clk_qtr 0 [get_ports data_out]
