@@ -4,11 +4,18 @@ Karlskrona-FEC design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step. Each finding below was worked
 against the plan and confirmed, and the plan was then fixed. Findings R1 to R13
-come from the first review and S1 to S6 from a second one. The Karlskrona-FEC
-specification and interface describe the design with all fixes in place.
+come from the first review and S1 to S6 from a second one. Finding I1 was found
+in the early sign-off and the first placements of the top, not in a review. The
+Karlskrona-FEC specification and interface describe the design with all fixes
+in place.
 
-Bench runs are named as ``fec_top_tb +test=NAME`` and ``fec_port_tb +test=NAME``.
-RTL assertions are named by module, and sign-off checks by their group.
+Bench runs are named as ``fec_top_tb +test=NAME`` and ``fec_port_tb +test=NAME``,
+RTL assertions by module, sign-off checks by name (for example slack, gatesim,
+crossings) and the project's own checks by make target (for example
+flat-timing, clock-report). Every bench run named below passes on the RTL, and
+the testbench's pending list is empty. No level has been taken through sign-off
+yet, so every sign-off check below is still to run, and a finding that rests on
+a check not yet built is marked open.
 
 .. list-table:: First review
    :header-rows: 1
@@ -34,19 +41,23 @@ RTL assertions are named by module, and sign-off checks by their group.
        rising edge gave a high phase of 0.03 to 0.33 ns, below the SRAM's
        0.4 ns minimum pulse.
      - serious
-     - The divider is cleared synchronously once all domains are in reset, and
-       holds phase 3 with both divided clocks low.
-     - fec_top_tb +test=reset_sym (divider pulse widths), sign-off slack
-       (pulse width)
+     - The divider is cleared synchronously. It stops only when it enters
+       phase 3 by itself, with all domains entering reset at that edge, and
+       holds phase 3 with both divided clocks low. Phase 3 is forced only when
+       a request has waited a whole clk_qtr cycle, which only an unknown or
+       upset state can cause.
+     - pulse-width checks of the forwarded clocks in every fec_top_tb run,
+       with rst_sym_n in fec_top_tb +test=reset_sym, pulse-width assertions in
+       clock_reset, sign-off slack (pulse width)
    * - R3
      - rst_half_n asserted asynchronously in uplink traffic dropped up_valid at
        an arbitrary moment, sampled by the clk_qtr FIFO outside any timed path.
      - serious
      - Every reset is synchronized on assertion and release and changes only at
        an edge that begins phase 3, where no divided clock rises.
-     - crossing assertions in fec_top_tb +test=reset_sym,
-       fec_top_tb +test=reset_half and fec_top_tb +test=reset_qtr, sign-off
-       slack (recovery, removal)
+     - reset-phase assertions in clock_reset and crossing assertions, in
+       fec_top_tb +test=reset_sym, fec_top_tb +test=reset_half and
+       fec_top_tb +test=reset_qtr, sign-off slack (recovery, removal)
    * - R4
      - rst_half_n held for 4 clk_half cycles in mid-codeword stopped the
        deinterleaver and SRAM C while the decoder ran on, and 8 stale symbols
@@ -72,28 +83,35 @@ RTL assertions are named by module, and sign-off checks by their group.
      - serious
      - A port with an empty queue bypasses its SRAMs, a beat ages out only then,
        and AGE_MAX is 10 less the bypass depth.
-     - fec_top_tb +test=latency_age, fec_top_tb +test=workload
+     - fec_top_tb +test=latency_age, fec_top_tb +test=workload (largest top
+       latency 9.5 clk_half cycles)
    * - R7
      - A 20-byte packet buffered under back-pressure left its 4-byte last beat
        with no stored tkeep, tlast or tuser.
      - moderate
      - Only a packet's last beat is partial in the SRAMs, and a 16-entry
        packet-end descriptor queue a port holds its byte count and flags.
-     - fec_top_tb +test=backpressure, sign-off size
+     - fec_top_tb +test=backpressure, sign-off size (31,137 cells at first
+       synthesis, against the check's bar of 42,000)
    * - R8
      - From PE_COUNT 10 to 16 an iteration still takes 4 cycles, so raising the
        parameter to reach the cell estimate only adds idle elements.
      - moderate
      - PE_COUNT is 9 or 17, set once from the first synthesis, and the
        discrepancy path must meet timing at both values.
-     - first synthesis at both values in the runs table, sign-off slack (setup)
+     - ``make count`` (23,404 cells at 9, 27,379 at 17), the placed partition at
+       PE_COUNT 9 in port_trial_1.rst (``u_key_equation.delta[3]``, +0.28 ns),
+       sign-off slack (setup). PE_COUNT 17 was not placed, and its count has
+       no run record of its own.
    * - R9
      - The partitions' gearbox registers load in a phase that only the divider
        knew, and sampling clk_half with a clk_sym register cannot meet setup and
        hold within 0.5 ns of skew.
      - moderate
-     - div_phase[1:0] goes from the divider to each partition on clk_sym.
-     - crossing assertions inside fec_port, in all runs of both benches
+     - div_phase[1:0] goes to each partition on clk_sym, from the partition's
+       own copy of the divider's phase register (I1).
+     - crossing assertions in port_deinterleaver, codeword_buffer, rs_forney,
+       uplink_encoder and uplink_fifo, in all runs of both benches
    * - R10
      - The errata evaluator needs 136 products, 16 cycles at PE_COUNT 9, where
        the latency table had 8.
@@ -142,7 +160,8 @@ RTL assertions are named by module, and sign-off checks by their group.
        and their assertions check that capture phase. A fast-side source
        launches one clk_sym cycle before the slow edge.
      - crossing assertions in all runs of both benches, sign-off crossings,
-       sign-off slack (setup, hold)
+       sign-off slack (setup, hold), ``make clock-report`` (clk_sym against
+       each divided clock at crossing registers, on the built trees)
    * - S2
      - After power-up codeword 13 takes 32 entries of unwritten SRAM on branches
        0 and 1, and in 14% of cases exactly 16 of them are erased, so wrong data
@@ -185,8 +204,33 @@ RTL assertions are named by module, and sign-off checks by their group.
        registers were clocked at 7.1 ns, missing hold on m_axis by about
        1.4 ns at chip integration.
      - serious
-     - host_clk is taken at the divider root, and its pin latency is 5.1 ns
-       less an assumed 1.5 ns bridge tree at the slow corner, and 2.3 ns less
-       0.7 ns at the fast corner, measured at both.
-     - sign-off sdc (port budgets), sign-off clocks, and the host_clk latency
-       measurement at both corners
+     - host_clk is taken at the clk_half mux ahead of the tree, and delay cells
+       in the top's clock tree step set its pin latency to the mean clk_half
+       arrival less an assumed bridge tree of 1.5 ns at the slow corner. The
+       fast corner assumes 0.7 ns.
+     - sign-off sdc (port budgets), sign-off clocks. Open: no check measures
+       the host_clk pin latency at both corners yet, and the top has no built
+       tree.
+
+.. list-table:: Found in implementation
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - One register at the clock unit drove rst_half_int_n to four
+       partitions spread over 5 mm, and the partitions' reset trees had to
+       meet recovery within the same clk_sym cycle, with 60% of it for the
+       top. The first placed top missed by 0.25 ns at ``u_port2/rst_half_n``,
+       and setup repair left 0.48 ns (top_trial_1.rst).
+     - moderate
+     - Each partition gets its own copy of the phase and reset registers,
+       free to be placed beside its pins, and the top's logic a fifth copy.
+       The copies run the divider's state machine from the same synchronized
+       pins.
+     - sign-off slack (recovery, removal) at both levels, ``make flat-timing``.
+       Open: no netlist with the copies has been placed yet.

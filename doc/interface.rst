@@ -437,6 +437,10 @@ later beats is ignored. A packet ends with the beat that has TLAST.
      - discarded, counted once in TDEST_INVALID
      - high
 
+The block takes at most one word every other clk_half cycle, because
+``s_axis_tready`` comes from a register and is low in the cycle after each
+transfer.
+
 In a port packet the bytes whose TKEEP bit is set are sent in order, byte 0 of a
 word first. Null bytes (TKEEP bit 0) are skipped anywhere in a packet. A packet
 with fewer than 2 or more than 1024 bytes counts in the port's UP_MALFORMED. The
@@ -497,20 +501,24 @@ Partition uplink interface (up_*)
 A word is transferred at a clk_half edge at which ``up_valid`` and ``up_ready`` are
 both 1. ``up_keep`` bit i marks byte i valid, and ``up_last`` marks a packet's last
 word. The first word after ``up_last``, and the first word after a reset, begins
-a packet. ``up_ready`` is 0 while any of the three resets holds the FIFO and
-framer, and while the FIFO is full.
+a packet. The FIFO holds 8 words and takes at most one a clk_qtr cycle.
+``up_ready`` is 1 only in the clk_half cycle that begins with phase 0 and ends at
+the phase-2 edge, and only while the FIFO has room. It is 0 while any of the
+three resets holds the FIFO and framer. A word with ``up_keep`` 0 is accepted,
+and it is stored only when it has ``up_last``.
 
 
 Status interface (stat_*)
 -------------------------
 
-Each good codeword, failed or not, gives one report after its list is complete and
-before the next codeword's is. ``stat_valid`` is 1 for two clk_sym cycles,
+Each good codeword, failed or not, gives one report after its list is complete
+and before the next codeword's is. ``stat_valid`` is 1 for two clk_sym cycles,
 loaded at an edge that begins phase 1 or 3, and the fields hold for those two
-cycles. ``stat_corrected`` is the number of non-zero error values (0 when the
-codeword failed), ``stat_erasures`` is the erasure count saturated at 31, and
-``stat_failed`` is 1 for a failed codeword. ``stat_resync`` is 1 for two cycles,
-loaded the same way, once for each resync. The top counts each report once.
+cycles. ``stat_corrected`` is the number of non-zero error values over all 256
+positions, check symbols included (0 when the codeword failed),
+``stat_erasures`` is the erasure count saturated at 31, and ``stat_failed`` is 1
+for a failed codeword. ``stat_resync`` is 1 for two cycles, loaded the same way,
+once for each resync. The top counts each report once.
 
 
 Configuration inputs and div_phase
@@ -598,7 +606,7 @@ response carries the value then stored.
    * - DROPPED
      - 1
      - a downlink packet cut by a full buffer, or dropped whole for want of
-       space or a descriptor
+       space or a descriptor. A packet cut by the delineator is not counted
    * - UP_DISCARDED
      - 1
      - an uplink packet to this port whose rest is discarded after rst_sym_n or
@@ -680,7 +688,8 @@ Where requests meet
      - its beats wait during the reset, and after the release its remaining
        beats are discarded up to TLAST and counted once in that port's
        UP_DISCARDED. Words of it already in the FIFO are cleared with the
-       FIFO. Packets to TDEST 4 to 7 are not affected.
+       FIFO. s_axis_tready is low for every TDEST during the reset, so packets
+       to TDEST 4 to 7 wait and are otherwise not affected.
    * - rst_sym_n in the middle of an output packet
      - after the release, the next beat of that TDEST is a null beat. The order
        of the null beats of different TDEST is free.

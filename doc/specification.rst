@@ -10,7 +10,8 @@ chip's CSI-2 bridge and runs at 175 MHz. Each link has its own receive and uplin
 path in one port partition, ``fec_port``, which is hardened once and placed four
 times in the top level ``fec_top`` as ``u_port0`` to ``u_port3``. The top owns the
 clock divider, the packet buffers, the output arbiter and the configuration
-engine. The block holds about 86,000 cells and 20 SRAMs as placed.
+engine. The first synthesis gave about 125,000 cells and 20 SRAMs, against a
+plan of 86,000 cells (section Sizing).
 
 
 Data flow
@@ -103,8 +104,9 @@ A port receives 175 Msymbol/s, of which 240 in 256 symbols are data. It
 delivers at most 1.875 bytes per clk_half cycle, and four ports give 7.5 bytes
 per clk_half cycle against 16 at the output. The output is therefore at most 47%
 loaded by received data. On the uplink a PHY takes 240 bytes in 256 clk_qtr
-cycles, which is 0.47 bytes per clk_half cycle, while the host can offer 4.
-Back-pressure on the uplink stream is therefore the normal case.
+cycles, which is 0.47 bytes per clk_half cycle, while the top accepts a host
+word of 4 bytes every other clk_half cycle. Back-pressure on the uplink stream
+is therefore the normal case.
 
 
 Code
@@ -329,13 +331,18 @@ full before its first byte leaves.
 5. Forney. ``rs_forney`` computes the error value at each root as
    Omega(X_k^-1) / Lambda_odd(X_k^-1), where Lambda_odd holds the odd-power
    terms of Lambda. This form holds because the first root of g(x) is alpha^0.
-   The positions and values go into a list of up to 16 entries in increasing
-   position, with the root count.
+   The roots at data positions (0 to 239) go into a list of up to 16 entries
+   in increasing position, with their error values.
 
-A codeword fails when f > 16, when 2L - f > 16, or when the root count differs
-from L. The codeword buffer then passes it uncorrected, with ``dn_error`` on every
-byte. Otherwise each data symbol whose position is in the list is XORed with the
-value from the list on its way out.
+Check symbols are never corrected, so a root at positions 240 to 255 takes no
+list entry. It still counts in the root count, and a non-zero error value there
+still counts in ``stat_corrected``. The values of the last positions could not
+be ready when the list is handed over, which is the reason for the rule.
+
+A codeword fails when f > 16, when 2L - f > 16, or when the root count over all
+256 positions differs from L. The codeword buffer then passes it uncorrected,
+with ``dn_error`` on every byte. Otherwise each data symbol whose position is in
+the list is XORed with the value from the list on its way out.
 
 Codewords follow back to back, one in 256 cycles, and the syndromes, the key
 equation, the Chien search and the read-out each work on a different codeword.
@@ -343,8 +350,8 @@ Each unit holds its results until its next completion, with double-buffered
 coefficient registers between the stages. The correction of data symbol 239 ends
 before the next list is complete, which makes one copy of the list enough at the
 output. SRAM C is written with each received symbol, two a word, as a circular
-buffer, and is read at a fixed lag. It holds about 630 symbols at a time, 315 of
-its 512 words.
+buffer, and is read at a fixed lag of 260 + 20 x ceil(17 / PE_COUNT) words. That
+is 300 of its 512 words (600 symbols) at PE_COUNT 9 and 280 at 17.
 
 The iteration of the key equation takes 2 x ceil(17 / PE_COUNT) clk_sym cycles,
 because Lambda has up to 17 coefficients and each fold of PE_COUNT coefficients
@@ -375,6 +382,7 @@ PE_COUNT is therefore 9 or 17. The discrepancy path is one GF multiply feeding a
 sum of PE_COUNT products in one cycle, and must meet 5.714 ns at the slow corner
 at both values without further pipeline stages, because the iteration bound and
 the fixed latency leave no room for one. The GF multiplier is a balanced XOR tree.
+PE_COUNT is set to 9 from the first synthesis (section Sizing).
 
 
 Decoder schedule
@@ -489,14 +497,21 @@ without bytes.
 Uplink path
 -----------
 
-``uplink_encoder`` writes the ``up_*`` words into a FIFO on clk_half and reads them
-on clk_qtr. The framer takes the bytes whose ``up_keep`` bit is set, byte 0
-(bits 7:0) first, and makes them A-packet symbols. A packet of fewer than 2 bytes
-is dropped. A packet of more than 1024 bytes is sent with its 1024th byte as the
-last, and the rest is dropped up to ``up_last``. The router at the top counts both
-cases in UP_MALFORMED. With no byte ready the framer sends idle symbols. An idle
-symbol inside a packet ends it as cut at the far end. A host that pauses inside
-a packet until the FIFO runs empty therefore has that packet cut.
+``uplink_encoder`` writes the ``up_*`` words into a FIFO of 8 words on clk_half
+and reads them on clk_qtr. The FIFO takes at most one word a clk_qtr cycle.
+``up_ready`` is high only in the clk_half cycle that begins with phase 0 and ends
+at the phase-2 edge, and only while the FIFO has room. A word without bytes
+(``up_keep`` 0) is accepted, and it is stored only when it ends a packet.
+
+The framer takes the bytes whose ``up_keep`` bit is set, byte 0 (bits 7:0)
+first, and makes them A-packet symbols. A packet of fewer than 2 bytes is
+dropped. A packet of more than 1024 bytes is sent with its 1024th byte as the
+last, and the rest is dropped up to ``up_last``. The router at the top counts
+both cases in UP_MALFORMED. With no byte ready the framer sends idle symbols. An
+idle symbol inside a packet ends it as cut at the far end, and the framer then
+drops the rest of that packet up to its last byte. A host that pauses inside a
+packet until the FIFO and the framer run empty therefore has that packet cut,
+and nothing counts it.
 
 The encoder sends codewords back to back, 240 data symbols followed by 16 check
 symbols, with ``phy_tx_frame`` high on symbol 0. There is no uplink interleaver.
@@ -533,7 +548,14 @@ address, 256 beats a port. Only the last beat of a packet can be partial there.
 Its byte count and flags go into a packet-end descriptor queue of 16 entries
 beside the SRAMs. A descriptor holds the packet's beat count, the byte count of
 its last beat (0 to 16, where 0 is a null beat) and its error flag. A packet may
-start only when a descriptor is free, and the descriptor is reserved for it.
+start only when a descriptor is free and at least two of the four places for
+closed beats (below) are free, and the descriptor is reserved for it.
+
+Between the beat register and the SRAMs each port buffer keeps a queue of four
+closed beats, waiting for the output or an SRAM write, and a queue of three beats
+read from the SRAMs, waiting for the output. These seven 128-bit beats a port
+take 3,584 registers over the four ports, close to half of the top's registers
+(section Sizing).
 
 .. list-table:: Packet ends and drops
    :header-rows: 1
@@ -551,12 +573,15 @@ start only when a descriptor is free, and the descriptor is reserved for it.
    * - SRAMs full
      - the rest of the packet is dropped, and the packet ends at the last beat
        written, with TLAST and TUSER (DROPPED counts it)
-   * - no free descriptor when the packet starts
+   * - no free descriptor, or fewer than two free places for closed beats, when
+       the packet starts
      - the whole packet is dropped (DROPPED counts it)
 
 A null beat carries no byte and has TLAST and TUSER set. When the SRAMs are full
 before any beat of a packet is written, the whole packet is dropped, because no beat of it
-can have left around them.
+can have left around them. DROPPED counts only the two drop events of the table.
+A packet that the delineator cuts (``dn_first`` while open, or an abort marker)
+ends with TUSER but is not counted.
 
 
 Output arbitration
@@ -577,7 +602,9 @@ Configuration
 beat. TDEST 0 to 3 sends the packet to that port's ``up_*``, TDEST 4 to the
 configuration engine, and TDEST 5 to 7 discards it and counts it in
 TDEST_INVALID. A port whose FIFO is full holds ``s_axis_tready`` low and blocks the
-whole stream (head of line).
+whole stream (head of line). The stream enters through an input register, and
+``s_axis_tready`` comes from a register that is low in the cycle after each
+transfer, so the top takes at most one word every other clk_half cycle.
 
 A configuration request is a packet of 32-bit words, each with TKEEP 0xF. Word 0
 is ``{opcode[31:24], tag[23:16], address[15:0]}`` with a word address. Opcode
@@ -635,8 +662,12 @@ check is consumed up to TLAST, answered once and counted in CFG_MALFORMED.
      - OK
      - all checks passed, executed
 
-The response queue holds four responses. A configuration packet's first beat is
-accepted only when an entry is free, and that entry is reserved for its answer.
+The response queue holds four responses, and an entry is reserved for a packet
+when its first beat leaves the uplink input register. A response leaves the queue
+when the arbiter grants it, into the output register or the skid register behind
+it, so six requests are answered while ``m_axis_tready`` is low. The first beat of
+a seventh waits in the uplink input register, and ``s_axis_tready`` stays low until
+a response is transferred.
 
 Registers are 32 bits at word addresses. Counters are 16 bits wide in bits 15:0,
 wrap from 0xFFFF to 0, and can be written. Bits outside the fields of a register read
@@ -717,7 +748,8 @@ All other addresses are unmapped.
      - DROPPED
      - counter
      - 0
-     - downlink packets cut or dropped by a full buffer or descriptor queue
+     - downlink packets that lost bytes to a full buffer, or were dropped whole
+       for want of a descriptor or of room
    * - base + 6
      - UP_DISCARDED
      - counter
@@ -806,10 +838,16 @@ host_clk is taken at the divider root, ahead of the tree. Each partition receive
 clk_sym, clk_half and clk_qtr on its own clock pins and forwards clk_qtr to its
 PHY as ``phy_tx_clk``.
 
-The top sends ``div_phase[1:0]`` from a clk_sym register to each partition. In a
-given cycle it holds the phase of that cycle. The partition loads a register with
-div_phase + 1, which then holds the current phase, and the units take the phase
-from it.
+The top keeps five copies of the phase register and of the reset registers
+(section Resets), one for each partition, to be placed beside its pins, and one
+for the top's own logic. Only the divider and its reset input register run on
+the clk_sym pin ahead of the tree. The copies run on the clk_sym tree and repeat
+the divider's state machine from the same synchronized reset, so the
+synchronizer's output is the only data path from the root into the tree, and
+every copy holds the divider's phase. Each partition receives ``div_phase[1:0]``
+from its own copy. In a given cycle it holds the phase of that cycle. The
+partition loads a register with div_phase + 1, which then holds the current
+phase, and the units take the phase from it.
 
 All crossings between clk_sym, clk_half and clk_qtr are synchronous and timed as
 one domain. The RTL keeps each crossing word stable for the whole slow-clock
@@ -868,26 +906,33 @@ Resets
 ------
 
 The reset pins rst_sym_n, rst_half_n and rst_qtr_n are asynchronous. At the top
-each passes a two-flop synchronizer on clk_sym and then a register that changes
-only at an edge that begins phase 3, for assertion and release alike. No divided
-clock rises at that edge. The zero-delay simulation and silicon then agree on the
-cycle in which a divided-clock register first sees the change, and a release
-leaves a full clk_sym cycle of recovery before the next divided edge at phase 0.
-Each domain sees its reset change at an edge that its multicycle paths assume.
-An internal reset follows its pin after the synchronizer and at most one clk_qtr
-cycle of alignment, within eight clk_sym edges. The
-registers use asynchronous active-low reset inputs driven by these synchronized
-resets, which makes assertion and release synchronous events. In scan shift mode the
-synchronizers are bypassed and the internal resets follow the pins.
+each passes a two-flop synchronizer on clk_sym (rst_sym_n ahead of the tree, the
+other two on it) and then, in each of the five register copies of section
+Clocks, a register that changes only at an edge that begins phase 3, for
+assertion and release alike. No divided clock rises at that edge. The zero-delay
+simulation and silicon then agree on the cycle in which a divided-clock register
+first sees the change, and a release leaves a full clk_sym cycle of recovery
+before the next divided edge at phase 0. Each domain sees its reset change at an
+edge that its multicycle paths assume. An internal reset follows its pin after
+the synchronizer and at most one clk_qtr cycle of alignment, within eight
+clk_sym edges. The registers use asynchronous active-low reset inputs driven by
+these synchronized resets, which makes assertion and release synchronous events.
+In scan shift mode the synchronizers are bypassed and the internal resets follow
+the pins. A partition's reset pins are driven by its own copy, so the path from
+that register to the partition's reset tree stays short and leaves it most of
+the clk_sym cycle for recovery.
 
 The divider is cleared synchronously and never through an asynchronous pin, so
-no clock pulse is cut short. When rst_sym_n takes effect, at an edge that begins
-phase 3, all domains are already in reset and the divider holds phase 3 from
-then on. clk_half and clk_qtr stop low after a full last pulse. While the divider
-is held each edge loads phase 3, so the release takes effect as soon as the
-synchronized pin arrives, and the next edge begins phase 0 with both divided
-clocks rising. "The first cycle after a reset" below is the cycle that begins at that
-phase-0 edge, in all domains.
+no clock pulse is cut short. rst_sym_n takes effect at the edge at which the
+divider enters phase 3 by itself. All domains enter reset at that edge, and the
+divider holds phase 3 from then on, so clk_half and clk_qtr stop low after a
+full last pulse. A request that still waits after a whole clk_qtr cycle (four
+clk_sym edges) can only come from an unknown or upset divider state, and only
+then is phase 3 forced. This is also how the divider leaves an unknown state at
+power-up. While the divider is held each edge loads phase 3, so the release
+takes effect as soon as the synchronized pin arrives, and the next edge begins
+phase 0 with both divided clocks rising. "The first cycle after a reset" below
+is the cycle that begins at that phase-0 edge, in all domains.
 
 .. list-table:: Reset scopes
    :header-rows: 1
@@ -1038,7 +1083,8 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - unaffected
      - unaffected
    * - s_axis_tready
-     - low for a packet to port 0 to 3, unaffected for TDEST 4 to 7
+     - low for every TDEST, so a packet to TDEST 4 to 7 waits and is otherwise
+       unaffected
      - high by the second clk_half cycle, and the rest of a packet to a port
        open before the reset is discarded up to TLAST and counted in that
        port's UP_DISCARDED
@@ -1072,14 +1118,19 @@ clk_sym, clk_half and clk_qtr pins then all carry clk_scan. Shift runs at 25 MHz
 Floorplan
 ---------
 
-The partition is about 1,150 x 1,400 um at 53% utilization, counted as cell and
-macro area over the core area. Its three RM_IHPSG13_2P_512x32_c2_bm_bist macros
-are 685.49 x 219.77 um each, 0.452 mm2 together. The 18,000 cells take 0.396 mm2
-at a mean of 22 um2 a placed cell, which assumes one cell in five a scan flop of
-69 um2 and the rest mostly gates of 7 to 15 um2. The total of 0.848 mm2 at 53%
-gives 1.60 mm2, and 1,150 x 1,400 um is 1.61 mm2. The width takes one macro with
-a 465 um column beside it, and the three macros use 659 um of the height, which
-leaves 741 um of rows for the logic.
+The partition outline follows from its synthesized netlist at 53% utilization,
+counted as cell and macro area over the core area. The first netlist at
+PE_COUNT 9 (section Sizing) has 878,442 um2, of which the three
+RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x 219.77 um each) take
+451,950 um2. Every register is counted at the size of its scan flop, because
+scan replaces each flop right after the floorplan, and the core keeps the
+plan's aspect of 1,150 to 1,400. That gives a core of 1,210.08 x 1,474.20 um
+and, with the core margins, a die of 1,230.24 x 1,496.88 um, against the
+planned 1,150 x 1,400 um. The outline is larger because the netlist has 23,404
+cells against the estimate of 18,000. The macros stand in one column flush with
+the west core edge, SRAM A flush with the south edge, which leaves a column of
+525 um beside them and 815 um of the height for rows. The first placement used
+54.6% of the core after detailed placement (port_trial_1.rst).
 
 PHY pins are on the partition's south edge and all other pins on its north
 edge, with the clock pins at its centre. The data flows north. SRAM A stands
@@ -1091,22 +1142,35 @@ PHY uplink pins. Each macro keeps a 10 um halo free of cells. The partition
 routes signals on Metal1 to Metal5.
 
 The four partitions stand in a row along the south edge of the top in port
-order, with channels of at most 40 um between them. The row is at most
-4 x 1,150 + 3 x 40 = 4,720 um wide, and with its core margins the top is about
-4,800 um wide and, at 2.5:1, about 1,920 um high. The exact outline follows
-from the synthesized partition. Above each partition, 40 um clear of it, its two
+order, at y = 30.24 um, with channels of 30 um between them (29.76 to 30.24 um
+as placed, against the limit of 40 um). The row is
+4 x 1,230.24 + 3 x 30 = 5,010.96 um wide, and with the core margins the top is
+5,031.36 um wide and, at 2.5:1, 2,010.96 um high, against the planned
+4,800 x 1,920 um. Above each partition, 19 um clear of it, its two
 RM_IHPSG13_1P_256x64_c2_bm_bist macros (784.48 x 118.78 um) face each other
-across an 80 um channel that holds the port's buffer logic, 318 um in all. The
-remaining band of about 140 um along the north edge holds the arbiter, the
-output registers and the configuration engine, under the host pins. The clock
-pins are at the centre of the north edge with the clock unit below them, so an
-H-shaped trunk reaches the four partitions' clock pins at equal length. The
-top's PHY pins are on the south edge in port order, each port's just south of
-its partition's PHY pins.
+across a 60 um channel that holds the port's buffer logic. The remaining band of
+153 um along the north edge holds the arbiter, the output registers and the
+configuration engine, under the host pins. The clock pins are at the centre of
+the north edge with the clock unit below them, so an H-shaped trunk reaches the
+four partitions' clock pins at equal length. The top's PHY pins are on the south
+edge in port order, each port's just south of its partition's PHY pins.
 
-The top's own 14,000 cells (0.308 mm2) and eight macros (0.745 mm2) use 38% of
-the 2.78 mm2 outside the partitions. The spare area is for the 128-bit output
-path, which crosses the top from the port buffers to the north edge.
+The partition row with its channels, and the strip below it, are blocked for the
+top's cells, except for a window under each partition's PHY pins where the
+buffers of the PHY ports sit. Cells in the channels joined logic in the north
+band with wires across the partitions, and a fully blocked strip pushed the PHY
+buffers 1.5 mm from their pins (top_trial_4.rst). The partition keeps its north
+data pins outside the span of the buffer SRAMs above it, with div_phase, scan
+and the downlink to the west and the uplink, status and configuration pins to
+the east. Only the clock and reset pins stay at the centre of its north edge.
+
+The die is 10.12 mm2, of which the partitions take 7.37 mm2. The top's standard
+cells took 0.837 mm2 after global placement and its eight macros 0.745 mm2,
+57% of the 2.75 mm2 outside the partitions, where the plan had 38%. The placer
+packs the cells at 0.54 of the free area. All top placements so far were made
+against the abstract of the placed, unrouted partition, so their timing and
+routing figures across the boundary are estimates (top_trial_1.rst,
+top_trial_4.rst).
 
 
 Power grid
@@ -1115,11 +1179,15 @@ Power grid
 In the partition, the standard cells' Metal1 rails are joined by vertical
 TopMetal1 straps, which are also the partition's supply pins. Horizontal Metal5
 straps cross each SRAM's Metal4 supply pins and join the TopMetal1 straps above.
+The partition's TopMetal1 straps are 3.2 um wide at a 60.48 um pitch.
 At the top, horizontal TopMetal2 straps cross the whole block, partitions
 included, and join the partitions' TopMetal1 pins. Vertical TopMetal1 straps
 serve the top's own area, and the top routes signals on Metal1 to Metal5. The
-supplies are fed where the chip grid reaches the block, and those points are
-declared as feed points in the analysis rather than all straps.
+supplies are fed where the chip grid reaches the block, at the ends of the
+TopMetal2 straps on the west and east edges, and those points are declared as
+feed points in the analysis rather than all straps. The TopMetal2 straps carry
+every partition's current half the width of the die, so they are 10 um wide at a
+40 um pitch.
 
 The static IR drop limit is 3% a rail. The drops of the two levels add, because
 the partition's pins are fed through the top's straps. The budget is 2.0% in the
@@ -1291,28 +1359,62 @@ Sizing
 
 .. list-table:: Sizing
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 22 16 16
 
    * - level
-     - estimate as placed
-     - sign-off ceiling
-   * - fec_port
+     - planned estimate
+     - first synthesis
+     - planned ceiling
+     - size check
+   * - fec_port, PE_COUNT 9
      - 18,000 cells
+     - 23,404 cells
      - 36,000 cells
-   * - fec_top own logic, descriptor queues included
+     - 54,000 cells
+   * - fec_port, PE_COUNT 17
+     -
+     - 27,379 cells
+     - 36,000 cells
+     - 54,000 cells
+   * - fec_top, partitions as boxes
      - 14,000 cells
+     - 31,137 cells, about 29,000 of them logic and 2,100 buffers
      - 28,000 cells
+     - 42,000 cells
    * - whole block
      - 86,000 cells and 20 SRAMs
+     - about 125,000 cells and 20 SRAMs
+     -
      -
 
+The planned ceiling is the cell count in each level's sign-off configuration,
+and the sign-off size check admits a synthesized netlist of up to 1.5 times it.
+The counts are of the mapped netlists at the slow corner, before scan stitching
+and timing repair, so the counts as placed will be somewhat higher. The
+PE_COUNT 9 netlist and its placement are recorded in port_trial_1.rst, and the
+top's count in the runs table (top_trial_9). The first top netlist, 31,518 cells
+with 8,021 registers, is described in top_trial_1.rst. The PE_COUNT 17 count
+comes from the same synthesis (``make count``) and has no run record of its own.
+
 The 20 SRAMs are three RM_IHPSG13_2P_512x32_c2_bm_bist in each partition and
-eight RM_IHPSG13_1P_256x64_c2_bm_bist at the top. PE_COUNT is 9 in the plan and
-is set once from the first synthesis to 9 or 17, whichever comes nearer the
-estimate. Where the design still differs from the estimate, the planned size is
-corrected and never padded or cut. The partition outline then follows from the
-synthesized area at 53% utilization, and the top outline from the partitions at
-2.5:1.
+eight RM_IHPSG13_1P_256x64_c2_bm_bist at the top. PE_COUNT is set to 9, because
+23,404 cells lie nearer the estimate of 18,000 than 27,379 do. At PE_COUNT 9 the
+discrepancy register ``u_key_equation.delta[3]`` is the worst clk_sym endpoint
+of the placed partition, with 0.28 ns to spare after setup repair
+(port_trial_1.rst). PE_COUNT 17 was not placed. The partition is 30% above its
+estimate and within its ceiling. The planned partition size is corrected to the
+synthesized netlist, and the outline in section Floorplan follows from it.
+
+The top's own logic is above its estimate of 14,000 cells by more than a factor
+of two and above the planned ceiling of 28,000 cells, although within the size
+check. The estimate did not count the storage that the port buffers need around
+their SRAMs. Each port buffer holds four closed beats and three beats read from
+the SRAMs (section Port buffers), 3,584 register bits over the four ports, and
+with the beat registers and the multiplexers that select among them these
+account for a large part of the difference. Synthesis also keeps every register's name and
+polarity until the outline is frozen, which costs about 5% of the cells. The
+planned size of the top is therefore corrected to the synthesized count, and
+the top outline follows from the partitions at 2.5:1, not from its own cells.
 
 The SRAMs' clock-to-output is 6.6 ns (two-port) and 5.2 ns (single-port) at the
 slow corner, out of an 11.428 ns clk_half period. Read data therefore goes
