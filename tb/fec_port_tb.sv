@@ -418,10 +418,24 @@ module fec_port_tb;
   bit check_first_frame = 0;
   longint first_frame_after = 0;
 
+  // a host pause before word up_pause_word of the packet at the head
+  int up_pause_word = -1;
+  int up_pause_cycles = 0;
+  longint up_pause_until = -1;
+
   task automatic present_word();
     uplink_packet packet;
     int base;
-    if (up_queue.size() == 0) begin
+    if (up_queue.size() > 0 && up_word == up_pause_word && up_pause_until < 0) begin
+      up_pause_until = cycle + up_pause_cycles;
+      monitor.tolerate_cut = 1;
+      monitor.tolerate_strays = 1;
+    end
+    if (up_pause_until >= 0 && cycle >= up_pause_until) begin
+      up_pause_word = -1;
+      up_pause_until = -1;
+    end
+    if (up_queue.size() == 0 || up_pause_until >= 0) begin
       up_valid <= 0;
       return;
     end
@@ -447,7 +461,9 @@ module fec_port_tb;
         if (up_valid && up_ready === 1'b1) begin
           if (up_last) begin
             up_queue[0].on_link(link_bytes);
-            monitor.expect_packet(link_bytes);
+            if (!up_queue[0].cut) begin
+              monitor.expect_packet(link_bytes);
+            end
             void'(up_queue.pop_front());
             up_word = 0;
             up_packets_accepted++;
@@ -698,10 +714,21 @@ module fec_port_tb;
     end
     until_cycle(marker - 2);
     link = c;
-    schedule(c, 0, c.codewords - 1);
+
+    // a marker 37 symbols off inside the flush that the last one started, so that nothing of c is delivered
+    marker = c.origin + 256 * 5 + 37;
+    a = new_link(marker);
+    a.add_traffic(18, 2, 500, 4);
+    a.encode_all();
+    for (int i = 0; i < a.codewords; i++) begin
+      a.corrupt_random(i);
+    end
+    until_cycle(marker - 2);
+    link = a;
+    schedule(a, 0, a.codewords - 1);
     wait_expected(64);
-    if (resync_pulses != 2) begin
-      fail($sformatf("%0d stat_resync pulses, expected 2", resync_pulses));
+    if (resync_pulses != 3) begin
+      fail($sformatf("%0d stat_resync pulses, expected 3", resync_pulses));
     end
   endtask
 
@@ -748,6 +775,7 @@ module fec_port_tb;
   endtask
 
   task automatic run_uplink();
+    uplink_packet packet;
     release_all();
     queue_uplink(2, 0);
     queue_uplink(17, 0);
@@ -757,11 +785,38 @@ module fec_port_tb;
     queue_uplink(1025, 0);
     queue_uplink(1024, 0);
     queue_uplink(3, 0);
+    queue_uplink(1100, 0);
     queue_uplink(300, 10);
     for (int i = 0; i < 6; i++) begin
       queue_uplink(random_range(2, 60), 5);
     end
     wait_uplink_done(60000);
+
+    // one packet at a time, so that the fifo runs empty between them
+    for (int length = 2; length <= 9; length++) begin
+      queue_uplink(length, 0);
+      wait_uplink_done(4000);
+    end
+    for (int i = 0; i < 3; i++) begin
+      packet = new();
+      packet.fill(12, 0);
+      for (int lane = 0; lane < 4; lane++) begin
+        packet.keep[4 * i + lane] = 0;
+      end
+      up_queue.push_back(packet);
+      wait_uplink_done(4000);
+    end
+
+    // the host pauses inside a packet until the fifo runs dry, and the link ends the packet as cut
+    queue_uplink(60, 0);
+    up_queue[0].cut = 1;
+    up_pause_word = 5;
+    up_pause_cycles = 600;
+    queue_uplink(30, 0);
+    wait_uplink_done(8000);
+    if (monitor.tolerate_cut) begin
+      fail("packet with a host pause inside it was not cut on the link");
+    end
 
     // transmit disabled: only idle symbols, and the fifo fills
     cfg_tx_enable = 0;

@@ -671,9 +671,11 @@ package fec_tb_pkg;
     int bytes[$];
     bit keep[$];
     int destination;
+    bit cut;
 
     function new();
       destination = 0;
+      cut = 0;
     endfunction
 
     function void fill(int length, int null_percent);
@@ -722,6 +724,7 @@ package fec_tb_pkg;
     int current[$];
     bit in_packet;
     bit tolerate_cut;
+    bit tolerate_strays;
     int packets_seen;
     int codewords_seen;
     int errors;
@@ -734,6 +737,7 @@ package fec_tb_pkg;
       position = 0;
       in_packet = 0;
       tolerate_cut = 0;
+      tolerate_strays = 0;
       packets_seen = 0;
       codewords_seen = 0;
       errors = 0;
@@ -806,7 +810,10 @@ package fec_tb_pkg;
           finish_packet(1);
         end
         in_packet = 1;
+        tolerate_strays = 0;
         current.push_back(value & 'hFF);
+      end else if (!in_packet && tolerate_strays) begin
+        return;
       end else if (!in_packet) begin
         fail($sformatf("type %0d symbol outside a packet", kind));
       end else begin

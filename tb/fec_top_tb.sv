@@ -288,6 +288,9 @@ module fec_top_tb;
   int responses_status[$];
   int responses_data[$];
   int responses_word[$];
+  longint response_edges[$];
+  int words_taken = 0;
+  longint word_edge = 0;
   int beats = 0;
 
   function automatic int count_others(int dest, longint from, longint to);
@@ -371,7 +374,7 @@ module fec_top_tb;
       packet = expected[dest][i];
       if (packet.bytes.size() < partial[dest].size()) continue;
       same = 1;
-      foreach (partial[dest][j]) begin
+      for (int j = 0; j < partial[dest].size(); j++) begin
         if (partial[dest][j] != packet.bytes[j]) begin
           same = 0;
           break;
@@ -394,6 +397,12 @@ module fec_top_tb;
     partial[dest].delete();
   endfunction
 
+  logic [127:0] beat_data;
+  logic [15:0] beat_keep;
+  logic beat_last;
+  logic [2:0] beat_dest;
+  logic beat_user;
+
   // a beat as sampled before the clk_half edge that transferred it
   function automatic void output_beat(longint at);
     int count;
@@ -415,6 +424,7 @@ module fec_top_tb;
       if (beat_keep != 16'h01FF || !beat_last || beat_user || beat_data[127:72] != 0) begin
         fail($sformatf("response beat: tkeep %04h tlast %b tuser %b upper %h", beat_keep, beat_last, beat_user, beat_data[127:72]));
       end
+      response_edges.push_back(at);
       responses_word.push_back(beat_data[31:0]);
       responses_data.push_back(beat_data[63:32]);
       responses_status.push_back(beat_data[71:64]);
@@ -449,11 +459,6 @@ module fec_top_tb;
   bit m_seen;
   bit s_seen;
   logic [151:0] m_sample;
-  logic [127:0] beat_data;
-  logic [15:0] beat_keep;
-  logic beat_last;
-  logic [2:0] beat_dest;
-  logic beat_user;
   logic [151:0] m_held = 0;
   bit m_waiting = 0;
   logic host_clk_before;
@@ -548,6 +553,8 @@ module fec_top_tb;
     host_word_t word;
     int link_bytes[$];
     word = host_words.pop_front();
+    words_taken++;
+    word_edge = cycle;
     open_packet = word.last ? -1 : word.packet;
     open_dest = word.last ? -1 : word.dest;
     in_packet_to_config = !word.last && word.dest >= 4;
@@ -830,8 +837,8 @@ module fec_top_tb;
     longint result;
     result = 0;
     for (int n = 0; n < 4; n++) begin
-      foreach (expected[n][i]) begin
-        foreach (expected[n][i].ready_cycle[j]) begin
+      for (int i = 0; i < expected[n].size(); i++) begin
+        for (int j = 0; j < expected[n][i].ready_cycle.size(); j++) begin
           if (expected[n][i].ready_cycle[j] > result) result = expected[n][i].ready_cycle[j];
         end
       end
@@ -922,7 +929,7 @@ module fec_top_tb;
     // codewords whose every byte left intact and in time, over the codewords sent
     lowest = 1.0;
     for (int n = 0; n < 4; n++) begin
-      foreach (expected[n][i]) begin
+      for (int i = 0; i < expected[n].size(); i++) begin
         mark_bad(n, expected[n][i].ready_cycle[0]);
       end
       decoded = 0;
@@ -1164,7 +1171,11 @@ module fec_top_tb;
     int word;
     int stored;
     int malformed;
-    int ids[$];
+    int first_tag;
+    int expected_data;
+    int words_before;
+    int responses_before;
+    longint stop;
     start();
     write_register('h003, 'h0BAD_CAFE, stored);
     malformed = 0;
@@ -1214,18 +1225,35 @@ module fec_top_tb;
     void'(send_uplink(7, 40, 0));
     expect_register('h00A, 3, "TDEST_INVALID");
 
-    // four responses queue while the output is blocked, one more may wait in the output register
+    // six requests are answered while the output is blocked, and the first beat of a seventh waits
     ready_hold_low = 1;
     edges(4);
-    for (int i = 0; i < 8; i++) config_send(1, 'h003, 0);
+    first_tag = tag;
+    for (int i = 0; i < 6; i++) config_send(1, 'h003, 0);
+    config_send(2, 'h003, 'h600D_F00D);
+    config_send(1, 'h003, 0);
     edges(200);
-    if (host_words.size() != 3 && host_words.size() != 4) begin
-      fail($sformatf("%0d of 8 read requests accepted while the output is blocked, expected 4 or 5", 8 - host_words.size()));
+    if (host_words.size() != 2) begin
+      fail($sformatf("%0d of 9 request words accepted while the output is blocked, expected 7", 9 - host_words.size()));
     end
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready high with six answers waiting");
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdest !== 3'd4) fail("no response offered while the output is blocked");
+    words_before = words_taken;
+    responses_before = response_edges.size();
     ready_hold_low = 0;
+    stop = cycle + 4000;
+    while (words_taken == words_before && cycle < stop) begin
+      step();
+    end
+    if (response_edges.size() == responses_before || response_edges[responses_before] > word_edge) begin
+      fail("request word taken before a response left the blocked output");
+    end
     for (int i = 0; i < 8; i++) begin
       config_result(status, data, word);
-      if (status != 0 || data != 'h0BAD_CAFE) fail($sformatf("queued read %0d: status %0d data %08h", i, status, data));
+      expected_data = i < 6 ? 'h0BAD_CAFE : 'h600D_F00D;
+      if (status != 0 || data != expected_data || word[23:16] != ((first_tag + i) & 'hFF)) begin
+        fail($sformatf("queued request %0d: status %0d data %08h tag %02h", i, status, data, word[23:16]));
+      end
     end
     expect_register('h008, malformed, "CFG_MALFORMED");
   endtask
