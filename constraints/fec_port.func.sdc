@@ -8,7 +8,8 @@ create_clock -name clk_half -period 11.428 -waveform {0 5.714} [get_ports clk_ha
 create_clock -name clk_qtr -period 22.856 -waveform {0 11.428} [get_ports clk_qtr]
 
 # forwarded uplink clock
-create_generated_clock -name phy_tx_clk -source [get_ports clk_qtr] -master_clock clk_qtr -divide_by 1 [get_ports phy_tx_clk]
+create_generated_clock -name phy_tx_clk -source [get_ports clk_qtr] -master_clock clk_qtr -divide_by 1 -combinational \
+  [get_ports phy_tx_clk]
 
 set_clock_uncertainty -setup 0.1715 [get_clocks clk_sym]
 set_clock_uncertainty -setup 0.3429 [get_clocks clk_half]
@@ -37,12 +38,15 @@ set phy_outputs [get_ports {phy_tx_symbol[*] phy_tx_frame}]
 set_output_delay -clock phy_tx_clk -max 9.2 $phy_outputs
 set_output_delay -clock phy_tx_clk -min -0.1 $phy_outputs
 
-# North pins are registered on both sides, and the top keeps 60% of the period because its wires run
-# up to the north edge and along it.
-set north_sym_inputs [get_ports {div_phase[*] rst_sym_n rst_half_n rst_qtr_n}]
-set_input_delay {*}[at_mean_arrival clk_sym] -max 3.429 $north_sym_inputs
-set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $north_sym_inputs
+# The top keeps its own copy of the phase and reset registers beside each partition's pins, so it needs
+# 20% of the period for them. The resets leave those registers at phase 3 edges, so here they are clk_sym
+# inputs with recovery timed.
+set clock_unit_inputs [get_ports {div_phase[*] rst_sym_n rst_half_n rst_qtr_n}]
+set_input_delay {*}[at_mean_arrival clk_sym] -max 1.143 $clock_unit_inputs
+set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $clock_unit_inputs
 
+# Other north pins are registered on both sides, and the top keeps 60% of the period because its wires
+# run up to the north edge and along it.
 set north_sym_outputs [get_ports {dn_data[*] dn_valid dn_first dn_last dn_error stat_*}]
 set_output_delay {*}[at_mean_arrival clk_sym] -max 3.429 $north_sym_outputs
 set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 $north_sym_outputs

@@ -1,7 +1,8 @@
 # clocks
 # In shift the top drives clk_scan onto all three clock pins, so one clock stands on the three ports.
 create_clock -name clk_scan -period 40.0 [get_ports {clk_sym clk_half clk_qtr}]
-create_generated_clock -name phy_tx_clk -source [get_ports clk_qtr] -master_clock clk_scan -divide_by 1 [get_ports phy_tx_clk]
+create_generated_clock -name phy_tx_clk -source [get_ports clk_qtr] -master_clock clk_scan -divide_by 1 -combinational \
+  [get_ports phy_tx_clk]
 
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -80,6 +80,13 @@ dict for {inst_name pins} $sram_pins {
   foreach entry $pins {
     [$inst findITerm [lindex $entry 0]] connect $leaf
   }
+
+  # The wire to the SRAM's clock pins slows the leaf, so its buffer is made stronger.
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $::env(CLOCK_SRAM_LEAF_CELL)]
+    }
+  }
   puts "cts: $inst_name on [$leaf getName], which clocks [lindex $best 1] of its input registers"
 }
 estimate_parasitics -placement
@@ -139,23 +146,18 @@ foreach clock $tree_clocks {
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
 
-# The functional constraints hold scan_en at 0, so the shift paths get their hold repair against the
-# shift constraints, which replace the functional ones in this session until they are read again.
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+# The functional constraints hold scan_en at 0, so the shift constraints join as a second mode and
+# every repair below covers both. The mode's scenes must stand, with wires, before its constraints are
+# read, because their port budgets are measured on them.
+set_mode shift
 foreach corner $::env(CORNERS) {
-  if { [lsearch [lmap scene [sta::scenes] { $scene name }] shift_$corner] < 0 } {
-    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-  }
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
 }
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-
-read_sdc -mode func $::env(FLOW_FUNC_SDC)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 repair_timing_helper
 
@@ -163,8 +165,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 foreach scene [sta::scenes] {
-  if { ![string match shift_* [$scene name]] } {
-    puts [format "cts: %s setup %.3f hold %.3f" [$scene name] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
+  puts [format "cts: %s setup %.3f hold %.3f" [$scene name] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }

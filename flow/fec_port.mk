@@ -38,12 +38,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # clock tree
 # The stock buffer distance put a repeater every 151 um of each branch (27 levels), so none is set.
-# The skew bound stops the builder from clocking the SRAMs early on purpose.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+# The router's own skew bound, which stops it clocking the SRAMs early on purpose, is set in tools/.
+export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
+export CLOCK_SRAM_LEAF_CELL = sg13g2_buf_8
 export FLOW_FUNC_SDC ?= $(PROJECT_DIR)/build/synth/fec_port/func.sdc
 export FLOW_SHIFT_SDC ?= $(PROJECT_DIR)/build/synth/fec_port/shift.sdc
 
@@ -58,9 +59,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_antennas.tcl
 export ANTENNA_CELL = sg13g2_antennanp
+export PORT_BUFFER_CELL = sg13g2_buf_4
 
-# last repair on the routed database
-export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
+# last repair on the routed database, with the router's own command in tools/
+export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.

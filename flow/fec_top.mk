@@ -37,7 +37,7 @@ export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top_scan_stitch.tcl
 
 # The placement steps size only for slew and load, so detailed placement ends with a setup repair.
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
@@ -45,7 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 # clock tree
 # The builder makes the top's own trees only. The partitions hang on a trunk of placed buffers, and
 # each tree is then delayed to the partitions' register arrival.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_repair.tcl
@@ -53,16 +53,27 @@ export FLOW_FUNC_SDC ?= $(PROJECT_DIR)/build/synth/fec_top/func.sdc
 export FLOW_SHIFT_SDC ?= $(PROJECT_DIR)/build/synth/fec_top/shift.sdc
 
 # repair
-export HOLD_SLACK_MARGIN = 0.1
+# Each repair at 0.1 ns put in over 2,000 hold buffers, half of them for the margin alone, and
+# crowded the SRAM channels.
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # routing
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.3
+# The repairs after global routing put in 3,700 hold buffers against misses that the tree stage had
+# mended and a one-corner timer does not see, and their wires overflowed the strip under the buffer
+# SRAMs. Timing is repaired after the tree and again on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_antennas.tcl
 export ANTENNA_CELL = sg13g2_antennanp
+export PORT_BUFFER_CELL = sg13g2_buf_4
+
+# last repair on the routed database, with the router's own command in tools/
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -25,14 +25,15 @@ SCAN_TWIN = {
 PORT_ASPECT = 1150.0 / 1400.0
 TOP_ASPECT = 2.5
 TOP_CHANNEL = 30.0
-TOP_SOUTH_GAP = 20.0
 
 MACRO_HALO = 10.0
 PIN_KEEPOUT = 6.0
 PORT_AB_CHANNEL = 100.0
 PORT_NORTH_ZONE = 0.17
-TOP_SRAM_GAP = 20.0
-TOP_SRAM_CHANNEL = 60.0
+TOP_SRAM_GAP = 40.0
+TOP_SOUTH_ROWS = 4
+ROUTE_TILE = 7.2
+TOP_SRAM_CHANNEL = 80.0
 TOP_NORTH_ZONE = 100.0
 
 CLOCK_CLEARANCE = 20.0
@@ -280,7 +281,15 @@ def plan_top(ports, instances, macro_sizes, partition_pins):
 
     sram_size = macro_sizes["RM_IHPSG13_1P_256x64_c2_bm_bist"]
     memories = macros_of(instances, macro_sizes, "RM_IHPSG13_1P_256x64_c2_bm_bist")
-    stack_top = bottom + TOP_SOUTH_GAP + partition_height + TOP_SRAM_GAP + 2 * sram_size[1] + TOP_SRAM_CHANNEL
+
+    # The router's tiles are counted from the die origin, and a tile that the partition's top edge cuts
+    # keeps only a sliver of tracks where its north pins are reached. The partition is raised from
+    # the lowest row that leaves room for the PHY buffers until its top edge lies in the first row of
+    # a tile.
+    partition_y = snap(bottom + TOP_SOUTH_ROWS * ROW_HEIGHT, ROW_HEIGHT)
+    while (partition_y + partition_height) % ROUTE_TILE >= ROW_HEIGHT:
+        partition_y += ROW_HEIGHT
+    stack_top = partition_y + partition_height + TOP_SRAM_GAP + 2 * sram_size[1] + TOP_SRAM_CHANNEL
     if top - stack_top < TOP_NORTH_ZONE:
         sys.exit(f"floorplan: {top - stack_top:.0f} um left for the north logic, under {TOP_NORTH_ZONE} um")
 
@@ -288,12 +297,18 @@ def plan_top(ports, instances, macro_sizes, partition_pins):
     # The row is kept free of cells but for the strip under each partition's PHY pins, where the port
     # buffers go. Logic in the channels or the rest of the strip pulled its wires across the
     # partitions, which have no tracks to spare.
-    partition_y = snap(bottom + TOP_SOUTH_GAP, ROW_HEIGHT)
     phy_span = [x for name, x in partition_pins.items() if name.startswith("phy_")]
     open_strips = [(left + index * (partition_width + TOP_CHANNEL) + min(phy_span) - 20,
                     left + index * (partition_width + TOP_CHANNEL) + max(phy_span) + 20) for index in range(4)]
     plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(
         (left, partition_y, right, partition_y + partition_height + 2)))
+
+    # The strip between the partitions and the buffer SRAMs carries the wires from the partitions' north
+    # pins sideways to the gaps between the SRAMs, and cells placed there took its tracks. It keeps one
+    # row for the clock trunk and is otherwise free of cells.
+    trunk_row = bottom + math.ceil((partition_y + partition_height + 2 - bottom) / ROW_HEIGHT) * ROW_HEIGHT
+    plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(
+        (left, trunk_row + ROW_HEIGHT, right, partition_y + partition_height + TOP_SRAM_GAP)))
     edges = [left] + [edge for strip in open_strips for edge in strip] + [right]
     for low, high in zip(edges[::2], edges[1::2]):
         plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(

@@ -17,25 +17,28 @@ PORT_FAST_VIEWS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 PORT_ABSTRACT_SDC ?= build/synth/fec_port/abstract.sdc
 
+-include $(CURDIR)/tools/layout.mk
+
 # A new netlist or SDC sends the flow back to its start, and a hook that changed to its own stage,
 # which ORFS alone would not notice.
-LAYOUT_HOOKS = tracks.tcl:2_1_floorplan fastroute.tcl:2_1_floorplan scan_replace.tcl:2_1_floorplan \
-  scan_stitch.tcl:3_3_place_gp place_repair.tcl:3_5_place_dp cts_prepare.tcl:4_1_cts cts_repair.tcl:4_1_cts \
-  route_prepare.tcl:5_1_grt route_antennas.tcl:5_1_grt detail_antennas.tcl:5_2_route eco.tcl:5_3_fillcell
-LAYOUT_HOOKS_fec_top = top_floorplan.tcl:2_1_floorplan top_cts_prepare.tcl:4_1_cts top_cts_repair.tcl:4_1_cts \
-  top_route_prepare.tcl:5_1_grt
+LAYOUT_HOOKS = flow/tracks.tcl:2_1_floorplan flow/fastroute.tcl:2_1_floorplan flow/scan_replace.tcl:2_1_floorplan \
+  flow/scan_stitch.tcl:3_3_place_gp flow/place_repair.tcl:3_5_place_dp flow/cts_prepare.tcl:4_1_cts \
+  flow/cts_repair.tcl:4_1_cts flow/route_prepare.tcl:5_1_grt flow/route_antennas.tcl:5_1_grt \
+  flow/detail_antennas.tcl:5_2_route
+LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_scan_stitch.tcl:3_3_place_gp \
+  flow/top_cts_prepare.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_route_prepare.tcl:5_1_grt
 layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
   for input in 1_2_yosys.v 1_2_yosys.sdc; do \
   if [ -f $$results/1_synth.odb ] && [ $$results/$$input -nt $$results/1_synth.odb ]; then rm $$results/1_synth.odb; fi; done; \
-  for hook in $(LAYOUT_HOOKS) $(LAYOUT_HOOKS_$(1)); do \
+  for hook in $(LAYOUT_HOOKS) $(LAYOUT_HOOKS_$(1)) $(LAYOUT_TOOL_HOOKS_$(1)); do \
   stage=$$results/$${hook\#*:}.odb; \
-  if [ -f $$stage ] && [ $(CURDIR)/flow/$${hook%%:*} -nt $$stage ]; then rm $$stage; fi; done
+  if [ -f $$stage ] && [ $(CURDIR)/$${hook%%:*} -nt $$stage ]; then rm $$stage; fi; done
 
 # ORFS for one level; the netlist and the SDC are copied in, so it never synthesizes
 layout_flow = $(call layout_restart,$(1)) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(LAYOUT_BUILD)/$(1)) \
   NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
-  SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
+  SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) $(LAYOUT_TOOL_VARIABLES_$(1)) \
   -o $(abspath $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v) \
   -o $(abspath $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc)
 
@@ -67,6 +70,7 @@ layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(2)" IMAGE_DEF=$(3) IMAGE_
 
 layout_abstract = mkdir -p $(LAYOUT_BUILD)/$(1)/views && \
   DESIGN_NAME=$(1) ABSTRACT_DB=$(2) ABSTRACT_SDC=$(3) ABSTRACT_CORNER=$(4) ABSTRACT_VIEWS="$(5)" \
+  $(if $(6),ABSTRACT_SPEF=$(6)) \
   ABSTRACT_DIR=$(LAYOUT_BUILD)/$(1)/views \
   $(LAYOUT_EXE) -exit $(CURDIR)/flow/write_abstract.tcl > $(LAYOUT_BUILD)/$(1)/views/$(4).log 2>&1
 
@@ -88,7 +92,7 @@ $(PORT_RESULTS)/1_2_yosys.sdc: $(PORT_SDC)
 PORT_INPUTS = $(PORT_WORK)/floorplan/floorplan.mk $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: fec_port-floorplan fec_port-place fec_port-detail-place fec_port-timing fec_port-abstract fec_port-image \
-        fec_port-cts fec_port-global-route fec_port-route fec_port-final fec_port-routed-timing
+        fec_port-cts fec_port-global-route fec_port-route fec_port-final fec_port-routed-timing fec_port-views fec_port-picture
 
 fec_port-floorplan: $(PORT_INPUTS)
 	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/2_floorplan.odb
@@ -97,7 +101,7 @@ fec_port-floorplan: $(PORT_INPUTS)
 # sign-off and the equivalence check
 fec_port-place: $(PORT_WORK)/placed.def
 
-$(PORT_WORK)/placed.def $(PORT_WORK)/placed.v: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(wildcard $(CURDIR)/flow/*.tcl)
+$(PORT_WORK)/placed.def $(PORT_WORK)/placed.v &: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(wildcard $(CURDIR)/flow/*.tcl)
 	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/3_3_place_gp.odb
 	$(call layout_check,fec_port,$(PORT_RESULTS)/3_3_place_gp.odb,$(PORT_RESULTS)/1_2_yosys.sdc,$(PORT_SLOW_VIEWS),,$(PORT_WORK)/placed.v)
 	cp $(PORT_WORK)/check/placed.def $(PORT_WORK)/placed.def
@@ -118,25 +122,40 @@ fec_port-route: $(PORT_INPUTS)
 fec_port-final: $(PORT_INPUTS)
 	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/6_final.gds
 
-PORT_FINAL_DB = $(PORT_RESULTS)/6_final.odb
-
 fec_port-routed-timing:
 	@for mode in func shift; do for corner in slow fast; do \
-	  $(call layout_routed_timing,fec_port,$(PORT_FINAL_DB),constraints/fec_port.$${mode}.sdc,$$(if [ $${corner} = slow ]; then echo $(PORT_SLOW_VIEWS); else echo $(PORT_FAST_VIEWS); fi),$${mode},$${corner}) || exit 1; \
+	  $(call layout_routed_timing,fec_port,$(PORT_RESULTS)/6_final.odb,constraints/fec_port.$${mode}.sdc,$$(if [ $${corner} = slow ]; then echo $(PORT_SLOW_VIEWS); else echo $(PORT_FAST_VIEWS); fi),$${mode},$${corner}) || exit 1; \
 	done; done
 
 fec_port-timing: fec_port-detail-place
 	$(call layout_timing,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/1_2_yosys.sdc,$(PORT_SLOW_VIEWS))
 
-# views of the placed partition for the top, each corner in a session of its own
-fec_port-abstract: $(PORT_WORK)/views/fec_port.lef
+# views of the routed partition for the top, each corner in a session of its own
+# The flow's extraction rules have one model, so every corner's view and parasitics take the same wires.
+PORT_FINAL = $(PORT_RESULTS)/6_final
+PORT_VIEWS = $(PORT_WORK)/views
 
-$(PORT_WORK)/views/fec_port.lef: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(PORT_ABSTRACT_SDC) \
-  $(wildcard $(PORT_WORK)/floorplan/*.tcl $(PORT_RESULTS)/3_place.odb)
-	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_RESULTS))/3_place.odb
-	$(call layout_abstract,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_ABSTRACT_SDC),slow,$(PORT_SLOW_VIEWS))
-	$(call layout_abstract,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_ABSTRACT_SDC),typ,$(PORT_TYP_VIEWS))
-	$(call layout_abstract,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_ABSTRACT_SDC),fast,$(PORT_FAST_VIEWS))
+fec_port-abstract: $(PORT_VIEWS)/fec_port.lef
+
+$(PORT_VIEWS)/fec_port.lef: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(PORT_ABSTRACT_SDC) \
+  $(wildcard $(PORT_WORK)/floorplan/*.tcl $(PORT_FINAL).odb)
+	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_FINAL)).gds
+	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),slow,$(PORT_SLOW_VIEWS),$(PORT_FINAL).spef)
+	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),typ,$(PORT_TYP_VIEWS),$(PORT_FINAL).spef)
+	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),fast,$(PORT_FAST_VIEWS),$(PORT_FINAL).spef)
+
+# hand-off: abstract, GDS, DEF, netlist, parasitics by corner and the constraints of both modes
+fec_port-views: $(PORT_VIEWS)/fec_port.lef
+	cp $(PORT_FINAL).gds $(PORT_VIEWS)/fec_port.gds
+	cp $(PORT_FINAL).def $(PORT_VIEWS)/fec_port.def
+	cp $(PORT_FINAL).v $(PORT_VIEWS)/fec_port.v
+	for corner in slow typ fast; do cp $(PORT_FINAL).spef $(PORT_VIEWS)/fec_port_$$corner.spef; done
+	for mode in func shift; do cp constraints/fec_port.$$mode.sdc $(PORT_VIEWS)/fec_port.$$mode.sdc; done
+
+# picture of the routed partition for the records
+fec_port-picture:
+	$(call layout_image,fec_port,$(PORT_LEFS),$(PORT_FINAL).def,$(PORT_WORK)/final.png,2.5)
+	cp $(PORT_WORK)/final.png runs/fec_port.png
 
 fec_port-image: fec_port-detail-place
 	$(call layout_image,fec_port,$(PORT_LEFS),$(PORT_WORK)/check/placed.def,$(PORT_WORK)/placed.png,1.5)

@@ -11,6 +11,8 @@ if { [info exists ::env(TIMING_SPEF)] } {
   read_spef $::env(TIMING_SPEF)
 } else {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $::env(TIMING_DIR)/$::env(TIMING_MODE)_$::env(TIMING_CORNER).spef
+  read_spef $::env(TIMING_DIR)/$::env(TIMING_MODE)_$::env(TIMING_CORNER).spef
 }
 
 set name $::env(TIMING_MODE)_$::env(TIMING_CORNER)

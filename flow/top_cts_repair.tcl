@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set max_fanout 8
-estimate_parasitics -placement
 
 proc clock_driver { net } {
   foreach iterm [$net getITerms] {
@@ -11,6 +10,16 @@ proc clock_driver { net } {
   }
   return ""
 }
+
+# root registers and host_clk back at the root
+set pin_net [[$block findBTerm clk_sym] getNet]
+foreach entry $::root_clock_pins {
+  [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] connect $pin_net
+}
+lassign $::host_clock_pin host_name host_pin host_net_name
+[[$block findInst $host_name] findITerm $host_pin] connect [$block findNet $host_net_name]
+
+estimate_parasitics -placement
 
 # a leaf is free when only buffers and inverters stand between it and its clock mux
 proc free_leaf { net } {
@@ -26,6 +35,11 @@ proc free_leaf { net } {
     }
     set net [[$inst findITerm A] getNet]
   }
+}
+
+proc leaf_arrival { net } {
+  set driver [clock_driver $net]
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
 }
 
 proc location_of { inst } {
@@ -76,13 +90,65 @@ dict for {inst_name pins} $sram_pins {
       set best [list $leaf $count $distance]
     }
   }
+  if { $best != "" } {
+    foreach pin $pins {
+      [$inst findITerm $pin] connect [lindex $best 0]
+    }
+    puts "cts: $inst_name on [[lindex $best 0] getName], which clocks [lindex $best 1] of its input registers"
+    continue
+  }
+
+  # Where every leaf of its registers is full, a copy of the busiest one's buffer on the same parent
+  # drives the SRAM, or else the nearby leaf whose arrival comes closest to theirs.
+  foreach {leaf_name count} [lsort -stride 2 -index 1 -integer -decreasing $votes] {
+    set driver [[clock_driver [$block findNet $leaf_name]] getInst]
+    set parent [[$driver findITerm A] getNet]
+    if { [llength [$parent getITerms]] > $max_fanout } {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
+    [$copy findITerm A] connect $parent
+    set net [odb::dbNet_create $block "[$driver getName]_sram"]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    set best $net
+    puts "cts: $inst_name on a copy of [$driver getName], which clocks $count of its input registers"
+    break
+  }
+  if { $best != "" } {
+    continue
+  }
+  set aim 0.0
+  foreach {leaf_name count} $votes {
+    set aim [expr { $aim + [leaf_arrival [$block findNet $leaf_name]] / ([llength $votes] / 2) }]
+  }
+  foreach net [$block getNets] {
+    set driver [clock_driver $net]
+    if { $driver == "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]
+         || [llength [$net getITerms]] - 1 + [llength $pins] > $max_fanout || ![free_leaf $net] } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if { abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter]) > 200 * $micron } {
+      continue
+    }
+    set difference [expr { abs([leaf_arrival $net] - $aim) }]
+    if { $best == "" || $difference < [lindex $best 1] } {
+      set best [list $net $difference]
+    }
+  }
   if { $best == "" } {
     error "cts: no free leaf net with room for the clock pins of $inst_name"
   }
   foreach pin $pins {
     [$inst findITerm $pin] connect [lindex $best 0]
   }
-  puts "cts: $inst_name on [[lindex $best 0] getName], which clocks [lindex $best 1] of its input registers"
+  puts [format "cts: %s on %s, %.3f ns from its registers' leaves" $inst_name [[lindex $best 0] getName] [lindex $best 1]]
 }
 
 # H trunk to the partition clock pins
@@ -121,10 +187,16 @@ set ::trunk_repeater sg13g2_buf_8
 set node_cell sg13g2_buf_16
 set tree_clocks {clk_sym clk_half clk_qtr}
 
-# the bar runs in the first row above the partitions
+# the bar runs in the first row above the partitions and their blockage
 set partition_top 0
 foreach entry $::partition_clock_pins {
   set partition_top [expr { max($partition_top, [[[$block findInst [lindex $entry 0]] getBBox] yMax]) }]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box yMin] < $partition_top && [$box yMax] >= $partition_top } {
+    set partition_top [$box yMax]
+  }
 }
 set bar_y ""
 foreach row [$block getRows] {
@@ -178,15 +250,13 @@ foreach clock $tree_clocks {
 }
 global_connect
 detailed_placement
-foreach name $::trunk_cells {
-  set_dont_touch [get_cells $name]
-}
 estimate_parasitics -placement
 puts "cts: [llength $::trunk_cells] trunk buffers, bar at y $bar_y"
 
-# root balance
-# The clock that reaches the partition pins first gets buffers ahead of its trunk until its mean pin
-# arrival is within half a buffer of the latest.
+# one register arrival for every tree
+# Each partition clocks its registers a fixed time after its pins, as its Liberty view states. The aim
+# is the latest of the partitions' registers and the top's own trees. Each trunk gets delay ahead of it
+# until its partitions' registers arrive there, and each of the top's trees gets delay at its root.
 proc partition_arrival { clock } {
   set total 0.0
   set count 0
@@ -197,45 +267,14 @@ proc partition_arrival { clock } {
   expr { $total / $count }
 }
 
-proc balance_step { name cell loads location } {
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-    -buffer_name $name -net_name ${name}_net -load_pins_on_diff_nets]
-  set_dont_touch $buffer
-  estimate_parasitics -placement
-}
-
-set arrivals {}
-foreach clock $tree_clocks {
-  dict set arrivals $clock [partition_arrival $clock]
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-foreach {clock root_name} $trunk_roots {
-  set root_pin [get_pins $root_name/A]
-  set location [location_of [$block findInst $root_name]]
-  set added 0
-  set step 0.15
-  while { $latest - [partition_arrival $clock] >= $step / 2 && $step > 0.01 && $added < 20 } {
-    set before [partition_arrival $clock]
-    balance_step ${clock}_trunk_balance sg13g2_buf_4 $root_pin $location
-    set step [expr { [partition_arrival $clock] - $before }]
-    incr added
-  }
-  puts [format "cts: %s partition pins at %.3f ns with %d balance buffers, latest clock %.3f ns" \
-    $clock [partition_arrival $clock] $added $latest]
-}
-
-# top trees to the partitions' registers
-# Each partition clocks its registers a fixed time after its pins, as its Liberty view states. The top's
-# own tree of that clock gets delay cells at its root until its mean register arrival is within half a
-# step of the partition registers'.
 proc partition_tree_latency { library pin } {
   set text [read [set stream [open $library]]]
   close $stream
   set start [string first "pin(\"$pin\")" $text]
-  set body [string range $text $start [expr { $start + 4000 }]]
+  set body [string range $text $start [expr { $start + 8000 }]]
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $kind;.*?values\\(\"(\[-0-9.e\]+)\"\\)" $body -> value
+    regexp "timing_type : $kind;.*?values\\(\"(\[-0-9.e\]+)\[,\"\]" $body -> value
     lappend values $value
   }
   expr { ([lindex $values 0] + [lindex $values 1]) / 2 }
@@ -257,12 +296,82 @@ proc tree_mean { clock } {
   expr { $count ? $total / $count : 0.0 }
 }
 
+# One cell of delay ahead of the loads: each size is tried in turn, and the one that brings the
+# arrival nearest the aim stays, if any brings it nearer at all.
+proc unbalance { buffer } {
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
+proc balance_step { name loads location measure aim } {
+  set best ""
+  set best_miss [expr { abs($aim - [$measure]) }]
+  foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    estimate_parasitics -placement
+    set miss [expr { abs($aim - [$measure]) }]
+    unbalance $buffer
+    if { $miss < $best_miss } {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  if { $best == "" } {
+    return 0
+  }
+  set buffer [insert_buffer -buffer_cell $best -load_pins $loads -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  return 1
+}
+
+proc balanced_pins { } {
+  partition_arrival $::balanced_clock
+}
+
+proc balanced_tree { } {
+  tree_mean $::balanced_clock
+}
+
 set partition_library [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *fec_port_slow.lib]
-set host_net [[$block findBTerm host_clk] getNet]
-set targets {}
+set latency {}
+set arrivals {}
+foreach clock $tree_clocks {
+  dict set latency $clock [partition_tree_latency $partition_library $clock]
+  lappend arrivals [expr { [partition_arrival $clock] + [dict get $latency $clock] }]
+}
 foreach clock {clk_sym clk_half} {
-  set target [expr { [partition_arrival $clock] + [partition_tree_latency $partition_library $clock] }]
-  dict set targets $clock $target
+  lappend arrivals [tree_mean $clock]
+}
+set aim [tcl::mathfunc::max {*}$arrivals]
+
+foreach {clock root_name} $trunk_roots {
+  set pin_aim [expr { $aim - [dict get $latency $clock] }]
+  set root_pin [get_pins $root_name/A]
+  set location [location_of [$block findInst $root_name]]
+  set ::balanced_clock $clock
+  set added 0
+  while { $added < 12 && [balance_step ${clock}_trunk_balance $root_pin $location balanced_pins $pin_aim] } {
+    incr added
+  }
+  puts [format "cts: %s partition pins at %.3f ns with %d delay cells, registers %.3f ns later, aim %.3f ns" \
+    $clock [partition_arrival $clock] $added [dict get $latency $clock] $aim]
+}
+
+set host_net [[$block findBTerm host_clk] getNet]
+foreach clock {clk_sym clk_half} {
   set mux_net [dict get $mux_nets $clock]
   set loads {}
   foreach iterm [[$block findNet $mux_net] getITerms] {
@@ -277,21 +386,13 @@ foreach clock {clk_sym clk_half} {
     lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
   set location [location_of [[clock_driver [$block findNet $mux_net]] getInst]]
+  set ::balanced_clock $clock
   set added 0
-  set step 0.0
-  while { 1 } {
-    set gap [expr { $target - [tree_mean $clock] }]
-    if { $gap < max(0.05, $step / 2) || $added >= 12 } {
-      break
-    }
-    set cell [expr { $gap > 0.9 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2") }]
-    set before [tree_mean $clock]
-    balance_step ${clock}_tree_delay $cell $loads $location
-    set step [expr { [tree_mean $clock] - $before }]
+  while { $added < 12 && [balance_step ${clock}_tree_delay $loads $location balanced_tree $aim] } {
     incr added
   }
-  puts [format "cts: %s top registers at %.3f ns with %d delay cells, partition registers at %.3f ns" \
-    $clock [tree_mean $clock] $added $target]
+  puts [format "cts: %s top registers at %.3f ns with %d delay cells, aim %.3f ns" \
+    $clock [tree_mean $clock] $added $aim]
 }
 
 # host_clk for the bridge
@@ -300,47 +401,37 @@ foreach clock {clk_sym clk_half} {
 set bridge_tree 1.5
 set host_driver [clock_driver $host_net]
 set host_pin [get_pins [[$host_driver getInst] getName]/A]
+set ::host_output [get_pins [[$host_driver getInst] getName]/X]
 proc host_arrival { } {
-  get_property [get_pins [[clock_driver [[ord::get_db_block] findBTerm host_clk] getNet]] getInst] getName]/X] arrival_max_rise
+  get_property $::host_output arrival_max_rise
 }
-set host_target [expr { [dict get $targets clk_half] - $bridge_tree }]
+set host_target [expr { $aim - $bridge_tree }]
 set added 0
-set step 0.0
-while { 1 } {
-  set gap [expr { $host_target - [host_arrival] }]
-  if { $gap < max(0.05, $step / 2) || $added >= 12 } {
-    break
-  }
-  set cell [expr { $gap > 0.9 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2") }]
-  set before [host_arrival]
-  balance_step host_clk_delay $cell $host_pin [location_of [$host_driver getInst]]
-  set step [expr { [host_arrival] - $before }]
+while { $added < 12 && [balance_step host_clk_delay $host_pin [location_of [$host_driver getInst]] host_arrival $host_target] } {
   incr added
 }
 puts [format "cts: host_clk at %.3f ns with %d delay cells, aim %.3f ns" [host_arrival] $added $host_target]
+foreach name $::trunk_cells {
+  set_dont_touch [get_cells $name]
+}
 detailed_placement
 
 # constraints again, now that port budgets can refer to the tree
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
 
-# The functional constraints hold scan_en at 0, so the shift paths get their hold repair against the
-# shift constraints, which replace the functional ones in this session until they are read again.
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+# The functional constraints hold scan_en at 0, so the shift constraints join as a second mode and
+# every repair covers both. The mode's scenes must stand, with wires, before its constraints are read,
+# because their port budgets are measured on them.
+set_mode shift
 foreach corner $::env(CORNERS) {
-  if { [lsearch [lmap scene [sta::scenes] { $scene name }] shift_$corner] < 0 } {
-    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-  }
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
 }
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-
-read_sdc -mode func $::env(FLOW_FUNC_SDC)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 repair_timing_helper
 
@@ -348,8 +439,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 foreach scene [sta::scenes] {
-  if { ![string match shift_* [$scene name]] } {
-    puts [format "cts: %s setup %.3f hold %.3f" [$scene name] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
+  puts [format "cts: %s setup %.3f hold %.3f" [$scene name] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }

@@ -12,3 +12,19 @@ top_trial_7,fec_top,detailed placement,0.800,0.000,0.817,390,,8908323,"south str
 top_trial_8,fec_top,detailed placement,1.010,0.000,1.037,468,,8910317,"next top netlist, 31122 cells, same floorplan; clk_sym +1.050, clk_half +1.010, clk_qtr +1.160"
 port_cts_trial,fec_port,clock tree,-0.526,,,,,,"clock tree with the stock settings; clk_half skew 860 ps between the SRAMs and their registers; SDC not read again after the tree"
 top_trial_9,fec_top,detailed placement,0.770,0.000,,,,,"top netlist of 31137 cells in the default build folder; clk_sym +0.800, clk_half +0.770, clk_qtr +1.010"
+port_clock_tree,fec_port,clock tree,,,,,,,"trees alone on port_trial_3: no buffer distance 764 buffers and 8 levels on clk_sym; -max_skew 0.2 takes clk_half skew from 898 to 191 ps; SRAMs on their registers' leaf nets 197 ps"
+port_route_1,fec_port,sign-off,-0.026,-0.048,0.090,2,,997593,"first routed run, flow extraction after the routed repair; sign-off slack passed; clock slew 150.12 ps, diode names, scan_out cells; drc stopped unfinished"
+port_route_2,fec_port,final,0.091,0.000,0.110,1,0,,"shift scenes defined before the shift constraints are read; no bogus delay cells on the inputs"
+top_cts_1,fec_top,clock tree,,,,,,,"stock tree and trunk; the builder delayed the divider with the clk_sym sinks, clk_half at 6.81 ns; balance buffer refused on a dont_touch root"
+top_cts_2,fec_top,clock tree,-4.445,,-3.006,,,,"root registers off the pin; a lockup latch left on it got 3.5 ns of buffers; partition pins at 6.79 ns"
+top_cts_3,fec_top,clock tree,-2.692,,-1.926,,,,"placed partition view: 3.2 pF on its clk_sym pin, trunk tap 1.66 ns; views of the routed trial partition from here"
+top_cts_4,fec_top,clock tree,-1.257,,0.100,,,,"all sinks but the matched delay off the pin; pins 2.14 to 2.20 ns; lockup latch into the root registers' scan input"
+top_cts_5,fec_top,clock tree,0.308,,0.050,,,,"latch ahead of the root registers taken out; strip 40 um, channel 80 um, hold margin 0.05"
+top_cts_6,fec_top,clock tree,0.014,,0.050,,,,"one aim for all trees; pins 2.61 to 2.85 ns, registers 3.88 to 4.02 ns, host_clk 2.445 ns"
+top_route_1,fec_top,global route,,,,18,,,"strip 20 um, channel 60 um; 5195 tracks over the adjusted capacity; 2359 hold buffers after the route"
+top_route_2,fec_top,global route,,,,77,,,"strip 40 um, channel 80 um; 15103 over the adjusted capacity; 3278 hold buffers"
+top_route_3,fec_top,global route,,,,50,,,"partition top edge on a tile boundary; tightest at the SRAM pair ends in the strip"
+top_route_4,fec_top,global route,,,,158,,,"layer adjustment 0.15 and no repair after the route; worse"
+top_route_5,fec_top,global route,,,,0,,,"adjustment 0.3, strip free of cells but the trunk row, no repair after the route; 3783 over the adjusted capacity"
+port_route_3,fec_port,sign-off,0.427,0.000,0.127,1,0,998531,"SRAM leaf buffer made sg13g2_buf_8, diode names without brackets, scan_out buffers; sign-off slack, clocks, power and drop passed; scan_in[0] without a cell; drc stopped unfinished"
+port_route_4,fec_port,final,0.676,0.000,0.140,,0,,"whole flow again on the constraints with 20% budgets on the phase and reset inputs; flow extraction"
