@@ -8,7 +8,8 @@ PORT_VIEW_LIB_SLOW ?= $(BUILD)/flow/fec_port/views/fec_port_slow.lib
 PORT_VIEW_LEF ?= $(BUILD)/flow/fec_port/views/fec_port.lef
 
 .PHONY: all synth synth-port synth-top count equiv equiv-port equiv-top equiv-placed \
-        lock-design bench bench-port bench-top early early-port early-top ci
+        lock-design bench bench-port bench-top early early-port early-top ci ci-model \
+        ci-function-port ci-function-top
 
 all: synth
 
@@ -53,4 +54,17 @@ early-port: $(PORT_PLACED_DEF)
 early-top: $(BUILD)/synth/fec_top/synth.v
 	signoff run signoff/fec_top.toml --early $(BUILD)/synth/fec_top/synth.v --out $(BUILD)/signoff-early-top
 
-ci: bench early equiv-placed
+# continuous integration: the model, both benches with coverage and mutants, the partition's
+# flow through global placement with its equivalence proof, early sign-off of both levels, and
+# the project's own checks on their bad inputs. The parts are independent, so make -j runs them
+# side by side.
+ci: ci-model ci-function-port ci-function-top early equiv-placed check-cases x-check-port
+
+ci-model:
+	python3 -m unittest discover -s model -t .
+
+ci-function-port:
+	signoff run signoff/fec_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-port
+
+ci-function-top:
+	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top

@@ -34,7 +34,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk_sym", "period_ns": 5.714, "target_ns": 5.714},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_sym_n", "active": "low", "sync": false},
   "more_resets": [
