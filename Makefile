@@ -9,7 +9,7 @@ PORT_VIEW_LEF ?= $(BUILD)/flow/fec_port/views/fec_port.lef
 
 .PHONY: all synth synth-port synth-top count equiv equiv-port equiv-top equiv-placed \
         lock-design bench bench-port bench-top early early-port early-top ci ci-model \
-        ci-function-port ci-function-top
+        ci-function-port ci-function-top ci-check-cases
 
 all: synth
 
@@ -58,7 +58,11 @@ early-top: $(BUILD)/synth/fec_top/synth.v
 # flow through global placement with its equivalence proof, early sign-off of both levels, and
 # the project's own checks on their bad inputs. The parts are independent, so make -j runs them
 # side by side.
-ci: ci-model ci-function-port ci-function-top early equiv-placed check-cases x-check-port
+ci: ci-model ci-function-port ci-function-top early equiv-placed ci-check-cases x-check-port
+
+# the scan shift case damages a copy of the placed netlist, so it waits for the flow
+ci-check-cases: $(PORT_PLACED_NETLIST)
+	$(MAKE) check-cases
 
 ci-model:
 	python3 -m unittest discover -s model -t .
