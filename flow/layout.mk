@@ -26,7 +26,8 @@ LAYOUT_HOOKS = flow/tracks.tcl:2_1_floorplan flow/fastroute.tcl:2_1_floorplan fl
   flow/cts_repair.tcl:4_1_cts flow/route_prepare.tcl:5_1_grt flow/route_antennas.tcl:5_1_grt \
   flow/detail_antennas.tcl:5_2_route
 LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_scan_stitch.tcl:3_3_place_gp \
-  flow/top_cts_prepare.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_route_prepare.tcl:5_1_grt
+  flow/top_cts_prepare.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_clock_balance.tcl:4_1_cts \
+  flow/top_route_prepare.tcl:5_1_grt flow/top_route_balance.tcl:5_1_grt
 layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
   for input in 1_2_yosys.v 1_2_yosys.sdc; do \
   if [ -f $$results/1_synth.odb ] && [ $$results/$$input -nt $$results/1_synth.odb ]; then rm $$results/1_synth.odb; fi; done; \
@@ -34,8 +35,9 @@ layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
   stage=$$results/$${hook\#*:}.odb; \
   if [ -f $$stage ] && [ $(CURDIR)/$${hook%%:*} -nt $$stage ]; then rm $$stage; fi; done
 
-# ORFS for one level; the netlist and the SDC are copied in, so it never synthesizes
-layout_flow = $(call layout_restart,$(1)) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS for one level; the netlist and the SDC are copied in, so it never synthesizes. It runs
+# serially even under make -j, because its rules reach some results only as side effects.
+layout_flow = $(call layout_restart,$(1)) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(LAYOUT_BUILD)/$(1)) \
   NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) $(LAYOUT_TOOL_VARIABLES_$(1)) \
