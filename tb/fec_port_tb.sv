@@ -620,7 +620,7 @@ module fec_port_tb;
     int classes[4];
     release_all();
     s = new_link(cycle + 1);
-    s.add_traffic(24, 60, 700, 0);
+    s.add_traffic(34, 60, 700, 0);
     s.encode_all();
     s.corrupt(1, 8, 0);
     s.corrupt(2, 0, 16);
@@ -639,6 +639,12 @@ module fec_port_tb;
     s.corrupt(15, 6, 4);
     s.corrupt(16, 0, 31);
     s.corrupt(17, 2, 12);
+
+    // erasure counts near the limit, with errors up to one beyond it
+    for (int f = 11; f <= 15; f++) begin
+      s.corrupt(2 * f - 4, (16 - f) / 2, f);
+      s.corrupt(2 * f - 3, (16 - f) / 2 + 1, f);
+    end
     link = s;
     schedule(s, 0, s.codewords - 1);
     for (int i = 0; i < s.codewords; i++) begin
@@ -715,7 +721,7 @@ module fec_port_tb;
     until_cycle(marker - 2);
     link = c;
 
-    // a marker 37 symbols off inside the flush that the last one started, so that nothing of c is delivered
+    // resync inside the flush, so nothing of c is delivered
     marker = c.origin + 256 * 5 + 37;
     a = new_link(marker);
     a.add_traffic(18, 2, 500, 4);
@@ -807,7 +813,7 @@ module fec_port_tb;
       wait_uplink_done(4000);
     end
 
-    // the host pauses inside a packet until the fifo runs dry, and the link ends the packet as cut
+    // host pause inside a packet, which the link ends as cut
     queue_uplink(60, 0);
     up_queue[0].cut = 1;
     up_pause_word = 5;

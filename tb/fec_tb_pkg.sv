@@ -395,9 +395,11 @@ package fec_tb_pkg;
     int bytes[$];
     longint ready_cycle[$];
     bit tuser;
+    bit cut;
 
     function new();
       tuser = 0;
+      cut = 0;
     endfunction
   endclass
 
@@ -633,12 +635,14 @@ package fec_tb_pkg;
         if (events[i].abort) begin
           if (current != null) begin
             current.tuser = 1;
+            current.cut = 1;
             current = null;
           end
           continue;
         end
         if (events[i].first && current != null) begin
           current.tuser = 1;
+          current.cut = 1;
           current = null;
         end
         if (current == null) begin

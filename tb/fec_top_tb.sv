@@ -13,6 +13,8 @@ module fec_top_tb;
 
   logic clk_sym = 0;
   logic clk_scan = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
   logic host_clk;
   logic rst_sym_n = 1;
   logic rst_half_n = 1;
@@ -47,8 +49,8 @@ module fec_top_tb;
     .rst_sym_n(rst_sym_n),
     .rst_half_n(rst_half_n),
     .rst_qtr_n(rst_qtr_n),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .scan_in(20'd0),
     .scan_out(scan_out),
     .phy0_rx_symbol(rx_symbol[0]),
@@ -111,9 +113,11 @@ module fec_top_tb;
     end
   end
 
+  bit scan_clock_on = 1;
+
   initial begin
     forever begin
-      #20 clk_scan = ~clk_scan;
+      #20 clk_scan = scan_clock_on && !clk_scan;
     end
   end
 
@@ -258,6 +262,7 @@ module fec_top_tb;
     bit last;
     int dest;
     int packet;
+    int gap;
   } host_word_t;
   host_word_t host_words[$];
   uplink_packet host_packets[int];
@@ -283,12 +288,15 @@ module fec_top_tb;
   bit check_latency = 1;
   int latency_worst = 0;
   int latency_worst_alone = -1;
+  int closing_worst = -1;
+  localparam int BYPASS_CYCLES = 9;
   int codeword_late[4][int];
   int dest_of_edge[longint];
   int responses_status[$];
   int responses_data[$];
   int responses_word[$];
   longint response_edges[$];
+  int last_response_tag = -1;
   int words_taken = 0;
   longint word_edge = 0;
   int beats = 0;
@@ -335,6 +343,12 @@ module fec_top_tb;
         others = count_others(dest, packet.ready_cycle[index], at);
         if (delay > latency_worst) latency_worst = delay;
         if (others == 0 && delay > latency_worst_alone) latency_worst_alone = delay;
+        if (others == 0 && i == bytes.size() - 1 && ((last && !packet.cut) || bytes.size() == 16)) begin
+          if (delay > closing_worst) closing_worst = delay;
+          if (delay > BYPASS_CYCLES) begin
+            fail($sformatf("tdest %0d: byte that closes its beat left %0d clk_sym cycles after dn_data", dest, delay));
+          end
+        end
         if (delay < 1 || delay > 20 + 2 * others) begin
           mark_bad(dest, packet.ready_cycle[index]);
           fail($sformatf("tdest %0d: byte %0d of packet left %0d clk_sym cycles after dn_data with %0d other beats between",
@@ -424,6 +438,11 @@ module fec_top_tb;
       if (beat_keep != 16'h01FF || !beat_last || beat_user || beat_data[127:72] != 0) begin
         fail($sformatf("response beat: tkeep %04h tlast %b tuser %b upper %h", beat_keep, beat_last, beat_user, beat_data[127:72]));
       end
+      if (last_response_tag >= 0 && (((beat_data[23:16] - last_response_tag) & 'hFF) == 0
+          || ((beat_data[23:16] - last_response_tag) & 'hFF) >= 128)) begin
+        fail($sformatf("response with tag %02h after tag %02h", beat_data[23:16], last_response_tag));
+      end
+      last_response_tag = beat_data[23:16];
       response_edges.push_back(at);
       responses_word.push_back(beat_data[31:0]);
       responses_data.push_back(beat_data[63:32]);
@@ -542,6 +561,11 @@ module fec_top_tb;
       s_axis_tvalid <= 0;
       return;
     end
+    if (host_words[0].gap > 0) begin
+      host_words[0].gap--;
+      s_axis_tvalid <= 0;
+      return;
+    end
     s_axis_tdata <= host_words[0].data;
     s_axis_tkeep <= host_words[0].keep[3:0];
     s_axis_tlast <= host_words[0].last;
@@ -555,14 +579,21 @@ module fec_top_tb;
     word = host_words.pop_front();
     words_taken++;
     word_edge = cycle;
+
+    // a packet cut after its 1024th byte can reach the link before its last word is taken
+    if (open_packet != word.packet && word.dest < 4 && host_packets.exists(word.packet)) begin
+      host_packets[word.packet].on_link(link_bytes);
+      if (host_packets[word.packet].cut) begin
+        monitors[word.dest].tolerate_cut = 1;
+        monitors[word.dest].tolerate_strays = 1;
+      end else begin
+        monitors[word.dest].expect_packet(link_bytes);
+      end
+    end
     open_packet = word.last ? -1 : word.packet;
     open_dest = word.last ? -1 : word.dest;
     in_packet_to_config = !word.last && word.dest >= 4;
     if (word.last && host_packets.exists(word.packet)) begin
-      if (word.dest < 4) begin
-        host_packets[word.packet].on_link(link_bytes);
-        monitors[word.dest].expect_packet(link_bytes);
-      end
       host_packets.delete(word.packet);
     end
   endfunction
@@ -577,6 +608,7 @@ module fec_top_tb;
       word.last = (i == words.size() - 1);
       word.dest = dest;
       word.packet = id;
+      word.gap = 0;
       host_words.push_back(word);
     end
     return id;
@@ -949,6 +981,7 @@ module fec_top_tb;
     $display("FIGURE decoded_symbols_per_cycle %0.3f", lowest);
     $display("FIGURE top_latency_clk_half %0.1f", latency_worst_alone / 2.0);
     $display("top latency: worst %0d clk_sym cycles, worst without other beats %0d", latency_worst, latency_worst_alone);
+    $display("byte that closes its beat: worst %0d clk_sym cycles", closing_worst);
   endtask
 
   task automatic run_decoder_limits();
@@ -1043,12 +1076,30 @@ module fec_top_tb;
     s.add_traffic(1, 2, 40, 2);
   endtask
 
+  // cut packets at both byte-pair alignments
+  task automatic add_cut_cases(link_stream s);
+    for (int ending = 0; ending < 4; ending++) begin
+      if (ending == 2) s.add_idle(1);
+      s.add_symbol(TYPE_FIRST, random_below(256));
+      for (int i = 0; i < 15; i++) s.add_symbol(TYPE_MIDDLE, random_below(256));
+      if (ending % 2 == 1) s.add_idle(1);
+      s.add_symbol(TYPE_FIRST, random_below(256));
+      for (int i = 0; i < 20; i++) s.add_symbol(TYPE_MIDDLE, random_below(256));
+      if (ending % 2 == 1) s.add_idle(1);
+    end
+    s.add_packet(16);
+    s.add_packet(32);
+  endtask
+
   task automatic run_framing();
     link_stream a;
     link_stream early;
     link_stream late;
+    link_stream resync;
     longint early_marker;
     longint late_marker;
+    longint resync_marker;
+    int last_good;
     int value;
     start();
     a = new_link(0, cycle + 1);
@@ -1079,21 +1130,32 @@ module fec_top_tb;
     late.encode_all();
     expect_link(2, late);
 
+    // resync inside a long packet, which ends as cut
     a = new_link(3, cycle + 60);
     add_framing_cases(a);
+    a.add_packet(1000);
     a.encode_all();
     a.corrupt(2, 9, 0);
-    expect_link(3, a);
+    last_good = a.codewords - 2;
+    expect_link(3, a, 0, last_good);
+    resync_marker = a.origin + 256 * (last_good + 16) + 100;
+    resync = new();
+    resync.origin = resync_marker;
+    resync.add_traffic(2, 2, 300, 2);
+    resync.encode_all();
+    expect_link(3, resync);
 
     until_cycle(early_marker - 4);
     links[1] = early;
     until_cycle(late_marker - 4);
     links[2] = late;
+    until_cycle(resync_marker - 4);
+    links[3] = resync;
     wait_output(60);
     expect_register(counter(0, 4), 0, "RESYNCS");
     expect_register(counter(1, 4), 1, "RESYNCS");
     expect_register(counter(2, 4), 1, "RESYNCS");
-    expect_register(counter(3, 4), 0, "RESYNCS");
+    expect_register(counter(3, 4), 1, "RESYNCS");
     read_register(counter(3, 1), value);
     if (value != 1) fail($sformatf("port 3 FAILED %0d, expected 1", value));
   endtask
@@ -1146,6 +1208,7 @@ module fec_top_tb;
     write_register(counter(0, 4), 0, stored);
     coincided = 0;
     for (int i = 0; i < 40; i++) begin
+      edges(i % 9);
       write_register(counter(0, 4), 'h100 * i, stored);
       if (stored != 'h100 * i && stored != 'h100 * i + 1) begin
         fail($sformatf("RESYNCS write of %04h during increments stores %04h", 'h100 * i, stored));
@@ -1153,6 +1216,7 @@ module fec_top_tb;
       coincided += stored != 'h100 * i;
     end
     $display("writes that met an increment: %0d of 40", coincided);
+    if (coincided == 0) fail("bench: no write met an increment");
     marker_at[0].delete();
     edges(40);
 
@@ -1163,6 +1227,43 @@ module fec_top_tb;
     for (int i = 0; i < 3; i++) marker_at[0][cycle + 20 + 100 * i] = 1;
     edges(260);
     expect_register(counter(0, 4), 1, "RESYNCS after wrap");
+    check_scan_mode();
+  endtask
+
+  // shift mode clocks and resets
+  task automatic check_scan_mode();
+    logic ready_before;
+    armed = 0;
+    scan_clock_on = 0;
+    edges(4);
+    ready_before = s_axis_tready;
+    scan_mode = 1;
+    scan_en = 1;
+    #5;
+    rst_half_n = 0;
+    #5;
+    if (ready_before !== 1'b1 || m_axis_tvalid !== 1'b0 || s_axis_tready !== 1'b0) begin
+      fail($sformatf("rst_half_n in shift mode: s_axis_tready %b before and %b after, m_axis_tvalid %b",
+        ready_before, s_axis_tready, m_axis_tvalid));
+    end
+    rst_sym_n = 0;
+    rst_qtr_n = 0;
+    scan_clock_on = 1;
+    repeat (2) @(posedge clk_scan);
+    for (int i = 0; i < 4; i++) begin
+      @(posedge clk_scan);
+      #1;
+      if (host_clk !== 1'b1) fail("host_clk does not follow clk_scan in shift mode");
+      for (int n = 0; n < 4; n++) begin
+        if (tx_clk[n] !== 1'b1) fail($sformatf("phy%0d_tx_clk does not follow clk_scan in shift mode", n));
+      end
+      @(negedge clk_scan);
+      #1;
+      if (host_clk !== 1'b0) fail("host_clk does not follow clk_scan in shift mode");
+      for (int n = 0; n < 4; n++) begin
+        if (tx_clk[n] !== 1'b0) fail($sformatf("phy%0d_tx_clk does not follow clk_scan in shift mode", n));
+      end
+    end
   endtask
 
   task automatic run_config_errors();
@@ -1260,6 +1361,7 @@ module fec_top_tb;
 
   task automatic run_uplink();
     int stored;
+    int id;
     start();
     void'(send_uplink(0, 40, 10));
     void'(send_uplink(1, 9, 30));
@@ -1279,6 +1381,14 @@ module fec_top_tb;
     if (monitors[0].expected.size() > 0 || monitors[0].in_packet) fail("packet behind a full fifo already sent");
     wait_uplink(20000);
 
+    // host pause inside a packet
+    id = send_uplink(1, 60, 0);
+    host_packets[id].cut = 1;
+    host_words[host_words.size() - 10].gap = 300;
+    void'(send_uplink(1, 30, 0));
+    wait_uplink(20000);
+    if (monitors[1].tolerate_cut) fail("packet with a host pause inside it was not cut on phy1");
+
     // port 3 stopped: a short packet waits in its fifo until the port is started again
     write_register('h001, 'h0000_0F7F, stored);
     monitors[3].data_symbols = 0;
@@ -1289,11 +1399,14 @@ module fec_top_tb;
     write_register('h001, 'h0000_0FFF, stored);
     wait_uplink(20000);
 
-    // long packets
+    // long packets, and one cut after its 1024th byte on each port
     void'(send_uplink(1, 1025, 0));
     void'(send_uplink(2, 1024, 0));
     void'(send_uplink(1, 2, 0));
-    wait_uplink(30000);
+    void'(send_uplink(0, 1100, 0));
+    void'(send_uplink(2, 1030, 0));
+    void'(send_uplink(3, 1026, 0));
+    wait_uplink(40000);
     for (int n = 0; n < 4; n++) begin
       expect_register(counter(n, 7), up_malformed[n], $sformatf("UP_MALFORMED port %0d", n));
     end
@@ -1331,6 +1444,7 @@ module fec_top_tb;
     wait_output(60);
     $display("FIGURE top_latency_clk_half %0.1f", latency_worst_alone / 2.0);
     $display("AGE_MAX %0d, worst top latency %0d clk_sym cycles", age_max, latency_worst_alone);
+    $display("byte that closes its beat: worst %0d clk_sym cycles", closing_worst);
   endtask
 
   task automatic run_backpressure();
@@ -1342,6 +1456,7 @@ module fec_top_tb;
     check_latency = 0;
     for (int n = 0; n < 4; n++) begin
       s = new_link(n, cycle + 1 + 23 * n);
+      add_cut_cases(s);
       if (n == 0) begin
         for (int i = 0; i < 300; i++) begin
           s.add_packet(2);
@@ -1447,6 +1562,32 @@ module fec_top_tb;
       responses_word.delete();
       expect_register('h009, 1, "CFG_DISCARDED");
       expect_register('h008, 0, "CFG_MALFORMED");
+
+      // rst_sym_n with every port inside a packet and reads streaming
+      for (int n = 0; n < 4; n++) begin
+        s = new_link(n, cycle + 1 + 5 * n);
+        for (int i = 0; i < 3; i++) s.add_packet(700);
+        s.pad_codeword();
+        s.encode_all();
+        expect_link(n, s);
+      end
+      until_cycle(links[3].origin + STRUCTURAL_DELAY + 626 + 256 + 60);
+      for (int i = 0; i < 60; i++) config_send(1, 'h000, 0);
+      edges(30);
+      for (int n = 0; n < 4; n++) begin
+        if (!open[n]) fail($sformatf("bench: tdest %0d not inside a packet at the reset", n));
+      end
+      pulse_pin(0, 9);
+      wait_host_idle(4000);
+      edges(60);
+      responses_status.delete();
+      responses_data.delete();
+      responses_word.delete();
+      expect_register('h000, 'h4B460100, "ID");
+      expect_register('h008, 0, "CFG_MALFORMED");
+      for (int n = 0; n < 4; n++) begin
+        if (expect_null[n]) fail($sformatf("tdest %0d: no null beat after rst_sym_n", n));
+      end
     end
   endtask
 
