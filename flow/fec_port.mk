@@ -54,6 +54,8 @@ export TNS_END_PERCENT = 100
 
 # routing
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+# At 0.3 the global route stayed 6 tracks over at the north-east corner of SRAM B, where every wire
+# between the deinterleaver channel and the logic above the SRAMs turns. The detailed router fills it.
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl

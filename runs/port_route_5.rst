@@ -57,4 +57,25 @@ enable (``clockgate$_409/GATE``), and the worst hold at the slow corner is SRAM 
 Sign-off
 --------
 
-Static drop is 0.05% on VDD, against 2.0%, at the 240 declared feed points of each rail.
+The full sign-off passed 27 checks, DRC with the extra rules and LVS among them, and failed two::
+
+   FAIL  structure    4 of 6 items passed, 42 s
+           fail latch: 2 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, scan_lockup_1_1
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fec_port: run once with --record, and commit it
+   figures: synth_cells=23397 die_area_um2=1.8347e+06 ... power_mw=39.087 period_ns=5.714 setup_slack_ns=0.37124 hold_slack_ns=0.11323
+
+The lockup latches come from the scan stitching, and scan_mode is read by nothing inside the
+partition. The run was repeated with ``--record``, which wrote ``runs/signoff.csv`` and failed on
+structure alone. The sign-off configuration then listed the two latches and the unread input under
+``[[allow]]``, and the structure check run alone passed 7 of 7. Power at the typical corner over the
+bench's workload is 39.1 mW, and the static drop is 0.05% on VDD against the partition's 2.0%, at the
+240 declared feed points of each rail. Density rules were not checked.
+
+Not done
+--------
+
+The global route still ends 2 tracks over the adjusted capacity at the corner of SRAM B. The SPEF
+files of the hand-off come from the flow's rules, which have one model, so the slow, typical and
+fast files are the same. Sign-off extracts its own, with the capacitance scaled by 1.12 and 0.88.

@@ -105,3 +105,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en joins every scan flop and clock gate there"
+
+# lockup latches where a stitched chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock tree to another goes through a negative-level lockup latch, so shift holds across the trees' skew"
+
+# the partition's port list keeps scan_mode for the integrator, but its clock muxes and reset
+# bypasses sit in the top
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the clock muxes and the reset synchronizer bypass that scan_mode drives are in the top's clock unit; inside the partition the chains and clock gates take scan_en alone"
