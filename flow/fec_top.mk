@@ -44,7 +44,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # clock tree
 # The builder makes the top's own trees only. The partitions hang on a trunk of placed buffers, and
-# each tree is then delayed to the partitions' register arrival.
+# every tree is then delayed to one register arrival, again after global routing.
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -57,6 +57,10 @@ export FLOW_SHIFT_SDC ?= $(PROJECT_DIR)/build/synth/fec_top/shift.sdc
 # crowded the SRAM channels.
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+# Sign-off's extraction takes 1.12 times the flow's capacitance at the slow corner, and six pins
+# ended over the slew limit and two over the capacitance limit, so the repairs keep 20% off both.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
@@ -66,14 +70,15 @@ export ROUTING_LAYER_ADJUSTMENT = 0.3
 # SRAMs. Timing is repaired after the tree and again on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_route_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_route_balance.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_antennas.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export PORT_BUFFER_CELL = sg13g2_buf_4
 
 # last repair on the routed database, with the router's own command in tools/
+# At 0.05 ns of hold margin, sign-off's extraction left six endpoints up to 0.03 ns short.
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

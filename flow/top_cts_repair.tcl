@@ -2,20 +2,47 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set max_fanout 8
 
-proc clock_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] top_clock_balance.tcl]
 
 # root registers and host_clk back at the root
+# The pin drives two equal buffers, which keeps every net under the fanout limit of 8 and gives the
+# port its buffer. The divider shares the first with the matched delay, so both see one edge.
 set pin_net [[$block findBTerm clk_sym] getNet]
+set root_loads {}
 foreach entry $::root_clock_pins {
-  [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] connect $pin_net
+  lappend root_loads [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]]
 }
+set first {}
+set second {}
+foreach iterm [$pin_net getITerms] {
+  lappend first $iterm
+  $iterm disconnect
+}
+foreach iterm $root_loads {
+  if { [regexp {^u_clock_reset\.divider\\?\[} [[$iterm getInst] getName]] || [llength $second] >= $max_fanout } {
+    lappend first $iterm
+  } else {
+    lappend second $iterm
+  }
+}
+while { [llength $first] > $max_fanout } {
+  lappend second [lindex $first end]
+  set first [lrange $first 0 end-1]
+}
+set root_location [[[lindex $first 0] getInst] getLocation]
+foreach side {first second} loads [list $first $second] {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_sym_root_$side]
+  set net [odb::dbNet_create $block clk_sym_root_${side}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$root_location
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+global_connect
 lassign $::host_clock_pin host_name host_pin host_net_name
 [[$block findInst $host_name] findITerm $host_pin] connect [$block findNet $host_net_name]
 
@@ -42,11 +69,6 @@ proc leaf_arrival { net } {
   get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
 }
 
-proc location_of { inst } {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  list [expr { $x / double($micron) }] [expr { $y / double($micron) }]
-}
 
 # SRAMs onto the branch of their input registers
 set sram_pins {}
@@ -108,7 +130,7 @@ dict for {inst_name pins} $sram_pins {
     }
     set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
     [$copy findITerm A] connect $parent
-    set net [odb::dbNet_create $block "[$driver getName]_sram"]
+    set net [odb::dbNet_create $block "[$driver getName]_sram_net"]
     $net setSigType CLOCK
     [$copy findITerm X] connect $net
     $copy setLocation {*}[$driver getLocation]
@@ -160,7 +182,7 @@ proc trunk_buffer { name master x y input } {
   set micron [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   $inst setLocation [expr { round($x * $micron) }] [expr { round($y * $micron) }]
@@ -207,8 +229,6 @@ foreach row [$block getRows] {
 }
 set bar_y [expr { $bar_y / double($micron) }]
 
-set trunk_roots {}
-set mux_nets {}
 foreach clock $tree_clocks {
   set offset [expr { ([lsearch $tree_clocks $clock] - 1) * 10.0 }]
   set pins {}
@@ -230,10 +250,8 @@ foreach clock $tree_clocks {
   set east_x [expr { ([lindex $pins 2 0] + [lindex $pins 3 0]) / 2 }]
   set centre_x [expr { ($west_x + $east_x) / 2 }]
   lassign [location_of [$driver getInst]] root_x root_y
-  dict set mux_nets $clock [[$driver getNet] getName]
 
   set root [trunk_buffer ${clock}_trunk_root $node_cell [expr { $root_x + $offset }] $root_y [$driver getNet]]
-  lappend trunk_roots $clock ${clock}_trunk_root
   set stem [trunk_run ${clock}_trunk_stem $root [expr { $centre_x + $offset }] $root_y \
     [expr { $centre_x + $offset }] $bar_y $node_cell]
   foreach side {west east} node_x [list $west_x $east_x] ends [list [lrange $pins 0 1] [lrange $pins 2 3]] {
@@ -254,164 +272,26 @@ estimate_parasitics -placement
 puts "cts: [llength $::trunk_cells] trunk buffers, bar at y $bar_y"
 
 # one register arrival for every tree
-# Each partition clocks its registers a fixed time after its pins, as its Liberty view states. The aim
-# is the latest of the partitions' registers and the top's own trees. Each trunk gets delay ahead of it
-# until its partitions' registers arrive there, and each of the top's trees gets delay at its root.
-proc partition_arrival { clock } {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -quiet u_port*/$clock] {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  expr { $total / $count }
-}
-
-proc partition_tree_latency { library pin } {
-  set text [read [set stream [open $library]]]
-  close $stream
-  set start [string first "pin(\"$pin\")" $text]
-  set body [string range $text $start [expr { $start + 8000 }]]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $kind;.*?values\\(\"(\[-0-9.e\]+)\[,\"\]" $body -> value
-    lappend values $value
-  }
-  expr { ([lindex $values 0] + [lindex $values 1]) / 2 }
-}
-
-# The divider and its root synchronizer are clocked at the pin by design and are left out.
-proc tree_mean { clock } {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set name [get_full_name [$pin instance]]
-    if { [get_property [$pin instance] is_macro] || [string match u_clock_reset.divider* $name]
-         || [string match u_clock_reset.u_sym_sync.* $name] } {
-      continue
-    }
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  expr { $count ? $total / $count : 0.0 }
-}
-
-# One cell of delay ahead of the loads: each size is tried in turn, and the one that brings the
-# arrival nearest the aim stays, if any brings it nearer at all.
-proc unbalance { buffer } {
-  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
-}
-
-proc balance_step { name loads location measure aim } {
-  set best ""
-  set best_miss [expr { abs($aim - [$measure]) }]
-  foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-      -buffer_name $name -net_name ${name}_net]
-    estimate_parasitics -placement
-    set miss [expr { abs($aim - [$measure]) }]
-    unbalance $buffer
-    if { $miss < $best_miss } {
-      set best $cell
-      set best_miss $miss
-    }
-  }
-  if { $best == "" } {
-    return 0
-  }
-  set buffer [insert_buffer -buffer_cell $best -load_pins $loads -location $location \
-    -buffer_name $name -net_name ${name}_net]
-  set_dont_touch $buffer
-  estimate_parasitics -placement
-  return 1
-}
-
-proc balanced_pins { } {
-  partition_arrival $::balanced_clock
-}
-
-proc balanced_tree { } {
-  tree_mean $::balanced_clock
-}
-
-set partition_library [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *fec_port_slow.lib]
-set latency {}
-set arrivals {}
-foreach clock $tree_clocks {
-  dict set latency $clock [partition_tree_latency $partition_library $clock]
-  lappend arrivals [expr { [partition_arrival $clock] + [dict get $latency $clock] }]
-}
-foreach clock {clk_sym clk_half} {
-  lappend arrivals [tree_mean $clock]
-}
-set aim [tcl::mathfunc::max {*}$arrivals]
-
-foreach {clock root_name} $trunk_roots {
-  set pin_aim [expr { $aim - [dict get $latency $clock] }]
-  set root_pin [get_pins $root_name/A]
-  set location [location_of [$block findInst $root_name]]
-  set ::balanced_clock $clock
-  set added 0
-  while { $added < 12 && [balance_step ${clock}_trunk_balance $root_pin $location balanced_pins $pin_aim] } {
-    incr added
-  }
-  puts [format "cts: %s partition pins at %.3f ns with %d delay cells, registers %.3f ns later, aim %.3f ns" \
-    $clock [partition_arrival $clock] $added [dict get $latency $clock] $aim]
-}
-
-set host_net [[$block findBTerm host_clk] getNet]
-foreach clock {clk_sym clk_half} {
-  set mux_net [dict get $mux_nets $clock]
-  set loads {}
-  foreach iterm [[$block findNet $mux_net] getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] || [string match *_trunk_* [$inst getName]] } {
-      continue
-    }
-    set output [$inst findITerm X]
-    if { $output != "NULL" && [$output getNet] == $host_net } {
-      continue
-    }
-    lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-  set location [location_of [[clock_driver [$block findNet $mux_net]] getInst]]
-  set ::balanced_clock $clock
-  set added 0
-  while { $added < 12 && [balance_step ${clock}_tree_delay $loads $location balanced_tree $aim] } {
-    incr added
-  }
-  puts [format "cts: %s top registers at %.3f ns with %d delay cells, aim %.3f ns" \
-    $clock [tree_mean $clock] $added $aim]
-}
+set ::balance_parasitics {estimate_parasitics -placement}
+balance_trees cts
 
 # host_clk for the bridge
 # The bridge's own tree is taken as 1.5 ns at the slow corner, so the forwarded clock leaves the pin
 # that much ahead of the block's clk_half registers.
 set bridge_tree 1.5
-set host_driver [clock_driver $host_net]
+set host_driver [clock_driver [[$block findBTerm host_clk] getNet]]
 set host_pin [get_pins [[$host_driver getInst] getName]/A]
 set ::host_output [get_pins [[$host_driver getInst] getName]/X]
 proc host_arrival { } {
   get_property $::host_output arrival_max_rise
 }
-set host_target [expr { $aim - $bridge_tree }]
+set host_target [expr { $::balance_aim - $bridge_tree }]
 set added 0
 while { $added < 12 && [balance_step host_clk_delay $host_pin [location_of [$host_driver getInst]] host_arrival $host_target] } {
   incr added
 }
 puts [format "cts: host_clk at %.3f ns with %d delay cells, aim %.3f ns" [host_arrival] $added $host_target]
-foreach name $::trunk_cells {
+foreach name [concat $::trunk_cells clk_sym_root_first clk_sym_root_second] {
   set_dont_touch [get_cells $name]
 }
 detailed_placement

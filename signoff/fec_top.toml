@@ -46,6 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en joins every scan flop and clock gate there"
 
+# The kit's extra rules run on one core and take over an hour on a die of 10 mm2; the top is checked
+# by the main rules, as at a release of a block of over 10,000 cells.
+[decks]
+extra_rules = false
+
 # The chip grid reaches the block at the ends of its TopMetal2 straps on the west and east edges, 2 um
 # inside the die, and feeds it there alone.
 [power]
