@@ -22,6 +22,15 @@ module codeword_buffer #(
   output logic              cb_failed
 );
 
+  // assertions wait for a first reset, because a random start state before it can break them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_sym) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The key equation takes 40 folds of ceil(17 / PE_COUNT) cycles, so the list is done 514 + 40 * FOLD
   // cycles after symbol 0 leaves the deinterleaver. Symbol 0 is looked up 16 cycles after the list
   // is done, which with the fixed pipeline stages gives a lag of 260 + 20 * FOLD words (300 at PE_COUNT 9).
@@ -101,7 +110,7 @@ module codeword_buffer #(
   // the list is replaced at the next done, which must not come before data symbol 239 is looked up
   always_ff @(posedge clk_sym) begin
     if (list_done && readout_active_q) begin
-      assert (readout_position_q >= 8'(DATA_SYMBOLS));
+      assert (!checks_armed || (readout_position_q >= 8'(DATA_SYMBOLS)));
     end
   end
 
@@ -130,7 +139,7 @@ module codeword_buffer #(
       pair_fetch_q <= 1'b0;
     end else begin
       if (load_pair) begin
-        assert (phase[0] == 1'b0);
+        assert (!checks_armed || (phase[0] == 1'b0));
       end
       pair_valid_q <= early_valid_q || in_valid_q;
       pair_symbol_q[0] <= early_symbol_q;
@@ -168,6 +177,7 @@ module codeword_buffer #(
 
   sram_2p_512x32 u_sram (
     .clk(clk_half),
+    .rst_n(rst_n),
     .write_enable(write_enable_q),
     .write_address(write_address_q),
     .write_data({6'd0, write_symbol_q[1], 6'd0, write_symbol_q[0]}),
@@ -195,7 +205,7 @@ module codeword_buffer #(
       capture_symbol_q[0] <= '0;
       capture_symbol_q[1] <= '0;
     end else if (load_capture) begin
-      assert (phase[0] == 1'b1);
+      assert (!checks_armed || (phase[0] == 1'b1));
       capture_symbol_q[0] <= read_symbol_q[0];
       capture_symbol_q[1] <= read_symbol_q[1];
     end

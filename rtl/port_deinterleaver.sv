@@ -21,6 +21,15 @@ module port_deinterleaver (
   output logic       stat_resync
 );
 
+  // assertions wait for a first reset, because a random start state before it can break them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_sym) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BRANCHES = 16;
   localparam int FLUSH_CODEWORDS = 15;
 
@@ -53,7 +62,7 @@ module port_deinterleaver (
       rx_enable_q <= 1'b0;
       erasure_enable_q <= 1'b0;
     end else if (capture_config) begin
-      assert (phase[0] == 1'b1);
+      assert (!checks_armed || (phase[0] == 1'b1));
       rx_enable_q <= cfg_rx_enable;
       erasure_enable_q <= cfg_erasure_enable;
     end
@@ -134,7 +143,7 @@ module port_deinterleaver (
       resync_pending_q <= 1'b0;
       stat_resync <= 1'b0;
     end else if (load_status) begin
-      assert (phase[0] == 1'b0);
+      assert (!checks_armed || (phase[0] == 1'b0));
       resync_pending_q <= 1'b0;
       stat_resync <= resync_pending_q || resync_q;
     end else if (resync_q) begin
@@ -294,7 +303,7 @@ module port_deinterleaver (
       pair_slot_restart_q <= '0;
     end else begin
       if (load_pair) begin
-        assert (phase[0] == 1'b0);
+        assert (!checks_armed || (phase[0] == 1'b0));
       end
 
       pair_even_valid_q <= even_from_later || (early_kept && !early_branch_q[0]);
@@ -491,6 +500,7 @@ module port_deinterleaver (
 
   sram_2p_512x32 u_sram_even (
     .clk(clk_half),
+    .rst_n(rst_n),
     .write_enable(even_write_enable_q),
     .write_address(even_address_q),
     .write_data({5'd0, even_write_new_q, 5'd0, even_write_old_q}),
@@ -501,6 +511,7 @@ module port_deinterleaver (
 
   sram_2p_512x32 u_sram_odd (
     .clk(clk_half),
+    .rst_n(rst_n),
     .write_enable(odd_write_enable_q),
     .write_address(odd_address_q),
     .write_data({5'd0, odd_write_new_q, 5'd0, odd_write_old_q}),
@@ -607,7 +618,7 @@ module port_deinterleaver (
       capture_first_q <= '0;
       capture_restart_q <= '0;
     end else if (load_capture) begin
-      assert (phase[0] == 1'b1);
+      assert (!checks_armed || (phase[0] == 1'b1));
       capture_entry_q[0] <= access_read_q.slot_odd[0] ? odd_out : even_out;
       capture_entry_q[1] <= access_read_q.slot_odd[1] ? odd_out : even_out;
       capture_valid_q <= access_read_q.slot_valid;

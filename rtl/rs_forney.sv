@@ -27,6 +27,15 @@ module rs_forney
   output logic             stat_failed
 );
 
+  // assertions wait for a first reset, because a random start state before it can break them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DATA_SYMBOLS = 240;
 
   // key equation results of this pass
@@ -260,7 +269,7 @@ module rs_forney
 
   always_ff @(posedge clk) begin
     if (stat_valid != $past(stat_valid)) begin
-      assert (phase[0])
+      assert (!checks_armed || phase[0])
         else $error("rs_forney: stat_valid changed at an edge that begins phase %0d", phase);
     end
   end

@@ -1,5 +1,6 @@
 module sram_2p_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -48,9 +49,18 @@ module sram_2p_512x32 (
     .B_BIST_BM(32'd0)
   );
 
+  // the reset only arms the check, because a random start state before it can break it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the macro does not arbitrate a word accessed on both ports in one cycle
   always_ff @(posedge clk) begin
-    if (write_enable && read_enable) begin
+    if (checks_armed && write_enable && read_enable) begin
       assert (write_address != read_address)
         else $error("sram_2p_512x32: both ports address word %0d", write_address);
     end

@@ -21,6 +21,15 @@ module uplink_encoder
   output logic        phy_tx_frame
 );
 
+  // assertions wait for a first reset, because a random start state before it can break them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_sym) begin
+    if (!rst_fifo_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DATA_SYMBOLS = 240;
   localparam int CHECK_SYMBOLS = 16;
 
@@ -51,7 +60,7 @@ module uplink_encoder
     if (!rst_fifo_n) begin
       qtr_phase_q <= 1'b1;
     end else if (load_qtr_phase) begin
-      assert (phase[0] == 1'b0);
+      assert (!checks_armed || (phase[0] == 1'b0));
       qtr_phase_q <= phase[1];
     end
   end
@@ -77,7 +86,7 @@ module uplink_encoder
     if (!rst_fifo_n) begin
       tx_enable_half_q <= 1'b0;
     end else if (load_tx_enable) begin
-      assert (first_half_q);
+      assert (!checks_armed || (first_half_q));
       tx_enable_half_q <= cfg_tx_enable;
     end
   end

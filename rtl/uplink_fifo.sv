@@ -18,6 +18,15 @@ module uplink_fifo (
   input  logic        read_take
 );
 
+  // assertions wait for a first reset, because a random start state before it can break them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 8;
 
   typedef struct packed {
@@ -51,11 +60,11 @@ module uplink_fifo (
       up_ready <= 1'b0;
     end else begin
       if (store) begin
-        assert (first_half);
+        assert (!checks_armed || (first_half));
         write_pointer_q <= write_pointer_q + 4'd1;
       end
       if (capture_read_pointer) begin
-        assert (!first_half);
+        assert (!checks_armed || (!first_half));
         read_pointer_half_q <= read_pointer_q;
       end
       // one transfer a clk_qtr cycle, in the clk_half cycle that ends at the phase-2 edge
