@@ -173,6 +173,15 @@ dict for {inst_name pins} $sram_pins {
   puts [format "cts: %s on %s, %.3f ns from its registers' leaves" $inst_name [[lindex $best 0] getName] [lindex $best 1]]
 }
 
+# The wire to the SRAM clock pins slowed their leaves to 255 ps of slew at the typical corner, over
+# the 150 ps allowed, so the buffers that drive them are made stronger.
+dict for {inst_name pins} $sram_pins {
+  foreach pin $pins {
+    set driver [clock_driver [[[$block findInst $inst_name] findITerm $pin] getNet]]
+    [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+}
+
 # H trunk to the partition clock pins
 # Each clock runs from a root buffer beside its mux down a stem to the strip between the partitions
 # and the buffer SRAMs, then along a bar to a node between each pair of partitions and on to the

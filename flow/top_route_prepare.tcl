@@ -38,4 +38,32 @@ foreach inst [$block getInsts] {
 }
 puts "route: $diodes antenna diodes at the partition pins"
 
+# a buffer at each output that a partition drives directly
+# The partitions' scan outputs reach the top's ports with no cell between, and the port check counts
+# the partition's pin as logic. The buffer stands at the partition pin and drives the long wire.
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set driver [lindex [$net getITerms] 0]
+  if { ![[[$driver getInst] getMaster] isBlock] } {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inner [odb::dbNet_create $block "${name}_inner"]
+  $driver disconnect
+  $driver connect $inner
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  set box [$driver getBBox]
+  $buffer setLocation [$box xCenter] [expr { [$box yMax] + 2000 }]
+  $buffer setPlacementStatus PLACED
+  incr buffers
+}
+puts "route: $buffers outputs that a partition drives get a buffer"
+
 source [file join [file dirname [info script]] route_prepare.tcl]

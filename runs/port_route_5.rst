@@ -71,7 +71,9 @@ partition. The run was repeated with ``--record``, which wrote ``runs/signoff.cs
 structure alone. The sign-off configuration then listed the two latches and the unread input under
 ``[[allow]]``, and the structure check run alone passed 7 of 7. Power at the typical corner over the
 bench's workload is 39.1 mW, and the static drop is 0.05% on VDD against the partition's 2.0%, at the
-240 declared feed points of each rail. Density rules were not checked.
+240 declared feed points of each rail. Density rules were not checked. A later run of every check
+but DRC with the new configuration passed structure, slack, electrical, parasitics and the layout checks up
+to gate simulation, and then stopped without a verdict, so no single run has passed every check yet.
 
 Not done
 --------

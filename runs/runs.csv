@@ -28,8 +28,9 @@ top_route_4,fec_top,global route,,,,158,,,"layer adjustment 0.15 and no repair a
 top_route_5,fec_top,global route,,,,0,,,"adjustment 0.3, strip free of cells but the trunk row, no repair after the route; 3783 over the adjusted capacity"
 port_route_3,fec_port,sign-off,0.427,0.000,0.127,1,0,998531,"SRAM leaf buffer made sg13g2_buf_8, diode names without brackets, scan_out buffers; sign-off slack, clocks, power and drop passed; scan_in[0] without a cell; drc stopped unfinished"
 port_route_4,fec_port,final,0.676,0.000,0.140,,0,,"whole flow again on the constraints with 20% budgets on the phase and reset inputs; flow extraction"
-top_final_1,fec_top,final,0.790,0.000,0.052,0,0,8953761,"routed on the partition's r5 views; flow extraction after the routed repair; flat clock report: clk_half skew 0.716 ns, clk_sym to clk_half 0.620 ns; clk_sym port buffer fanout 12"
+top_final_1,fec_top,final,0.790,0.000,0.052,0,0,,"routed on the partition's r5 views; flow extraction after the routed repair; flat clock report: clk_half skew 0.716 ns, clk_sym to clk_half 0.620 ns; clk_sym port buffer fanout 12"
 port_route_5,fec_port,sign-off,0.371,0.000,0.113,2,0,995755,"buffer at every port that meets logic; sign-off passed 27 checks with drc and lvs; structure (lockup latches, scan_mode unread) pending; hand-off views written"
-top_final_2,fec_top,final,0.719,0.000,0.050,0,0,8949368,"two root buffers at the clk_sym pin; trees balanced again on the global route; clk_half skew 0.439 ns, clk_sym to clk_half 0.531 ns slow"
+top_final_2,fec_top,final,0.719,0.000,0.050,0,0,,"two root buffers at the clk_sym pin; trees balanced again on the global route; clk_half skew 0.439 ns, clk_sym to clk_half 0.531 ns slow"
 top_final_3,fec_top,final,0.062,0.000,0.050,0,0,,"trees balanced once more on extracted wires after detailed routing; flat skew 0.675 and 0.653 ns, crossing 0.693 ns; taken out"
-top_final_4,fec_top,final,0.719,0.000,0.050,0,0,8949368,"as top_final_2, the database handed to sign-off"
+top_final_4,fec_top,final,0.719,0.000,0.050,0,0,,"as top_final_2, the database handed to sign-off"
+top_final_5,fec_top,sign-off,0.099,0.000,0.031,0,0,905530,"nets named apart from their buffers, slew and capacitance margins 20%, routed hold margin 0.1; sign-off slack passed in both modes at three corners; flat clk_half skew 0.821 ns, clk_sym 0.616 ns, crossing 0.520 ns slow"

@@ -20,6 +20,8 @@ final_2   two root buffers at the pin, trees balanced       +0.719    +0.050    
 final_3   trees balanced once more on extracted wires       +0.062    +0.050    0.653      0.693
           after detailed routing
 final_4   as final_2                                        +0.719    +0.050    0.439      0.531
+final_5   nets named apart from their buffers, slew and      +0.530    +0.110    0.821      0.520
+          capacitance margins of 20%, routed hold margin 0.1
 ========= ================================================= ========= ========= ========== ===========
 
 Skews and the crossing figure are from ``scripts/clock_report.tcl`` on the flat netlist of both
@@ -75,6 +77,43 @@ for the top's clk_half registers, so the global route still priced the top's clk
 host_clk leaves its driver at 2.253 ns at the slow corner and 0.951 ns at the fast one. With the
 bridge's assumed tree of 1.5 and 0.7 ns that is 0.27 and 0.09 ns from the mean clk_half arrival at
 the 192 host-stream registers (3.483 and 1.559 ns), inside the 0.3 ns allowed.
+
+Sign-off of final_5
+-------------------
+
+``final_5`` was handed to the full sign-off (``build/signoff-top``). Its routed repair met setup
+by +0.530 ns and hold by +0.174 ns at the slow corner and +0.110 ns at the fast one, and the shift
+mode by +0.342 and +0.110 ns; the sign-off's own timing passed all 45 items in both modes at three
+corners. The flat clock report moved the other way from ``final_4`` at the slow corner (clk_sym
+3.506 to 4.121 ns, clk_half 3.380 to 4.201 ns, crossing 0.520 ns), while the fast corner passes
+(skews 0.200 and 0.350 ns, crossing 0.264 ns), so the balance on global-route wires is not yet a
+reliable stand-in for extraction.
+
+================ ======= ==========================================================================
+check            result  figure
+================ ======= ==========================================================================
+slack            PASS    45 of 45
+lvs              PASS    11 of 11
+drc              PASS    main rules; the partitions and SRAMs as black boxes, the kit's extra rules left out
+routing          PASS    no marker, no open or short
+antenna          PASS
+equiv, rtl       PASS
+crossings        PASS
+power            PASS
+electrical       FAIL    max_cap21773/X 313.1 fF (300); scan_out[2] and scan_out[6] without a buffer
+clocks           FAIL    slew 255 ps at the typical corner on 7 SRAM leaf pins (150)
+ir               FAIL    VDD 2.55%, VSS 1.24% (1%)
+structure        FAIL    scan_lockup_0_1 not yet allowed
+gatesim          FAIL    the deinterleaver SRAM assertion, on the synthesized netlist as well
+levels           FAIL    the partition's last sign-off failed, and its RTL changed since
+================ ======= ==========================================================================
+
+The verdict was SIGNOFF FAIL with 24 checks passed. Sign-off's own figures: setup slack +0.099 ns,
+hold slack +0.031 ns, power 175.5 mW with each partition at 39.1 mW, die 10.1 mm2.
+
+The drop is worst in the rows under and between the partitions, which reach the TopMetal2 straps
+only through long Metal1 rails because the top's TopMetal1 straps stop at the partitions. Straps
+over those rows are the next change of the grid.
 
 Not checked
 -----------

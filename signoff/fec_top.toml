@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en joins every scan flop and clock gate there"
 
+# the lockup latch where the top's chain passes from the clk_sym pin's registers to a tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock tree to another goes through a negative-level lockup latch, so shift holds across the trees' skew"
+
 # The kit's extra rules run on one core and take over an hour on a die of 10 mm2; the top is checked
 # by the main rules, as at a release of a block of over 10,000 cells.
 [decks]
