@@ -13,9 +13,9 @@ Bench runs are named as ``fec_top_tb +test=NAME`` and ``fec_port_tb +test=NAME``
 RTL assertions by module, sign-off checks by name (for example slack, gatesim,
 crossings) and the project's own checks by make target (for example
 flat-timing, clock-report). Every bench run named below passes on the RTL, and
-the testbench's pending list is empty. No level has been taken through sign-off
-yet, so every sign-off check below is still to run, and a finding that rests on
-a check not yet built is marked open.
+the testbench's pending list is empty. The partition has passed a whole sign-off
+run and the top has run one that failed on the items in the sign-off pending
+list, so a finding that rests on one of those items is marked open.
 
 .. list-table:: First review
    :header-rows: 1
@@ -208,9 +208,11 @@ a check not yet built is marked open.
        in the top's clock tree step set its pin latency to the mean clk_half
        arrival less an assumed bridge tree of 1.5 ns at the slow corner. The
        fast corner assumes 0.7 ns.
-     - sign-off sdc (port budgets), sign-off clocks. Open: no check measures
-       the host_clk pin latency at both corners yet, and the top has no built
-       tree.
+     - sign-off sdc (port budgets), sign-off clocks. Open: the top's clock tree
+       step measured host_clk at 2.253 ns (slow) and 0.951 ns (fast) at its
+       driver, within 0.27 and 0.09 ns of the host-stream registers' arrival
+       less the assumed bridge tree (runs/top_final_1.rst), on the routed run
+       before the last one. No check of the project's own holds it yet.
 
 .. list-table:: Found in implementation
    :header-rows: 1
