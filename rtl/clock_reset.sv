@@ -58,10 +58,12 @@ module clock_reset (
   // divider at the clock root
   // Only the divider and a copy of the reset state use the root clock. Each tree copy runs the same
   // state machine, so the synchronizer output is the only data path from the root into the tree.
+  // Scan mode requests the reset as well. The copies run on clk_scan there while the divider runs on
+  // clk_sym, so both are held in phase 3 and leave it together once scan_mode falls.
   sync_cell u_sym_sync (
     .clk      (clk_sym),
     .rst_n    (1'b1),
-    .data_in  (rst_sym_n),
+    .data_in  (rst_sym_n && !scan_mode),
     .data_out (sym_pin_synced)
   );
 
@@ -237,7 +239,8 @@ module clock_reset (
   end
 
   // for the assertions of the other units, which need the top's copy in step with the divider
-  assign reset_seen = divider_seen && copy_seen[TOP_COPY];
+  // Every tree carries clk_scan in scan mode, where no edge has a phase.
+  assign reset_seen = divider_seen && copy_seen[TOP_COPY] && !scan_mode;
 
   // scan shift: internal resets follow the pins
   for (genvar port = 0; port < 4; port++) begin : g_port

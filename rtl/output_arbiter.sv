@@ -56,11 +56,13 @@ module output_arbiter (
   // round robin by beat, pointer on the next source after the last grant
   assign accept = !skid_valid && !closing;
 
+  // The modulo keeps every candidate inside the five sources even for pointer values 5 to 7, which
+  // no reset reaches, because a read past the array end leaves the equivalence proof undecided.
   always_comb begin
     found = 1'b0;
     winner = 3'd0;
     for (int offset = 0; offset < SOURCES; offset++) begin
-      candidate = (32'(pointer) + offset >= SOURCES) ? 3'(32'(pointer) + offset - SOURCES) : 3'(32'(pointer) + offset);
+      candidate = 3'((32'(pointer) + offset) % SOURCES);
       if (!found && source_valid[candidate]) begin
         found = 1'b1;
         winner = candidate;

@@ -598,10 +598,20 @@ module port_buffer (
   always_comb begin
     if (!queue_empty) begin
       beat_valid = (head_fill != 2'd0);
-      beat_data = head_data[head_read_pointer];
-      out_count = head_count[head_read_pointer];
-      beat_last = head_last[head_read_pointer];
-      beat_user = head_user[head_read_pointer];
+      beat_data = head_data[0];
+      out_count = head_count[0];
+      beat_last = head_last[0];
+      beat_user = head_user[0];
+      // pointer value 3 is never reached and reads entry 0, because a read past the array end
+      // leaves the equivalence proof undecided
+      for (int entry = 1; entry < HEAD_DEPTH; entry++) begin
+        if (head_read_pointer == 2'(entry)) begin
+          beat_data = head_data[entry];
+          out_count = head_count[entry];
+          beat_last = head_last[entry];
+          beat_user = head_user[entry];
+        end
+      end
     end else if (closed_pop) begin
       beat_valid = 1'b1;
       beat_data = closed_bytes[0];
