@@ -8,6 +8,11 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.53
+
+# The clock tree, repair and port buffers grew the partition's cell area from 490,333 um2 synthesized
+# (scan twins counted) to 543,805 um2 routed in port_route_5. Utilization is counted on the routed
+# partition, so the outline is sized for the grown area.
+ROUTED_CELL_GROWTH = 543805.0 / 490333.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 TRACK_PITCH = {"Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48}
@@ -211,7 +216,7 @@ class Plan:
             "floorplan.mk": f"export DIE_AREA = 0 0 {self.die_width:.3f} {self.die_height:.3f}\n"
                             f"export CORE_AREA = {self.core[0]:.3f} {self.core[1]:.3f} {self.core[2]:.3f} {self.core[3]:.3f}\n"
                             f"# cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                            f"utilization {100 * (cell_area + macro_area) / core_area:.1f}%\n",
+                            f"synthesized utilization {100 * (cell_area + macro_area) / core_area:.1f}%\n",
             "macros.tcl": "\n".join(self.macro_lines) + "\n",
             "pins.tcl": "\n".join(self.pin_lines) + "\n",
         }
@@ -226,7 +231,7 @@ def bits_of(ports, names):
 
 
 def plan_port(ports, instances, cell_area, macro_area, macro_sizes):
-    core_width, core_height = outline((cell_area + macro_area) / UTILIZATION, PORT_ASPECT)
+    core_width, core_height = outline((cell_area * ROUTED_CELL_GROWTH + macro_area) / UTILIZATION, PORT_ASPECT)
     plan = Plan(core_width + 2 * CORE_MARGIN_X, core_height + 2 * CORE_MARGIN_Y)
     left, bottom, right, top = plan.core
 

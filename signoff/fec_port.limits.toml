@@ -41,3 +41,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at the specification's 53% utilization, counted as cells and macros over the core of the
+# routed partition: 995,755 um2 at the RTL freeze, so a core of about 1.88 mm2 and, with core margins
+# of about 10 um, a die of about 1.94 mm2. The bounds hold the routed figure between 52% and 54%.
+[[goal]]
+figure = "die_area_um2"
+min = 1900000
+max = 1980000
