@@ -3,7 +3,7 @@ foreach library $::env(CHECK_LIBERTY) {
 }
 read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 
 set block [ord::get_db_block]
 set grid [[ord::get_db_tech] getManufacturingGrid]

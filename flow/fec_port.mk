@@ -28,6 +28,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.55

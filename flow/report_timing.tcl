@@ -3,7 +3,7 @@ foreach library $::env(TIMING_VIEWS) {
 }
 read_db $::env(TIMING_DB)
 read_sdc $::env(TIMING_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 estimate_parasitics -placement
 
 set folder $::env(TIMING_DIR)

@@ -6,7 +6,7 @@ read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 if { [info exists ::env(TIMING_SPEF)] } {
   read_spef $::env(TIMING_SPEF)
 } else {
