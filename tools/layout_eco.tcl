@@ -28,9 +28,16 @@ set_mode func
 eco_summary before
 
 # The margins cover the sign-off extraction, which scales the capacitance of these rules by 1.12 at
-# the slow corner and by 0.88 at the fast one.
+# the slow corner and by 0.88 at the fast one, so the slew and capacitance repairs keep the flow's
+# margins too.
+set design_args {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if { [info exists ::env($variable)] && $::env($variable) != "" } {
+    lappend design_args $option $::env($variable)
+  }
+}
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extraction
+  -extract_args $extraction -design_args $design_args
 extract_parasitics {*}$extraction
 write_spef $::env(RESULTS_DIR)/eco.spef
 read_spef $::env(RESULTS_DIR)/eco.spef
