@@ -73,6 +73,71 @@ dict for {inst_name pins} $sram_pins {
       set best [list $leaf $count $distance]
     }
   }
+
+  # Where every such leaf is full, a copy of the busiest one's buffer on the same parent drives the SRAM.
+  if { $best == "" } {
+    foreach {leaf_name count} [lsort -stride 2 -index 1 -integer -decreasing $votes] {
+      set driver ""
+      foreach iterm [[$block findNet $leaf_name] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      set parent [[$driver findITerm A] getNet]
+      if { [net_load_count $parent] + 1 > $max_fanout } {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
+      [$copy findITerm A] connect $parent
+      set net [odb::dbNet_create $block "[$driver getName]_sram_net"]
+      $net setSigType CLOCK
+      [$copy findITerm X] connect $net
+      $copy setLocation {*}[$driver getLocation]
+      $copy setPlacementStatus PLACED
+      set best [list $net $count 0]
+      break
+    }
+  }
+
+  # Where every register at the inputs sits behind a clock gate, the free leaf nearby whose arrival
+  # comes closest to theirs drives the SRAM.
+  if { $best == "" } {
+    set total 0.0
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
+      if { [llength $clock_pin] == 1 } {
+        set total [expr { $total + [get_property $clock_pin arrival_max_rise] }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      error "cts: no register clocks the inputs of $inst_name"
+    }
+    set aim [expr { $total / $count }]
+    foreach net [$block getNets] {
+      if { ![string match clkbuf_leaf_* [$net getName]] && ![string match clknet_leaf_* [$net getName]] } {
+        continue
+      }
+      if { [clock_root_port $net] != $clock_name || [net_load_count $net] + [llength $pins] > $max_fanout } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      lassign [[$driver getInst] getLocation] x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) > 200 * [$block getDbUnitsPerMicron] } {
+        continue
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set difference [expr { abs($arrival - $aim) }]
+      if { $best == "" || $difference < [lindex $best 2] } {
+        set best [list $net 0 $difference]
+      }
+    }
+  }
   if { $best == "" } {
     error "cts: no leaf net of $clock_name with room for the clock pins of $inst_name"
   }
