@@ -133,7 +133,11 @@ fec_port-timing: fec_port-detail-place
 	$(call layout_timing,fec_port,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/1_2_yosys.sdc,$(PORT_SLOW_VIEWS))
 
 # views of the routed partition for the top, each corner in a session of its own
-# The flow's extraction rules have one model, so every corner's view and parasitics take the same wires.
+# The flow's extraction rules have one model. Sign-off scales its capacitance by 1.12 at the slow
+# corner and by 0.88 at the fast one, so each corner's view is written from parasitics scaled alike.
+SPEF_CAPACITANCE_slow = 1.12
+SPEF_CAPACITANCE_typ = 1.0
+SPEF_CAPACITANCE_fast = 0.88
 PORT_FINAL = $(PORT_RESULTS)/6_final
 PORT_VIEWS = $(PORT_WORK)/views
 
@@ -142,16 +146,19 @@ fec_port-abstract: $(PORT_VIEWS)/fec_port.lef
 $(PORT_VIEWS)/fec_port.lef: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(PORT_ABSTRACT_SDC) \
   $(wildcard $(PORT_WORK)/floorplan/*.tcl $(PORT_FINAL).odb)
 	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_FINAL)).gds
-	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),slow,$(PORT_SLOW_VIEWS),$(PORT_FINAL).spef)
-	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),typ,$(PORT_TYP_VIEWS),$(PORT_FINAL).spef)
-	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),fast,$(PORT_FAST_VIEWS),$(PORT_FINAL).spef)
+	mkdir -p $(PORT_VIEWS)
+	for corner in slow typ fast; do \
+	  python3 flow/handoff_scale_spef.py --factor $(SPEF_CAPACITANCE_$$corner) $(PORT_FINAL).spef \
+	    $(PORT_VIEWS)/fec_port_$$corner.spef || exit 1; done
+	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),slow,$(PORT_SLOW_VIEWS),$(PORT_VIEWS)/fec_port_slow.spef)
+	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),typ,$(PORT_TYP_VIEWS),$(PORT_VIEWS)/fec_port_typ.spef)
+	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),fast,$(PORT_FAST_VIEWS),$(PORT_VIEWS)/fec_port_fast.spef)
 
 # hand-off: abstract, GDS, DEF, netlist, parasitics by corner and the constraints of both modes
 fec_port-views: $(PORT_VIEWS)/fec_port.lef
 	cp $(PORT_FINAL).gds $(PORT_VIEWS)/fec_port.gds
 	cp $(PORT_FINAL).def $(PORT_VIEWS)/fec_port.def
 	cp $(PORT_FINAL).v $(PORT_VIEWS)/fec_port.v
-	for corner in slow typ fast; do cp $(PORT_FINAL).spef $(PORT_VIEWS)/fec_port_$$corner.spef; done
 	for mode in func shift; do cp constraints/fec_port.$$mode.sdc $(PORT_VIEWS)/fec_port.$$mode.sdc; done
 
 # picture of the routed partition for the records
