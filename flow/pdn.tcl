@@ -40,10 +40,47 @@ if { [llength $partitions] == 0 } {
   # top: rails, TopMetal1 and TopMetal2 straps, TopMetal2 joining the partitions' TopMetal1 pins
   # The supplies enter only at the ends of the TopMetal2 straps on the west and east edges, so those
   # straps carry every partition's current half the die's width and are made wide.
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_x [expr { [$core xMin] / double($micron) }]
+  set core_y [expr { [$core yMin] / double($micron) }]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $partitions } {
+      set box [$inst getBBox]
+      lappend edges [list [expr { [$box xMin] / double($micron) }] [expr { [$box xMax] / double($micron) }] \
+        [expr { [$box yMin] / double($micron) }]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+
+  # A TopMetal1 pair stands in the middle of every channel between two partitions, so the pitch is
+  # the partitions' pitch over a whole number of straps near 60 um.
+  set partition_pitch [expr { [lindex $edges 1 0] - [lindex $edges 0 0] }]
+  set tm1_pitch [expr { round(100.0 * $partition_pitch / round($partition_pitch / 60.48)) / 100.0 }]
+  set tm1_pair [expr { 3.2 + 6.0 + 3.2 }]
+  set channel_centre [expr { ([lindex $edges 0 1] + [lindex $edges 1 0]) / 2 }]
+  set tm1_offset [expr { fmod($channel_centre - $tm1_pair / 2 - $core_x, $tm1_pitch) }]
+
+  # The rows under the partitions reach TopMetal1 only in the strip below them, so a narrow TopMetal2
+  # pair runs inside that strip and the main straps start above it.
+  set strip_top [expr { [lindex $edges 0 2] - 1.0 }]
+  set strip_pair [expr { 4.0 + 2.0 + 4.0 }]
+  set strip_offset [expr { ($strip_top - $core_y - $strip_pair) / 2 }]
+  if { $strip_offset < 0.5 } {
+    error "pdn: the strip below the partitions is [expr { $strip_top - $core_y }] um, too low for its straps"
+  }
+  set tm2_offset [expr { $strip_top - $core_y + 1.0 + 10.0 }]
+  puts [format "pdn: TopMetal1 pitch %.2f offset %.2f, strip straps at %.2f, TopMetal2 from %.2f" \
+    $tm1_pitch $tm1_offset [expr { $core_y + $strip_offset }] [expr { $core_y + $tm2_offset }]]
+
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
   add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-  add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -spacing 6.0 -pitch 60.48 -offset 15.0
-  add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 10.0 \
+  add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -spacing 6.0 -pitch $tm1_pitch -offset $tm1_offset
+  add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 2.0 -pitch 1000.0 -offset $strip_offset \
+    -number_of_straps 1 -extend_to_boundary
+  add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset $tm2_offset \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
