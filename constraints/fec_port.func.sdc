@@ -28,9 +28,25 @@ set_load 0.020 [all_outputs]
 # partitions' to one insertion delay, so that arrival is the same at both levels.
 source /opt/signoff/sdc.tcl
 
-# phy receive: the top's 2.3 ns and 0.1 ns for the top's wire to the pin
+# phy receive
+# The PHYs launch from trees that reach their registers where the neighbours' trees arrive, 5.1 ns from
+# the block's clk_sym pin at the slow corner and 2.3 ns at the fast one. Less the top's root and trunk of
+# 2.4 ns, that is 2.7 ns from this partition's clock pins, and 0.45 of it at the fast corner. The budget
+# counts from the partition's own mean arrival, which is earlier, so the difference is added to the top's
+# 2.4 ns (the PHY's 2.3 ns and 0.1 ns for the top's wire). The typical corner takes 0.65 of the slow
+# arrival, the ratio of this block's own trees. A partition later than its neighbours keeps 2.4 ns.
+set neighbour_arrival {slow 2.7 typ 1.76 fast 1.22}
+set corners [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_4] { regexp -inline {slow|typ|fast} [get_full_name $cell] }]]
+
+# The layout flow repairs both corners in one session, where setup binds at the slow one.
+set corner [expr { [llength $corners] == 1 ? $corners : "slow" }]
+set clock_arrival [mean_clock_arrival clk_sym [expr { [llength $corners] == 1 ? "" : $corner }]]
+set phy_rx_max [expr { $clock_arrival > 0.0 ? max(2.4, 2.4 + [dict get $neighbour_arrival $corner] - $clock_arrival) : 2.4 }]
+
+# Hold keeps 0 ns from this partition's mean arrival and takes no credit for the later neighbour trees,
+# whose fast-corner arrival is an assumption, not a measured figure.
 set phy_inputs [get_ports {phy_rx_symbol[*] phy_rx_erasure phy_rx_frame}]
-set_input_delay {*}[at_mean_arrival clk_sym] -max 2.4 $phy_inputs
+set_input_delay {*}[at_mean_arrival clk_sym] -max $phy_rx_max $phy_inputs
 set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $phy_inputs
 
 # phy uplink: the top's 9.1 ns, widened by 0.1 ns either way for the top's clock and data wires
@@ -64,17 +80,29 @@ set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_out[*]}]
 
-# The clk_sym capture registers of clk_half words (the deinterleaver's configuration and capture_* registers,
-# the codeword buffer's capture_symbol_q) load only at the edges that begin phases 0 and 2, a whole clk_half
-# cycle after launch, and hold at the launching edge. The assertions on phase[0] in their load branches
-# guard it.
-set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_clocks clk_sym]
-set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_clocks clk_sym]
+# Each multicycle path below names only capture registers whose load is gated by the divider phase, so a
+# crossing that loads at every clk_sym or clk_half edge stays timed in one cycle.
 
-# The uplink FIFO's read_pointer_half_q takes the clk_qtr read pointer only at the clk_half edge that begins
-# phase 0, two clk_half cycles after launch. The assertion on first_half at its load guards it.
-set_multicycle_path -setup 2 -end -from [get_clocks clk_qtr] -to [get_clocks clk_half]
-set_multicycle_path -hold 1 -end -from [get_clocks clk_qtr] -to [get_clocks clk_half]
+# The deinterleaver's rx_enable_q and erasure_enable_q take the clk_half configuration only at the edges
+# that begin phases 0 and 2, a whole clk_half cycle after launch, and hold at the launching edge. The
+# assertion on phase[0] in their load branch guards it.
+set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.rx_enable_q*/D u_deinterleaver.erasure_enable_q*/D}]
+set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.rx_enable_q*/D u_deinterleaver.erasure_enable_q*/D}]
+
+# The deinterleaver's capture_entry_q, capture_valid_q, capture_first_q and capture_restart_q take the
+# memory side's clk_half word at the same edges. The assertion on phase[0] in their load branch guards it.
+set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.capture_*/D}]
+set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.capture_*/D}]
+
+# The codeword buffer's capture_symbol_q takes the SRAM C read register at the same edges. The assertion
+# on phase[0] in its load branch guards it.
+set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_pins {u_codeword_buffer.capture_symbol_q*/D}]
+set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_codeword_buffer.capture_symbol_q*/D}]
+
+# The uplink FIFO's read_pointer_half_q takes the clk_qtr read pointer only at the clk_half edge that
+# begins phase 0, two clk_half cycles after launch. The assertion on first_half at its load guards it.
+set_multicycle_path -setup 2 -end -from [get_clocks clk_qtr] -to [get_pins {u_uplink_encoder.u_fifo.read_pointer_half_q*/D}]
+set_multicycle_path -hold 1 -end -from [get_clocks clk_qtr] -to [get_pins {u_uplink_encoder.u_fifo.read_pointer_half_q*/D}]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -31,8 +31,22 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # phy receive
+# The PHYs launch from trees balanced to the neighbours' arrival, 5.1 ns from the clk_sym pin at the slow
+# corner and 2.3 ns at the fast one. The budget counts from this block's mean arrival, which is earlier,
+# so the difference is added to the PHY's 2.3 ns. The typical corner takes 0.65 of the slow arrival,
+# the ratio of this block's own trees. A block later than its neighbours keeps 2.3 ns.
+set neighbour_arrival {slow 5.1 typ 3.32 fast 2.3}
+set corners [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_4] { regexp -inline {slow|typ|fast} [get_full_name $cell] }]]
+
+# The layout flow repairs both corners in one session, where setup binds at the slow one.
+set corner [expr { [llength $corners] == 1 ? $corners : "slow" }]
+set clock_arrival [mean_clock_arrival clk_sym [expr { [llength $corners] == 1 ? "" : $corner }]]
+set phy_rx_max [expr { $clock_arrival > 0.0 ? max(2.3, 2.3 + [dict get $neighbour_arrival $corner] - $clock_arrival) : 2.3 }]
+
+# Hold keeps 0 ns from this block's mean arrival and takes no credit for the later neighbour trees,
+# whose fast-corner arrival is an assumption, not a measured figure.
 set phy_inputs [get_ports {phy*_rx_symbol[*] phy*_rx_erasure phy*_rx_frame}]
-set_input_delay {*}[at_mean_arrival clk_sym] -max 2.3 $phy_inputs
+set_input_delay {*}[at_mean_arrival clk_sym] -max $phy_rx_max $phy_inputs
 set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 $phy_inputs
 
 # phy uplink, against each forwarded clock at its pin
@@ -55,6 +69,9 @@ set_input_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk_sym] -max 1.715 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_out[*]}]
+
+# Every crossing between clk_sym, clk_half and clk_qtr at this level is timed in one cycle, so the top
+# has no multicycle path. The partitions' phase-gated captures are timed inside their own views.
 
 # The reset pins are asynchronous and reach only the first stages of their synchronizers here. Their
 # delay is bounded to one clk_sym period, and the synchronizer takes the place of a hold check.
