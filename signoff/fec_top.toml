@@ -32,6 +32,14 @@ lef = "build/flow/fec_port/views/fec_port.lef"
 gds = "build/flow/fec_port/results/ihp-sg13g2/fec_port/base/6_final.gds"
 lib = { slow = "build/flow/fec_port/views/fec_port_slow.lib", typical = "build/flow/fec_port/views/fec_port_typ.lib", fast = "build/flow/fec_port/views/fec_port_fast.lib" }
 
+# Scan mode out of reset, then the power-up reset and traffic. The design's list already holds the
+# twelve runs that a bench may have, so this run comes in as a bench of its own.
+[[extra_bench]]
+top = "fec_top_tb"
+files = ["tb/fec_tb_pkg.sv", "tb/fec_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_entry"]
+
 # the reset pins enter through two-flop synchronizers on clk_sym
 [[crossing]]
 scheme = "synchroniser"

@@ -202,6 +202,16 @@ module fec_port_tb;
   longint idle_window_low[$];
   longint idle_window_high[$];
 
+  // Latency measured on every byte, from the pins to dn_data less the structural delay, by the class
+  // of its codeword (clean, corrected, failed). The bytes are taken in order, whatever their cycle.
+  string class_names[3] = '{"clean", "corrected", "failed"};
+  bit measure = 0;
+  longint measure_pins[$];
+  int measure_class[$];
+  int measured_bytes[3] = '{0, 0, 0};
+  int measured_low[3] = '{-1, -1, -1};
+  int measured_high[3] = '{-1, -1, -1};
+
   function automatic void schedule(link_stream s, int first_codeword, int last_codeword, bit erasure_enable = 1);
     downlink_event_t item;
     longint at;
@@ -215,6 +225,11 @@ module fec_port_tb;
         abort_low.push_back(end_of_data + 1);
         abort_high.push_back(end_of_data + 1 + latency);
         continue;
+      end
+      if (measure && !item.abort) begin
+        measure_pins.push_back(s.event_cycle(item.codeword, item.position, 0));
+        measure_class.push_back(s.results[item.codeword].failed ? 2 :
+          (s.results[item.codeword].corrected > 0 || s.results[item.codeword].erasure_count > 0) ? 1 : 0);
       end
       at = s.event_cycle(item.codeword, item.position, latency);
       if (expect_at.exists(at)) begin
@@ -290,6 +305,15 @@ module fec_port_tb;
   always @(negedge clk_sym) if (armed) begin
     downlink_event_t item;
     bit matched;
+    int kind;
+    int delay;
+    if (measure && dn_valid === 1'b1 && measure_pins.size() > 0) begin
+      delay = int'(cycle - measure_pins.pop_front());
+      kind = measure_class.pop_front();
+      measured_bytes[kind]++;
+      if (measured_low[kind] < 0 || delay < measured_low[kind]) measured_low[kind] = delay;
+      if (delay > measured_high[kind]) measured_high[kind] = delay;
+    end
     if (expect_at.exists(cycle)) begin
       item = expect_at[cycle];
       expect_at.delete(cycle);
@@ -592,6 +616,8 @@ module fec_port_tb;
 
   task automatic run_latency();
     link_stream s;
+    int worst;
+    measure = 1;
     release_all();
     s = new_link(cycle + 1);
     s.add_traffic(22, 2, 400, 3);
@@ -613,6 +639,19 @@ module fec_port_tb;
     if (failed_bytes_seen == 0) begin
       fail("no byte of a failed codeword was seen");
     end
+    worst = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("%s codewords: %0d bytes, %0d to %0d clk_sym cycles from the pins to dn_data", class_names[kind],
+        measured_bytes[kind], measured_low[kind], measured_high[kind]);
+      if (measured_high[kind] > worst) worst = measured_high[kind];
+      if (measured_bytes[kind] == 0 || measured_low[kind] != latency || measured_high[kind] != latency) begin
+        fail($sformatf("%s codewords do not all take the latency of %0d cycles", class_names[kind], latency));
+      end
+    end
+    if (measure_pins.size() > 0) begin
+      fail($sformatf("%0d bytes never left on dn_data", measure_pins.size()));
+    end
+    $display("FIGURE partition_latency_cycles %0d", worst);
   endtask
 
   task automatic run_decoder_limits();

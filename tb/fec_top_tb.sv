@@ -19,6 +19,7 @@ module fec_top_tb;
   logic rst_sym_n = 1;
   logic rst_half_n = 1;
   logic rst_qtr_n = 1;
+  logic [19:0] scan_in = 0;
   logic [19:0] scan_out;
 
   logic [9:0] rx_symbol[4];
@@ -51,7 +52,7 @@ module fec_top_tb;
     .rst_qtr_n(rst_qtr_n),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(20'd0),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .phy0_rx_symbol(rx_symbol[0]),
     .phy0_rx_erasure(rx_erasure[0]),
@@ -106,10 +107,14 @@ module fec_top_tb;
     end
   endfunction
 
+  // In shift mode clk_sym may run no faster than clk_scan, because the shift constraints time the
+  // divider and its synchronizer at the scan period.
+  bit sym_at_scan_rate = 0;
+
   initial begin
     forever begin
-      #(period_ns / 2.0) clk_sym = 1;
-      #(period_ns / 2.0) clk_sym = 0;
+      #((sym_at_scan_rate ? 40.0 : period_ns) / 2.0) clk_sym = 1;
+      #((sym_at_scan_rate ? 40.0 : period_ns) / 2.0) clk_sym = 0;
     end
   end
 
@@ -289,6 +294,10 @@ module fec_top_tb;
   int latency_worst = 0;
   int latency_worst_alone = -1;
   int closing_worst = -1;
+  string class_names[3] = '{"clean", "corrected", "failed"};
+  int class_bytes[3] = '{0, 0, 0};
+  int class_worst[3] = '{-1, -1, -1};
+  int class_lowest[3] = '{-1, -1, -1};
   localparam int BYPASS_CYCLES = 9;
   int codeword_late[4][int];
   int dest_of_edge[longint];
@@ -318,11 +327,23 @@ module fec_top_tb;
     end
   endfunction
 
+  // clean, corrected or failed, for the codeword that holds the byte due on dn_data in cycle ready
+  function automatic int codeword_class(int dest, longint ready);
+    longint index;
+    if (links[dest] == null) return -1;
+    index = (ready - links[dest].origin - STRUCTURAL_DELAY - 626) / CODE_LENGTH;
+    if (index < 0 || index >= links[dest].results.size()) return -1;
+    if (links[dest].results[index].failed) return 2;
+    if (links[dest].results[index].corrected > 0 || links[dest].results[index].erasure_count > 0) return 1;
+    return 0;
+  endfunction
+
   function automatic void strict_bytes(input int dest, ref int bytes[$], input bit last, input bit user, input longint at);
     packet_record packet;
     int index;
     int delay;
     int others;
+    int kind;
     foreach (bytes[i]) begin
       if (expected[dest].size() == 0) begin
         fail($sformatf("tdest %0d: byte %02h with no packet expected", dest, bytes[i]));
@@ -343,6 +364,12 @@ module fec_top_tb;
         others = count_others(dest, packet.ready_cycle[index], at);
         if (delay > latency_worst) latency_worst = delay;
         if (others == 0 && delay > latency_worst_alone) latency_worst_alone = delay;
+        kind = codeword_class(dest, packet.ready_cycle[index]);
+        if (others == 0 && kind >= 0) begin
+          class_bytes[kind]++;
+          if (delay > class_worst[kind]) class_worst[kind] = delay;
+          if (class_lowest[kind] < 0 || delay < class_lowest[kind]) class_lowest[kind] = delay;
+        end
         if (others == 0 && i == bytes.size() - 1 && ((last && !packet.cut) || bytes.size() == 16)) begin
           if (delay > closing_worst) closing_worst = delay;
           if (delay > BYPASS_CYCLES) begin
@@ -913,12 +940,12 @@ module fec_top_tb;
 
   // power-up and the first cycle after release
   // the pins start high, so that the internal resets fall at least once whatever state the synchronizers start in
-  task automatic start();
+  task automatic start(bit qtr_pin = 1);
     longint released;
     edges(8);
     rst_sym_n = 0;
     rst_half_n = 0;
-    rst_qtr_n = 0;
+    rst_qtr_n = !qtr_pin;
     edges(16);
     rst_sym_n = 1;
     rst_half_n = 1;
@@ -938,22 +965,44 @@ module fec_top_tb;
 
   // runs
 
+  function automatic void fail_in_checks(link_stream s, int codeword, int errors, int erasures);
+    int data[DATA_LENGTH];
+    codeword_t word;
+    for (int k = 0; k < DATA_LENGTH; k++) data[k] = s.results[codeword].delivered[k];
+    word = encode(data);
+    for (int k = 0; k < CODE_LENGTH; k++) begin
+      s.sent[codeword * CODE_LENGTH + k] = word[k];
+      s.received[codeword * CODE_LENGTH + k] = word[k];
+      s.erased[codeword * CODE_LENGTH + k] = 0;
+    end
+    s.corrupt(codeword, errors, erasures, DATA_LENGTH);
+  endfunction
+
   task automatic run_workload();
     link_stream s;
+    int failed[4];
     int corrected[4];
     int erasures[4];
     int value;
     int decoded;
+    int of_class;
     real rate;
     real lowest;
     start();
     for (int n = 0; n < 4; n++) begin
       s = new_link(n, cycle + 1 + n * 37);
       load_case(s, $sformatf("workload_p%0d", n), 14);
+
+      // Two codewords beyond the limit, in other codeword periods on each port. They are sent again
+      // with their faults in the check symbols alone, so that the packets and the output load stay
+      // as the case has them.
+      fail_in_checks(s, 1 + n, 9, 0);
+      fail_in_checks(s, 7 + n, 5, 8);
       expect_link(n, s);
       for (int i = 0; i < s.codewords; i++) begin
-        corrected[n] += s.results[i].corrected;
-        erasures[n] += s.results[i].erasure_count;
+        failed[n] += s.results[i].failed;
+        corrected[n] += s.results[i].failed ? 0 : s.results[i].corrected;
+        erasures[n] += s.results[i].erasure_count > 31 ? 31 : s.results[i].erasure_count;
       end
     end
     wait_output(60);
@@ -970,7 +1019,7 @@ module fec_top_tb;
       end
       rate = real'(decoded) / real'(links[n].codewords);
       if (rate < lowest) lowest = rate;
-      expect_register(counter(n, 1), 0, "FAILED");
+      expect_register(counter(n, 1), failed[n], "FAILED");
       expect_register(counter(n, 2), corrected[n], "CORRECTED");
       expect_register(counter(n, 3), erasures[n], "ERASURES");
       read_register(counter(n, 0), value);
@@ -982,6 +1031,17 @@ module fec_top_tb;
     $display("FIGURE top_latency_clk_half %0.1f", latency_worst_alone / 2.0);
     $display("top latency: worst %0d clk_sym cycles, worst without other beats %0d", latency_worst, latency_worst_alone);
     $display("byte that closes its beat: worst %0d clk_sym cycles", closing_worst);
+    for (int kind = 0; kind < 3; kind++) begin
+      of_class = 0;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < links[n].codewords; i++) of_class += codeword_class(n, links[n].event_cycle(i, 0, 626)) == kind;
+      end
+      $display("%0d %s codewords: %0d bytes without other beats, %0d to %0d clk_sym cycles after dn_data",
+        of_class, class_names[kind], class_bytes[kind], class_lowest[kind], class_worst[kind]);
+      if (class_bytes[kind] == 0) begin
+        fail($sformatf("bench: no byte of a %s codeword was timed without other beats", class_names[kind]));
+      end
+    end
   endtask
 
   task automatic run_decoder_limits();
@@ -1591,6 +1651,69 @@ module fec_top_tb;
     end
   endtask
 
+  // shift mode straight out of reset, then the power-up reset and traffic
+  localparam int SHIFT_CYCLES = 256;
+
+  function automatic void check_shift_clocks(logic level);
+    if (host_clk !== level) fail($sformatf("host_clk is %b with clk_scan %b in shift mode", host_clk, level));
+    for (int n = 0; n < 4; n++) begin
+      if (tx_clk[n] !== level) fail($sformatf("phy%0d_tx_clk is %b with clk_scan %b in shift mode", n, tx_clk[n], level));
+    end
+  endfunction
+
+  task automatic run_scan_entry();
+    link_stream s;
+    int value;
+    scan_mode = 1;
+    scan_en = 1;
+    sym_at_scan_rate = 1;
+    rst_sym_n = 0;
+    rst_half_n = 0;
+    rst_qtr_n = 0;
+    repeat (16) @(negedge clk_scan);
+    rst_sym_n = 1;
+    rst_half_n = 1;
+    rst_qtr_n = 1;
+
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      @(negedge clk_scan);
+      scan_in = 20'(next_random());
+      #1;
+      check_shift_clocks(1'b0);
+      @(posedge clk_scan);
+      #1;
+      check_shift_clocks(1'b1);
+    end
+
+    // clk_scan stops low before the mode pins fall
+    @(negedge clk_scan);
+    scan_clock_on = 0;
+    scan_en = 0;
+    #20;
+    scan_mode = 0;
+    sym_at_scan_rate = 0;
+    start(0);
+
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 29 * n);
+      s.add_traffic(3, 2, 300, 2);
+      s.encode_all();
+      for (int i = 0; i < s.codewords; i++) s.corrupt_random(i);
+      expect_link(n, s);
+      void'(send_uplink(n, random_range(2, 60), 0));
+    end
+    wait_uplink(20000);
+    wait_output(60);
+    expect_register('h000, 'h4B460100, "ID");
+    for (int n = 0; n < 4; n++) begin
+      expect_register(counter(n, 1), 0, "FAILED");
+      read_register(counter(n, 0), value);
+      if (value < links[n].codewords) begin
+        fail($sformatf("port %0d CODEWORDS %0d, at least %0d expected", n, value, links[n].codewords));
+      end
+    end
+  endtask
+
   // run control
   initial begin
     longint limit;
@@ -1627,6 +1750,7 @@ module fec_top_tb;
       "config_errors": run_config_errors();
       "uplink": run_uplink();
       "latency_age": run_latency_age();
+      "scan_entry": run_scan_entry();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("beats %0d, bytes by port %0d %0d %0d %0d, cycles %0d", beats,
