@@ -3,7 +3,8 @@ SRAM_MODELS := tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/models/RM_IHPSG13_
 CELL_WRAPPER_MODELS := $(filter-out tb/models/RM_%,$(wildcard tb/models/*.v))
 SCAN_SIMULATION := $(SIMULATOR) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 4
 
-.PHONY: x-check x-check-port x-check-top x-check-case scan-shift scan-shift-port scan-shift-top scan-shift-case
+.PHONY: x-check x-check-port x-check-top x-check-case scan-shift scan-shift-port scan-shift-top scan-shift-case \
+        latency-final latency-final-port latency-final-top latency-final-case
 
 # The simulator starts every register unknown. Its exit status counts every $error, the RTL's own
 # assertions included, and the bench's last line must say that the outputs were known.
@@ -34,6 +35,25 @@ scan-shift-top: $(filter $(CHECKS)/%,$(SCAN_TOP_NETLIST))
 	  --kit-models $(KIT_CELL_MODELS) --models $(SRAM_MODELS) --simulator "$(SCAN_SIMULATION)" \
 	  --output $(CHECKS)/scan/fec_top
 
+# The fixed-latency runs of both benches on the routed netlists, the top with its four partitions. The
+# cells take the same models as in the scan shift check.
+LATENCY_PORT_NETLIST ?= $(BUILD)/flow/fec_port/results/ihp-sg13g2/fec_port/base/6_final.v
+LATENCY_TOP_NETLIST ?= $(BUILD)/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.v
+LATENCY_SIMULATION := $(SIMULATOR) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 3 --build-threads 3 \
+  --seed 1
+latency_final = python3 scripts/latency_final.py --netlist $(1) --bench tb/fec_tb_pkg.sv tb/$(2)_tb.sv --top $(2)_tb \
+  --plusargs $(3) --figures $(4) --kit-models $(KIT_CELL_MODELS) --models $(SRAM_MODELS) \
+  --simulator "$(LATENCY_SIMULATION)" --output $(5)
+
+latency-final: latency-final-port latency-final-top
+
+latency-final-port:
+	$(call latency_final,$(LATENCY_PORT_NETLIST),fec_port,+test=latency,partition_latency_cycles,$(CHECKS)/latency/fec_port)
+
+latency-final-top:
+	$(call latency_final,$(LATENCY_PORT_NETLIST) $(LATENCY_TOP_NETLIST),fec_top,+test=workload,\
+	  decoded_symbols_per_cycle top_latency_clk_half,$(CHECKS)/latency/fec_top)
+
 # bad inputs: an RTL copy with one reset taken out, partition netlists with a chain cut or its scan enable open
 x-check-case:
 	rm -rf $(CHECKS)/cases/xcheck && mkdir -p $(CHECKS)/cases/xcheck
@@ -53,3 +73,16 @@ scan-shift-case:
 	    --output $(CHECKS)/cases/scan_shift/$$case,$(CHECKS)/cases/scan_shift/$$case.log,scan shift $$case,\
 	    tests/cases/scan_shift/$$case.expected); \
 	done
+
+# The partition's netlist with the delineator's dn_valid register stuck at 0, so no byte leaves. The
+# placed netlist serves, as for the scan cases, because CI stops the flow after placement.
+LATENCY_CASE_NETLIST ?= $(PORT_CHECK_NETLIST)
+
+latency-final-case:
+	mkdir -p $(CHECKS)/cases/latency_final
+	sed -f tests/cases/latency_final/stuck_dn_valid.sed $(LATENCY_CASE_NETLIST) > $(CHECKS)/cases/latency_final/stuck_dn_valid.v
+	cmp -s $(LATENCY_CASE_NETLIST) $(CHECKS)/cases/latency_final/stuck_dn_valid.v && \
+	  { echo "latency final: stuck_dn_valid.sed changed nothing"; exit 1; }; \
+	$(call expect_failure,$(call latency_final,$(CHECKS)/cases/latency_final/stuck_dn_valid.v,fec_port,+test=latency,\
+	  partition_latency_cycles,$(CHECKS)/cases/latency_final/stuck_dn_valid),$(CHECKS)/cases/latency_final/stuck_dn_valid.log,\
+	  latency final stuck_dn_valid,tests/cases/latency_final/stuck_dn_valid.expected)
