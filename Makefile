@@ -9,7 +9,7 @@ PORT_VIEW_LEF ?= $(BUILD)/flow/fec_port/views/fec_port.lef
 
 .PHONY: all synth synth-port synth-top count equiv equiv-port equiv-top equiv-placed \
         lock-design bench bench-port bench-top early early-port early-top ci ci-model \
-        ci-function-port ci-function-top ci-check-cases
+        ci-function-port ci-function-top ci-check-cases signoff
 
 all: synth
 
@@ -58,7 +58,7 @@ early-top: $(BUILD)/synth/fec_top/synth.v
 # flow through global placement with its equivalence proof, early sign-off of both levels, and
 # the project's own checks on their bad inputs. The parts are independent, so make -j runs them
 # side by side.
-ci: ci-model ci-function-port ci-function-top early equiv-placed ci-check-cases x-check-port
+ci: ci-model ci-function-port ci-function-top early equiv-placed equiv-top ci-check-cases x-check-port
 
 # the scan shift case damages a copy of the placed netlist, so it waits for the flow
 ci-check-cases: $(PORT_PLACED_NETLIST)
@@ -72,3 +72,21 @@ ci-function-port:
 
 ci-function-top:
 	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top
+
+# hand-off views of both routed levels, with their manifest
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# Every level from a clean checkout to GDS, the partition with its ECO stage and views, then sign-off of
+# each level one after the other and the project's own checks on the layouts and parasitics that
+# sign-off read. Every part runs whatever the others give, and the summary at the end fails when one
+# part failed.
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	$(call signoff_step,synthesis,$(MAKE) synth)
+	$(call signoff_step,fec_port-layout,$(MAKE) fec_port-final fec_port-abstract fec_port-views)
+	$(call signoff_step,fec_top-layout,$(MAKE) fec_top-final)
+	$(call signoff_step,power-sources,$(MAKE) power-sources)
+	$(call signoff_step,signoff-fec_port,signoff run signoff/fec_port.toml --out $(SIGNOFF_OUT)/fec_port)
+	$(call signoff_step,signoff-fec_top,signoff run signoff/fec_top.toml --out $(SIGNOFF_OUT)/fec_top)
+	$(MAKE) signoff-checks

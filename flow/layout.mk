@@ -27,7 +27,8 @@ LAYOUT_HOOKS = flow/tracks.tcl:2_1_floorplan flow/fastroute.tcl:2_1_floorplan fl
   flow/detail_antennas.tcl:5_2_route
 LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_scan_stitch.tcl:3_3_place_gp \
   flow/top_cts_prepare.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_clock_balance.tcl:4_1_cts \
-  flow/top_route_prepare.tcl:5_1_grt flow/top_route_balance.tcl:5_1_grt
+  flow/top_route_prepare.tcl:5_1_grt flow/top_route_balance.tcl:5_1_grt \
+  flow/top_routed_balance.tcl:5_3_fillcell
 layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
   for input in 1_2_yosys.v 1_2_yosys.sdc; do \
   if [ -f $$results/1_synth.odb ] && [ $$results/$$input -nt $$results/1_synth.odb ]; then rm $$results/1_synth.odb; fi; done; \
@@ -147,9 +148,8 @@ $(PORT_VIEWS)/fec_port.lef: $(PORT_INPUTS) $(CURDIR)/flow/fec_port.mk $(PORT_ABS
   $(wildcard $(PORT_WORK)/floorplan/*.tcl $(PORT_FINAL).odb)
 	$(call layout_flow,fec_port,$(PORT_NETLIST),$(PORT_SDC)) $(abspath $(PORT_FINAL)).gds
 	mkdir -p $(PORT_VIEWS)
-	for corner in slow typ fast; do \
-	  python3 flow/handoff_scale_spef.py --factor $(SPEF_CAPACITANCE_$$corner) $(PORT_FINAL).spef \
-	    $(PORT_VIEWS)/fec_port_$$corner.spef || exit 1; done
+	$(foreach corner,slow typ fast,python3 flow/handoff_scale_spef.py --factor $(SPEF_CAPACITANCE_$(corner)) \
+	  $(PORT_FINAL).spef $(PORT_VIEWS)/fec_port_$(corner).spef &&) true
 	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),slow,$(PORT_SLOW_VIEWS),$(PORT_VIEWS)/fec_port_slow.spef)
 	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),typ,$(PORT_TYP_VIEWS),$(PORT_VIEWS)/fec_port_typ.spef)
 	$(call layout_abstract,fec_port,$(PORT_FINAL).odb,$(PORT_ABSTRACT_SDC),fast,$(PORT_FAST_VIEWS),$(PORT_VIEWS)/fec_port_fast.spef)
@@ -223,6 +223,13 @@ fec_top-route: $(TOP_INPUTS)
 
 fec_top-final: $(TOP_INPUTS)
 	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/6_final.gds
+
+# feed points of both levels for the sign-off's static drop, from the routed top
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py --top-def $(TOP_RESULTS)/6_final.def \
+	  --partition-lef $(PARTITION_VIEWS)/fec_port.lef \
+	  --top-output signoff/fec_top.power.toml --partition-output signoff/fec_port.power.toml
 
 fec_top-timing: fec_top-detail-place
 	$(call layout_timing,fec_top,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_SLOW_VIEWS))

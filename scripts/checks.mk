@@ -32,17 +32,25 @@ PORT_SPEF_slow ?=
 PORT_SPEF_fast ?=
 TOP_SPEF_slow ?=
 TOP_SPEF_fast ?=
-flat_spef = $(strip $(if $(PORT_SPEF_$(1)),$(foreach port,0 1 2 3,u_port$(port)=$(PORT_SPEF_$(1)))) $(TOP_SPEF_$(1)))
+flat_spef = $(strip $(if $(PORT_SPEF_$(1)),$(foreach instance,$(PARTITION_INSTANCES),$(instance)=$(PORT_SPEF_$(1)))) $(TOP_SPEF_$(1)))
 
 PORT_INSERTION_LIMIT = 2.7
 TOP_INSERTION_LIMIT = 5.1
 ROOT_REGISTERS = u_clock_reset.divider* u_clock_reset.u_sym_sync.*
+
+# the specification's host_clk pin latency and the bridge tree assumed beside it, by corner
+HOST_CLK_LATENCY_slow = 3.6
+HOST_CLK_LATENCY_fast = 1.6
+HOST_BRIDGE_TREE_slow = 1.5
+HOST_BRIDGE_TREE_fast = 0.7
+top_clock_values = CLOCK_ROOT_REGISTERS="$(ROOT_REGISTERS)" HOST_CLK_LATENCY=$(HOST_CLK_LATENCY_$(1)) \
+  HOST_BRIDGE_TREE=$(HOST_BRIDGE_TREE_$(1))
 CHECK_TIME_LIMIT = 1800
 
 .PHONY: checks check-cases floorplan-measure clock-report clock-report-port clock-report-top clock-report-flat \
-        flat-timing
+        flat-timing crossing-report
 
-checks: x-check scan-shift floorplan-measure clock-report flat-timing
+checks: x-check scan-shift latency-final floorplan-measure clock-report flat-timing
 
 # netlist of the placed top with its chains, for the scan and flat checks
 $(CHECKS)/fec_top/placed.v: $(TOP_PLACED_DEF)
@@ -54,8 +62,9 @@ $(CHECKS)/fec_top/placed.v: $(TOP_PLACED_DEF)
 floorplan-measure:
 	python3 scripts/measure_floorplan.py --def $(TOP_CHECK_DEF) --partition-lef $(PORT_VIEW_LEF)
 
-# clock trees, one session a corner
-clock-report: clock-report-port clock-report-top clock-report-flat
+# Clock trees, one session a corner. The top read with the partition's abstract sees only the partition's
+# clock pins, so the flat read of both levels stands for it in the clock report.
+clock-report: clock-report-port clock-report-flat
 clock-report-port: clock-report-port-slow clock-report-port-fast
 clock-report-top: clock-report-top-slow clock-report-top-fast
 clock-report-flat: clock-report-flat-slow clock-report-flat-fast
@@ -66,7 +75,7 @@ define clock_run
 	mkdir -p $(CHECKS)/clock/$(1)
 	rm -f $(CHECKS)/clock/$(1)/$(2).txt
 	$(3) LAYOUT_SDC=constraints/$(strip $(4)).func.sdc LAYOUT_TREE=$(CLOCK_TREE) \
-	CLOCK_CORNER=$(2) CLOCK_INSERTION_LIMIT=$(strip $(5)) CLOCK_ROOT_REGISTERS="$(ROOT_REGISTERS)" CLOCK_REPORT=$(CHECKS)/clock/$(1)/$(2).txt \
+	CLOCK_CORNER=$(2) CLOCK_INSERTION_LIMIT=$(strip $(5)) CLOCK_REPORT=$(CHECKS)/clock/$(1)/$(2).txt \
 	  timeout $(CHECK_TIME_LIMIT) $(if $(filter flat,$(1)),$(FLAT_TIMER),$(TIMER)) -exit -threads 4 scripts/clock_report.tcl \
 	  > $(CHECKS)/clock/$(1)/$(2).log 2>&1; \
 	  status=$$?; cat $(CHECKS)/clock/$(1)/$(2).txt 2>/dev/null || tail -20 $(CHECKS)/clock/$(1)/$(2).log; exit $$status
@@ -79,18 +88,19 @@ clock-report-port-%:
 
 clock-report-top-%:
 	$(call clock_run,fec_top,$*,LAYOUT_TOP=fec_top LAYOUT_DEF=$(TOP_CHECK_DEF) LAYOUT_LEF="$(CHECK_LEFS) $(PORT_VIEW_LEF)" \
-	  LAYOUT_SPEF="$(TOP_SPEF_$*)" \
+	  LAYOUT_SPEF="$(TOP_SPEF_$*)" $(call top_clock_values,$*) \
 	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$*.lib",\
 	  fec_top,$(TOP_INSERTION_LIMIT))
 
 clock-report-flat-%: $(filter $(CHECKS)/%,$(TOP_CHECK_NETLIST))
 	$(call clock_run,flat,$*,LAYOUT_TOP=fec_top LAYOUT_NETLIST="$(PORT_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" \
 	  LAYOUT_LEF="$(CHECK_LEFS)" \
-	  LAYOUT_SPEF="$(call flat_spef,$*)" \
+	  LAYOUT_SPEF="$(call flat_spef,$*)" $(call top_clock_values,$*) \
 	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_2P)) $(call sram_view,$*,$(SRAM_1P))",\
 	  fec_top,$(TOP_INSERTION_LIMIT))
 
-# setup and hold of the whole block, each partition's parasitics under its instance
+# setup and hold of the whole block, each partition's parasitics and exceptions under its instance
+PARTITION_INSTANCES = u_port0 u_port1 u_port2 u_port3
 flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
 define flat_timing_run
@@ -99,6 +109,7 @@ define flat_timing_run
 	LAYOUT_TOP=fec_top LAYOUT_NETLIST="$(PORT_CHECK_NETLIST) $(TOP_CHECK_NETLIST)" LAYOUT_LEF="$(CHECK_LEFS)" \
 	LAYOUT_LIBERTY="$(call cell_view,$(2)) $(call sram_view,$(2),$(SRAM_2P)) $(call sram_view,$(2),$(SRAM_1P))" \
 	LAYOUT_SPEF="$(call flat_spef,$(2))" LAYOUT_SDC=constraints/fec_top.$(1).sdc LAYOUT_TREE=$(CLOCK_TREE) \
+	TIMING_PARTITION_SDC=constraints/fec_port.$(1).sdc TIMING_PARTITIONS="$(PARTITION_INSTANCES)" \
 	TIMING_CORNER=$(2) TIMING_MODE=$(1) TIMING_REPORT=$(CHECKS)/flat/$(1)_$(2).txt \
 	  timeout $(CHECK_TIME_LIMIT) $(FLAT_TIMER) -exit -threads 4 scripts/flat_timing.tcl > $(CHECKS)/flat/$(1)_$(2).log 2>&1; \
 	  status=$$?; sed -n '1,/^flat timing:/p' $(CHECKS)/flat/$(1)_$(2).txt 2>/dev/null || \
@@ -111,13 +122,39 @@ flat-timing-func-%: $(filter $(CHECKS)/%,$(TOP_CHECK_NETLIST))
 flat-timing-shift-%: $(filter $(CHECKS)/%,$(TOP_CHECK_NETLIST))
 	$(call flat_timing_run,shift,$*)
 
+# crossings between the three clocks, functional mode, each level at both corners
+PORT_PHASE_CAPTURES = u_deinterleaver.capture_* u_deinterleaver.rx_enable_q* u_deinterleaver.erasure_enable_q* \
+  u_codeword_buffer.capture_symbol_q* u_uplink_encoder.u_fifo.read_pointer_half_q*
+TOP_PHASE_CAPTURES =
+crossing-report: crossing-report-port-slow crossing-report-port-fast crossing-report-top-slow crossing-report-top-fast
+
+define crossing_run
+	mkdir -p $(CHECKS)/crossing
+	rm -f $(CHECKS)/crossing/$(1)_$(2).txt
+	$(3) LAYOUT_SDC=constraints/$(1).func.sdc LAYOUT_TREE=$(CLOCK_TREE) TIMING_MODE=func TIMING_CORNER=$(2) \
+	CROSSING_REPORT=$(CHECKS)/crossing/$(1)_$(2).txt \
+	  timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit -threads 2 scripts/crossing_report.tcl > $(CHECKS)/crossing/$(1)_$(2).log 2>&1; \
+	  status=$$?; sed -n '1,/^crossing report:/p' $(CHECKS)/crossing/$(1)_$(2).txt 2>/dev/null || \
+	  tail -20 $(CHECKS)/crossing/$(1)_$(2).log; exit $$status
+endef
+
+crossing-report-port-%:
+	$(call crossing_run,fec_port,$*,LAYOUT_TOP=fec_port LAYOUT_DEF=$(PORT_CHECK_DEF) LAYOUT_LEF="$(CHECK_LEFS)" \
+	  LAYOUT_SPEF="$(PORT_SPEF_$*)" CROSSING_CAPTURES="$(PORT_PHASE_CAPTURES)" \
+	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_2P))")
+
+crossing-report-top-%:
+	$(call crossing_run,fec_top,$*,LAYOUT_TOP=fec_top LAYOUT_DEF=$(TOP_CHECK_DEF) LAYOUT_LEF="$(CHECK_LEFS) $(PORT_VIEW_LEF)" \
+	  LAYOUT_SPEF="$(TOP_SPEF_$*)" CROSSING_CAPTURES="$(TOP_PHASE_CAPTURES)" \
+	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$*.lib")
+
 # Each check must fail on its bad input in tests/cases with the lines of its .expected file.
 expect_failure = if $(1) > $(strip $(2)) 2>&1; then echo "$(strip $(3)): passed a bad input"; exit 1; fi; \
   while IFS= read -r line; do \
     grep -qF -- "$$line" $(strip $(2)) || { echo "$(strip $(3)): no line '$$line' in $(strip $(2))"; exit 1; }; \
   done < $(strip $(4)); echo "$(strip $(3)): failed as expected"
 
-check-cases: x-check-case scan-shift-case
+check-cases: x-check-case scan-shift-case latency-final-case
 	mkdir -p $(CHECKS)/cases
 	$(call expect_failure,python3 scripts/measure_floorplan.py --def tests/cases/measure_floorplan/overlap.def \
 	  --partition-lef tests/cases/measure_floorplan/fec_port.lef,$(CHECKS)/cases/measure_floorplan.log,\
@@ -127,11 +164,62 @@ check-cases: x-check-case scan-shift-case
 	  CLOCK_CORNER=slow CLOCK_REPORT=$(CHECKS)/cases/clock_report.txt \
 	  timeout 300 $(TIMER) -exit scripts/clock_report.tcl,$(CHECKS)/cases/clock_report.log,\
 	  clock report,tests/cases/clock_report/skewed.expected)
+	$(call expect_failure,LAYOUT_TOP=host_case LAYOUT_NETLIST=tests/cases/clock_report/host_clk.v \
+	  LAYOUT_LEF="$(CHECK_LEFS)" LAYOUT_LIBERTY="$(call cell_view,slow)" LAYOUT_SDC=tests/cases/clock_report/host_clk.sdc \
+	  CLOCK_CORNER=slow HOST_CLK_LATENCY=$(HOST_CLK_LATENCY_slow) HOST_BRIDGE_TREE=$(HOST_BRIDGE_TREE_slow) \
+	  CLOCK_REPORT=$(CHECKS)/cases/host_clk.txt timeout 300 $(TIMER) -exit scripts/clock_report.tcl,\
+	  $(CHECKS)/cases/host_clk.log,clock report host_clk,tests/cases/clock_report/host_clk.expected)
+	$(call expect_failure,LAYOUT_TOP=flat_case LAYOUT_NETLIST=tests/cases/flat_timing/loaded.v \
+	  LAYOUT_LEF="$(CHECK_LEFS)" LAYOUT_LIBERTY="$(call cell_view,slow)" LAYOUT_SDC=tests/cases/flat_timing/loaded.sdc \
+	  LAYOUT_SPEF="u_block=tests/cases/flat_timing/block.spef tests/cases/flat_timing/top.spef" TIMING_CORNER=slow TIMING_MODE=func \
+	  TIMING_REPORT=$(CHECKS)/cases/flat_timing.txt timeout 300 $(FLAT_TIMER) -exit scripts/flat_timing.tcl,\
+	  $(CHECKS)/cases/flat_timing.log,flat timing,tests/cases/flat_timing/loaded.expected)
 	$(call expect_failure,LAYOUT_TOP=flat_case LAYOUT_NETLIST=tests/cases/flat_timing/loaded.v \
 	  LAYOUT_LEF="$(CHECK_LEFS)" LAYOUT_LIBERTY="$(call cell_view,slow)" LAYOUT_SDC=tests/cases/flat_timing/loaded.sdc \
 	  LAYOUT_SPEF=u_block=tests/cases/flat_timing/block.spef TIMING_CORNER=slow TIMING_MODE=func \
-	  TIMING_REPORT=$(CHECKS)/cases/flat_timing.txt timeout 300 $(FLAT_TIMER) -exit scripts/flat_timing.tcl,\
-	  $(CHECKS)/cases/flat_timing.log,flat timing,tests/cases/flat_timing/loaded.expected)
+	  TIMING_REPORT=$(CHECKS)/cases/unannotated.txt timeout 300 $(FLAT_TIMER) -exit scripts/flat_timing.tcl,\
+	  $(CHECKS)/cases/unannotated.log,flat timing unannotated,tests/cases/flat_timing/unannotated.expected)
+	sed -f tests/cases/crossing_report/widened.sed constraints/fec_port.func.sdc > $(CHECKS)/cases/widened.sdc
+	$(call expect_failure,LAYOUT_TOP=fec_port LAYOUT_DEF=$(PORT_PLACED_DEF) LAYOUT_LEF="$(CHECK_LEFS)" \
+	  LAYOUT_LIBERTY="$(call cell_view,slow) $(call sram_view,slow,$(SRAM_2P))" LAYOUT_SDC=$(CHECKS)/cases/widened.sdc \
+	  CROSSING_CAPTURES="$(PORT_PHASE_CAPTURES)" TIMING_MODE=func TIMING_CORNER=slow \
+	  CROSSING_REPORT=$(CHECKS)/cases/crossing_report.txt timeout 600 $(TIMER) -exit -threads 2 scripts/crossing_report.tcl,\
+	  $(CHECKS)/cases/crossing_report.log,crossing report,tests/cases/crossing_report/widened.expected)
 
 # the simulation checks, after the layouts they read are named above
 include tools/checks.mk
+
+# The project's own checks on the layouts that sign-off read, with its extracted parasitics. Every check
+# runs whatever the others give, and the summary fails when one of them failed.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_LOGS = $(CHECKS)/signoff
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+signoff_layouts = CLOCK_TREE=1 \
+  PORT_CHECK_DEF=$(SIGNOFF_OUT)/fec_port/layout/final.def PORT_CHECK_NETLIST=$(SIGNOFF_OUT)/fec_port/layout/final.v \
+  TOP_CHECK_DEF=$(SIGNOFF_OUT)/fec_top/layout/final.def TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/fec_top/layout/final.v \
+  LATENCY_PORT_NETLIST=$(SIGNOFF_OUT)/fec_port/layout/final.v LATENCY_TOP_NETLIST=$(SIGNOFF_OUT)/fec_top/layout/final.v \
+  $(foreach corner,slow fast,PORT_SPEF_$(corner)=$(SIGNOFF_OUT)/fec_port/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+    TOP_SPEF_$(corner)=$(SIGNOFF_OUT)/fec_top/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+
+signoff_step = mkdir -p $(SIGNOFF_LOGS); \
+  if $(2) > $(SIGNOFF_LOGS)/$(strip $(1)).log 2>&1; then result=pass; else result=FAIL; fi; \
+  echo "$(strip $(1)) $$result" > $(SIGNOFF_LOGS)/$(strip $(1)).status; echo "$(strip $(1)): $$result"
+
+SIGNOFF_PARTS = synthesis fec_port-layout fec_top-layout power-sources signoff-fec_port signoff-fec_top
+SIGNOFF_CHECKS = scan-shift x-check flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow \
+  flat-timing-shift-fast clock-report crossing-report floorplan-measure latency-final
+
+.PHONY: signoff-checks signoff-summary
+
+signoff-checks:
+	rm -f $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).status)
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) -k $(check) $(signoff_layouts));)
+	$(MAKE) signoff-summary
+
+signoff-summary:
+	@failed=0; printf '%-28s %s\n' part result; \
+	for part in $(SIGNOFF_PARTS) $(SIGNOFF_CHECKS); do \
+	  result="not run"; if [ -f $(SIGNOFF_LOGS)/$$part.status ]; then read name result < $(SIGNOFF_LOGS)/$$part.status; fi; \
+	  printf '%-28s %s\n' $$part "$$result"; [ "$$result" = pass ] || failed=1; \
+	done; exit $$failed

@@ -40,20 +40,44 @@ if { [info exists ::env(LAYOUT_SPEF)] && [llength $::env(LAYOUT_SPEF)] } {
   }
   set ::layout_parasitics extracted
 
-  # A SPEF read under the wrong instance, or not at all, leaves its level's drivers without wires.
+  # A SPEF read under the wrong instance, or written from another netlist, leaves drivers without wires.
+  # An output pin left open in the netlist (unread SRAM data bits) has no wire to extract. A net that
+  # crosses a partition pin keeps one level's wires only, so it counts as partly annotated and is shown.
   set annotation [file tempfile annotation_file]
   close $annotation
-  report_parasitic_annotation > $annotation_file
+  report_parasitic_annotation -report_unannotated > $annotation_file
   set stream [open $annotation_file]
-  regexp {Found (\d+) unannotated drivers} [read $stream] -> unannotated
+  set lines [split [read $stream] "\n"]
   close $stream
   file delete $annotation_file
-  set cells [llength [get_cells -hierarchical *]]
-  if { ![info exists unannotated] } {
-    lappend ::layout_failures "no parasitic annotation report"
-  } elseif { $unannotated > 0.05 * $cells } {
-    lappend ::layout_failures "$unannotated of about $cells drivers have no parasitics"
+  set sections 0
+  set missing {}
+  set partly 0
+  set open_pins 0
+  foreach line $lines {
+    if { [regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial] } {
+      incr sections
+    } elseif { $sections == 2 && [regexp {^ +(\S+)$} $line -> name] } {
+      incr partly
+      puts "partly annotated driver $name"
+    } elseif { $sections == 1 && [regexp {^ +(\S+)$} $line -> name] } {
+      set pin [sta::find_pin $name]
+      if { $pin != "NULL" && [llength [get_fanout -from $pin -flat -pin_levels 1]] <= 1 } {
+        incr open_pins
+      } else {
+        lappend missing $name
+      }
+    }
   }
+  if { $sections != 2 } {
+    lappend ::layout_failures "no parasitic annotation report"
+  } elseif { [llength $missing] } {
+    foreach name [lrange $missing 0 49] {
+      puts "unannotated driver $name"
+    }
+    lappend ::layout_failures "[llength $missing] drivers without parasitics, first [lindex $missing 0]"
+  }
+  set ::layout_parasitics "extracted, $partly drivers partly annotated, $open_pins open output pins"
 }
 
 # The constraints take their port budgets from the mean clock arrival once the tree is built.

@@ -86,7 +86,7 @@ result and is never committed.
 | `make -j4 ci` | the test command, as CI runs it (`.ci/run`): model tests, both benches with coverage and mutants, the partition's flow through global placement, its equivalence proof, early sign-off of both levels, the project's own checks on their bad inputs |
 | `make synth` | synthesis of both levels |
 | `make fec_port-views`, `make fec_top-final` | layout of each level to GDS and its hand-off views |
-| `make checks` | the project's own checks: four-state reset check, scan shift, clock report, flat timing, floorplan measure |
+| `make checks` | the project's own checks: four-state reset check, scan shift, fixed latency on the routed netlists, clock report, flat timing, floorplan measure |
 | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | the sign-off of each level |
 
 ## Documents
