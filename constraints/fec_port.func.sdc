@@ -38,10 +38,18 @@ source /opt/signoff/sdc.tcl
 set neighbour_arrival {slow 2.7 typ 1.76 fast 1.22}
 set corners [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_4] { regexp -inline {slow|typ|fast} [get_full_name $cell] }]]
 
-# The layout flow repairs both corners in one session, where setup binds at the slow one.
+# The layout flow repairs both corners in one session, where setup binds at the slow one. The block's
+# arrival is taken at the register that the budgets refer to, midway between its early and late
+# arrival as the sign-off measures the mean; in a session of two corners its late one stands in.
 set corner [expr { [llength $corners] == 1 ? $corners : "slow" }]
-set clock_arrival [mean_clock_arrival clk_sym [expr { [llength $corners] == 1 ? "" : $corner }]]
-set phy_rx_max [expr { $clock_arrival > 0.0 ? max(2.4, 2.4 + [dict get $neighbour_arrival $corner] - $clock_arrival) : 2.4 }]
+set reference [at_mean_arrival clk_sym]
+set phy_rx_max 2.4
+if { [llength $reference] == 4 } {
+  set late [get_property [lindex $reference 3] arrival_max_rise]
+  set early [get_property [lindex $reference 3] arrival_min_rise]
+  set clock_arrival [expr { [llength $corners] == 1 ? ($late + $early) / 2 : $late }]
+  set phy_rx_max [expr { max(2.4, 2.4 + [dict get $neighbour_arrival $corner] - $clock_arrival) }]
+}
 
 # Hold keeps 0 ns from this partition's mean arrival and takes no credit for the later neighbour trees,
 # whose fast-corner arrival is an assumption, not a measured figure.

@@ -3,9 +3,7 @@ foreach library $::env(TIMING_VIEWS) {
 }
 read_db $::env(TIMING_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
+# The port budgets are worked out from the clock arrivals, so the wires come before the constraints.
 source [file join [file dirname [info script]] set_rc.tcl]
 if { [info exists ::env(TIMING_SPEF)] } {
   read_spef $::env(TIMING_SPEF)
@@ -14,6 +12,9 @@ if { [info exists ::env(TIMING_SPEF)] } {
   write_spef $::env(TIMING_DIR)/$::env(TIMING_MODE)_$::env(TIMING_CORNER).spef
   read_spef $::env(TIMING_DIR)/$::env(TIMING_MODE)_$::env(TIMING_CORNER).spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
 
 set name $::env(TIMING_MODE)_$::env(TIMING_CORNER)
 set folder $::env(TIMING_DIR)
