@@ -45,7 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # clock tree
 # The builder makes the top's own trees only. The partitions hang on a trunk of placed buffers, and
-# every tree is then delayed to one register arrival, again after global routing.
+# every tree is then delayed to one register arrival, again on the routed wires.
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -76,9 +76,13 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_antennas.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export PORT_BUFFER_CELL = sg13g2_buf_4
 
-# last repair on the routed database, with the router's own command in tools/
-# At 0.05 ns of hold margin, sign-off's extraction left six endpoints up to 0.03 ns short.
-export ECO_SETUP_MARGIN = 0.05
+# last repair on the routed database, with the router's own command in tools/, after the trees are
+# balanced on the extracted wires
+# At 0.05 ns of hold margin, sign-off's extraction left six endpoints up to 0.03 ns short. The setup
+# margin covers the 12% that the sign-off's slow extraction adds to the capacitance: at 0.05 ns, the
+# scan link from the tree into the divider's root registers missed by 0.11 ns there.
+export ECO_PREPARE_TCL = $(PROJECT_DIR)/flow/top_routed_balance.tcl
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.1
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.

@@ -54,7 +54,8 @@ proc tree_mean { clock } {
 }
 
 # One cell of delay ahead of the loads: each size is tried in turn, and the one that brings the
-# arrival nearest the aim stays, if any brings it nearer at all.
+# arrival nearest the aim stays, if any brings it nearer at all. The strong buffers give the small
+# steps ahead of a large load such as a trunk root.
 proc unbalance { buffer } {
   set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
   set input [[$inst findITerm A] getNet]
@@ -73,7 +74,7 @@ proc unbalance { buffer } {
 proc balance_step { name loads location measure aim } {
   set best ""
   set best_miss [expr { abs($aim - [$measure]) }]
-  foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1} {
+  foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
       -buffer_name $name -net_name ${name}_net]
     {*}$::balance_parasitics
@@ -140,69 +141,100 @@ proc tree_loads { clock } {
   }
 }
 
-# The aim is the latest of the partitions' registers and the top's own trees. Each trunk gets delay
-# ahead of it until its partitions' registers arrive there, and each of the top's trees gets delay
-# at its root. Delay is only ever added.
+# functional input and output of each clock mux
+proc mux_pin { clock pin } {
+  set name [dict get {clk_sym sym clk_half half clk_qtr qtr} $clock]
+  get_pins u_clock_reset.u_${name}_mux.u_cell/$pin
+}
+
+proc mux_input_arrival { } {
+  get_property [mux_pin $::balanced_clock A0] arrival_max_rise
+}
+
+# Delay is split at the clock muxes, so that both modes balance. Ahead of each mux's functional input,
+# clk_sym's matched delay and the divider's outputs are brought to one arrival. Behind the muxes every
+# branch, the partitions' registers through the trunk and the top's own registers through their tree,
+# is brought to one delay from its mux's input, the mux included, since the mux's delay follows its
+# load in both modes. In shift mode clk_scan enters the three muxes alike, so the branches that func
+# balances are balanced there too. Delay is only ever added.
 proc balance_arrivals { } {
   set partition_library [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *fec_port_slow.lib]
   set arrivals {}
   foreach clock {clk_sym clk_half clk_qtr} {
     set ::balanced_clock $clock
-    dict set arrivals pins,$clock [balanced_pins]
+    set input [mux_input_arrival]
+    dict set arrivals input,$clock $input
     dict set arrivals latency,$clock [partition_tree_latency $partition_library $clock]
+    dict set arrivals trunk,$clock [expr { [balanced_pins] + [dict get $arrivals latency,$clock] - $input }]
   }
   foreach clock {clk_sym clk_half} {
     set ::balanced_clock $clock
-    dict set arrivals tree,$clock [balanced_tree]
+    dict set arrivals tree,$clock [expr { [balanced_tree] - [dict get $arrivals input,$clock] }]
   }
   return $arrivals
 }
 
 proc balance_aims { arrivals } {
-  set ends {}
+  set inputs {}
+  set branches {}
   foreach clock {clk_sym clk_half clk_qtr} {
-    lappend ends [expr { [dict get $arrivals pins,$clock] + [dict get $arrivals latency,$clock] }]
+    lappend inputs [dict get $arrivals input,$clock]
+    lappend branches [dict get $arrivals trunk,$clock]
   }
   foreach clock {clk_sym clk_half} {
-    lappend ends [dict get $arrivals tree,$clock]
+    lappend branches [dict get $arrivals tree,$clock]
   }
-  set ::balance_aim [tcl::mathfunc::max {*}$ends]
-  set aims {}
-  foreach clock {clk_sym clk_half clk_qtr} {
-    dict set aims pins,$clock [expr { $::balance_aim - [dict get $arrivals latency,$clock] }]
-  }
-  foreach clock {clk_sym clk_half} {
-    dict set aims tree,$clock $::balance_aim
-  }
+  dict set aims input [tcl::mathfunc::max {*}$inputs]
+  dict set aims branch [tcl::mathfunc::max {*}$branches]
   return $aims
 }
 
 proc balance_apply { label aims } {
   set block [ord::get_db_block]
+
+  # ahead of the muxes
   foreach clock {clk_sym clk_half clk_qtr} {
+    set ::balanced_clock $clock
+    set mux [$block findInst [get_full_name [[mux_pin $clock A0] instance]]]
+    set added 0
+    while { $added < 12 && [balance_step ${clock}_mux_balance [mux_pin $clock A0] [location_of $mux] \
+                            mux_input_arrival [dict get $aims input]] } {
+      incr added
+    }
+    puts [format "%s: %s mux input at %.3f ns with %d delay cells, aim %.3f ns" \
+      $label $clock [mux_input_arrival] $added [dict get $aims input]]
+  }
+
+  # behind the muxes
+  set ::balance_aim 0.0
+  foreach clock {clk_sym clk_half clk_qtr} {
+    set ::balanced_clock $clock
+    set latency [partition_tree_latency [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *fec_port_slow.lib] $clock]
+    set aim [expr { [mux_input_arrival] + [dict get $aims branch] - $latency }]
     set root [get_cells ${clock}_trunk_root]
     unset_dont_touch $root
     set location [location_of [$block findInst ${clock}_trunk_root]]
-    set ::balanced_clock $clock
     set added 0
     while { $added < 12 && [balance_step ${clock}_trunk_balance [get_pins ${clock}_trunk_root/A] $location \
-                            balanced_pins [dict get $aims pins,$clock]] } {
+                            balanced_pins $aim] } {
       incr added
     }
     set_dont_touch $root
+    set ::balance_aim [tcl::mathfunc::max $::balance_aim [expr { [balanced_pins] + $latency }]]
     puts [format "%s: %s partition pins at %.3f ns with %d delay cells, aim %.3f ns" \
-      $label $clock [balanced_pins] $added [dict get $aims pins,$clock]]
+      $label $clock [balanced_pins] $added $aim]
   }
   foreach clock {clk_sym clk_half} {
-    set location [location_of [[clock_driver [mux_net $clock]] getInst]]
     set ::balanced_clock $clock
+    set location [location_of [[clock_driver [mux_net $clock]] getInst]]
+    set aim [expr { [mux_input_arrival] + [dict get $aims branch] }]
     set added 0
-    while { $added < 12 && [balance_step ${clock}_tree_delay [tree_loads $clock] $location balanced_tree \
-                            [dict get $aims tree,$clock]] } {
+    while { $added < 12 && [balance_step ${clock}_tree_delay [tree_loads $clock] $location balanced_tree $aim] } {
       incr added
     }
+    set ::balance_aim [tcl::mathfunc::max $::balance_aim [balanced_tree]]
     puts [format "%s: %s top registers at %.3f ns with %d delay cells, aim %.3f ns" \
-      $label $clock [balanced_tree] $added [dict get $aims tree,$clock]]
+      $label $clock [balanced_tree] $added $aim]
   }
 }
 

@@ -1,15 +1,4 @@
-source [file join [file dirname [info script]] top_clock_balance.tcl]
-
-# trees balanced again on the global routes
-# Placement wires priced the long trunks about 0.4 ns slower than extraction did, and the partitions'
-# clk_half registers came 0.5 ns ahead of the top's own. The trees are balanced again here on the
-# wires of the global route, and the new cells are routed incrementally.
-set ::balance_parasitics {estimate_parasitics -global_routing}
-global_route -start_incremental
-estimate_parasitics -global_routing
-balance_trees route
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
+# The trees are no longer balanced on the global routes, which priced the top's long tree nets at up
+# to twice their extracted capacitance. They are balanced on the routed wires instead
+# (top_routed_balance.tcl).
 source [file join [file dirname [info script]] route_antennas.tcl]

@@ -1,0 +1,156 @@
+# trees balanced on the routed wires
+# Global routing priced the top's long tree nets at up to twice their extracted capacitance, so
+# after routing the top's own registers came about 0.5 ns ahead of the partitions' and hold failed
+# at every partition input (top_route_7.rst). Each branch is measured here on the extracted wires,
+# and an early one gets a chain of delay cells at its root, which is then routed.
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+
+# the routed repair's extraction options, set in the scope that sources this file
+set ::extraction $extraction
+
+proc routed_parasitics { } {
+  extract_parasitics {*}$::extraction
+  write_spef $::env(RESULTS_DIR)/balance.spef
+  read_spef $::env(RESULTS_DIR)/balance.spef
+}
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  expr { $total / [llength $pins] }
+}
+
+# The loads of a chain keep their routed wire while the cells go in, and the nets that a cell splits
+# lose theirs until they are routed again. A chain's delay is therefore measured from its first
+# cell's input to the loads, which holds no wire of the old net.
+proc delay_chain { name loads location need } {
+  set first ""
+  set added 0.0
+  set count 0
+  while { $count < 16 && $need - $added > 0.02 } {
+    set best ""
+    foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name $name -net_name ${name}_net]
+      set input [expr { $first == "" ? [get_pins [get_full_name $buffer]/A] : $first }]
+      set delay [expr { [mean_arrival $loads] - [get_property $input arrival_max_rise] }]
+      unbalance $buffer
+      if { $best == "" || abs($need - $delay) < abs($need - [lindex $best 1]) } {
+        set best [list $cell $delay]
+      }
+    }
+    if { abs($need - [lindex $best 1]) >= abs($need - $added) } {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $best 0] -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    if { $first == "" } {
+      set first [get_pins [get_full_name $buffer]/A]
+    }
+    set added [lindex $best 1]
+    incr count
+  }
+  return [list $count $added]
+}
+
+# Only the new cells may move, so that no routed cell loses its wires.
+proc legalize_new_cells { } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![string match *_routed* [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set ::balance_parasitics {}
+set block [ord::get_db_block]
+set partition_library [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *fec_port_slow.lib]
+
+# centre of the cells that a chain drives, where its cells stand so that the wire to them stays the old one
+proc centre_of { pins } {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [location_of [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] pin_x pin_y
+    set x [expr { $x + $pin_x / [llength $pins] }]
+    set y [expr { $y + $pin_y / [llength $pins] }]
+  }
+  list $x $y
+}
+
+# The chain's delay is measured before its nets are routed, so later rounds mend what routing moved.
+# The names keep the chains on the paths that mux_net and tree_loads follow.
+routed_parasitics
+for { set round 1 } { $round <= 4 } { incr round } {
+  set arrivals [balance_arrivals]
+  set aims [balance_aims $arrivals]
+  puts "balance: round $round, routed arrivals $arrivals"
+
+  # every chain is sized on the arrivals before any goes in
+  set chains {}
+  foreach clock {clk_sym clk_half clk_qtr} {
+    set loads [mux_pin $clock A0]
+    lappend chains [list ${clock}_mux_balance_routed $loads [centre_of $loads] \
+      [expr { [dict get $aims input] - [dict get $arrivals input,$clock] }]]
+    set loads [get_pins ${clock}_trunk_root/A]
+    lappend chains [list ${clock}_trunk_balance_routed $loads [centre_of $loads] \
+      [expr { [dict get $aims branch] - [dict get $arrivals trunk,$clock] }]]
+  }
+  foreach clock {clk_sym clk_half} {
+    set loads [tree_loads $clock]
+    lappend chains [list ${clock}_tree_delay_routed $loads [centre_of $loads] \
+      [expr { [dict get $aims branch] - [dict get $arrivals tree,$clock] }]]
+  }
+  if { [tcl::mathfunc::max {*}[lmap chain $chains { lindex $chain 3 }]] < 0.05 } {
+    break
+  }
+
+  global_route -start_incremental
+  unset_dont_touch [get_cells *_trunk_root]
+  foreach chain $chains {
+    lassign $chain name loads location need
+    lassign [delay_chain $name $loads $location $need] count added
+    puts [format "balance: %s %.3f ns needed, %d cells for %.3f ns" $name $need $count $added]
+  }
+  set_dont_touch [get_cells *_trunk_root]
+  legalize_new_cells
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+}
+
+# host_clk for the bridge, from the registers' new arrival
+set bridge_tree 1.5
+set ::balanced_clock clk_half
+set host_driver [clock_driver [[$block findBTerm host_clk] getNet]]
+set host_output [get_pins [[$host_driver getInst] getName]/X]
+set host_aim [expr { [balanced_tree] - $bridge_tree }]
+set host_need [expr { $host_aim - [get_property $host_output arrival_max_rise] }]
+global_route -start_incremental
+lassign [delay_chain host_clk_delay_routed [list [get_pins [[$host_driver getInst] getName]/A]] \
+  [location_of [$host_driver getInst]] $host_need] count added
+legalize_new_cells
+global_route -end_incremental
+detailed_route
+routed_parasitics
+puts [format "balance: host_clk %.3f ns needed, %d cells for %.3f ns, now at %.3f ns, aim %.3f ns" \
+  $host_need $count $added [get_property $host_output arrival_max_rise] $host_aim]
+
+foreach clock {clk_sym clk_half clk_qtr} {
+  set ::balanced_clock $clock
+  puts [format "balance: %s partition pins at %.3f ns, latency %.3f ns" $clock [balanced_pins] \
+    [partition_tree_latency $partition_library $clock]]
+}
+foreach clock {clk_sym clk_half} {
+  set ::balanced_clock $clock
+  puts [format "balance: %s top registers at %.3f ns" $clock [balanced_tree]]
+}
