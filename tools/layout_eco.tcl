@@ -13,6 +13,19 @@ proc eco_summary { label } {
 }
 
 # both modes, each scene with extracted wires before its constraints are read
+# The port budgets are numbers worked out from the clock arrivals when the constraints are read, so
+# they are read again whenever the trees change.
+proc read_constraints { } {
+  set_mode shift
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  read_sdc -mode func $::env(FLOW_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# The first read gives the loaded scenes to the functional mode, and the second reads both modes again
+# once the wires are there.
 read_sdc -mode func $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_mode shift
@@ -22,9 +35,13 @@ foreach corner $::env(CORNERS) {
 extract_parasitics {*}$extraction
 write_spef $::env(RESULTS_DIR)/eco.spef
 read_spef $::env(RESULTS_DIR)/eco.spef
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set_mode func
+read_constraints
+
+# a level's own steps on the routed database, ahead of the repair
+if { [info exists ::env(ECO_PREPARE_TCL)] } {
+  source $::env(ECO_PREPARE_TCL)
+  read_constraints
+}
 eco_summary before
 
 # The margins cover the sign-off extraction, which scales the capacitance of these rules by 1.12 at
