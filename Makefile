@@ -77,16 +77,16 @@ ci-function-top:
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
-# Every level from a clean checkout to GDS, the partition with its ECO stage and views, then sign-off of
-# each level one after the other and the project's own checks on the layouts and parasitics that
-# sign-off read. Every part runs whatever the others give, and the summary at the end fails when one
-# part failed.
+# Every level from a clean checkout to GDS, the partition with its ECO stage and views, the top
+# synthesized against those views, then sign-off of each level one after the other and the
+# project's own checks on the layouts and parasitics that sign-off read. Every part runs whatever the others give, and the summary at the end fails when one
+# part failed. The sign-off runs record their figures in runs/signoff.csv, which is then committed.
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
-	$(call signoff_step,synthesis,$(MAKE) synth)
+	$(call signoff_step,synthesis,$(MAKE) synth-port)
 	$(call signoff_step,fec_port-layout,$(MAKE) fec_port-final fec_port-abstract fec_port-views)
-	$(call signoff_step,fec_top-layout,$(MAKE) fec_top-final)
+	$(call signoff_step,fec_top-layout,$(MAKE) synth-top fec_top-final)
 	$(call signoff_step,power-sources,$(MAKE) power-sources)
-	$(call signoff_step,signoff-fec_port,signoff run signoff/fec_port.toml --out $(SIGNOFF_OUT)/fec_port)
-	$(call signoff_step,signoff-fec_top,signoff run signoff/fec_top.toml --out $(SIGNOFF_OUT)/fec_top)
+	$(call signoff_step,signoff-fec_port,signoff run signoff/fec_port.toml --record --out $(SIGNOFF_OUT)/fec_port)
+	$(call signoff_step,signoff-fec_top,signoff run signoff/fec_top.toml --record --out $(SIGNOFF_OUT)/fec_top)
 	$(MAKE) signoff-checks
