@@ -78,11 +78,12 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 
 # last repair on the routed database, with the router's own command in tools/, after the trees are
 # balanced on the extracted wires
-# At 0.05 ns of hold margin, sign-off's extraction left six endpoints up to 0.03 ns short. The setup
-# margin covers the 12% that the sign-off's slow extraction adds to the capacitance: at 0.05 ns, the
-# scan link from the tree into the divider's root registers missed by 0.11 ns there.
+# At 0.05 ns of hold margin, sign-off's extraction left six endpoints up to 0.03 ns short. The router's
+# extraction gives the long, weakly driven nets of the output path about 10% less capacitance than the
+# sign-off's, and one path that met by 0.21 ns in the flow missed by 0.45 ns at sign-off, so the
+# routed repair aims at 0.7 ns of setup slack.
 export ECO_PREPARE_TCL = $(PROJECT_DIR)/flow/top_routed_balance.tcl
-export ECO_SETUP_MARGIN = 0.15
+export ECO_SETUP_MARGIN = 0.7
 export ECO_HOLD_MARGIN = 0.1
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.

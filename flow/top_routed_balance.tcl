@@ -57,10 +57,11 @@ proc delay_chain { name loads location need } {
 }
 
 # Only the new cells may move, so that no routed cell loses its wires.
-proc legalize_new_cells { } {
+proc legalize_new_cells { {movable {}} } {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && ![string match *_routed* [$inst getName]] } {
+    if { [$inst getPlacementStatus] == "PLACED" && ![string match *_routed* [$inst getName]]
+         && [lsearch -exact $movable $inst] < 0 } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -154,3 +155,61 @@ foreach clock {clk_sym clk_half} {
   set ::balanced_clock $clock
   puts [format "balance: %s top registers at %.3f ns" $clock [balanced_tree]]
 }
+
+# drivers of the nets that cross the partition row
+# No cell may stand in the channels between the partitions, so a net between the strip below them and
+# the top's logic above them runs 1.5 mm or more with no repeater. The repairs size such a net's
+# driver for the flow's extraction, which prices these wires lower than the sign-off's, and two of
+# them ended 0.4 ns over the slew limit there. Their buffers and inverters are made strong here.
+set micron [$block getDbUnitsPerMicron]
+set row_bottom ""
+set row_top ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fec_port" } {
+    set box [$inst getBBox]
+    set row_bottom [$box yMin]
+    set row_top [$box yMax]
+  }
+}
+set resized {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] } {
+    continue
+  }
+  set driver ""
+  set low ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    set y [[$iterm getBBox] yCenter]
+    set low [expr { $low == "" ? $y : min($low, $y) }]
+    set high [expr { $high == "" ? $y : max($high, $y) }]
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || $low > $row_bottom || $high < $row_top } {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if { [regexp {^sg13g2_(buf|inv)_(1|2)$} $master -> kind drive] } {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+    lappend resized $driver
+  }
+}
+if { [llength $resized] } {
+  global_connect
+  global_route -start_incremental
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  legalize_new_cells $resized
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+}
+puts "balance: [llength $resized] drivers of nets across the partition row made strong"
