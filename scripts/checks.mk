@@ -39,8 +39,8 @@ TOP_INSERTION_LIMIT = 5.1
 ROOT_REGISTERS = u_clock_reset.divider* u_clock_reset.u_sym_sync.*
 
 # the specification's host_clk pin latency and the bridge tree assumed beside it, by corner
-HOST_CLK_LATENCY_slow = 3.6
-HOST_CLK_LATENCY_fast = 1.6
+HOST_CLK_LATENCY_slow = 2.2
+HOST_CLK_LATENCY_fast = 0.95
 HOST_BRIDGE_TREE_slow = 1.5
 HOST_BRIDGE_TREE_fast = 0.7
 top_clock_values = CLOCK_ROOT_REGISTERS="$(ROOT_REGISTERS)" HOST_CLK_LATENCY=$(HOST_CLK_LATENCY_$(1)) \
