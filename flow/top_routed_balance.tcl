@@ -129,6 +129,94 @@ for { set round 1 } { $round <= 4 } { incr round } {
   routed_parasitics
 }
 
+# outlying leaves of the top's own trees
+# The builder balances a gated branch against a free one only coarsely, and after routing the top's
+# clk_half registers spread over 0.71 ns at the slow corner (top_route_12), over the 0.6 ns allowed.
+# The buffers that serve only late registers are made stronger, and an early leaf gets a delay cell.
+proc sink_latency { pin } {
+  get_property $pin arrival_max_rise
+}
+
+proc driver_of_pin { pin } {
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  clock_driver $net
+}
+
+foreach clock {clk_sym clk_half} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set name [get_full_name [$pin instance]]
+    if { [get_property [$pin instance] is_macro] || [string match u_clock_reset.divider* $name]
+         || [string match u_clock_reset.u_sym_sync.* $name] } {
+      continue
+    }
+    lappend sinks [list $pin [sink_latency $pin]]
+  }
+  set mean [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks] }]
+
+  # latest leaves: every buffer whose registers are all late is made stronger, from the leaf up
+  set late {}
+  set early {}
+  foreach sink $sinks {
+    lassign $sink pin latency
+    set leaf [driver_of_pin $pin]
+    if { $leaf == "" } {
+      continue
+    }
+    if { $latency > $mean + 0.25 } {
+      dict set late [[$leaf getInst] getName] 1
+    } elseif { $latency < $mean - 0.25 } {
+      dict lappend early [[$leaf getInst] getName] $pin
+    }
+  }
+  set resized {}
+  foreach name [dict keys $late] {
+    set inst [$block findInst $name]
+    for { set level 0 } { $level < 3 && $inst != "NULL" } { incr level } {
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^sg13g2_buf_(1|2|4|8)$} $master -> drive] } {
+        break
+      }
+      set stronger [dict get {1 4 2 8 4 16 8 16} $drive]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+      lappend resized $inst
+      set input [[$inst findITerm A] getNet]
+      if { [llength [$input getITerms]] > 2 } {
+        break
+      }
+      set driver [clock_driver $input]
+      set inst [expr { $driver == "" ? "NULL" : [$driver getInst] }]
+    }
+  }
+
+  # earliest leaves: a delay cell ahead of their registers
+  global_route -start_incremental
+  set delayed 0
+  dict for {name pins} $early {
+    set need [expr { $mean - 0.2 - [tcl::mathfunc::min {*}[lmap pin $pins { sink_latency $pin }]] }]
+    lassign [delay_chain ${clock}_leaf_delay_routed $pins [centre_of $pins] $need] count added
+    incr delayed $count
+  }
+  set resized [lsort -unique $resized]
+  if { [llength $resized] } {
+    global_connect
+    foreach inst $resized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  legalize_new_cells $resized
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+  puts [format "balance: %s mean %.3f ns, %d buffers over late registers made stronger, %d delay cells at early leaves" \
+    $clock $mean [llength $resized] $delayed]
+}
+
 # host_clk for the bridge, from the registers' new arrival
 set bridge_tree 1.5
 set ::balanced_clock clk_half
