@@ -301,3 +301,44 @@ if { [llength $resized] } {
   routed_parasitics
 }
 puts "balance: [llength $resized] drivers of nets across the partition row made strong"
+
+# SRAM outputs with a long net
+# The SRAM's read data pins may drive only 64 fF. A read net whose loads lie far from the pin takes a
+# buffer at the pin, because the router's extraction gave one such net 10% less than the sign-off's,
+# which left it 0.5 fF over the limit.
+set buffered 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set loads {}
+    set reach 0
+    foreach load [$net getITerms] {
+      if { $load == $iterm } {
+        continue
+      }
+      set load_box [$load getBBox]
+      set reach [expr { max($reach, abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter])) }]
+      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    if { [llength $loads] == 0 || $reach < 120 * $micron } {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr { [$box xCenter] / double($micron) }] [expr { [$box yCenter] / double($micron) }]] \
+      -buffer_name sram_output_routed -net_name sram_output_routed_net
+    incr buffered
+  }
+}
+legalize_new_cells
+global_route -end_incremental
+detailed_route
+routed_parasitics
+puts "balance: $buffered SRAM outputs with a long net buffered at the pin"
