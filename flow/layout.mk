@@ -231,6 +231,14 @@ power-sources:
 	  --partition-lef $(PARTITION_VIEWS)/fec_port.lef \
 	  --top-output signoff/fec_top.power.toml --partition-output signoff/fec_port.power.toml
 
+# pictures of the routed top for the records and the README
+.PHONY: fec_top-picture
+fec_top-picture:
+	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_WORK)/final.png,4)
+	cp $(TOP_WORK)/final.png runs/fec_top.png
+	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_WORK)/final_small.png,8)
+	cp $(TOP_WORK)/final_small.png runs/fec_top_small.png
+
 fec_top-timing: fec_top-detail-place
 	$(call layout_timing,fec_top,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_2_yosys.sdc,$(TOP_SLOW_VIEWS))
 

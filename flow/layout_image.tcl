@@ -5,9 +5,13 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and macros over the outline, supplies and routing off
+# cells, macros, clock nets and the TopMetal1 straps; signal wiring, rails and the TopMetal2 straps,
+# which cover the whole die, off
 set options {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/Metal5 Layers/TopMetal1 Layers/TopMetal2 Layers/Metal4} {
+foreach control {Nets/Signal Layers/TopMetal2 Layers/Metal1 Layers/TopVia2 Layers/TopVia1 Layers/Via1} {
   lappend options -display_option [list $control false]
+}
+foreach control {Nets/Clock Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control true]
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

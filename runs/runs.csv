@@ -34,3 +34,13 @@ top_final_2,fec_top,final,0.719,0.000,0.050,0,0,,"two root buffers at the clk_sy
 top_final_3,fec_top,final,0.062,0.000,0.050,0,0,,"trees balanced once more on extracted wires after detailed routing; flat skew 0.675 and 0.653 ns, crossing 0.693 ns; taken out"
 top_final_4,fec_top,final,0.719,0.000,0.050,0,0,,"as top_final_2, the database handed to sign-off"
 top_final_5,fec_top,sign-off,0.099,0.000,0.031,0,0,905530,"nets named apart from their buffers, slew and capacitance margins 20%, routed hold margin 0.1; sign-off slack passed in both modes at three corners; flat clk_half skew 0.821 ns, clk_sym 0.616 ns, crossing 0.520 ns slow"
+port_route_6,fec_port,final,0.491,0.000,0.139,,0,,"outline grown to 1,262.40 x 1,534.68 um for the routed area at 53%"
+port_route_7,fec_port,final,0.619,0.000,0.125,,0,,"cuts priced at the technology LEF's resistance in every stage; trees built of buffers"
+signoff_port_7,fec_port,sign-off,0.867,0.000,0.105,,0,1939600,"whole sign-off of port_route_7 with the narrowed multicycles: SIGNOFF PASS, utilization 53.2%"
+top_route_6,fec_top,sign-off,0.046,0.000,-0.082,,0,,"grown outline, strip straps under the partitions; drop 0.12% (was 2.55%); partial sign-off: three pins over 300 fF, hold at scan inputs"
+top_route_7,fec_top,sign-off,-0.078,,-0.243,,0,,"cuts at the LEF's resistance; trees balanced on the global route came out 0.6 ns early at the top; partial sign-off: hold at every partition input"
+top_route_9,fec_top,final,-0.913,,0.025,,0,,"trees balanced at the muxes and in four rounds on the routed wires; the flow read the PHY budget before the parasitics"
+top_route_10,fec_top,sign-off,-0.450,,0.039,,0,,"constraints read after the parasitics; partial sign-off: output path from buffer 3 -0.45 ns, two pins over the slew limit"
+top_route_12,fec_top,sign-off,0.155,0.000,0.039,,0,,"routed repair aimed at 0.7 ns, drivers across the partition row made strong; partial sign-off passed slack, electrical, clocks and ir; flat clk_half skew 0.709 ns slow"
+top_route_13,fec_top,sign-off,0.270,0.000,0.040,,0,,"outlying leaves of the top's trees trimmed; flat clk_half skew 0.518 ns slow; one SRAM output pin 64.47 fF over 64"
+top_route_15,fec_top,sign-off,0.139,0.000,0.036,,0,,"SRAM outputs with a long net buffered at the pin; partial sign-off passed slack and electrical; flat clk_half skew 0.508 ns slow; flat func hold -0.012 ns fast"
