@@ -208,11 +208,10 @@ list, so a finding that rests on one of those items is marked open.
        in the top's clock tree step set its pin latency to the mean clk_half
        arrival less an assumed bridge tree of 1.5 ns at the slow corner. The
        fast corner assumes 0.7 ns.
-     - sign-off sdc (port budgets), sign-off clocks. Open: the top's clock tree
-       step measured host_clk at 2.253 ns (slow) and 0.951 ns (fast) at its
-       driver, within 0.27 and 0.09 ns of the host-stream registers' arrival
-       less the assumed bridge tree (runs/top_final_1.rst), on the routed run
-       before the last one. No check of the project's own holds it yet.
+     - sign-off sdc (port budgets), sign-off clocks, ``make clock-report``,
+       which holds host_clk's pin latency at both corners within 0.3 ns of the
+       specification's value and of the host-stream registers' arrival less the
+       assumed bridge tree.
 
 .. list-table:: Found in implementation
    :header-rows: 1
@@ -234,5 +233,47 @@ list, so a finding that rests on one of those items is marked open.
        free to be placed beside its pins, and the top's logic a fifth copy.
        The copies run the divider's state machine from the same synchronized
        pins.
-     - sign-off slack (recovery, removal) at both levels, ``make flat-timing``.
-       Open: no netlist with the copies has been placed yet.
+     - sign-off slack (recovery, removal) at both levels, ``make flat-timing``
+       on the routed top with four routed partitions.
+   * - I2
+     - The partition's multicycles named whole clocks, so a later crossing whose
+       capture is not phase-gated would have been timed at two cycles and
+       passed.
+     - moderate
+     - Each multicycle names the D pins of the capture registers that a phase
+       assertion guards, and every other path between the clocks is timed in
+       one cycle.
+     - ``make crossing-report`` at both corners on both levels, with its bad
+       input (the multicycles widened back to whole clocks).
+   * - I3
+     - The neighbours' trees reach the PHYs' registers at 5.1 ns, while the
+       port budgets counted from the block's own mean arrival, about 1.4 ns
+       earlier at the slow corner, so the sign-off saw that much more setup
+       margin at the PHY receive inputs than the chip will have.
+     - moderate
+     - The PHY receive maximum input delay carries the difference at each
+       corner. The minimum stays 0 from the block's own arrival.
+     - sign-off sdc and slack at both levels.
+   * - I4
+     - The platform's RC settings gave each cut a tenth of the kit's
+       resistance, and the global route priced the top's long tree nets at up
+       to twice their extracted capacitance, so trees balanced before routing
+       came out 0.6 ns apart after it, and hold failed at every partition input
+       (top_route_7.rst). With the balance behind the clock muxes, the divider's
+       delay also became skew between a partition's clock pins in shift mode.
+     - serious
+     - Cuts are priced at the kit's resistance in every stage, the delay is
+       split at the clock muxes so both modes balance, and the trees are
+       balanced again on the extracted routed wires.
+     - ``make clock-report`` and ``make flat-timing`` in both modes at both
+       corners, sign-off slack at both levels.
+   * - I5
+     - A block leaving reset with scan_mode high fired config_engine's phase
+       assertion, because the tree copies of the divider's state ran on
+       clk_scan while the divider ran on clk_sym.
+     - moderate
+     - scan_mode requests the root reset, so the divider and every copy wait in
+       phase 3 and leave it together, and the phase assertions are disarmed in
+       scan mode.
+     - fec_top_tb +test=scan_entry (an extra bench in sign-off's coverage and
+       mutants).

@@ -44,9 +44,10 @@ layout needs ``FLOW_HOME`` set to the OpenROAD-flow-scripts installation, and
      - ``synth-top`` copies them
      - ``constraints/fec_top.func.sdc`` and ``constraints/fec_top.shift.sdc``,
        copied to ``build/synth/fec_top/func.sdc`` and ``shift.sdc``
-   * - LEF and Liberty
-     - none yet
-     -
+   * - LEF and Liberty, by corner
+     - ``handoff``
+     - ``build/handoff/fec_top.lef``, ``fec_top_slow.lib``, ``fec_top_typ.lib``,
+       ``fec_top_fast.lib``
 
 .. list-table:: Views of the partition
    :header-rows: 1
@@ -73,8 +74,10 @@ layout needs ``FLOW_HOME`` set to the OpenROAD-flow-scripts installation, and
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The kit's
 fast SRAM views are at -55 C and are used with the -40 C cell views. The flow's
-extraction rules have one model, so the three SPEF files of the partition are
-copies of one extraction.
+extraction rules have one model. The slow and fast SPEF files carry its
+capacitance scaled by 1.12 and 0.88, as the sign-off's extraction corners are,
+and the resistance unchanged. The complete set for chip integration, resolved
+constraints included, is written by ``make handoff`` (section Hand-off views).
 
 The constraints take their port delays from the clock arrival at the register
 that lies nearest the mean arrival of its clock, through a procedure that they
@@ -117,40 +120,41 @@ Clocks
      - clk_qtr of partition N, forwarded
 
 clk_sym must run while a reset pin is asserted, because the reset synchronizers
-and the divider run on it. Inside the
-block every tree reaches its registers and SRAMs at most 5.1 ns after the clk_sym
-pin at the slow corner. The PHYs' receive registers and the bridge's registers
-must be clocked at the block's mean register arrival, which the port budgets
-below assume. The routed top will give that arrival at both corners, and no
-routed top exists yet.
+and the divider run on it. Inside the block every tree reaches its registers and
+SRAMs at most 5.1 ns after the clk_sym pin at the slow corner. The trees of all
+three clocks, in the top and in the four partitions, are balanced to one
+register arrival (section Measured clock arrival). The port budgets count from
+that arrival, except at the PHY receive inputs, whose budget carries the later
+arrival of the neighbours' trees (section Port budgets).
 
 host_clk is taken from the clk_half multiplexer ahead of the tree, and delay
 cells set its pin latency. The bridge clocks its registers from host_clk through
 a tree of its own, so host_clk leaves the pin earlier than the block's clk_half
-registers by the delay of that tree. The bridge's tree delay below is an
-assumption, which chip integration must confirm.
+registers by the delay of that tree, and the bridge's registers are clocked
+together with the block's. The bridge's tree delay below is an assumption, which
+chip integration must confirm.
 
 .. list-table:: host_clk pin latency from the clk_sym pin
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - corner
-     - block register arrival
+     - block's clk_half registers
      - bridge tree (assumed)
      - host_clk pin latency
    * - slow_1p08V_125C
-     - 5.1 ns
+     - 3.7 ns
      - 1.5 ns
-     - 3.6 ns
+     - 2.2 ns
    * - fast_1p32V_m40C
-     - 2.3 ns
+     - 1.65 ns
      - 0.7 ns
-     - 1.6 ns
+     - 0.95 ns
 
-The table is worked at the 5.1 ns target. The block's clock tree step sets the
-pin latency to the measured mean clk_half arrival less 1.5 ns at the slow corner,
-and the fast-corner latency follows from the same cells. Both must be measured
-on the routed top.
+The layout sets the pin latency to the routed mean clk_half arrival less 1.5 ns
+at the slow corner, and the fast-corner latency follows from the same cells. The
+project's clock report holds both within 0.3 ns of the table (section Measured
+clock arrival).
 
 Each partition forwards its clk_qtr to ``phyN_tx_clk``, and the PHY samples
 ``phyN_tx_symbol`` and ``phyN_tx_frame`` at the next rising edge. Their output
@@ -160,6 +164,78 @@ from the pins to the PHY must keep the clock and its data matched.
 host_clk and every phyN_tx_clk stop low while rst_sym_n holds the divider, after
 a full last pulse, and restart with a rising edge in the first cycle after the
 release. In the shift mode they carry clk_scan.
+
+
+Measured clock arrival
+----------------------
+
+The figures below come from the flat clock report of ``make signoff`` at commit
+b854a54 (runs/signoff_make_1.rst): the routed top read flat with its four routed
+partitions, each level's parasitics as the sign-off extracted them, counted as
+the specification's section How skew is counted defines. Latencies are from the
+clk_sym pin.
+
+.. list-table:: Register and SRAM clock latency, all sinks of each clock
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - clock
+     - sinks
+     - slow: earliest / mean / latest
+     - slow: skew
+     - fast: earliest / mean / latest
+     - fast: skew
+   * - clk_sym
+     - 13,607
+     - 3.377 / 3.619 / 3.818 ns
+     - 0.442 ns
+     - 1.469 / 1.538 / 1.638 ns
+     - 0.170 ns
+   * - clk_half
+     - 11,392
+     - 3.307 / 3.617 / 4.016 ns
+     - 0.709 ns, over 0.6
+     - 1.395 / 1.529 / 1.757 ns
+     - 0.362 ns
+   * - clk_qtr
+     - 1,184
+     - 3.563 / 3.660 / 3.735 ns
+     - 0.172 ns
+     - 1.502 / 1.547 / 1.587 ns
+     - 0.085 ns
+
+The divider and the root synchronizer, clocked at the pin, arrive at 0.15 to
+0.16 ns (slow) and 0.06 to 0.07 ns (fast) and count only toward insertion. The
+port budgets refer to the register nearest each clock's mean, so the arrival that
+each budget assumes is the mean above: 3.62 ns for clk_sym and clk_half at the
+slow corner, 1.54 and 1.53 ns at the fast one. The host-stream registers (197)
+have a mean clk_half arrival of 3.690 ns (slow) and 1.568 ns (fast).
+
+.. list-table:: Forwarded clocks, pin latency from the clk_sym pin
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pin
+     - slow_1p08V_125C
+     - fast_1p32V_m40C
+   * - host_clk
+     - 2.290 ns (specified 2.2 ns)
+     - 0.949 ns (specified 0.95 ns)
+   * - phy0_tx_clk to phy3_tx_clk
+     - 3.914, 3.919, 3.810, 3.802 ns
+     - 1.644, 1.646, 1.584, 1.580 ns
+
+The phyN_tx_clk latencies come from the top's sign-off timing with the
+partition's timing views, the rest from the flat report. At crossing registers,
+clk_sym lies within 0.449 ns of clk_half and 0.218 ns of clk_qtr at the slow
+corner, and within 0.174 and 0.068 ns at the fast corner, against 0.5 ns.
+
+The one miss is clk_half's skew at the slow corner. The top's own clk_half
+registers spread from 3.307 ns (``g_buffer[1].u_buffer.u_descriptors``) to
+4.016 ns (``g_buffer[1].u_buffer.g_head[1].count_q``, behind its clock gate),
+while the partitions' lie within 3.47 to 3.81 ns. The layout at commit 428807d
+trims those leaves and gave 0.508 ns in a partial run (runs/top_route_15.rst),
+but make signoff was not run there.
 
 
 Resets
@@ -261,11 +337,15 @@ shift. The divider and its reset synchronizer stay on the clk_sym pin, and the
 shift constraints time clk_sym at the 40 ns scan period, so clk_sym must not run
 faster than clk_scan in the shift mode.
 
-In the placed partition each of its four chains holds 1,138 or 1,139 flops
-(port_trial_1.rst). In the placed top each of chains 16 to 19 holds about 2,000
-flops, so a full load takes about 2,000 clk_scan cycles. These lengths will move
-with the routed levels. Of the test modes only shift is constrained and signed
-off, and capture and test patterns are not part of the delivery.
+In the routed partition each of its four chains holds 1,130 or 1,131 flops, and
+each of the top's chains 16 to 19 holds about 2,000, so a full load takes about
+2,000 clk_scan cycles (``make scan-shift`` prints the exact lengths of the
+routed netlists). To leave the shift mode, scan_mode and scan_en must fall and
+rst_sym_n and rst_half_n must then be pulsed together, as at power-up, for at
+least 8 clk_sym cycles. The root reset synchronizer also requests the reset
+while scan_mode is high, so clk_sym must give it two edges in that time. Of the
+test modes only shift is constrained and signed off, and capture and test
+patterns are not part of the delivery.
 
 
 Power
@@ -276,13 +356,16 @@ corner and 1.32 V at the fast one). The SRAMs' array supplies are joined to VDD
 inside the block.
 
 The top's supply pins are horizontal TopMetal2 straps, 10 um wide at a 40 um
-pitch, which cross the whole block. The supplies enter only at the ends of these
-straps on the west and the east edge of the block, so the chip grid must join
-them there. These are the feed points of the block's analysis, and the straps
-are wide because they carry each partition's current half the width of the die. The partitions take their supply
-from the TopMetal2 straps through their own TopMetal1 pins. The block uses
-Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for its grid over its
-whole area, so the chip routes no signal across it.
+pitch, which cross the whole block, and a narrow pair along the strip of rows
+below the partitions. The supplies enter only at the ends of these straps on the
+west and the east edge of the block, 2 um inside the die, so the chip grid must
+join them there. The south edge faces the PHYs and the north edge the bridge,
+and both carry the block's signal pins. These are the feed points of the block's
+analysis (``signoff/fec_top.power.toml``, written by
+``scripts/power_sources.py``). The partitions take their supply from the
+TopMetal2 straps through their own TopMetal1 pins. The block uses Metal1 to
+Metal5 for signals and TopMetal1 and TopMetal2 for its grid over its whole area,
+so the chip routes no signal across it.
 
 The static IR drop limit is 3% a rail, from the feed points inward. It is shared
 as 2.0% (24 mV) in the partition and 1.0% (12 mV) at the top, because the
@@ -294,7 +377,8 @@ Port budgets
 ------------
 
 Every budget counts from the clock arrival at the block's reference register of
-that clock (section Views), where the neighbours' registers must be clocked. The
+that clock (section Views), where the neighbours' registers must be clocked,
+except at the PHY receive inputs (see below). The
 minimum external delay is 0 throughout. An input may change at the reference
 clock edge but not before it, and a register of the chip that captures an output
 must need no more hold time than its wire from the pin gives it. The inputs are timed with an sg13g2_buf_4 driver and the outputs with a load
@@ -333,23 +417,212 @@ of 20 fF, and the chip must not drive more weakly or load more.
        to every asynchronous clear in shift, with no hold requirement
 
 
+The PHYs clock their receive registers from trees balanced to the neighbours'
+arrival, which lies later than the block's own mean clk_sym arrival. The
+constraints therefore add that difference to the 2.3 ns at each corner, so the
+timed input delay exceeds 2.3 ns while the PHY's share stays 2.3 ns after its
+own clock edge. The fast-corner arrival is the 5.1 ns scaled by the kit's
+fast-to-slow delay ratio of about 0.45 (Karlskrona-FEC specification, section
+Clock trees), and the typical corner takes 0.65 of the slow figure, the ratio
+of the block's own trees. In the top's sign-off of make signoff at b854a54
+the block's mean clk_sym arrival is 3.41 ns at the slow corner and 1.48 ns at the
+fast one, which gives input delays of 3.99 and 3.12 ns. The minimum input delay stays 0 from the block's mean
+arrival and takes no credit for the later neighbour trees, because their
+arrival is an assumption that chip integration must confirm.
+
+.. list-table:: Clock arrival that each budget assumes, from the clk_sym pin
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - interface
+     - clock
+     - slow_1p08V_125C
+     - fast_1p32V_m40C
+   * - PHY receive
+     - clk_sym, at the PHYs' registers
+     - 5.1 ns, the neighbours' arrival
+     - 2.3 ns, the neighbours' arrival
+   * - PHY uplink
+     - phyN_tx_clk
+     - its edge at the block's pin
+     - its edge at the block's pin
+   * - host streams
+     - clk_half
+     - the block's mean arrival, with the bridge's registers at the host_clk
+       pin latency plus 1.5 ns, within 0.3 ns of it
+     - as at the slow corner, with 0.7 ns for the bridge's tree
+   * - scan ports
+     - clk_sym, clk_scan in shift
+     - the block's mean arrival
+     - the block's mean arrival
+
+The host streams see the same kind of difference only as far as the bridge's
+tree differs from its assumed delay, which the 0.3 ns bounds (0.27 ns at the
+slow corner and 0.09 ns at the fast one on the routed top). The uplink counts
+from the forwarded clock at the pin, so the PHY's own tree lies inside its
+9.1 ns and no arrival is assumed.
+
 Partition abstract
 ------------------
 
 The top is built and timed with the partition as a macro. Its LEF abstract
 carries the outline, the pins and full obstructions on every layer that the
-partition uses, and a Liberty model for each corner carries its timing from the
-routed partition with propagated clocks and its extracted parasitics. The top's
-GDS takes in the partition's GDS at the end of the flow. The chip needs none of
-these views unless it times the block flat, in which case it reads the partition
-netlist and parasitics under each ``u_portN`` instance, as ``make flat-timing``
-does.
+partition uses. Its Liberty model for each corner is written from the routed
+partition in a session of its own, with propagated clocks and the partition's
+parasitics scaled to that corner, and from constraints without a driving cell.
+The top's GDS takes in the partition's GDS at the end of the flow. The top's
+timing rests on these Liberty models. The flat runs of ``make flat-timing`` and
+``make clock-report``, which read the partition's netlist and parasitics under
+each ``u_portN`` instance, confirm them (section Measured clock arrival). The
+chip needs none of these views unless it times the block flat.
 
-Figures at the top that cross a partition boundary rest on the abstract and are
-estimates until flat timing of the routed block passes. All top placements so
-far used the abstract of the placed, unrouted partition (top_trial_1.rst to
-top_trial_4.rst), and the full obstruction of the abstract makes the top's
-routing estimate next to partition pins pessimistic.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration receives into
+``build/handoff``, from the routed databases of both levels as they stand. It
+does not start the layout flow, so both levels must be routed first. The
+layout folders are ``build/flow/fec_port`` and ``build/flow/fec_top`` unless
+``HANDOFF_PORT_WORK`` and ``HANDOFF_TOP_WORK`` name an earlier run, and
+``HANDOFF_PORT_VIEWS`` names the partition views that the top was built with
+(``views`` in the partition's folder by default). ``MANIFEST.txt`` lists every
+view with its size and SHA-256, the commit and whether the working tree was
+clean, and the layout run that it came from.
+
+.. list-table:: Hand-off views in ``build/handoff``
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - files
+     - source
+   * - GDS
+     - ``fec_top.gds``, ``fec_port.gds``
+     - the flow's ``6_final.gds`` of each level. The top's already holds the
+       partition's layout. It is handed off only when it places the
+       partition's cell four times, with the outline and cell instances of
+       the partition's own GDS.
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL.physical.v``
+     - written from the routed database. ``LEVEL.v`` leaves out the fill,
+       decap and antenna diode cells, and ``LEVEL.physical.v`` holds every
+       cell with its supply pins.
+   * - SPEF
+     - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - one extraction of the routed database with the platform's
+       ``IHP_rcx_patterns.rules`` and the via resistance of the kit's
+       technology LEF. The typical file is that extraction, and the slow and
+       fast files carry 1.12 and 0.88 times its capacitance with the same
+       resistance, as in the sign-off extraction.
+   * - LEF
+     - ``fec_top.lef``, ``fec_port.lef``
+     - the top's abstract written from its routed database. The partition's
+       is the abstract that the top was built with.
+   * - Liberty
+     - ``fec_top_CORNER.lib``, ``fec_port_CORNER.lib``
+     - the top's model written one corner a session from that corner's SPEF,
+       with the functional constraints less their ``set_driving_cell`` lines
+       and the partition's Liberty of the same corner. The partition's models
+       are those that the top was built and timed with.
+   * - SDC
+     - ``LEVEL.MODE.CORNER.sdc``
+     - the committed constraints of the mode, read in a timing session with
+       the corner's views, SPEF and ``LEVEL.physical.v``, and written back
+       with every port budget's reference register and value resolved. The
+       files need nothing from the sign-off installation. The reason for each
+       exception stands in the committed constraints, which the files name.
+
+LEVEL is ``fec_top`` or ``fec_port``, MODE is ``func`` or ``shift``, and
+CORNER is ``slow``, ``typ`` or ``fast`` for slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C. The reference register of a port budget is the one nearest the
+mean clock arrival at that corner, so it can differ between the corners' SDC
+files.
+
+The top's Liberty, and any timing of the top through it, rests on the
+partition's Liberty. That model is written from the flow's extraction of the
+partition scaled to each corner, as the sign-off scales its own, so a partition
+path seen through the top's Liberty can still differ somewhat from flat timing
+of both netlists.
+
+``make handoff-timing`` reads only the hand-off netlists with the supply pins,
+SPEF files, SDC files and Liberty models, with the kit's cell and SRAM views,
+and prints the worst setup and hold slack of each level, mode and corner, to be
+set beside the sign-off figures. The partition's Liberty, on which the top's
+timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` at commit
+b854a54, which read both levels' netlists and sign-off parasitics flat: setup
++0.155 ns at the slow corner against the top's sign-off +0.155 ns, and hold
+-0.012 ns at the fast corner against the top's +0.039 ns, the view reading up to
+0.05 ns kinder than flat timing on the reset paths into the partitions
+(runs/signoff_make_1.rst).
+
+``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
+top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
+default). The kit's deck counts any source or drain on a net as its protecting
+diode, even where only a higher metal joins it, so a net that crosses a
+partition edge can pass while its lower layers are unprotected during
+manufacture. The copy is made from the kit's deck at run time outside the
+repository and counts a diode only on the layers where it is joined. The target
+fails on any marker, which is any cumulative ratio at or above the deck's limit
+of 200. On the routed partition and the merged top that sign-off last read, it
+found no marker, in 13 and 39 minutes on one core.
+
+
+Data latency
+------------
+
+The fixed-latency test ran on the final netlists of ``make signoff`` at commit
+b854a54 (``make latency-final``, runs/signoff_make_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - partition, PHY pin to ``dn_data``, less the deinterleaver's structural
+       delay of (15 - j) x 256 cycles on branch j
+     - 626 clk_sym cycles for every byte of clean, corrected and failed
+       codewords (limit 660), on the RTL and on the partition's final netlist
+   * - top, ``dn_data`` to the output transfer, without contention
+     - 9.5 clk_half cycles at most (limit 10), on the final netlists of the top
+       and four partitions
+   * - throughput
+     - 1.000 decoded symbols per clk_sym cycle on every port
+
+
+Requirements on the chip
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - requirement
+   * - clock arrival at the neighbours
+     - The PHYs' receive registers are clocked from clk_sym at 5.1 ns after the
+       block's clk_sym pin at the slow corner and 2.3 ns at the fast one, the
+       arrival that the PHY receive budget assumes. The bridge's registers are
+       clocked from host_clk through a tree of 1.5 ns at the slow corner and
+       0.7 ns at the fast one. The PHYs' uplink registers take
+       ``phyN_tx_clk`` with their data, matched.
+   * - supply
+     - The chip grid joins the block's TopMetal2 straps at their ends on the
+       west and east edges and keeps its own drop up to those points outside the
+       block's 3% (2.0% partition, 1.0% top, from the feed points inward).
+   * - reset sequencing
+     - clk_sym runs while any reset pin is asserted. rst_sym_n and rst_half_n are
+       asserted together at power-up and after scan, for at least 8 clk_sym
+       cycles. The bridge shares rst_half_n (section Resets).
+   * - scan
+     - 20 chains on scan_in[19:0] and scan_out[19:0], chains 4p to 4p + 3
+       through partition p, about 1,131 flops each in a partition and about
+       2,000 in chains 16 to 19, shifted on clk_scan at 25 MHz with clk_sym no
+       faster (section Scan).
+   * - routing
+     - No chip signal crosses the block, which uses Metal1 to TopMetal2 over its
+       whole area.
 
 
 Known limitations
@@ -373,16 +646,15 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-Every run of both testbenches passes on the RTL, and the testbench's pending
-list is empty. No level has been signed off. The partition has been taken
-through placement and a first clock tree (port_cts_trial.rst,
-port_clock_tree.rst), and the top through detailed placement against the placed
-partition's abstract. The top has no clock tree, routing, IR-drop or sign-off
-figure yet, so the host_clk pin latency and the clock arrival that the port
-budgets refer to are not yet measured, and no netlist with the per-partition
-reset registers has been placed. The top's feed points are not yet declared in
-its sign-off configuration. The project's own checks have not yet run on a
-routed top with its clock tree, so their clock and flat timing results do not
-yet say anything about the hand-off. The top's LEF and Liberty have no make
-target yet, and the Makefile has no single target that builds both levels to
-GDS.
+Both levels are routed, and ``make signoff`` at commit b854a54 rebuilt them from
+a clean checkout and gave SIGNOFF PASS for ``fec_port`` and for ``fec_top``, in
+both modes at all corners, DRC and LVS included (runs/signoff_make_1.rst). The
+project's own checks then passed but for two: flat hold in the functional mode at
+the fast corner misses by 0.012 ns at 25 endpoints from the top's reset copies
+into partition 2 and port buffer 0, and clk_half's flat skew at the slow corner
+is 0.709 ns against 0.6 ns. The block is therefore not signed off, and both
+misses stand in the pending list with their figures. The commits after b854a54
+trim the outlying clock leaves and buffer long SRAM outputs, which took the skew
+to 0.508 ns in a partial run (runs/top_route_15.rst); make signoff has not been
+run at those commits. The hand-off views are written by ``make handoff`` from the
+routed databases.

@@ -872,16 +872,18 @@ stated otherwise.
    * - clk_half to clk_sym
      - the destination loads only at edges that begin phase 0 or 2, which end
        the clk_half cycle
-     - set_multicycle_path -setup 2 -end, -hold 1 -end
+     - set_multicycle_path -setup 2 -end, -hold 1 -end, to the listed capture
+       registers only
    * - clk_qtr to clk_sym
      - the destination loads only at the edge that begins phase 0
-     - set_multicycle_path -setup 4 -end, -hold 3 -end
+     - none, no functional path (only scan chain links, in one clk_sym period)
    * - clk_half to clk_qtr
      - the clk_half source loads only at the edge that begins phase 2
      - none, one clk_half period (11.428 ns)
    * - clk_qtr to clk_half
      - the clk_half destination loads only at the edge that begins phase 0
-     - set_multicycle_path -setup 2 -end, -hold 1 -end
+     - set_multicycle_path -setup 2 -end, -hold 1 -end, to the listed capture
+       registers only
 
 The reason for each multicycle path is the same. The source is a slow-clock
 register that changes only at its own rising edge, and the destination's enable
@@ -892,6 +894,43 @@ so a destination that needs the word earlier must take it through a register tha
 keeps the rule. Each crossing register carries an assertion of its rule, and
 for a slow source the assertion checks the destination's capture phase, because
 the source side of such a path always holds.
+
+Each multicycle path names its capture registers by their D pins, and never a
+whole clock, so a crossing added later is timed in one cycle until its capture
+is phase-gated and listed here. All four are in the partition's functional
+constraints, each as a setup and a hold pair from the source clock. The top has
+no multicycle path, because its only slow-to-fast crossing (the clk_half
+configuration into each partition's rx_enable_q and erasure_enable_q) meets
+one clk_sym period.
+
+.. list-table:: Multicycle paths of fec_port
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - from
+     - capture registers (D pins)
+     - assertion that guards the capture
+   * - clk_half
+     - ``u_deinterleaver.rx_enable_q``, ``u_deinterleaver.erasure_enable_q``
+     - phase[0] is 1 in their load branch (port_deinterleaver, configuration
+       capture)
+   * - clk_half
+     - ``u_deinterleaver.capture_*`` (capture_entry_q, capture_valid_q,
+       capture_first_q, capture_restart_q)
+     - phase[0] is 1 in their load branch (port_deinterleaver, capture back on
+       clk_sym)
+   * - clk_half
+     - ``u_codeword_buffer.capture_symbol_q``
+     - phase[0] is 1 in its load branch (codeword_buffer)
+   * - clk_qtr
+     - ``u_uplink_encoder.u_fifo.read_pointer_half_q``
+     - first_half is 0 at its load (uplink_fifo)
+
+``make crossing-report`` reads a layout of each level with the functional
+constraints at the slow and the fast corner. It lists every path between two of
+the three clocks that no multicycle path covers, and fails on negative slack, on
+a multicycle path that matches no path, and on one that names or reaches a
+register outside the list above.
 
 A fast-side source launches one clk_sym cycle before the slow capture edge and
 keeps its word stable across that edge. A zero-delay simulation sees a divided
@@ -1118,19 +1157,21 @@ clk_sym, clk_half and clk_qtr pins then all carry clk_scan. Shift runs at 25 MHz
 Floorplan
 ---------
 
-The partition outline follows from its synthesized netlist at 53% utilization,
-counted as cell and macro area over the core area. The first netlist at
-PE_COUNT 9 (section Sizing) has 878,442 um2, of which the three
-RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x 219.77 um each) take
-451,950 um2. Every register is counted at the size of its scan flop, because
-scan replaces each flop right after the floorplan, and the core keeps the
-plan's aspect of 1,150 to 1,400. That gives a core of 1,210.08 x 1,474.20 um
-and, with the core margins, a die of 1,230.24 x 1,496.88 um, against the
-planned 1,150 x 1,400 um. The outline is larger because the netlist has 23,404
-cells against the estimate of 18,000. The macros stand in one column flush with
-the west core edge, SRAM A flush with the south edge, which leaves a column of
-525 um beside them and 815 um of the height for rows. The first placement used
-54.6% of the core after detailed placement (port_trial_1.rst).
+The partition's utilization of 53% is counted as the sign-off report counts it,
+standard-cell and macro area over the core area of the routed partition. The
+outline is therefore sized for the routed area. The synthesized netlist at
+PE_COUNT 9 (section Sizing) has 490,333 um2 of cells, every register counted at
+the size of its scan flop because scan replaces each flop right after the
+floorplan, and the three RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x
+219.77 um each) take 451,950 um2. The clock tree, repair and port buffers grew
+the cells by 10.9% in port_route_5 (490,333 to 543,805 um2), so the floorplan
+sizes the core for 1.109 times the synthesized cell area. At the plan's aspect of
+1,150 to 1,400 that gives a core of 1,242.24 x 1,512.00 um and, with the core
+margins of 10.08 um and 11.34 um, a die of 1,262.40 x 1,534.68 um (1.937 mm2),
+against the planned 1,150 x 1,400 um. The outline is larger because the netlist
+has 23,598 cells against the estimate of 18,000. The macros stand in one column
+flush with the west core edge, SRAM A flush with the south edge, with a column
+of about 555 um beside them.
 
 PHY pins are on the partition's south edge and all other pins on its north
 edge, with the clock pins at its centre. The data flows north. SRAM A stands
@@ -1142,18 +1183,17 @@ PHY uplink pins. Each macro keeps a 10 um halo free of cells. The partition
 routes signals on Metal1 to Metal5.
 
 The four partitions stand in a row along the south edge of the top in port
-order, at y = 30.24 um, with channels of 30 um between them (29.76 to 30.24 um
-as placed, against the limit of 40 um). The row is
-4 x 1,230.24 + 3 x 30 = 5,010.96 um wide, and with the core margins the top is
-5,031.36 um wide and, at 2.5:1, 2,010.96 um high, against the planned
-4,800 x 1,920 um. Above each partition, 19 um clear of it, its two
-RM_IHPSG13_1P_256x64_c2_bm_bist macros (784.48 x 118.78 um) face each other
-across a 60 um channel that holds the port's buffer logic. The remaining band of
-153 um along the north edge holds the arbiter, the output registers and the
-configuration engine, under the host pins. The clock pins are at the centre of
-the north edge with the clock unit below them, so an H-shaped trunk reaches the
-four partitions' clock pins at equal length. The top's PHY pins are on the south
-edge in port order, each port's just south of its partition's PHY pins.
+order, at y = 30.24 um, with channels of 30 um between them (the limit is 40 um).
+The row is 4 x 1,262.40 + 3 x 30 = 5,139.60 um wide, and with the core margins
+the top is 5,160.00 um wide and, at 2.5:1, 2,063.88 um high, against the planned
+4,800 x 1,920 um. Above each partition, 40 um clear of it, its two
+RM_IHPSG13_1P_256x64_c2_bm_bist macros face each other across an 80 um channel
+that holds the port's buffer logic. The remaining band along the north edge holds
+the arbiter, the output registers and the configuration engine, under the host
+pins. The clock pins are at the centre of the north edge with the clock unit
+below them, so an H-shaped trunk reaches the four partitions' clock pins at equal
+length. The top's PHY pins are on the south edge in port order, each port's just
+south of its partition's PHY pins.
 
 The partition row with its channels, and the strip below it, are blocked for the
 top's cells, except for a window under each partition's PHY pins where the
@@ -1164,13 +1204,12 @@ data pins outside the span of the buffer SRAMs above it, with div_phase, scan
 and the downlink to the west and the uplink, status and configuration pins to
 the east. Only the clock and reset pins stay at the centre of its north edge.
 
-The die is 10.12 mm2, of which the partitions take 7.37 mm2. The top's standard
-cells took 0.837 mm2 after global placement and its eight macros 0.745 mm2,
-57% of the 2.75 mm2 outside the partitions, where the plan had 38%. The placer
-packs the cells at 0.54 of the free area. All top placements so far were made
-against the abstract of the placed, unrouted partition, so their timing and
-routing figures across the boundary are estimates (top_trial_1.rst,
-top_trial_4.rst).
+The die is 10.65 mm2, of which the partitions take 7.75 mm2. Besides the
+channels and the strip, the row of cells just above the partitions holds only
+the clock trunk, and the strip between that row and the buffer SRAMs is kept
+free of cells for the wires from the partitions' north pins. The top is routed
+against the partition's abstract and timing views, written from the routed
+partition (section Partition abstract of the integration notes).
 
 
 Power grid
@@ -1179,21 +1218,41 @@ Power grid
 In the partition, the standard cells' Metal1 rails are joined by vertical
 TopMetal1 straps, which are also the partition's supply pins. Horizontal Metal5
 straps cross each SRAM's Metal4 supply pins and join the TopMetal1 straps above.
-The partition's TopMetal1 straps are 3.2 um wide at a 60.48 um pitch.
+The partition's TopMetal1 straps are 3.2 um wide, VDD and VSS 6 um apart, at a
+60.48 um pitch.
+
 At the top, horizontal TopMetal2 straps cross the whole block, partitions
-included, and join the partitions' TopMetal1 pins. Vertical TopMetal1 straps
-serve the top's own area, and the top routes signals on Metal1 to Metal5. The
-supplies are fed where the chip grid reaches the block, at the ends of the
-TopMetal2 straps on the west and east edges, and those points are declared as
-feed points in the analysis rather than all straps. The TopMetal2 straps carry
-every partition's current half the width of the die, so they are 10 um wide at a
-40 um pitch.
+included, and join the partitions' TopMetal1 pins. They are 10 um wide at a 40 um
+pitch, because they carry every partition's current half the width of the die.
+Vertical TopMetal1 straps join the top's own rows to them. Their pitch is the
+partitions' pitch divided into a whole number of straps near 60 um (1,292.64 um
+over 21, so 61.55 um), placed so that one VDD and VSS pair stands in the middle
+of every 30 um channel between two partitions.
+
+Every row of the top reaches TopMetal1 and TopMetal2 within one strap pitch. The
+rows of the strip below the partitions, where the PHY port buffers sit, are the
+exception that needs care, because the partitions cut the TopMetal1 straps
+there to short stubs. A narrow TopMetal2 pair (4 um straps, 2 um apart) runs
+along that strip, below the partitions' south edge, and the stubs join the
+strip's rails to it every 61.55 um. The pair meets the main grid through the
+channel straps and at the west and east edges. The main TopMetal2 straps start
+10 um above the partitions' south edge. The row of trunk buffers just above the
+partitions is crossed by every TopMetal1 strap of the top.
+
+The supplies are fed where the chip grid reaches the block. The block's south
+edge faces the PHYs and its north edge the bridge, and both carry the block's
+signal pins, so the chip grid meets the block at the west and east ends of its
+TopMetal2 straps, 2 um inside the die. Those points alone are declared as feed
+points in the analysis, never all straps. The partition is fed as the top feeds
+it, at every crossing of a top TopMetal2 strap with one of its TopMetal1 pins of
+the same net, 40 um apart along each pin. ``scripts/power_sources.py`` writes
+both lists from the routed top and the partition's abstract.
 
 The static IR drop limit is 3% a rail. The drops of the two levels add, because
 the partition's pins are fed through the top's straps. The budget is 2.0% in the
 partition and 1.0% at the top, 24 mV and 12 mV at 1.20 V. The partition gets the
 larger share because its current reaches the cells through Metal1 rails and a
-single 2 um TopMetal1 layer, while the top carries it over the 3 um TopMetal2.
+single TopMetal1 layer, while the top carries it over the wider TopMetal2.
 
 
 Clock trees
@@ -1216,47 +1275,116 @@ Clock trees
    * - partition trees, from the partition's pins
      - at most 2.7 ns, one latency for all three clocks
 
-Each tree, at the top and in each partition, is built to one insertion target of
-at most 5.1 ns at the slow corner, which is also where the neighbours' trees
-arrive. Each partition builds its three trees to one latency from its clock pins,
-so the top only balances the arrival at the partition pins. The divided clocks
-come out of the divider late by its clock-to-output delay, and the matched delay
-on clk_sym takes that out at the root.
+Each tree, at the top and in each partition, is built to one register arrival
+of at most 5.1 ns at the slow corner. Each partition builds its three trees to
+one latency from its clock pins, so the top only balances the arrival at the
+partition pins. The divided clocks come out of the divider late by its
+clock-to-output delay, and the matched delay on clk_sym takes that out at the
+root.
 
-The bridge clocks its registers from host_clk through a tree of its own, so
-host_clk's pin latency must be the neighbours' arrival less that tree's delay.
-For integration the bridge's tree is assumed to take 1.5 ns at the slow corner
-and 0.7 ns at the fast corner, and chip integration must confirm these figures.
-The neighbours' arrival at the fast corner is 2.3 ns, the 5.1 ns scaled by the
-kit's fast-to-slow cell delay ratio of about 0.45.
+The top balances its trees in two parts, split at the three clock muxes. Ahead of
+each mux's functional input, clk_sym's matched delay and the divider's outputs
+are brought to one arrival. Behind the muxes, every branch (the trunk to the
+partitions' registers and the top's own tree of each clock) is brought to one
+delay from its mux input. In shift mode clk_scan enters the three muxes alike,
+so the balance holds in both modes. The delay is set once after the tree is
+built and again on the extracted wires of the routed top, where each early
+branch gets a chain of delay cells and outlying leaves of the top's own trees
+are trimmed, because the estimates before routing priced the top's long tree
+nets at up to twice their extracted capacitance (top_route_7.rst). The
+neighbours' trees arrive at 5.1 ns at the slow corner, later than the block's
+registers, and the PHY receive budget carries the difference (section Port
+budgets).
+
+The bridge clocks its registers from host_clk through a tree of its own. Its
+registers are meant to be clocked together with the block's clk_half registers
+at the host streams, because the host budgets count from those registers' mean
+arrival (section Port budgets). host_clk's pin latency is therefore the block's
+clk_half register arrival less the bridge's tree delay. For integration the
+bridge's tree is assumed to take 1.5 ns at the slow corner and 0.7 ns at the fast
+corner, and chip integration must confirm these figures. The block's trees are
+balanced on the routed wires to one register arrival of about 3.7 ns at the slow
+corner, and the same trees give about 1.65 ns at the fast corner, which sets the
+values below.
 
 .. list-table:: host_clk pin latency from the clk_sym pin
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - corner
-     - neighbours' arrival
+     - block's clk_half registers
      - bridge tree (assumed)
      - host_clk pin latency
    * - slow_1p08V_125C
-     - 5.1 ns
+     - 3.7 ns
      - 1.5 ns
-     - 3.6 ns
+     - 2.2 ns
    * - fast_1p32V_m40C
-     - 2.3 ns
+     - 1.65 ns
      - 0.7 ns
-     - 1.6 ns
+     - 0.95 ns
 
-The measured pin latency plus the assumed bridge delay must lie within 0.3 ns of
-the mean clk_half arrival at the block's host-stream registers at each corner,
-which leaves the rest of the 0.6 ns skew to the bridge.
+The measured pin latency must lie within 0.3 ns of the table's value at each
+corner, and the measured pin latency plus the assumed bridge delay must lie
+within 0.3 ns of the mean clk_half arrival at the block's host-stream registers,
+which leaves the rest of the 0.6 ns skew to the bridge. The neighbours' trees on
+clk_sym, by contrast, arrive at 5.1 ns at the slow corner and 2.3 ns at the fast
+one, the 5.1 ns scaled by the kit's fast-to-slow cell delay ratio of about 0.45,
+and the PHY receive budget carries the difference (section Port budgets).
+
+
+How skew is counted
+~~~~~~~~~~~~~~~~~~~
+
+The clock figures are measured on the routed top read flat with its four routed
+partitions, each partition's extracted parasitics under its instance, in the
+functional mode at the slow and at the fast corner. Every limit of this section
+applies at both corners. The latency of a sink is the arrival of the rising clock
+edge from the clk_sym pin less the time of that edge in the clock's waveform, so a
+divided clock adds no part of its period. The on-chip variation derate is left out.
+
+The sinks are the clock pins of the edge-triggered registers and of the SRAMs,
+their BIST clock pins excepted. Clock gates are nodes of the tree and no sinks.
+The scan lockup latches are no sinks either, because they pass data only in the
+shift mode, where flat timing covers them. A sink belongs to the one clock that
+reaches it, and a sink that none or more than one of the three clocks reaches
+fails the check. The divider and the rst_sym_n synchronizer are clocked at the
+root, ahead of the tree. Their latency counts toward the insertion delay, but not
+toward skew or the crossing figure.
+
+The insertion delay of a clock is the latest latency among its sinks, and its
+skew is the latest less the earliest. The crossing figure of a divided clock is
+the largest difference in latency between the launch sink and the capture sink
+of any timed path between clk_sym and that clock, in either direction. Every
+launch sink in the fan-in of a capture sink counts, so the figure covers every
+pair and not only the worst path. A path that ends at a clock gate or a latch has
+no capture sink and is only counted. Crossings between clk_half and clk_qtr are
+reported without a limit.
+
+host_clk's pin latency is the latency of its rising edge at the port. It must lie
+within 0.3 ns of the value in the table above for the corner, and the rule above
+holds it against the mean latency of the clk_half sinks of the registers that
+launch ``m_axis_*`` and ``s_axis_tready`` or capture ``s_axis_*`` and
+``m_axis_tready``. The check fails when any figure cannot be computed, when a
+crossing has no pair, or when a parasitics file is given and a driver is left
+without parasitics. A net that crosses a partition pin keeps the wires of one
+level only and is reported as partly annotated, and an output pin left open in
+the netlist has no wire and is only counted.
 
 
 Port budgets
 ------------
 
 Port budgets count from the mean clock arrival at the block's port registers,
-which is where the neighbours' registers are clocked. The margins below take off
+which is where the bridge's registers are clocked. The PHYs' receive registers
+are clocked later, at the neighbours' arrival of 5.1 ns at the slow corner and
+2.3 ns at the fast one (the typical corner takes 0.65 of the slow figure, the
+ratio of the block's own trees). The PHY receive maximum input delay therefore
+adds that arrival less the block's own arrival at its reference register to the
+PHY's 2.3 ns at each corner, and never falls below 2.3 ns. The minimum stays 0
+from the block's own arrival, because the neighbours' arrival is an assumption.
+The partition takes the same difference from its own clock pins, with the top's
+root and trunk budget of 2.4 ns taken off the 5.1 ns. The margins below take off
 the setup uncertainty of 3% of the period.
 
 .. list-table:: Top port budgets
@@ -1269,8 +1397,8 @@ the setup uncertainty of 3% of the period.
      - left inside the block
    * - phyN_rx_*
      - clk_sym
-     - input 2.3 ns
-     - 3.24 ns, pin to the input register
+     - input 2.3 ns after the neighbours' arrival
+     - 3.24 ns less the neighbours' lead over the block
    * - phyN_tx_symbol, phyN_tx_frame
      - phyN_tx_clk, at the pin
      - output 9.1 ns
@@ -1300,7 +1428,7 @@ cfg_* and div_phase, come from the north edge.
      - derivation
    * - phy_rx_*
      - clk_sym
-     - input 2.4 ns, 0 ns
+     - input 2.4 ns after the neighbours' arrival, 0 ns
      - 2.3 ns at the top, and the wire to the top pin
    * - phy_tx_symbol, phy_tx_frame
      - phy_tx_clk

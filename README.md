@@ -8,94 +8,97 @@ A-packets and encodes the uplink. The partition is hardened once and placed four
 level `fec_top`, which divides the clock, buffers each port's packets, arbitrates them onto a
 128-bit AXI4-Stream and executes configuration requests from the host.
 
-![fec_top with four placed partitions](runs/fec_top.png)
+![fec_top with its four partitions, standard cells, clock nets and TopMetal1 straps](runs/fec_top_small.png)
 
 ## Status
 
-The partition `fec_port` is signed off: a whole run of the sign-off command on its routed
-database gave SIGNOFF PASS at commit `b1f812b` (`runs/signoff_fec_port.rst`). The top `fec_top` is routed with four
-placed copies of that partition and its GDS is merged, but it is **not signed off**: its sign-off
-run and the project's own flat checks leave the misses listed under Open below. The block as a
-whole is therefore not signed off.
+`make signoff` at commit `b854a54` rebuilt both levels from a clean checkout and gave
+**SIGNOFF PASS** for the partition `fec_port` and for the top `fec_top` with four placed
+partitions, in the functional and scan shift modes at the slow and fast corners, DRC and LVS
+included ([runs/signoff_make_1.rst](runs/signoff_make_1.rst)). The project's own checks then passed
+but for two, so the block is **not signed off**:
 
-The RTL was frozen at commit `ccb03e0`. One change followed, with its reason from a failing
-sign-off check: commit `b1f812b` arms the partition's assertions only after a first reset, which
-changes no logic. The figures below come from commits `0af8260` to `b1f812b`, and each row names
-the run that made it.
+- flat hold in the functional mode at the fast corner misses by 0.012 ns at 25 endpoints, from the
+  top's reset copies into partition 2 and port buffer 0;
+- clk_half's skew, read flat at the slow corner, is 0.709 ns against 0.6 ns.
+
+Both stand in [signoff/pending](signoff/pending) with their cause and attempts. The commits after
+`b854a54` trim the outlying clock leaves and buffer long SRAM outputs; a partial run there took the
+skew to 0.508 ns with slack and limits still passing ([runs/top_route_15.rst](runs/top_route_15.rst)),
+but `make signoff` has not been run at those commits. Figures below come from the run at `b854a54`
+unless a row names another.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle, lowest of four ports | `fec_top_tb +test=workload` |
-| partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every symbol of clean, corrected and failed codewords | `fec_port_tb +test=latency`, also on the final netlist (sign-off gatesim) |
-| top latency per byte without contention | at most 10 clk_half | 9.5 | `fec_top_tb +test=workload`, `+test=latency_age` |
-| key-equation iteration | at most 4 clk_sym | 4 (PE_COUNT 9) | `rs_key_equation` |
-| Chien search | one candidate root a cycle | one a cycle over 256 positions | `rs_chien_search` |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.371 ns; fec_top +0.099 ns; flat +0.099 ns | sign-off of each level; `runs/flat_timing.rst` |
-| hold, slow and fast corners | not negative | fec_port +0.113 ns; fec_top +0.031 ns; **flat -0.042 ns (func, fast) and -0.160 ns (shift, fast)** | as above |
-| insertion delay from the clk_sym pin | at most 5.1 ns | 3.38 to 4.20 ns at the slow corner, partition share 1.35 to 1.51 ns | `runs/top_final_1.rst`, `runs/port_route_5.rst` |
-| skew within each clock | 0.6 ns | partition 0.13 ns or less; **flat top 0.616 (clk_sym) and 0.821 ns (clk_half) at the slow corner**, 0.35 ns or less at the fast corner | `scripts/clock_report.tcl` |
-| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | partition 0.108 / 0.042 ns; **flat 0.520 ns slow**, 0.264 ns fast | `scripts/clock_report.tcl` |
-| partition utilization | 53% | **56.0% as routed** (53% at the floorplan) | fec_port sign-off |
-| channels between partitions | at most 40 um | 30 um | `make floorplan-measure` |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.059%; **fec_top 2.55% (VDD)** | sign-off of each level |
-| cells | 18,000 per partition, 14,000 top own, 86,000 in all | 23,397 per partition after synthesis (PE_COUNT 9; 27,496 at 17); top own 29,238; all levels 120,434 | first synthesis, fec_top sign-off |
-| coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.0% | CI |
-| mutants | 26 of 30, 14 of 20 | fec_port 28 and 18, fec_top 29 and 17 | CI |
+| throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle, lowest of four ports | `fec_top_tb +test=workload`, RTL and final netlists |
+| partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | `fec_port_tb +test=latency`, `make latency-final` |
+| top latency per byte without contention | at most 10 clk_half | 9.5 | `fec_top_tb +test=workload`, `make latency-final` |
+| key-equation iteration; Chien search | at most 4 clk_sym; one root a cycle | 4 (PE_COUNT 9); one a cycle over 256 positions | `rs_key_equation`, `rs_chien_search` |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.885 ns; fec_top +0.155 ns; flat +0.155 ns | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.113 ns; fec_top +0.039 ns; flat shift +0.019 ns; **flat func fast -0.012 ns** | as above |
+| insertion delay from the clk_sym pin | at most 5.1 ns | 4.016 ns latest, slow corner | `make clock-report` (flat) |
+| skew within each clock | 0.6 ns | clk_sym 0.442, **clk_half 0.709**, clk_qtr 0.172 ns slow; 0.362 ns or less fast | `make clock-report` (flat) |
+| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.449 ns (clk_half) and 0.218 ns (clk_qtr) slow; 0.174 and 0.068 ns fast | `make clock-report` (flat) |
+| host_clk pin latency | 2.2 ns slow, 0.95 ns fast, within 0.3 ns | 2.290 and 0.949 ns | `make clock-report` (flat) |
+| partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | 53.2%, die 1.940 mm2 | fec_port sign-off |
+| channels between partitions | at most 40 um | 29.76 to 30.24 um | `make floorplan-measure` |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.066%; fec_top 0.264% | sign-off of each level ([IR map of the top](runs/fec_top_ir_vdd.png)) |
+| DRC, LVS | clean, no waiver | 0 violations, LVS matched at both levels | sign-off of each level |
+| cells | 18,000 per partition, 14,000 top own, 86,000 in all | 22,929 per partition, 28,859 top own, 120,575 in all | sign-off size |
+| coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.3% | sign-off coverage |
+| mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 97% and 85% | sign-off mutants |
+| power at the typical corner, workload | none | fec_port 39.1 mW, fec_top 174.8 mW | sign-off power |
 
-Figures in bold miss their target. The top's figures rest on the partition's abstract and on
-extraction by the sign-off command; the flat figures read both levels' netlists and parasitics.
+Figures in bold miss their target. The top's sign-off times each partition by its Liberty view;
+the flat figures read both levels' netlists with the parasitics that the sign-off extracted.
 
 ## Closed and open
 
 Closed:
-- the specification, interface, integration notes and design review, with a test for every finding
-- RTL of both levels at full size (four partitions, 20 SRAMs), both benches passing in both
-  simulators and from random start states, coverage and mutants above their bars
-- the partition through routing, GDS and its hand-off views, with SIGNOFF PASS
-- the top through routing and GDS with four placed partitions, DRC, LVS and slack passing
-- the project's own checks: four-state reset check, scan shift through every chain of both levels,
-  floorplan and channel measure, clock report and flat timing
+- the specification, interface, integration notes, design review and release note
+- RTL of both levels at full size (four partitions, 20 SRAMs), the top proved equal to its RTL,
+  both benches passing in both simulators and from random start states, scan entry out of reset
+- the partition outline at the specification's 53%, the top grid over every row with declared feed
+  points, the trees balanced at the clock muxes and on the routed wires
+- SIGNOFF PASS of both levels in one `make signoff` from a clean checkout
+- the project's own checks: four-state reset check, scan shift through all 20 chains, fixed latency
+  on the final netlists, crossing report, floorplan measure, flat timing in shift mode and in
+  functional mode at the slow corner, clock insertion, crossings and host_clk at both corners
+- hand-off views of both levels by `make handoff`, with LEF and Liberty of the top
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
-- fec_top sign-off: static drop, clock slew and one capacitance at SRAM leaves, two scan outputs
-  without a buffer, gatesim and levels (both mended in RTL and partition since, not yet re-run at
-  the top)
-- flat hold across the partition boundary, and the flat clock skew and crossing figures at the slow
-  corner
-- the partition's utilization of 56% against 53%
-- equivalence of the top's synthesized netlist with its RTL is undecided in the project's own job
-  (three setups ended inconclusive, which is not a pass; the sign-off command's equiv and rtl checks
-  pass). Reads past array ends in `output_arbiter`, `port_buffer` and `port_deinterleaver`, which
-  no reachable state makes, leave unknown values in the RTL that such a proof must treat as free
-- a configuration-engine assertion fires when scan mode starts while out of reset
-- hand-off: the partition's GDS, LEF, Liberty per corner, netlist, SPEF and SDC are written by
-  `make fec_port-views`; the top writes its GDS, netlist and SDC, but no LEF or Liberty of its own
-  yet, and the stricter antenna deck for partition pins has not been run on the merged GDS
+Open, each in [signoff/pending](signoff/pending):
+- flat hold in functional mode at the fast corner, -0.012 ns at 25 endpoints
+- flat clk_half skew at the slow corner, 0.709 ns (0.508 ns in a partial run after `b854a54`)
+- the release bars (`signoff run --release`) were not run, since the block is not signed off
 
 ## Building
 
-The repository needs the installed sign-off command `signoff`, the synthesis, layout, simulation
-and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. `build/` holds every
-result and is never committed.
+The repository needs the installed sign-off command `signoff`, which is the project's sign-off,
+the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout and the IHP SG13G2 kit under
+`$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make -j4 ci` | the test command, as CI runs it (`.ci/run`): model tests, both benches with coverage and mutants, the partition's flow through global placement, its equivalence proof, early sign-off of both levels, the project's own checks on their bad inputs |
+| `make -j4 ci` | the test command, as CI runs it (`.ci/run`): model tests, both benches with coverage and mutants, the partition's flow through global placement, the equivalence proofs of the partition's placed netlist and of the top, early sign-off of both levels, the project's own checks on their bad inputs |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of the partition and then of the top, and the project's own checks on the layouts that sign-off read; a table at the end says what passed |
 | `make synth` | synthesis of both levels |
-| `make fec_port-views`, `make fec_top-final` | layout of each level to GDS and its hand-off views |
-| `make checks` | the project's own checks: four-state reset check, scan shift, fixed latency on the routed netlists, clock report, flat timing, floorplan measure |
+| `make fec_port-views`, `make fec_top-final` | layout of each level to GDS |
+| `make handoff` | the hand-off views of both levels with their manifest (`build/handoff`), `make handoff-timing` times them alone |
+| `make checks` | the project's own checks: four-state reset check, scan shift, fixed latency on the routed netlists, clock report, flat timing, crossing report, floorplan measure |
+| `make antenna-strict` | the stricter antenna deck on the merged top GDS (about 40 minutes on one core) |
 | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | the sign-off of each level |
 
 ## Documents
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | the specification, with the floorplan, clocking and latency budget |
+| [doc/specification.rst](doc/specification.rst) | the specification, with the floorplan, power grid, clocking and latency budget |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome where requests meet |
-| [doc/integration.rst](doc/integration.rst) | views, clock and reset connection, scan, power, known limitations |
+| [doc/integration.rst](doc/integration.rst) | views, clocks with their measured arrival, resets, scan, power, port budgets, latency, hand-off |
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan and the test that covers each finding |
+| [doc/release.rst](doc/release.rst) | the release note |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tests/cases/README.rst](tests/cases/README.rst) | the generated test inputs and the own checks' bad inputs |
