@@ -15,9 +15,4 @@ LAYOUT_TOOL_HOOKS_fec_port = tools/layout_eco.tcl:5_3_fillcell
 # left to do it, the builder delayed clk_sym by 2 ns to meet clk_half.
 LAYOUT_TOOL_VARIABLES_fec_top = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.2 -no_tree_balance $(CLOCK_BUFFERS)"
 LAYOUT_TOOL_VARIABLES_fec_top += PRE_FILLCELL_TCL=$(CURDIR)/tools/layout_eco.tcl
-
-# The routed repair's 0.7 ns setup aim held its hold repair back, which stopped at +0.035 ns against
-# its 0.1 ns aim, and flat hold across the partition boundary missed by 0.012 ns. Hold cells may take
-# setup slack down to 0.2 ns.
-LAYOUT_TOOL_VARIABLES_fec_top += ECO_HOLD_SETUP_MARGIN=0.2
 LAYOUT_TOOL_HOOKS_fec_top = tools/layout_eco.tcl:5_3_fillcell

@@ -53,12 +53,8 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
     lappend design_args $option $::env($variable)
   }
 }
-set hold_args {}
-if { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] } {
-  lappend hold_args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
-}
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extraction -design_args $design_args -hold_args $hold_args
+  -extract_args $extraction -design_args $design_args
 extract_parasitics {*}$extraction
 write_spef $::env(RESULTS_DIR)/eco.spef
 read_spef $::env(RESULTS_DIR)/eco.spef
