@@ -44,3 +44,5 @@ top_route_10,fec_top,sign-off,-0.450,,0.039,,0,,"constraints read after the para
 top_route_12,fec_top,sign-off,0.155,0.000,0.039,,0,,"routed repair aimed at 0.7 ns, drivers across the partition row made strong; partial sign-off passed slack, electrical, clocks and ir; flat clk_half skew 0.709 ns slow"
 top_route_13,fec_top,sign-off,0.270,0.000,0.040,,0,,"outlying leaves of the top's trees trimmed; flat clk_half skew 0.518 ns slow; one SRAM output pin 64.47 fF over 64"
 top_route_15,fec_top,sign-off,0.139,0.000,0.036,,0,,"SRAM outputs with a long net buffered at the pin; partial sign-off passed slack and electrical; flat clk_half skew 0.508 ns slow; flat func hold -0.012 ns fast"
+top_route_16,fec_top,final,0.589,0.000,0.029,,0,,"routed repair given eight rounds; it still stopped after two, hold unchanged"
+top_route_17,fec_top,sign-off,0.126,0.000,0.086,,0,,"hold repair may take setup slack down to 0.2 ns; flat func hold fast still -0.012 ns; one net 301.2 fF; taken out"

@@ -52,6 +52,10 @@ Open
 
 Flat hold in func mode at the fast corner still misses by 0.012 ns at 25 endpoints, from the top's
 reset copy ``u_clock_reset.half_reset[2]`` into partition 2's deinterleaver and from
-``half_reset[4]`` into port buffer 0: the routed repair stopped at +0.029 ns of hold against its
-0.1 ns aim, and the partition's timing view sits up to 0.05 ns off its flat timing there. The whole
-sign-off, DRC and LVS included, and make signoff were not run at these commits.
+``half_reset[4]`` into port buffer 0. The routed repair stopped at +0.029 ns of hold against its
+0.1 ns aim. ``top_route_16`` gave it eight rounds and changed nothing. ``top_route_17`` (commit
+c2587da) let its hold cells take setup slack down to 0.2 ns: the flow's hold rose to +0.099 ns and
+the sign-off's to +0.086 ns, but the 25 flat misses stayed at -0.012 ns, because the repair sees
+those paths only through the partition's timing view, which reads up to 0.05 ns kinder than flat
+timing there, and one net across the partition row ended at 301.2 fF. The trial was taken out
+again. The whole sign-off, DRC and LVS included, and make signoff were not run at these commits.
