@@ -556,6 +556,31 @@ b854a54, which read both levels' netlists and sign-off parasitics flat: setup
 0.05 ns kinder than flat timing on the reset paths into the partitions
 (runs/signoff_make_1.rst).
 
+``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
+make signoff run at b854a54 and wrote 32 views. The hand-off files alone give
+these worst slacks, beside the sign-off's (the hand-off extraction carries about
+3% more capacitance than the sign-off's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - level, mode
+     - setup at slow, hand-off (sign-off)
+     - hold at fast, hand-off (sign-off)
+   * - fec_port, func
+     - +0.815 ns (+0.885 ns)
+     - +0.113 ns (+0.113 ns)
+   * - fec_port, shift
+     - +17.000 ns (+17.024 ns)
+     - +0.118 ns (+0.120 ns)
+   * - fec_top, func
+     - +0.098 ns (+0.155 ns)
+     - +0.031 ns (+0.039 ns)
+   * - fec_top, shift
+     - +13.069 ns (+13.124 ns)
+     - +0.047 ns (+0.048 ns)
+
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
 default). The kit's deck counts any source or drain on a net as its protecting
