@@ -589,8 +589,9 @@ partition edge can pass while its lower layers are unprotected during
 manufacture. The copy is made from the kit's deck at run time outside the
 repository and counts a diode only on the layers where it is joined. The target
 fails on any marker, which is any cumulative ratio at or above the deck's limit
-of 200. On the routed partition and the merged top that sign-off last read, it
-found no marker, in 13 and 39 minutes on one core.
+of 200. On the merged top GDS of the make signoff run at b854a54 it found no
+marker in its 31 rules, in 48 minutes on one core; an earlier routed partition
+alone took 13 minutes and found none.
 
 
 Data latency

@@ -40,6 +40,9 @@ committed.
      - ``LEVEL.MODE.CORNER.sdc`` for func and shift at each corner, with the
        clock-dependent budgets resolved to numbers
 
+The stricter antenna deck for partition pins (``make antenna-strict``) found no
+marker on the merged top GDS of that run.
+
 Figures
 -------
 
