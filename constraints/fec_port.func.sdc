@@ -42,6 +42,18 @@ set corners [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_4] { regexp -i
 # arrival is taken at the register that the budgets refer to, midway between its early and late
 # arrival as the sign-off measures the mean; in a session of two corners its late one stands in.
 set corner [expr { [llength $corners] == 1 ? $corners : "slow" }]
+
+# Crossings between the three clocks. The top's trunks of the three clocks part at its root and run up
+# to 2.4 ns to these pins at the slow corner, and their on-chip variation, 5% on each side, reaches the
+# crossing registers unseen here. So does the spread of the four partitions' pin arrivals around the
+# mean that the top balances, up to 0.1 ns at the slow corner. Hold at each crossing keeps both on top
+# of the clocks' own 0.05 ns: 0.05 + 0.1 x 2.4 + 0.1 at the slow corner, with the top's share scaled by
+# 0.65 at the typical corner and by 0.42 at the fast one, the ratios of the top's trunks. In a session
+# of two corners the slow corner's larger figure stands.
+set crossing_hold [dict get {slow 0.39 typ 0.27 fast 0.2} $corner]
+foreach {launch capture} {clk_sym clk_half clk_half clk_sym clk_sym clk_qtr clk_qtr clk_sym clk_half clk_qtr clk_qtr clk_half} {
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
 set reference [at_mean_arrival clk_sym]
 set phy_rx_max 2.4
 if { [llength $reference] == 4 } {

@@ -277,3 +277,17 @@ list, so a finding that rests on one of those items is marked open.
        scan mode.
      - fec_top_tb +test=scan_entry (an extra bench in sign-off's coverage and
        mutants).
+   * - I6
+     - Flat timing missed hold by 0.012 ns at 25 clk_sym to clk_half crossings
+       inside partition 0 at the fast corner (+0.026 ns at the slow one). The top
+       balanced its trunks to the midpoint of the partition view's earliest and
+       latest register, which read clk_half's tree 0.13 ns short, so clk_half
+       reached every partition later than clk_sym; and the trunks' on-chip
+       variation, up to 0.2 ns on a path, is unseen by the partition alone.
+     - moderate
+     - The partition's layout writes each clock's mean register arrival beside
+       its views, and the top balances to it. The partition keeps a hold
+       uncertainty at its crossings for the trunks' variation and the pin spread
+       (specification, section Hold at crossings inside a partition).
+     - ``make flat-timing`` in the functional mode at both corners, sign-off
+       slack of the partition.

@@ -1372,6 +1372,47 @@ level only and is reported as partly annotated, and an output pin left open in
 the netlist has no wire and is only counted.
 
 
+Hold at crossings inside a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition times its crossings between clk_sym, clk_half and clk_qtr with the
+three clocks at one arrival at its pins. In the block they come through three
+trunks of the top that part at the root, so two things reach the crossing
+registers that the partition alone does not see: the on-chip variation of the
+trunks, 5% of each trunk on each side of a path, since the common path ends at
+the clk_sym pin, and the spread of the four partitions' pin arrivals around the
+mean that the top balances. The partition's functional constraints therefore
+give hold at every crossing between two of the three clocks an uncertainty of
+the clocks' own 0.05 ns plus 0.1 of the trunk budget of 2.4 ns and a pin spread
+of 0.1 ns at the slow corner, scaled by 0.65 at the typical corner and by 0.42
+at the fast one, the ratios of the top's trunks:
+
+.. list-table:: Hold uncertainty at crossings inside a partition
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - corner
+     - slow
+     - typical
+     - fast
+   * - clocks' own, trunk variation, pin spread
+     - 0.05 + 0.24 + 0.1
+     - 0.05 + 0.16 + 0.06
+     - 0.05 + 0.1 + 0.04
+   * - hold uncertainty
+     - 0.39 ns
+     - 0.27 ns
+     - 0.2 ns
+
+The top balances each trunk to the partition's mean register arrival of that
+clock from its pin. The partition's layout writes those means for each corner
+beside its timing views, because the views' clock tree paths give only the
+earliest and the latest register, and their midpoint read clk_half's tree
+0.13 ns shorter than its mean at the slow corner, so the top brought clk_half
+that much later than clk_sym to every partition (top_route_21.rst). Flat timing
+in the functional mode at both corners holds the result.
+
+
 Port budgets
 ------------
 

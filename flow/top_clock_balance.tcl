@@ -24,17 +24,25 @@ proc partition_arrival { clock } {
   expr { $total / $count }
 }
 
+# The partition's mean register arrival of a clock from its pin, which its layout writes beside the
+# timing view (flow/write_abstract.tcl). The view's clock tree paths give only the earliest and latest
+# register, and their midpoint read clk_half's tree 0.13 ns shorter than its mean at the slow corner,
+# so the top brought clk_half that much late (top_route_21.rst).
 proc partition_tree_latency { library pin } {
-  set text [read [set stream [open $library]]]
+  set file [file rootname $library]_latency.tcl
+  set stream [open $file]
+  set text [read $stream]
   close $stream
-  set start [string first "pin(\"$pin\")" $text]
-  set body [string range $text $start [expr { $start + 8000 }]]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $kind;.*?values\\(\"(\[-0-9.e\]+)\[,\"\]" $body -> value
-    lappend values $value
+  set latencies {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+) ([0-9.]+)$} $line -> clock value] } {
+      dict set latencies $clock $value
+    }
   }
-  expr { ([lindex $values 0] + [lindex $values 1]) / 2 }
+  if { ![dict exists $latencies $pin] } {
+    error "no latency of $pin in $file"
+  }
+  dict get $latencies $pin
 }
 
 # The divider and its root synchronizer are clocked at the pin by design and are left out.

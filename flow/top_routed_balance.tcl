@@ -88,6 +88,61 @@ proc centre_of { pins } {
   list $x $y
 }
 
+# The tree step's delay cells behind the muxes come out first. They were sized on placement estimates,
+# which once read the bare clk_sym trunk 0.35 ns later than the same database read afterwards, and
+# since the routed balance only adds delay, every branch then followed the latest, and the registers
+# came 0.3 ns later than the specification's arrival, with host_clk as far off (top_route_21.rst).
+# The branches are measured bare on the routed wires and balanced from there.
+proc take_out_cell { inst } {
+  $inst setDoNotTouch 0
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if { $load != $inst } {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $held
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if { [$input getWire] != "NULL" } {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+global_route -start_incremental
+set removed {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(clk_(sym|half|qtr)_(trunk_balance|tree_delay)|host_clk_delay)\d+$} [$inst getName]] } {
+    lappend removed $inst
+  }
+}
+foreach inst $removed {
+  take_out_cell $inst
+}
+
+# Bare, the mux drove its trunk root and the top's tree roots on one net, and the load made every
+# branch 0.37 ns slower at the slow corner, which set the aim of the balance that followed. A strong
+# buffer beside the mux, ahead of the top's tree roots, keeps that load off the mux and the trunk.
+foreach clock {clk_sym clk_half} {
+  set loads [tree_loads $clock]
+  set mux [$block findInst [get_full_name [[mux_pin $clock X] instance]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [location_of $mux] \
+    -buffer_name ${clock}_tree_delay_routed -net_name ${clock}_tree_delay_routed_net
+}
+legalize_new_cells
+global_route -end_incremental
+detailed_route
+puts "balance: [llength $removed] delay cells of the tree step taken out behind the muxes"
+
 # The chain's delay is measured before its nets are routed, so later rounds mend what routing moved.
 # The names keep the chains on the paths that mux_net and tree_loads follow.
 routed_parasitics
@@ -133,6 +188,9 @@ for { set round 1 } { $round <= 4 } { incr round } {
 # The builder balances a gated branch against a free one only coarsely, and after routing the top's
 # clk_half registers spread over 0.71 ns at the slow corner (top_route_12), over the 0.6 ns allowed.
 # The buffers that serve only late registers are made stronger, and an early leaf gets a delay cell.
+# A late leaf is strengthened with the buffers ahead of it up to its clock gate, shared or not: behind
+# a gate whose registers lie far apart, the buffer ahead of the leaves drove 0.22 pF of wire, and a
+# stronger leaf alone only loaded it more (top_route_21.rst).
 proc sink_latency { pin } {
   get_property $pin arrival_max_rise
 }
@@ -181,9 +239,6 @@ foreach clock {clk_sym clk_half} {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
       lappend resized $inst
       set input [[$inst findITerm A] getNet]
-      if { [llength [$input getITerms]] > 2 } {
-        break
-      }
       set driver [clock_driver $input]
       set inst [expr { $driver == "" ? "NULL" : [$driver getInst] }]
     }
@@ -223,16 +278,36 @@ set ::balanced_clock clk_half
 set host_driver [clock_driver [[$block findBTerm host_clk] getNet]]
 set host_output [get_pins [[$host_driver getInst] getName]/X]
 set host_aim [expr { [balanced_tree] - $bridge_tree }]
-set host_need [expr { $host_aim - [get_property $host_output arrival_max_rise] }]
-global_route -start_incremental
-lassign [delay_chain host_clk_delay_routed [list [get_pins [[$host_driver getInst] getName]/A]] \
-  [location_of [$host_driver getInst]] $host_need] count added
-legalize_new_cells
-global_route -end_incremental
-detailed_route
-routed_parasitics
-puts [format "balance: host_clk %.3f ns needed, %d cells for %.3f ns, now at %.3f ns, aim %.3f ns" \
-  $host_need $count $added [get_property $host_output arrival_max_rise] $host_aim]
+set host_bare [get_property $host_output arrival_max_rise]
+set host_need [expr { $host_aim - $host_bare }]
+
+# The chain is sized before its nets are routed, and once came out 0.17 ns longer routed than sized.
+# A second pass takes the first chain out again and sizes one for the need less that error.
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  global_route -start_incremental
+  lassign [delay_chain host_clk_delay_routed [list [get_pins [[$host_driver getInst] getName]/A]] \
+    [location_of [$host_driver getInst]] $host_need] count added
+  legalize_new_cells
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+  set host_now [get_property $host_output arrival_max_rise]
+  puts [format "balance: host_clk pass %d, %.3f ns needed, %d cells for %.3f ns, now at %.3f ns, aim %.3f ns" \
+    $pass $host_need $count $added $host_now $host_aim]
+  if { abs($host_now - $host_aim) < 0.05 || $pass == 2 } {
+    break
+  }
+  set host_need [expr { $host_need - ($host_now - $host_aim) }]
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if { [string match host_clk_delay_routed* [$inst getName]] } {
+      take_out_cell $inst
+    }
+  }
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+}
 
 foreach clock {clk_sym clk_half clk_qtr} {
   set ::balanced_clock $clock
