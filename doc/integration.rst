@@ -470,6 +470,12 @@ carries the outline, the pins and full obstructions on every layer that the
 partition uses. Its Liberty model for each corner is written from the routed
 partition in a session of its own, with propagated clocks and the partition's
 parasitics scaled to that corner, and from constraints without a driving cell.
+Beside each Liberty model the same session writes each clock's mean register
+arrival from its pin, which the top's trunk balance reads, because the model's
+clock tree paths give only the earliest and the latest register. The partition
+keeps a hold uncertainty at its crossings between clk_sym, clk_half and clk_qtr
+for the top's trunk variation and pin spread (Karlskrona-FEC specification,
+section Hold at crossings inside a partition).
 The top's GDS takes in the partition's GDS at the end of the flow. The top's
 timing rests on these Liberty models. The flat runs of ``make flat-timing`` and
 ``make clock-report``, which read the partition's netlist and parasitics under

@@ -46,3 +46,8 @@ top_route_13,fec_top,sign-off,0.270,0.000,0.040,,0,,"outlying leaves of the top'
 top_route_15,fec_top,sign-off,0.139,0.000,0.036,,0,,"SRAM outputs with a long net buffered at the pin; partial sign-off passed slack and electrical; flat clk_half skew 0.508 ns slow; flat func hold -0.012 ns fast"
 top_route_16,fec_top,final,0.589,0.000,0.029,,0,,"routed repair given eight rounds; it still stopped after two, hold unchanged"
 top_route_17,fec_top,sign-off,0.126,0.000,0.086,,0,,"hold repair may take setup slack down to 0.2 ns; flat func hold fast still -0.012 ns; one net 301.2 fF; taken out"
+port_route_8,fec_port,sign-off,0.491,0.000,0.124,,0,,"hold uncertainty 0.39 ns at crossings between the three clocks; each clock's mean register arrival written beside the views; partial sign-off passed parasitics, slack, sdc, clocks and electrical"
+top_route_18,fec_top,sign-off,0.021,0.000,0.017,,0,,"trunks balanced to the partition's mean register arrival; flat func hold +0.057 ns fast; top registers 4.0 ns and host_clk 2.557 ns slow, from the tree step's delay cells"
+top_route_19,fec_top,final,,,,,,,"tree step's delay cells taken out behind the muxes, no buffer at the mux; top registers 3.94 ns, host_clk 2.550 ns by the balance log; not timed"
+top_route_20,fec_top,sign-off,0.144,0.000,0.003,,0,,"buffer beside each mux ahead of the top's tree, host_clk chain in two passes; top registers 3.68 ns; flat func hold +0.073 ns fast; flat clk_half skew 0.803 ns slow"
+top_route_21,fec_top,sign-off,0.095,0.000,0.003,,0,,"late leaves strengthened up to their clock gate; flat func hold +0.075 fast, +0.247 slow; flat clk_half skew 0.752 ns slow; commit 3140e1a"
