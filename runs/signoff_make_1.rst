@@ -76,8 +76,10 @@ Flat timing::
     shift slow   setup +12.461  hold +0.134   pass
     shift fast   setup +16.851  hold +0.019   pass
 
-The func fast misses start at the top's reset copies ``u_clock_reset.half_reset[2]`` (into partition
-2's deinterleaver) and ``half_reset[4]`` (into port buffer 0). Shift mode, which missed by 0.160 ns
+The func fast misses were first listed here as starting at the top's reset copies
+``u_clock_reset.half_reset[2]`` and ``half_reset[4]``. That was wrong: the flat report of this run
+gives all 25 as clk_sym to clk_half crossings inside partition 0, from
+``u_deinterleaver.pair_*`` to ``u_deinterleaver.*_q`` (``top_route_21.rst``). Shift mode, which missed by 0.160 ns
 at ``top_final_5``, now passes.
 
 Flat clock report, slow corner::
