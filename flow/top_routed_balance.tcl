@@ -188,9 +188,9 @@ for { set round 1 } { $round <= 4 } { incr round } {
 # The builder balances a gated branch against a free one only coarsely, and after routing the top's
 # clk_half registers spread over 0.71 ns at the slow corner (top_route_12), over the 0.6 ns allowed.
 # The buffers that serve only late registers are made stronger, and an early leaf gets a delay cell.
-# A buffer on a net shared with other leaves stays as it is: strengthened up to the clock gate, shared
-# or not, such chains left four register clock pins at 223.7 ps of slew against 150 ps in the sign-off
-# of make signoff at 3140e1a (signoff_make_2.rst).
+# A late leaf is strengthened with the buffers ahead of it up to its clock gate, shared or not: behind
+# a gate whose registers lie far apart, the buffer ahead of the leaves drove 0.22 pF of wire, and a
+# stronger leaf alone only loaded it more (top_route_21.rst).
 proc sink_latency { pin } {
   get_property $pin arrival_max_rise
 }
@@ -239,9 +239,6 @@ foreach clock {clk_sym clk_half} {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
       lappend resized $inst
       set input [[$inst findITerm A] getNet]
-      if { [llength [$input getITerms]] > 2 } {
-        break
-      }
       set driver [clock_driver $input]
       set inst [expr { $driver == "" ? "NULL" : [$driver getInst] }]
     }
