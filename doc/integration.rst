@@ -170,10 +170,11 @@ Measured clock arrival
 ----------------------
 
 The figures below come from the flat clock report of ``make signoff`` at commit
-b854a54 (runs/signoff_make_1.rst): the routed top read flat with its four routed
+3140e1a (runs/signoff_make_2.rst): the routed top read flat with its four routed
 partitions, each level's parasitics as the sign-off extracted them, counted as
 the specification's section How skew is counted defines. Latencies are from the
-clk_sym pin.
+clk_sym pin. That run's top failed its sign-off on clock slew at four pins
+(section Status).
 
 .. list-table:: Register and SRAM clock latency, all sinks of each clock
    :header-rows: 1
@@ -187,29 +188,29 @@ clk_sym pin.
      - fast: skew
    * - clk_sym
      - 13,607
-     - 3.377 / 3.619 / 3.818 ns
-     - 0.442 ns
-     - 1.469 / 1.538 / 1.638 ns
-     - 0.170 ns
+     - 3.481 / 3.704 / 3.812 ns
+     - 0.331 ns
+     - 1.454 / 1.576 / 1.622 ns
+     - 0.168 ns
    * - clk_half
      - 11,392
-     - 3.307 / 3.617 / 4.016 ns
-     - 0.709 ns, over 0.6
-     - 1.395 / 1.529 / 1.757 ns
-     - 0.362 ns
+     - 3.458 / 3.683 / 3.994 ns
+     - 0.537 ns
+     - 1.468 / 1.565 / 1.815 ns
+     - 0.347 ns
    * - clk_qtr
      - 1,184
-     - 3.563 / 3.660 / 3.735 ns
-     - 0.172 ns
-     - 1.502 / 1.547 / 1.587 ns
-     - 0.085 ns
+     - 3.600 / 3.678 / 3.759 ns
+     - 0.159 ns
+     - 1.521 / 1.568 / 1.615 ns
+     - 0.095 ns
 
-The divider and the root synchronizer, clocked at the pin, arrive at 0.15 to
-0.16 ns (slow) and 0.06 to 0.07 ns (fast) and count only toward insertion. The
-port budgets refer to the register nearest each clock's mean, so the arrival that
-each budget assumes is the mean above: 3.62 ns for clk_sym and clk_half at the
-slow corner, 1.54 and 1.53 ns at the fast one. The host-stream registers (197)
-have a mean clk_half arrival of 3.690 ns (slow) and 1.568 ns (fast).
+The divider and the root synchronizer, clocked at the pin, count only toward
+insertion. The port budgets refer to the register nearest each clock's mean, so
+the arrival that each budget assumes is the mean above: 3.70 and 3.68 ns for
+clk_sym and clk_half at the slow corner, 1.58 and 1.57 ns at the fast one. The
+host-stream registers (197) have a mean clk_half arrival of 3.723 ns (slow) and
+1.564 ns (fast).
 
 .. list-table:: Forwarded clocks, pin latency from the clk_sym pin
    :header-rows: 1
@@ -219,23 +220,19 @@ have a mean clk_half arrival of 3.690 ns (slow) and 1.568 ns (fast).
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - host_clk
-     - 2.290 ns (specified 2.2 ns)
-     - 0.949 ns (specified 0.95 ns)
+     - 2.122 ns (specified 2.2 ns)
+     - 0.873 ns (specified 0.95 ns)
    * - phy0_tx_clk to phy3_tx_clk
-     - 3.914, 3.919, 3.810, 3.802 ns
-     - 1.644, 1.646, 1.584, 1.580 ns
+     - 4.045, 4.045, 3.905, 3.898 ns
+     - 1.721, 1.722, 1.638, 1.634 ns
 
-The phyN_tx_clk latencies come from the top's sign-off timing with the
-partition's timing views, the rest from the flat report. At crossing registers,
-clk_sym lies within 0.449 ns of clk_half and 0.218 ns of clk_qtr at the slow
-corner, and within 0.174 and 0.068 ns at the fast corner, against 0.5 ns.
-
-The one miss is clk_half's skew at the slow corner. The top's own clk_half
-registers spread from 3.307 ns (``g_buffer[1].u_buffer.u_descriptors``) to
-4.016 ns (``g_buffer[1].u_buffer.g_head[1].count_q``, behind its clock gate),
-while the partitions' lie within 3.47 to 3.81 ns. The layout at commit 428807d
-trims those leaves and gave 0.508 ns in a partial run (runs/top_route_15.rst),
-but make signoff was not run there.
+The phyN_tx_clk latencies are read flat at each port buffer's output, without
+the on-chip variation derate. At crossing registers, clk_sym lies within 0.283 ns of clk_half and 0.258 ns of
+clk_qtr at the slow corner, and within 0.111 and 0.139 ns at the fast corner,
+against 0.5 ns. The top's trunks bring the three clocks to each partition's pins
+at the partition's mean register arrival of each clock, which its layout writes
+beside its timing views: 1.425, 1.378 and 1.441 ns for clk_sym, clk_half and
+clk_qtr at the slow corner.
 
 
 Resets
@@ -424,9 +421,9 @@ timed input delay exceeds 2.3 ns while the PHY's share stays 2.3 ns after its
 own clock edge. The fast-corner arrival is the 5.1 ns scaled by the kit's
 fast-to-slow delay ratio of about 0.45 (Karlskrona-FEC specification, section
 Clock trees), and the typical corner takes 0.65 of the slow figure, the ratio
-of the block's own trees. In the top's sign-off of make signoff at b854a54
-the block's mean clk_sym arrival is 3.41 ns at the slow corner and 1.48 ns at the
-fast one, which gives input delays of 3.99 and 3.12 ns. The minimum input delay stays 0 from the block's mean
+of the block's own trees. In the top's sign-off of make signoff at 3140e1a
+the block's mean clk_sym arrival is 3.51 ns at the slow corner and 1.46 ns at the
+fast one, which gives input delays of 3.89 and 3.14 ns. The minimum input delay stays 0 from the block's mean
 arrival and takes no credit for the later neighbour trees, because their
 arrival is an assumption that chip integration must confirm.
 
@@ -457,8 +454,8 @@ arrival is an assumption that chip integration must confirm.
      - the block's mean arrival
 
 The host streams see the same kind of difference only as far as the bridge's
-tree differs from its assumed delay, which the 0.3 ns bounds (0.27 ns at the
-slow corner and 0.09 ns at the fast one on the routed top). The uplink counts
+tree differs from its assumed delay, which the 0.3 ns bounds (0.10 ns at the
+slow corner and 0.01 ns at the fast one in make signoff at 3140e1a). The uplink counts
 from the forwarded clock at the pin, so the PHY's own tree lies inside its
 9.1 ns and no arrival is assumed.
 
@@ -556,14 +553,15 @@ SPEF files, SDC files and Liberty models, with the kit's cell and SRAM views,
 and prints the worst setup and hold slack of each level, mode and corner, to be
 set beside the sign-off figures. The partition's Liberty, on which the top's
 timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` at commit
-b854a54, which read both levels' netlists and sign-off parasitics flat: setup
-+0.155 ns at the slow corner against the top's sign-off +0.155 ns, and hold
--0.012 ns at the fast corner against the top's +0.039 ns, the view reading up to
-0.05 ns kinder than flat timing on the reset paths into the partitions
-(runs/signoff_make_1.rst).
+3140e1a, which read both levels' netlists and sign-off parasitics flat: setup
++0.138 ns at the slow corner against the top's sign-off +0.073 ns, and hold
++0.041 ns at the fast corner against the top's +0.009 ns (runs/signoff_make_2.rst).
+At b854a54 flat hold had missed by 0.012 ns at crossings inside a partition,
+which the partition alone times with its three clocks at one pin arrival; the
+partition now keeps a hold uncertainty at those crossings (runs/top_route_21.rst).
 
 ``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run at b854a54 and wrote 32 views. The hand-off files alone give
+make signoff run at 3140e1a and wrote 32 views, in 11 and 5 minutes. The hand-off files alone give
 these worst slacks, beside the sign-off's (the hand-off extraction carries about
 3% more capacitance than the sign-off's):
 
@@ -575,17 +573,17 @@ these worst slacks, beside the sign-off's (the hand-off extraction carries about
      - setup at slow, hand-off (sign-off)
      - hold at fast, hand-off (sign-off)
    * - fec_port, func
-     - +0.815 ns (+0.885 ns)
-     - +0.113 ns (+0.113 ns)
+     - +0.433 ns (+0.491 ns)
+     - +0.125 ns (+0.124 ns)
    * - fec_port, shift
-     - +17.000 ns (+17.024 ns)
-     - +0.118 ns (+0.120 ns)
+     - +16.228 ns (+16.265 ns)
+     - +0.134 ns (+0.131 ns)
    * - fec_top, func
-     - +0.098 ns (+0.155 ns)
-     - +0.031 ns (+0.039 ns)
+     - +0.084 ns (+0.073 ns)
+     - +0.003 ns (+0.009 ns)
    * - fec_top, shift
-     - +13.069 ns (+13.124 ns)
-     - +0.047 ns (+0.048 ns)
+     - +11.914 ns (+11.908 ns)
+     - +0.042 ns (+0.041 ns)
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
@@ -595,16 +593,17 @@ partition edge can pass while its lower layers are unprotected during
 manufacture. The copy is made from the kit's deck at run time outside the
 repository and counts a diode only on the layers where it is joined. The target
 fails on any marker, which is any cumulative ratio at or above the deck's limit
-of 200. On the merged top GDS of the make signoff run at b854a54 it found no
-marker in its 31 rules, in 48 minutes on one core; an earlier routed partition
-alone took 13 minutes and found none.
+of 200. On the merged top GDS of the make signoff run at 3140e1a it found no
+marker in its 31 rules, in 41 minutes on one core, as on that of b854a54; an
+earlier routed partition alone took 13 minutes and found none.
 
 
 Data latency
 ------------
 
 The fixed-latency test ran on the final netlists of ``make signoff`` at commit
-b854a54 (``make latency-final``, runs/signoff_make_1.rst).
+3140e1a (``make latency-final``, runs/signoff_make_2.rst), with the same figures
+as at b854a54.
 
 .. list-table::
    :header-rows: 1
@@ -678,15 +677,16 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-Both levels are routed, and ``make signoff`` at commit b854a54 rebuilt them from
-a clean checkout and gave SIGNOFF PASS for ``fec_port`` and for ``fec_top``, in
-both modes at all corners, DRC and LVS included (runs/signoff_make_1.rst). The
-project's own checks then passed but for two: flat hold in the functional mode at
-the fast corner misses by 0.012 ns at 25 endpoints from the top's reset copies
-into partition 2 and port buffer 0, and clk_half's flat skew at the slow corner
-is 0.709 ns against 0.6 ns. The block is therefore not signed off, and both
-misses stand in the pending list with their figures. The commits after b854a54
-trim the outlying clock leaves and buffer long SRAM outputs, which took the skew
-to 0.508 ns in a partial run (runs/top_route_15.rst); make signoff has not been
-run at those commits. The hand-off views are written by ``make handoff`` from the
-routed databases.
+``make signoff`` at commit 3140e1a rebuilt both levels from a clean checkout
+(runs/signoff_make_2.rst). It gave SIGNOFF PASS for ``fec_port``, and every own
+check of the project passed, flat timing in both modes at both corners and the
+flat clock report included. ``fec_top`` failed its sign-off on clock slew alone,
+223.7 ps against 150 ps at four register clock pins behind port buffer 2's
+write-data clock gate, where the routed balance had strengthened the leaf and
+legalization had moved it 170 um from its registers. The
+block is therefore not signed off, and the miss stands in the pending list. A
+trial at commit 63c9c9d, which strengthened fewer buffers, missed the same four
+pins and left clk_half's skew at 1.230 ns (runs/signoff_make_3.rst); commit
+d443769 takes it back, so the committed flow is the one of the run at 3140e1a.
+The hand-off views are written by ``make handoff`` from
+the routed databases; the figures above are those of the run at 3140e1a.

@@ -4,13 +4,13 @@ Karlskrona-FEC release 1.0
 Release 1.0 hands Karlskrona-FEC to chip integration as one hard block,
 ``fec_top``, with the partition ``fec_port`` placed four times inside it.
 Release 1.0 is the commit that carries this note. ``make signoff`` was run from a
-clean checkout at commit b854a54, which gave SIGNOFF PASS for ``fec_port`` and
-for ``fec_top`` in both modes at both corners, DRC and LVS included. Two of the
-project's own checks failed in that run, so the block is not signed off, and
-``signoff run --release`` was not run. The commits from b854a54 to the release
-change the top's routed clock balance and its SRAM output buffers, the
-documents and the records; ``make signoff`` has not been run at the release
-commit, and its views are those of the run at b854a54.
+clean checkout at commit 3140e1a (runs/signoff_make_2.rst): SIGNOFF PASS for
+``fec_port``, every one of the project's own checks passing, and ``fec_top``
+failing its sign-off on clock slew at four register clock pins (223.7 ps against
+150 ps). The block is not signed off, and ``signoff run --release`` was not run.
+A trial at commit 63c9c9d missed the same pins and was taken back at d443769,
+so the release commit's flow is that of the run at 3140e1a, and the views are
+those of that run.
 
 Views
 -----
@@ -41,12 +41,12 @@ committed.
        clock-dependent budgets resolved to numbers
 
 The stricter antenna deck for partition pins (``make antenna-strict``) found no
-marker on the merged top GDS of that run.
+marker on the merged top GDS of that run, in 41 minutes on one core.
 
 Figures
 -------
 
-Sign-off figures are from runs/signoff_make_1.rst, flat figures from the
+Sign-off figures are from runs/signoff_make_2.rst, flat figures from the
 project's own checks in the same run.
 
 .. list-table::
@@ -57,30 +57,33 @@ project's own checks in the same run.
      - fec_port
      - fec_top
    * - setup slack, slow corner
-     - +0.885 ns
-     - +0.155 ns (flat +0.155 ns)
+     - +0.491 ns
+     - +0.073 ns (flat +0.138 ns)
    * - hold slack, worst corner and mode
-     - +0.113 ns
-     - +0.039 ns (flat -0.012 ns, func fast)
+     - +0.124 ns
+     - +0.009 ns (flat +0.041 ns)
+   * - clock slew, typical corner
+     - 62.8 ps
+     - 223.7 ps at 4 pins, over 150 ps
    * - static IR drop
-     - 0.066% (2.0% allowed)
-     - 0.264% (1.0% allowed)
+     - 0.071% (2.0% allowed)
+     - 0.317% (1.0% allowed)
    * - utilization, die
      - 53.2%, 1.940 mm2
      - 10.68 mm2
    * - power, typical corner, workload
-     - 39.1 mW
-     - 174.8 mW, partitions included
+     - 39.4 mW
+     - 176.2 mW, partitions included
    * - clock skew, flat, slow and fast
      -
-     - clk_sym 0.442 and 0.170 ns, clk_half 0.709 and 0.362 ns, clk_qtr 0.172
-       and 0.085 ns
+     - clk_sym 0.331 and 0.168 ns, clk_half 0.537 and 0.347 ns, clk_qtr 0.159
+       and 0.095 ns
    * - clk_sym against divided clocks at crossings
      -
-     - 0.449 ns slow, 0.174 ns fast
+     - 0.283 ns slow, 0.139 ns fast
    * - host_clk pin latency
      -
-     - 2.290 ns slow, 0.949 ns fast
+     - 2.122 ns slow, 0.873 ns fast
    * - latency
      - 626 clk_sym cycles, every codeword
      - 9.5 clk_half cycles at most
@@ -98,13 +101,10 @@ Open items
 
    * - item
      - figure and cause
-   * - flat hold, func mode, fast corner
-     - -0.012 ns at 25 endpoints from the top's reset copies into partition 2
-       and port buffer 0. The top's routed repair times the partition by its
-       timing view, which reads up to 0.05 ns kinder than flat timing there, and
-       stopped at +0.035 ns against its 0.1 ns aim.
-   * - flat clk_half skew, slow corner
-     - 0.709 ns against 0.6 ns, from the top's own gated clk_half branches. The
-       release commit trims the outlying leaves on the routed wires, which gave
-       0.508 ns in a partial run (runs/top_route_15.rst), not yet in a
-       ``make signoff`` run.
+   * - clock slew at the typical corner, fec_top
+     - 223.7 ps against 150 ps at four register clock pins behind port buffer 2's
+       write-data clock gate. The routed balance strengthens a late leaf to
+       sg13g2_buf_16 and lets legalization move it, and this one landed 170 um
+       from its registers. Attempts: the leaf trim (af50b94, not put through the
+       clocks check), the walk past shared nets (3140e1a, 223.7 ps), the walk
+       stopped at shared nets (63c9c9d, 205.8 ps, taken back).

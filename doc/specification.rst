@@ -1288,9 +1288,9 @@ are brought to one arrival. Behind the muxes, every branch (the trunk to the
 partitions' registers and the top's own tree of each clock) is brought to one
 delay from its mux input. In shift mode clk_scan enters the three muxes alike,
 so the balance holds in both modes. The delay is set once after the tree is
-built and again on the extracted wires of the routed top, where each early
-branch gets a chain of delay cells and outlying leaves of the top's own trees
-are trimmed, because the estimates before routing priced the top's long tree
+built and again on the extracted wires of the routed top, where the tree
+step's delay cells behind the muxes are taken out, each early branch gets a
+chain of delay cells and outlying leaves of the top's own trees are trimmed, because the estimates before routing priced the top's long tree
 nets at up to twice their extracted capacitance (top_route_7.rst). The
 neighbours' trees arrive at 5.1 ns at the slow corner, later than the block's
 registers, and the PHY receive budget carries the difference (section Port

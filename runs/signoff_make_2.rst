@@ -42,11 +42,13 @@ The top failed on clock slew alone::
         fail slew/func/typ_1p20V_25C: 223.7 ps (at most 150), g_buffer[2].u_buffer.memory_write_data[111]$_DFF_P_/CLK; 4 of 8070 pins over
         fail slew/shift/typ_1p20V_25C: 223.7 ps (at most 150), g_buffer[2].u_buffer.memory_write_data[111]$_DFF_P_/CLK; 4 of 8070 pins over
 
-The four registers hang on a leaf behind port buffer 2's write-data clock gate. The routed balance
-had made the three buffers between the gate and the registers sg13g2_buf_16, walking up from a late
-leaf past shared nets, and legalizing the wider cells put the leaf and its parent in the row at
-y = 1738.8 um, 170 um above the four registers at y = 1568.7 um. Commit 63c9c9d stops the walk at a
-shared net again, as it was before 3140e1a.
+The four registers hang on a leaf behind port buffer 2's write-data clock gate. The routed balance's
+leaf trim had made that leaf sg13g2_buf_16, and here, walking up past the shared net, its parent too,
+and legalizing the wider cells put both in the row at y = 1738.8 um, 170 um above the four registers
+at y = 1568.7 um. Commit 63c9c9d stopped the walk at shared nets again; its make signoff run
+(``signoff_make_3.rst``) failed the same four pins at 205.8 ps, with the leaf alone moved there, so
+the cause is the move of a strengthened leaf, which the leaf trim has made since commit af50b94.
+The runs between af50b94 and this one did not go through the sign-off's clocks check.
 
 ========================= =================== ===================
 figure                    fec_port            fec_top

@@ -12,21 +12,20 @@ level `fec_top`, which divides the clock, buffers each port's packets, arbitrate
 
 ## Status
 
-`make signoff` at commit `b854a54` rebuilt both levels from a clean checkout and gave
-**SIGNOFF PASS** for the partition `fec_port` and for the top `fec_top` with four placed
-partitions, in the functional and scan shift modes at the slow and fast corners, DRC and LVS
-included ([runs/signoff_make_1.rst](runs/signoff_make_1.rst)). The project's own checks then passed
-but for two, so the block is **not signed off**:
+`make signoff` at commit `3140e1a` rebuilt both levels from a clean checkout
+([runs/signoff_make_2.rst](runs/signoff_make_2.rst)). It gave **SIGNOFF PASS** for the partition
+`fec_port`, and every one of the project's own checks passed, flat timing in both modes at both
+corners and the flat clock report (clk_half skew 0.537 ns) included. The top `fec_top` with four
+placed partitions failed its sign-off on one item: clock slew of 223.7 ps against 150 ps at four
+register clock pins, behind a leaf that the routed balance had strengthened and legalization had
+then moved 170 um from its registers. So the block is **not signed off**; the item stands in
+[signoff/pending](signoff/pending).
 
-- flat hold in the functional mode at the fast corner misses by 0.012 ns at 25 endpoints, from the
-  top's reset copies into partition 2 and port buffer 0;
-- clk_half's skew, read flat at the slow corner, is 0.709 ns against 0.6 ns.
+A trial at `63c9c9d`, which strengthened fewer buffers, missed the same four pins (205.8 ps) and
+left clk_half's skew at 1.230 ns ([runs/signoff_make_3.rst](runs/signoff_make_3.rst)); `d443769`
+takes it back, so the committed flow is again the one that `make signoff` ran at `3140e1a`.
 
-Both stand in [signoff/pending](signoff/pending) with their cause and attempts. The commits after
-`b854a54` trim the outlying clock leaves and buffer long SRAM outputs; a partial run there took the
-skew to 0.508 ns with slack and limits still passing ([runs/top_route_15.rst](runs/top_route_15.rst)),
-but `make signoff` has not been run at those commits. Figures below come from the run at `b854a54`
-unless a row names another.
+Figures below come from the run at `3140e1a` unless a row names another.
 
 ## Targets and results
 
@@ -36,23 +35,26 @@ unless a row names another.
 | partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | `fec_port_tb +test=latency`, `make latency-final` |
 | top latency per byte without contention | at most 10 clk_half | 9.5 | `fec_top_tb +test=workload`, `make latency-final` |
 | key-equation iteration; Chien search | at most 4 clk_sym; one root a cycle | 4 (PE_COUNT 9); one a cycle over 256 positions | `rs_key_equation`, `rs_chien_search` |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.885 ns; fec_top +0.155 ns; flat +0.155 ns | sign-off of each level; `make flat-timing` |
-| hold, slow and fast corners, both modes | not negative | fec_port +0.113 ns; fec_top +0.039 ns; flat shift +0.019 ns; **flat func fast -0.012 ns** | as above |
-| insertion delay from the clk_sym pin | at most 5.1 ns | 4.016 ns latest, slow corner | `make clock-report` (flat) |
-| skew within each clock | 0.6 ns | clk_sym 0.442, **clk_half 0.709**, clk_qtr 0.172 ns slow; 0.362 ns or less fast | `make clock-report` (flat) |
-| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.449 ns (clk_half) and 0.218 ns (clk_qtr) slow; 0.174 and 0.068 ns fast | `make clock-report` (flat) |
-| host_clk pin latency | 2.2 ns slow, 0.95 ns fast, within 0.3 ns | 2.290 and 0.949 ns | `make clock-report` (flat) |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.491 ns; fec_top +0.073 ns; flat +0.138 ns | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.124 ns; fec_top +0.009 ns; flat func +0.041 ns, flat shift +0.041 ns (fast) | as above |
+| insertion delay from the clk_sym pin | at most 5.1 ns | 3.994 ns latest, slow corner | `make clock-report` (flat) |
+| skew within each clock | 0.6 ns | clk_sym 0.331, clk_half 0.537, clk_qtr 0.159 ns slow; 0.347 ns or less fast | `make clock-report` (flat) |
+| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.283 ns (clk_half) and 0.258 ns (clk_qtr) slow; 0.111 and 0.139 ns fast | `make clock-report` (flat) |
+| clock slew, typical corner | at most 150 ps | **223.7 ps at 4 pins** (fec_top); 62.8 ps fec_port | sign-off clocks |
+| host_clk pin latency | 2.2 ns slow, 0.95 ns fast, within 0.3 ns | 2.122 and 0.873 ns | `make clock-report` (flat) |
 | partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | 53.2%, die 1.940 mm2 | fec_port sign-off |
 | channels between partitions | at most 40 um | 29.76 to 30.24 um | `make floorplan-measure` |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.066%; fec_top 0.264% | sign-off of each level ([IR map of the top](runs/fec_top_ir_vdd.png)) |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.071%; fec_top 0.317% | sign-off of each level ([IR map of the top at b854a54](runs/fec_top_ir_vdd.png)) |
 | DRC, LVS | clean, no waiver | 0 violations, LVS matched at both levels | sign-off of each level |
-| cells | 18,000 per partition, 14,000 top own, 86,000 in all | 22,929 per partition, 28,859 top own, 120,575 in all | sign-off size |
+| cells | 18,000 per partition, 14,000 top own, 86,000 in all | 22,929 per partition, 29,006 top own, 120,722 in all | sign-off size |
 | coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.3% | sign-off coverage |
 | mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 97% and 85% | sign-off mutants |
-| power at the typical corner, workload | none | fec_port 39.1 mW, fec_top 174.8 mW | sign-off power |
+| power at the typical corner, workload | none | fec_port 39.4 mW, fec_top 176.2 mW | sign-off power |
 
 Figures in bold miss their target. The top's sign-off times each partition by its Liberty view;
-the flat figures read both levels' netlists with the parasitics that the sign-off extracted.
+the flat figures read both levels' netlists with the parasitics that the sign-off extracted. The
+picture above is the top laid out by `make signoff` at `63c9c9d`; the IR map is of the run at
+`b854a54` and was not drawn again.
 
 ## Closed and open
 
@@ -61,16 +63,22 @@ Closed:
 - RTL of both levels at full size (four partitions, 20 SRAMs), the top proved equal to its RTL,
   both benches passing in both simulators and from random start states, scan entry out of reset
 - the partition outline at the specification's 53%, the top grid over every row with declared feed
-  points, the trees balanced at the clock muxes and on the routed wires
-- SIGNOFF PASS of both levels in one `make signoff` from a clean checkout
-- the project's own checks: four-state reset check, scan shift through all 20 chains, fixed latency
-  on the final netlists, crossing report, floorplan measure, flat timing in shift mode and in
-  functional mode at the slow corner, clock insertion, crossings and host_clk at both corners
-- hand-off views of both levels by `make handoff`, with LEF and Liberty of the top
+  points, the trees balanced at the clock muxes and on the routed wires to the partition's mean
+  register arrival
+- SIGNOFF PASS of the partition in `make signoff` at `3140e1a`; of both levels at `b854a54`
+- the project's own checks, every one passing at `3140e1a`: four-state reset check, scan shift
+  through all 20 chains, fixed latency on the final netlists, crossing report, floorplan measure,
+  flat timing in both modes at both corners, clock insertion, skew, crossings and host_clk at both
+  corners
+- hold at the partition's clock crossings read flat, the miss of `b854a54`
+  ([runs/top_route_21.rst](runs/top_route_21.rst))
+- hand-off views of both levels by `make handoff`, with LEF and Liberty of the top, from the run at
+  `3140e1a`; the stricter antenna deck found no marker on its merged top GDS
 
-Open, each in [signoff/pending](signoff/pending):
-- flat hold in functional mode at the fast corner, -0.012 ns at 25 endpoints
-- flat clk_half skew at the slow corner, 0.709 ns (0.508 ns in a partial run after `b854a54`)
+Open, in [signoff/pending](signoff/pending):
+- the top's clock slew at four register clock pins, 223.7 ps against 150 ps, from a strengthened
+  leaf that legalization moved away from its registers; its fix must keep clk_half's skew, which
+  the strengthening brought to 0.537 ns
 - the release bars (`signoff run --release`) were not run, since the block is not signed off
 
 ## Building
