@@ -72,6 +72,49 @@ proc legalize_new_cells { {movable {}} } {
   }
 }
 
+# A resized cell that no longer fits where it stood is moved by the legalizer to the nearest free
+# place, which in the top's full rows was up to 230 um off: a leaf buffer strengthened to buf_16 then
+# drove its registers over a 170 um wire, and their clock slew was 224 ps against 150 at the typical
+# corner (signoff_make_2.rst). Such a cell goes back to its place one drive step weaker, down to the
+# drive it had, and is legalized again until it stands within reach of where it was.
+proc settle_resized { original } {
+  set block [ord::get_db_block]
+  set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set moved {}
+    dict for {name entry} $original {
+      lassign $entry master x y
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] now_x now_y
+      if { abs($now_x - $x) + abs($now_y - $y) <= $reach } {
+        continue
+      }
+      regexp {_(\d+)$} $master -> drive_before
+      regexp {_(\d+)$} [[$inst getMaster] getName] -> drive_now
+      set weaker [expr { max($drive_before, $drive_now / 2) }]
+      regsub {_\d+$} $master _$weaker weaker_master
+      puts [format "balance: %s moved %.1f um as %s, back to its place as %s" $name \
+        [expr { (abs($now_x - $x) + abs($now_y - $y)) / double([$block getDbUnitsPerMicron]) }] \
+        [[$inst getMaster] getName] $weaker_master]
+      $inst swapMaster [[ord::get_db] findMaster $weaker_master]
+      $inst setLocation $x $y
+      lappend moved $inst
+    }
+    if { [llength $moved] == 0 } {
+      return
+    }
+    legalize_new_cells $moved
+  }
+  dict for {name entry} $original {
+    lassign $entry master x y
+    lassign [[$block findInst $name] getLocation] now_x now_y
+    if { abs($now_x - $x) + abs($now_y - $y) > $reach } {
+      puts [format "balance: %s still %.1f um from its place" $name \
+        [expr { (abs($now_x - $x) + abs($now_y - $y)) / double([$block getDbUnitsPerMicron]) }]]
+    }
+  }
+}
+
 set ::balance_parasitics {}
 set block [ord::get_db_block]
 set partition_library [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *fec_port_slow.lib]
@@ -228,6 +271,7 @@ foreach clock {clk_sym clk_half} {
     }
   }
   set resized {}
+  set original {}
   foreach name [dict keys $late] {
     set inst [$block findInst $name]
     for { set level 0 } { $level < 3 && $inst != "NULL" } { incr level } {
@@ -236,6 +280,9 @@ foreach clock {clk_sym clk_half} {
         break
       }
       set stronger [dict get {1 4 2 8 4 16 8 16} $drive]
+      if { ![dict exists $original [$inst getName]] } {
+        dict set original [$inst getName] [list $master {*}[$inst getLocation]]
+      }
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
       lappend resized $inst
       set input [[$inst findITerm A] getNet]
@@ -265,6 +312,7 @@ foreach clock {clk_sym clk_half} {
     }
   }
   legalize_new_cells $resized
+  settle_resized $original
   global_route -end_incremental
   detailed_route
   routed_parasitics
