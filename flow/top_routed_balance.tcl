@@ -243,7 +243,8 @@ proc driver_of_pin { pin } {
   clock_driver $net
 }
 
-foreach clock {clk_sym clk_half} {
+# the top's own registers of a clock, each with its arrival
+proc clock_sinks { clock } {
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set name [get_full_name [$pin instance]]
@@ -253,6 +254,11 @@ foreach clock {clk_sym clk_half} {
     }
     lappend sinks [list $pin [sink_latency $pin]]
   }
+  return $sinks
+}
+
+foreach clock {clk_sym clk_half} {
+  set sinks [clock_sinks $clock]
   set mean [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks] }]
 
   # latest leaves: every buffer whose registers are all late is made stronger, from the leaf up
@@ -318,6 +324,39 @@ foreach clock {clk_sym clk_half} {
   routed_parasitics
   puts [format "balance: %s mean %.3f ns, %d buffers over late registers made stronger, %d delay cells at early leaves" \
     $clock $mean [llength $resized] $delayed]
+
+  # The leaves were measured before the buffers above them grew, so a stronger shared buffer makes
+  # its other leaves early, and a late buffer taken back to its old drive keeps its registers late.
+  # The leaves are measured again on the routed wires, and the early ones are delayed to within
+  # 0.5 ns of the latest. (In one run of the 3140e1a layout with buffers taken back, clk_half's
+  # registers spread over 0.651 ns at sign-off, the latest behind a net whose route to one buffer
+  # came to 1.6 kohm; the rerun routed it at 0.34 kohm, spread 0.473 ns, and this step found nothing
+  # early: the flow read the earliest at 3.498 ns where sign-off reads 3.464.)
+  set sinks [clock_sinks $clock]
+  set mean [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks] }]
+  set latest [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 1 }]]
+  set aim [expr { max($mean - 0.2, $latest - 0.5) }]
+  set early {}
+  foreach sink $sinks {
+    lassign $sink pin latency
+    set leaf [driver_of_pin $pin]
+    if { $leaf != "" && $latency < $aim - 0.05 } {
+      dict lappend early [[$leaf getInst] getName] $pin
+    }
+  }
+  global_route -start_incremental
+  set delayed 0
+  dict for {name pins} $early {
+    set need [expr { $aim - [tcl::mathfunc::min {*}[lmap pin $pins { sink_latency $pin }]] }]
+    lassign [delay_chain ${clock}_leaf_delay_routed $pins [centre_of $pins] $need] count added
+    incr delayed $count
+  }
+  legalize_new_cells
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+  puts [format "balance: %s again, mean %.3f ns, latest %.3f ns, %d delay cells at %d leaves below %.3f ns" \
+    $clock $mean $latest $delayed [dict size $early] [expr { $aim - 0.05 }]]
 }
 
 # host_clk for the bridge, from the registers' new arrival
