@@ -51,3 +51,5 @@ top_route_18,fec_top,sign-off,0.021,0.000,0.017,,0,,"trunks balanced to the part
 top_route_19,fec_top,final,,,,,,,"tree step's delay cells taken out behind the muxes, no buffer at the mux; top registers 3.94 ns, host_clk 2.550 ns by the balance log; not timed"
 top_route_20,fec_top,sign-off,0.144,0.000,0.003,,0,,"buffer beside each mux ahead of the top's tree, host_clk chain in two passes; top registers 3.68 ns; flat func hold +0.073 ns fast; flat clk_half skew 0.803 ns slow"
 top_route_21,fec_top,sign-off,0.095,0.000,0.003,,0,,"late leaves strengthened up to their clock gate; flat func hold +0.075 fast, +0.247 slow; flat clk_half skew 0.752 ns slow; commit 3140e1a"
+top_route_22,fec_top,sign-off,0.079,0.000,0.006,,,,"ECO rerun of the 3140e1a layout; strengthened buffers that legalization moved over 10 um taken back a drive step; sign-off clocks pass, slew 70.5 ps; flat clk_half skew 0.651 ns slow from a 1.6 kohm route of one gated tree's net"
+top_route_23,fec_top,sign-off,0.055,0.000,0.003,,,,"as top_route_22 with the row drivers left strong and a second pass over early leaves (none found); sign-off clocks pass, slew 70.5 ps; flat clk_half skew 0.473 ns slow, 0.263 ns fast; the committed flow"
