@@ -291,3 +291,16 @@ list, so a finding that rests on one of those items is marked open.
        (specification, section Hold at crossings inside a partition).
      - ``make flat-timing`` in the functional mode at both corners, sign-off
        slack of the partition.
+   * - I7
+     - The top's sign-off failed clock slew at four register clock pins
+       (223.7 ps against 150 ps at the typical corner): the routed balance had
+       made a late leaf's buffer stronger, the stronger cell no longer fitted in
+       the full rows beside port buffer 2, and legalization put it 170 um from
+       its registers (runs/signoff_make_2.rst).
+     - moderate
+     - A buffer that the trim makes stronger and that legalization moves more
+       than 10 um goes back to its place one drive step weaker, down to its old
+       drive, and the leaves are measured again after the trim
+       (top_route_22.rst).
+     - sign-off clocks of the top (slew at the typical corner), ``make
+       clock-report`` at both corners for the skew that the trim keeps.

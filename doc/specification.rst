@@ -1291,7 +1291,11 @@ so the balance holds in both modes. The delay is set once after the tree is
 built and again on the extracted wires of the routed top, where the tree
 step's delay cells behind the muxes are taken out, each early branch gets a
 chain of delay cells and outlying leaves of the top's own trees are trimmed, because the estimates before routing priced the top's long tree
-nets at up to twice their extracted capacitance (top_route_7.rst). The
+nets at up to twice their extracted capacitance (top_route_7.rst). The trim
+makes the buffers above a late leaf stronger only where the stronger cell fits
+within 10 um of its place; elsewhere it takes the buffer back one drive step at
+a time, down to its old drive, since a buffer moved away from its registers
+drives them over the longer wire with a slow edge (top_route_22.rst). The
 neighbours' trees arrive at 5.1 ns at the slow corner, later than the block's
 registers, and the PHY receive budget carries the difference (section Port
 budgets).
