@@ -170,11 +170,11 @@ Measured clock arrival
 ----------------------
 
 The figures below come from the flat clock report of ``make signoff`` at commit
-3140e1a (runs/signoff_make_2.rst): the routed top read flat with its four routed
+19b7036 (runs/signoff_make_4.rst): the routed top read flat with its four routed
 partitions, each level's parasitics as the sign-off extracted them, counted as
 the specification's section How skew is counted defines. Latencies are from the
-clk_sym pin. That run's top failed its sign-off on clock slew at four pins
-(section Status).
+clk_sym pin. The means are taken over the same sinks from the report's list of
+sink latencies.
 
 .. list-table:: Register and SRAM clock latency, all sinks of each clock
    :header-rows: 1
@@ -188,29 +188,29 @@ clk_sym pin. That run's top failed its sign-off on clock slew at four pins
      - fast: skew
    * - clk_sym
      - 13,607
-     - 3.481 / 3.704 / 3.812 ns
-     - 0.331 ns
-     - 1.454 / 1.576 / 1.622 ns
-     - 0.168 ns
+     - 3.481 / 3.698 / 3.804 ns
+     - 0.323 ns
+     - 1.454 / 1.572 / 1.616 ns
+     - 0.162 ns
    * - clk_half
      - 11,392
-     - 3.458 / 3.683 / 3.994 ns
-     - 0.537 ns
-     - 1.468 / 1.565 / 1.815 ns
-     - 0.347 ns
+     - 3.464 / 3.686 / 3.936 ns
+     - 0.473 ns
+     - 1.468 / 1.566 / 1.731 ns
+     - 0.263 ns
    * - clk_qtr
      - 1,184
-     - 3.600 / 3.678 / 3.759 ns
-     - 0.159 ns
-     - 1.521 / 1.568 / 1.615 ns
-     - 0.095 ns
+     - 3.603 / 3.681 / 3.759 ns
+     - 0.156 ns
+     - 1.522 / 1.570 / 1.615 ns
+     - 0.094 ns
 
 The divider and the root synchronizer, clocked at the pin, count only toward
 insertion. The port budgets refer to the register nearest each clock's mean, so
-the arrival that each budget assumes is the mean above: 3.70 and 3.68 ns for
-clk_sym and clk_half at the slow corner, 1.58 and 1.57 ns at the fast one. The
-host-stream registers (197) have a mean clk_half arrival of 3.723 ns (slow) and
-1.564 ns (fast).
+the arrival that each budget assumes is the mean above: 3.70 and 3.69 ns for
+clk_sym and clk_half at the slow corner, 1.57 ns for both at the fast one. The
+host-stream registers (197) have a mean clk_half arrival of 3.728 ns (slow) and
+1.566 ns (fast).
 
 .. list-table:: Forwarded clocks, pin latency from the clk_sym pin
    :header-rows: 1
@@ -223,13 +223,14 @@ host-stream registers (197) have a mean clk_half arrival of 3.723 ns (slow) and
      - 2.122 ns (specified 2.2 ns)
      - 0.873 ns (specified 0.95 ns)
    * - phy0_tx_clk to phy3_tx_clk
-     - 4.045, 4.045, 3.905, 3.898 ns
-     - 1.721, 1.722, 1.638, 1.634 ns
+     - 4.045, 4.046, 3.915, 3.902 ns
+     - 1.721, 1.722, 1.643, 1.636 ns
 
 The phyN_tx_clk latencies are read flat at each port buffer's output, without
-the on-chip variation derate. At crossing registers, clk_sym lies within 0.283 ns of clk_half and 0.258 ns of
-clk_qtr at the slow corner, and within 0.111 and 0.139 ns at the fast corner,
-against 0.5 ns. The top's trunks bring the three clocks to each partition's pins
+the on-chip variation derate, by a timing run on the same netlists and
+parasitics as the clock report. At crossing registers, clk_sym lies within
+0.285 ns of clk_half and 0.258 ns of clk_qtr at the slow corner, and within
+0.116 and 0.139 ns at the fast corner, against 0.5 ns. The top's trunks bring the three clocks to each partition's pins
 at the partition's mean register arrival of each clock, which its layout writes
 beside its timing views: 1.425, 1.378 and 1.441 ns for clk_sym, clk_half and
 clk_qtr at the slow corner.
@@ -421,7 +422,7 @@ timed input delay exceeds 2.3 ns while the PHY's share stays 2.3 ns after its
 own clock edge. The fast-corner arrival is the 5.1 ns scaled by the kit's
 fast-to-slow delay ratio of about 0.45 (Karlskrona-FEC specification, section
 Clock trees), and the typical corner takes 0.65 of the slow figure, the ratio
-of the block's own trees. In the top's sign-off of make signoff at 3140e1a
+of the block's own trees. In the top's sign-off of make signoff at 19b7036
 the block's mean clk_sym arrival is 3.51 ns at the slow corner and 1.46 ns at the
 fast one, which gives input delays of 3.89 and 3.14 ns. The minimum input delay stays 0 from the block's mean
 arrival and takes no credit for the later neighbour trees, because their
@@ -454,8 +455,8 @@ arrival is an assumption that chip integration must confirm.
      - the block's mean arrival
 
 The host streams see the same kind of difference only as far as the bridge's
-tree differs from its assumed delay, which the 0.3 ns bounds (0.10 ns at the
-slow corner and 0.01 ns at the fast one in make signoff at 3140e1a). The uplink counts
+tree differs from its assumed delay, which the 0.3 ns bounds (0.11 ns at the
+slow corner and 0.01 ns at the fast one in make signoff at 19b7036). The uplink counts
 from the forwarded clock at the pin, so the PHY's own tree lies inside its
 9.1 ns and no arrival is assumed.
 
@@ -553,15 +554,15 @@ SPEF files, SDC files and Liberty models, with the kit's cell and SRAM views,
 and prints the worst setup and hold slack of each level, mode and corner, to be
 set beside the sign-off figures. The partition's Liberty, on which the top's
 timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` at commit
-3140e1a, which read both levels' netlists and sign-off parasitics flat: setup
-+0.138 ns at the slow corner against the top's sign-off +0.073 ns, and hold
-+0.041 ns at the fast corner against the top's +0.009 ns (runs/signoff_make_2.rst).
+19b7036, which read both levels' netlists and sign-off parasitics flat: setup
++0.138 ns at the slow corner against the top's sign-off +0.055 ns, and hold
++0.059 ns at the fast corner against the top's +0.003 ns (runs/signoff_make_4.rst).
 At b854a54 flat hold had missed by 0.012 ns at crossings inside a partition,
 which the partition alone times with its three clocks at one pin arrival; the
 partition now keeps a hold uncertainty at those crossings (runs/top_route_21.rst).
 
 ``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run at 3140e1a and wrote 32 views, in 11 and 5 minutes. The hand-off files alone give
+make signoff run at 19b7036 and wrote 32 views, in 12 and 5 minutes. The hand-off files alone give
 these worst slacks, beside the sign-off's (the hand-off extraction carries about
 3% more capacitance than the sign-off's):
 
@@ -579,11 +580,20 @@ these worst slacks, beside the sign-off's (the hand-off extraction carries about
      - +16.228 ns (+16.265 ns)
      - +0.134 ns (+0.131 ns)
    * - fec_top, func
-     - +0.084 ns (+0.073 ns)
-     - +0.003 ns (+0.009 ns)
+     - +0.084 ns (+0.055 ns)
+     - -0.004 ns (+0.003 ns)
    * - fec_top, shift
-     - +11.914 ns (+11.908 ns)
-     - +0.042 ns (+0.041 ns)
+     - +12.011 ns (+11.991 ns)
+     - +0.059 ns (+0.059 ns)
+
+Timed with the hand-off views alone, three PHY receive inputs of partition 2
+(``phy2_rx_symbol[2]``, ``[4]`` and ``[3]``) miss hold at the fast corner by 4,
+3 and 1 ps, where the sign-off, the block's verdict, reads the worst of them at
++0.003 ns. The margin there is thin because the routed repair adds no delay on
+those inputs that would cost setup slack below its 0.7 ns margin. A chip
+timing run with these views will show these three endpoints; a PHY whose data
+holds at least 0.01 ns past the minimum input delay of the port budgets covers
+them.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
@@ -593,8 +603,8 @@ partition edge can pass while its lower layers are unprotected during
 manufacture. The copy is made from the kit's deck at run time outside the
 repository and counts a diode only on the layers where it is joined. The target
 fails on any marker, which is any cumulative ratio at or above the deck's limit
-of 200. On the merged top GDS of the make signoff run at 3140e1a it found no
-marker in its 31 rules, in 41 minutes on one core, as on that of b854a54; an
+of 200. On the merged top GDS of the make signoff run at 19b7036 it found no
+marker in its 31 rules, in 45 minutes on one core, as on those of 3140e1a and b854a54; an
 earlier routed partition alone took 13 minutes and found none.
 
 
@@ -602,8 +612,8 @@ Data latency
 ------------
 
 The fixed-latency test ran on the final netlists of ``make signoff`` at commit
-3140e1a (``make latency-final``, runs/signoff_make_2.rst), with the same figures
-as at b854a54.
+19b7036 (``make latency-final``, runs/signoff_make_4.rst), with the same figures
+as at 3140e1a and b854a54.
 
 .. list-table::
    :header-rows: 1
@@ -677,16 +687,18 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-``make signoff`` at commit 3140e1a rebuilt both levels from a clean checkout
-(runs/signoff_make_2.rst). It gave SIGNOFF PASS for ``fec_port``, and every own
-check of the project passed, flat timing in both modes at both corners and the
-flat clock report included. ``fec_top`` failed its sign-off on clock slew alone,
-223.7 ps against 150 ps at four register clock pins behind port buffer 2's
-write-data clock gate, where the routed balance had strengthened the leaf and
-legalization had moved it 170 um from its registers. The
-block is therefore not signed off, and the miss stands in the pending list. A
-trial at commit 63c9c9d, which strengthened fewer buffers, missed the same four
-pins and left clk_half's skew at 1.230 ns (runs/signoff_make_3.rst); commit
-d443769 takes it back, so the committed flow is the one of the run at 3140e1a.
-The hand-off views are written by ``make handoff`` from
-the routed databases; the figures above are those of the run at 3140e1a.
+``make signoff`` at commit 19b7036 rebuilt both levels from a clean checkout
+(runs/signoff_make_4.rst). It gave SIGNOFF PASS for ``fec_port`` and for
+``fec_top`` with four placed partitions, in both modes at both corners, and
+every own check of the project passed, flat timing in both modes at both corners
+and the flat clock report included. ``signoff run --release`` then passed for
+``fec_port`` in the same checkout; the top's release run was cut off by a
+shutdown of the machine before its verdict and is run again from a clean
+checkout of the release commit. The block is signed off at 19b7036; later
+commits change records and documents only. The previous run, at 3140e1a
+(runs/signoff_make_2.rst), had missed the top's clock slew at four register
+clock pins behind a buffer that the routed balance had strengthened and
+legalization had moved 170 um from its registers; the routed balance now keeps
+such a buffer at its place (runs/top_route_22.rst). The hand-off views are
+written by ``make handoff`` from the routed databases; the figures above are
+those of the run at 19b7036.

@@ -3,14 +3,17 @@ Karlskrona-FEC release 1.0
 
 Release 1.0 hands Karlskrona-FEC to chip integration as one hard block,
 ``fec_top``, with the partition ``fec_port`` placed four times inside it.
-Release 1.0 is the commit that carries this note. ``make signoff`` was run from a
-clean checkout at commit 3140e1a (runs/signoff_make_2.rst): SIGNOFF PASS for
-``fec_port``, every one of the project's own checks passing, and ``fec_top``
-failing its sign-off on clock slew at four register clock pins (223.7 ps against
-150 ps). The block is not signed off, and ``signoff run --release`` was not run.
-A trial at commit 63c9c9d missed the same pins and was taken back at d443769,
-so the release commit's flow is that of the run at 3140e1a, and the views are
-those of that run.
+Release 1.0 is the commit that carries this note. Its RTL, constraints, flow and
+sign-off configuration are those of commit 19b7036; the commits after 19b7036
+add records and documents only. ``make signoff`` ran from a clean checkout at
+19b7036 (runs/signoff_make_4.rst): SIGNOFF PASS for ``fec_port`` and for
+``fec_top``, in the functional and scan shift modes at the slow and fast
+corners, and every one of the project's own checks passing. In the same checkout
+``signoff run --release`` then gave SIGNOFF PASS for ``fec_port``. The top's
+release run was cut off by a shutdown of the machine after 17 checks had passed
+and none had failed; ``make signoff`` and both release runs are run again from a
+clean checkout of the release commit and recorded in runs/ with that commit.
+The views are those of the run at 19b7036.
 
 Views
 -----
@@ -41,12 +44,12 @@ committed.
        clock-dependent budgets resolved to numbers
 
 The stricter antenna deck for partition pins (``make antenna-strict``) found no
-marker on the merged top GDS of that run, in 41 minutes on one core.
+marker on the merged top GDS of that run, in 45 minutes on one core.
 
 Figures
 -------
 
-Sign-off figures are from runs/signoff_make_2.rst, flat figures from the
+Sign-off figures are from runs/signoff_make_4.rst, flat figures from the
 project's own checks in the same run.
 
 .. list-table::
@@ -56,15 +59,18 @@ project's own checks in the same run.
    * - figure
      - fec_port
      - fec_top
+   * - sign-off verdict, make signoff and release bars
+     - SIGNOFF PASS, SIGNOFF PASS
+     - SIGNOFF PASS, run cut off
    * - setup slack, slow corner
      - +0.491 ns
-     - +0.073 ns (flat +0.138 ns)
+     - +0.055 ns (flat +0.138 ns)
    * - hold slack, worst corner and mode
      - +0.124 ns
-     - +0.009 ns (flat +0.041 ns)
+     - +0.003 ns (flat +0.059 ns)
    * - clock slew, typical corner
      - 62.8 ps
-     - 223.7 ps at 4 pins, over 150 ps
+     - 70.5 ps
    * - static IR drop
      - 0.071% (2.0% allowed)
      - 0.317% (1.0% allowed)
@@ -76,11 +82,11 @@ project's own checks in the same run.
      - 176.2 mW, partitions included
    * - clock skew, flat, slow and fast
      -
-     - clk_sym 0.331 and 0.168 ns, clk_half 0.537 and 0.347 ns, clk_qtr 0.159
-       and 0.095 ns
+     - clk_sym 0.323 and 0.162 ns, clk_half 0.473 and 0.263 ns, clk_qtr 0.156
+       and 0.094 ns
    * - clk_sym against divided clocks at crossings
      -
-     - 0.283 ns slow, 0.139 ns fast
+     - 0.285 ns slow, 0.139 ns fast
    * - host_clk pin latency
      -
      - 2.122 ns slow, 0.873 ns fast
@@ -95,16 +101,28 @@ arrival, Data latency and Requirements on the chip.
 Open items
 ----------
 
+The sign-off pending list is empty: no sign-off item is open. The top's release
+bars stay open until their run from a clean checkout of the release commit
+passes.
+
+Weaknesses that chip integration should know, none of them a sign-off miss:
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
      - figure and cause
-   * - clock slew at the typical corner, fec_top
-     - 223.7 ps against 150 ps at four register clock pins behind port buffer 2's
-       write-data clock gate. The routed balance strengthens a late leaf to
-       sg13g2_buf_16 and lets legalization move it, and this one landed 170 um
-       from its registers. Attempts: the leaf trim (af50b94, not put through the
-       clocks check), the walk past shared nets (3140e1a, 223.7 ps), the walk
-       stopped at shared nets (63c9c9d, 205.8 ps, taken back).
+   * - hold at the PHY receive inputs of partition 2, fast corner
+     - +0.003 ns at sign-off from ``phy2_rx_symbol[2]``; the hand-off views
+       timed alone read three such inputs 4, 3 and 1 ps short. The routed repair
+       adds no delay there that would cost setup below its 0.7 ns margin, and
+       the hand-off extraction carries about 3% more capacitance than the
+       sign-off's (Karlskrona-FEC integration notes, section Hand-off views).
+   * - clk_half skew against the route of one gated tree
+     - 0.473 ns (slow) in the released layout against 0.6 ns. A rerun of the
+       same clock steps routed one net of port buffer 2's write-data tree
+       through a 1.6 kohm detour and read 0.651 ns; the flow's extraction does
+       not price that detour as the sign-off's does (runs/top_route_22.rst). A
+       change to the top's layout must be put through the flat clock report
+       again.

@@ -16,16 +16,16 @@ fec_port,timed_endpoints,21407
 fec_port,wire_length_um,1.44937e+06
 fec_top,bench_decoded_symbols_per_cycle,1
 fec_top,bench_top_latency_clk_half,9.5
-fec_top,cell_area_um2,878467
+fec_top,cell_area_um2,878817
 fec_top,core_area_um2,1.05226e+07
 fec_top,die_area_um2,1.0681e+07
 fec_top,excepted_endpoints,3828
 fec_top,exceptions,8
-fec_top,hold_slack_ns,0.00913
+fec_top,hold_slack_ns,0.002619
 fec_top,max_delays_ns,25.714
 fec_top,period_ns,5.714
-fec_top,power_mw,176.202
-fec_top,setup_slack_ns,0.072639
+fec_top,power_mw,176.205
+fec_top,setup_slack_ns,0.055486
 fec_top,synth_cells,30793
 fec_top,timed_endpoints,38008
-fec_top,wire_length_um,5.18171e+06
+fec_top,wire_length_um,5.1815e+06

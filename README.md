@@ -12,20 +12,31 @@ level `fec_top`, which divides the clock, buffers each port's packets, arbitrate
 
 ## Status
 
-`make signoff` at commit `3140e1a` rebuilt both levels from a clean checkout
-([runs/signoff_make_2.rst](runs/signoff_make_2.rst)). It gave **SIGNOFF PASS** for the partition
-`fec_port`, and every one of the project's own checks passed, flat timing in both modes at both
-corners and the flat clock report (clk_half skew 0.537 ns) included. The top `fec_top` with four
-placed partitions failed its sign-off on one item: clock slew of 223.7 ps against 150 ps at four
-register clock pins, behind a leaf that the routed balance had strengthened and legalization had
-then moved 170 um from its registers. So the block is **not signed off**; the item stands in
-[signoff/pending](signoff/pending).
+`make signoff` at commit `19b7036` rebuilt both levels from a clean checkout and gave
+**SIGNOFF PASS** for the partition `fec_port` and for the top `fec_top` with four placed
+partitions, in both modes at both corners, and every one of the project's own checks passed:
+scan shift through all 20 chains, the four-state reset check, flat timing in both modes at both
+corners, the flat clock report, the crossing report, the floorplan measure and the fixed-latency
+test on the final netlists ([runs/signoff_make_4.rst](runs/signoff_make_4.rst)). In the same
+clone, `signoff run --release` gave SIGNOFF PASS for `fec_port`; the top's release run was cut off
+by a shutdown of the machine after 17 checks had passed and none had failed, so the top's release
+bars are **not yet passed** and are run again from a clean checkout of the release commit. The block
+is **signed off** by `make signoff` at `19b7036`; later commits change records and documents only. [signoff/pending](signoff/pending) is
+empty.
 
-A trial at `63c9c9d`, which strengthened fewer buffers, missed the same four pins (205.8 ps) and
-left clk_half's skew at 1.230 ns ([runs/signoff_make_3.rst](runs/signoff_make_3.rst)); `d443769`
-takes it back, so the committed flow is again the one that `make signoff` ran at `3140e1a`.
+The fix since the previous run (`3140e1a`, which missed the top's clock slew at four pins) keeps a
+clock buffer that the routed balance strengthens within reach of its registers
+([runs/top_route_22.rst](runs/top_route_22.rst)).
 
-Figures below come from the run at `3140e1a` unless a row names another.
+Weaknesses, none of them a sign-off miss:
+- hold at the fast corner from `phy2_rx_symbol[2]` into partition 2 is +0.003 ns at sign-off, and
+  the hand-off views alone read three such inputs 1 to 4 ps short (`make handoff-timing`); the
+  routed repair does not add delay there because it would cost setup below its 0.7 ns margin
+- clk_half's skew depends on how one gated tree's net is routed: a rerun of the same clock steps
+  routed it through a 1.6 kohm detour and read 0.651 ns, over the 0.6 ns allowed, where the signed
+  off layout reads 0.473 ns; the flow's extraction does not price that detour as the sign-off's does
+
+Figures below come from the run at `19b7036`.
 
 ## Targets and results
 
@@ -35,26 +46,26 @@ Figures below come from the run at `3140e1a` unless a row names another.
 | partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | `fec_port_tb +test=latency`, `make latency-final` |
 | top latency per byte without contention | at most 10 clk_half | 9.5 | `fec_top_tb +test=workload`, `make latency-final` |
 | key-equation iteration; Chien search | at most 4 clk_sym; one root a cycle | 4 (PE_COUNT 9); one a cycle over 256 positions | `rs_key_equation`, `rs_chien_search` |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.491 ns; fec_top +0.073 ns; flat +0.138 ns | sign-off of each level; `make flat-timing` |
-| hold, slow and fast corners, both modes | not negative | fec_port +0.124 ns; fec_top +0.009 ns; flat func +0.041 ns, flat shift +0.041 ns (fast) | as above |
-| insertion delay from the clk_sym pin | at most 5.1 ns | 3.994 ns latest, slow corner | `make clock-report` (flat) |
-| skew within each clock | 0.6 ns | clk_sym 0.331, clk_half 0.537, clk_qtr 0.159 ns slow; 0.347 ns or less fast | `make clock-report` (flat) |
-| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.283 ns (clk_half) and 0.258 ns (clk_qtr) slow; 0.111 and 0.139 ns fast | `make clock-report` (flat) |
-| clock slew, typical corner | at most 150 ps | **223.7 ps at 4 pins** (fec_top); 62.8 ps fec_port | sign-off clocks |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.491 ns; fec_top +0.055 ns; flat +0.138 ns | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.124 ns; fec_top +0.003 ns; flat func +0.059 ns, flat shift +0.059 ns (fast) | as above |
+| insertion delay from the clk_sym pin | at most 5.1 ns | 3.936 ns latest, slow corner | `make clock-report` (flat) |
+| skew within each clock | 0.6 ns | clk_sym 0.323, clk_half 0.473, clk_qtr 0.156 ns slow; 0.263 ns or less fast | `make clock-report` (flat) |
+| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.285 ns (clk_half) and 0.258 ns (clk_qtr) slow; 0.116 and 0.139 ns fast | `make clock-report` (flat) |
+| clock slew, typical corner | at most 150 ps | fec_top 70.5 ps; fec_port 62.8 ps | sign-off clocks |
 | host_clk pin latency | 2.2 ns slow, 0.95 ns fast, within 0.3 ns | 2.122 and 0.873 ns | `make clock-report` (flat) |
 | partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | 53.2%, die 1.940 mm2 | fec_port sign-off |
 | channels between partitions | at most 40 um | 29.76 to 30.24 um | `make floorplan-measure` |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.071%; fec_top 0.317% | sign-off of each level ([IR map of the top at b854a54](runs/fec_top_ir_vdd.png)) |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.071%; fec_top 0.317% | sign-off of each level ([IR map of the top](runs/fec_top_ir_vdd.png)) |
 | DRC, LVS | clean, no waiver | 0 violations, LVS matched at both levels | sign-off of each level |
 | cells | 18,000 per partition, 14,000 top own, 86,000 in all | 22,929 per partition, 29,006 top own, 120,722 in all | sign-off size |
 | coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.3% | sign-off coverage |
 | mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 97% and 85% | sign-off mutants |
 | power at the typical corner, workload | none | fec_port 39.4 mW, fec_top 176.2 mW | sign-off power |
 
-Figures in bold miss their target. The top's sign-off times each partition by its Liberty view;
-the flat figures read both levels' netlists with the parasitics that the sign-off extracted. The
-picture above is the top laid out by `make signoff` at `63c9c9d`; the IR map is of the run at
-`b854a54` and was not drawn again.
+The cell counts exceed the specification's plan; sign-off's size bar (1.5 times the planned
+cells) passes at both levels. The top's sign-off times each partition by its Liberty view; the flat
+figures read both levels' netlists with the parasitics that the sign-off extracted. The picture
+above and the IR map are of the run at `19b7036`.
 
 ## Closed and open
 
@@ -65,21 +76,17 @@ Closed:
 - the partition outline at the specification's 53%, the top grid over every row with declared feed
   points, the trees balanced at the clock muxes and on the routed wires to the partition's mean
   register arrival
-- SIGNOFF PASS of the partition in `make signoff` at `3140e1a`; of both levels at `b854a54`
-- the project's own checks, every one passing at `3140e1a`: four-state reset check, scan shift
+- SIGNOFF PASS of both levels in `make signoff` at `19b7036`, and of the partition's release bars
+- the project's own checks, every one passing at `19b7036`: four-state reset check, scan shift
   through all 20 chains, fixed latency on the final netlists, crossing report, floorplan measure,
   flat timing in both modes at both corners, clock insertion, skew, crossings and host_clk at both
   corners
-- hold at the partition's clock crossings read flat, the miss of `b854a54`
-  ([runs/top_route_21.rst](runs/top_route_21.rst))
 - hand-off views of both levels by `make handoff`, with LEF and Liberty of the top, from the run at
-  `3140e1a`; the stricter antenna deck found no marker on its merged top GDS
+  `19b7036`; the stricter antenna deck found no marker on its merged top GDS
 
-Open, in [signoff/pending](signoff/pending):
-- the top's clock slew at four register clock pins, 223.7 ps against 150 ps, from a strengthened
-  leaf that legalization moved away from its registers; its fix must keep clk_half's skew, which
-  the strengthening brought to 0.537 ns
-- the release bars (`signoff run --release`) were not run, since the block is not signed off
+Open: nothing in [signoff/pending](signoff/pending). The top's release bars are open until their
+run from a clean checkout of the release commit passes (its first run was cut off). The weaknesses
+above are listed in the release note.
 
 ## Building
 
