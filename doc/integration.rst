@@ -562,9 +562,12 @@ which the partition alone times with its three clocks at one pin arrival; the
 partition now keeps a hold uncertainty at those crossings (runs/top_route_21.rst).
 
 ``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run at 19b7036 and wrote 32 views, in 12 and 5 minutes. The hand-off files alone give
+make signoff run at 19b7036 and wrote 32 views, in 12 and 5 minutes, and again
+on that of the release run at 1abf934 (runs/signoff_make_5.rst), with the same
+slacks. The hand-off files alone give
 these worst slacks, beside the sign-off's (the hand-off extraction carries about
-3% more capacitance than the sign-off's):
+2% more capacitance in all than the sign-off's of the same layout, 6% on the
+median net; runs/handoff_parasitics_trial.rst):
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +596,16 @@ Timed with the hand-off views alone, three PHY receive inputs of partition 2
 those inputs that would cost setup slack below its 0.7 ns margin. A chip
 timing run with these views will show these three endpoints; a PHY whose data
 holds at least 0.01 ns past the minimum input delay of the port budgets covers
-them.
+them. The gap to the sign-off has two parts. The own extraction reads more
+capacitance, and with the sign-off's parasitics in its place every other
+hand-off figure in the table equalled the sign-off's. The resolved SDC counts
+the PHY budgets from the register nearest the mean arrival in a session of the
+hand-off files, ``u_clock_reset.g_copy[1].history[0]`` at the fast corner,
+where the sign-off's resolved constraints name
+``u_clock_reset.g_copy[1].history[3]``, 3 ps later; with the sign-off's
+parasitics the hand-off session chose ``u_clock_reset.sym_reset[2]``, 11 ps
+earlier, and read -0.008 ns (runs/handoff_parasitics_trial.rst). Why the
+choices differ was not traced.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
@@ -603,8 +615,8 @@ partition edge can pass while its lower layers are unprotected during
 manufacture. The copy is made from the kit's deck at run time outside the
 repository and counts a diode only on the layers where it is joined. The target
 fails on any marker, which is any cumulative ratio at or above the deck's limit
-of 200. On the merged top GDS of the make signoff run at 19b7036 it found no
-marker in its 31 rules, in 45 minutes on one core, as on those of 3140e1a and b854a54; an
+of 200. On the merged top GDS of the make signoff runs at 19b7036 and 1abf934 it
+found no marker in its 31 rules, in 45 and 44 minutes on one core, as on those of 3140e1a and b854a54; an
 earlier routed partition alone took 13 minutes and found none.
 
 
@@ -687,18 +699,19 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-``make signoff`` at commit 19b7036 rebuilt both levels from a clean checkout
-(runs/signoff_make_4.rst). It gave SIGNOFF PASS for ``fec_port`` and for
-``fec_top`` with four placed partitions, in both modes at both corners, and
-every own check of the project passed, flat timing in both modes at both corners
-and the flat clock report included. ``signoff run --release`` then passed for
-``fec_port`` in the same checkout; the top's release run was cut off by a
-shutdown of the machine before its verdict and is run again from a clean
-checkout of the release commit. The block is signed off at 19b7036; later
-commits change records and documents only. The previous run, at 3140e1a
+Release 1.0 is commit 1abf934. ``make signoff`` rebuilt both levels from a
+clean checkout of it (runs/signoff_make_5.rst) and gave SIGNOFF PASS for
+``fec_port`` and for ``fec_top`` with four placed partitions, in both modes at
+both corners, and every own check of the project passed, flat timing in both
+modes at both corners and the flat clock report included. ``signoff run
+--release`` then gave SIGNOFF PASS at both levels in the same checkout. The
+block is signed off at 1abf934; later commits change records and documents
+only. Commit 1abf934 differs from 19b7036, whose ``make signoff`` passed first
+(runs/signoff_make_4.rst), in documents and records only, and the two runs gave
+the same figures to the last printed digit, so the figures above that name
+19b7036 hold for 1abf934 too. The run before, at 3140e1a
 (runs/signoff_make_2.rst), had missed the top's clock slew at four register
 clock pins behind a buffer that the routed balance had strengthened and
 legalization had moved 170 um from its registers; the routed balance now keeps
 such a buffer at its place (runs/top_route_22.rst). The hand-off views are
-written by ``make handoff`` from the routed databases; the figures above are
-those of the run at 19b7036.
+written by ``make handoff`` from the routed databases.

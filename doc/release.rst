@@ -3,17 +3,17 @@ Karlskrona-FEC release 1.0
 
 Release 1.0 hands Karlskrona-FEC to chip integration as one hard block,
 ``fec_top``, with the partition ``fec_port`` placed four times inside it.
-Release 1.0 is the commit that carries this note. Its RTL, constraints, flow and
-sign-off configuration are those of commit 19b7036; the commits after 19b7036
-add records and documents only. ``make signoff`` ran from a clean checkout at
-19b7036 (runs/signoff_make_4.rst): SIGNOFF PASS for ``fec_port`` and for
-``fec_top``, in the functional and scan shift modes at the slow and fast
-corners, and every one of the project's own checks passing. In the same checkout
-``signoff run --release`` then gave SIGNOFF PASS for ``fec_port``. The top's
-release run was cut off by a shutdown of the machine after 17 checks had passed
-and none had failed; ``make signoff`` and both release runs are run again from a
-clean checkout of the release commit and recorded in runs/ with that commit.
-The views are those of the run at 19b7036.
+Release 1.0 is commit 1abf934. ``make signoff`` ran from a clean checkout of it
+(runs/signoff_make_5.rst): SIGNOFF PASS for ``fec_port`` and for ``fec_top``, in
+the functional and scan shift modes at the slow and fast corners, and every one
+of the project's own checks passing. In the same checkout ``signoff run
+--release`` then gave SIGNOFF PASS at both levels. The views are those of that
+run. Commits after 1abf934 add records and documents only.
+
+Commit 1abf934 differs from 19b7036 in documents and records only. ``make
+signoff`` at 19b7036 had passed first (runs/signoff_make_4.rst), and the run at
+1abf934 gave the same figures to the last printed digit; the top's release run
+at 19b7036 was cut off by a shutdown of the machine before its verdict.
 
 Views
 -----
@@ -49,7 +49,7 @@ marker on the merged top GDS of that run, in 45 minutes on one core.
 Figures
 -------
 
-Sign-off figures are from runs/signoff_make_4.rst, flat figures from the
+Sign-off figures are from runs/signoff_make_5.rst, flat figures from the
 project's own checks in the same run.
 
 .. list-table::
@@ -61,7 +61,7 @@ project's own checks in the same run.
      - fec_top
    * - sign-off verdict, make signoff and release bars
      - SIGNOFF PASS, SIGNOFF PASS
-     - SIGNOFF PASS, run cut off
+     - SIGNOFF PASS, SIGNOFF PASS
    * - setup slack, slow corner
      - +0.491 ns
      - +0.055 ns (flat +0.138 ns)
@@ -101,9 +101,7 @@ arrival, Data latency and Requirements on the chip.
 Open items
 ----------
 
-The sign-off pending list is empty: no sign-off item is open. The top's release
-bars stay open until their run from a clean checkout of the release commit
-passes.
+The sign-off pending list is empty: no sign-off item is open.
 
 Weaknesses that chip integration should know, none of them a sign-off miss:
 
@@ -116,9 +114,13 @@ Weaknesses that chip integration should know, none of them a sign-off miss:
    * - hold at the PHY receive inputs of partition 2, fast corner
      - +0.003 ns at sign-off from ``phy2_rx_symbol[2]``; the hand-off views
        timed alone read three such inputs 4, 3 and 1 ps short. The routed repair
-       adds no delay there that would cost setup below its 0.7 ns margin, and
-       the hand-off extraction carries about 3% more capacitance than the
-       sign-off's (Karlskrona-FEC integration notes, section Hand-off views).
+       adds no delay there that would cost setup below its 0.7 ns margin. The
+       views' gap to the sign-off comes from their own extraction, about 2%
+       more capacitance than the sign-off's, and from the register that the
+       resolved SDC counts the PHY budget from: with the sign-off's parasitics
+       in their place every hand-off figure but this one equalled the
+       sign-off's, and this one read -0.008 ns (runs/handoff_parasitics_trial.rst;
+       Karlskrona-FEC integration notes, section Hand-off views).
    * - clk_half skew against the route of one gated tree
      - 0.473 ns (slow) in the released layout against 0.6 ns. A rerun of the
        same clock steps routed one net of port buffer 2's write-data tree

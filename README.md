@@ -12,17 +12,19 @@ level `fec_top`, which divides the clock, buffers each port's packets, arbitrate
 
 ## Status
 
-`make signoff` at commit `19b7036` rebuilt both levels from a clean checkout and gave
-**SIGNOFF PASS** for the partition `fec_port` and for the top `fec_top` with four placed
+Release 1.0 is commit `1abf934`. `make signoff` rebuilt both levels from a clean checkout of it
+and gave **SIGNOFF PASS** for the partition `fec_port` and for the top `fec_top` with four placed
 partitions, in both modes at both corners, and every one of the project's own checks passed:
 scan shift through all 20 chains, the four-state reset check, flat timing in both modes at both
 corners, the flat clock report, the crossing report, the floorplan measure and the fixed-latency
-test on the final netlists ([runs/signoff_make_4.rst](runs/signoff_make_4.rst)). In the same
-clone, `signoff run --release` gave SIGNOFF PASS for `fec_port`; the top's release run was cut off
-by a shutdown of the machine after 17 checks had passed and none had failed, so the top's release
-bars are **not yet passed** and are run again from a clean checkout of the release commit. The block
-is **signed off** by `make signoff` at `19b7036`; later commits change records and documents only. [signoff/pending](signoff/pending) is
-empty.
+test on the final netlists. In the same clone, `signoff run --release` then gave **SIGNOFF PASS**
+at both levels ([runs/signoff_make_5.rst](runs/signoff_make_5.rst)). The block is **signed off**
+at `1abf934`; later commits change records and documents only. [signoff/pending](signoff/pending)
+is empty.
+
+Commit `1abf934` differs from `19b7036`, whose `make signoff` passed first
+([runs/signoff_make_4.rst](runs/signoff_make_4.rst)), in documents and records only, and the two
+runs gave the same figures to the last printed digit.
 
 The fix since the previous run (`3140e1a`, which missed the top's clock slew at four pins) keeps a
 clock buffer that the routed balance strengthens within reach of its registers
@@ -31,12 +33,16 @@ clock buffer that the routed balance strengthens within reach of its registers
 Weaknesses, none of them a sign-off miss:
 - hold at the fast corner from `phy2_rx_symbol[2]` into partition 2 is +0.003 ns at sign-off, and
   the hand-off views alone read three such inputs 1 to 4 ps short (`make handoff-timing`); the
-  routed repair does not add delay there because it would cost setup below its 0.7 ns margin
+  routed repair does not add delay there because it would cost setup below its 0.7 ns margin. The
+  views' gap to the sign-off comes from their own extraction, about 2% more capacitance than the
+  sign-off's, and from the register that their resolved SDC counts the PHY budget from; with the
+  sign-off's parasitics every hand-off figure but this one equalled the sign-off's, and this one read
+  -0.008 ns ([runs/handoff_parasitics_trial.rst](runs/handoff_parasitics_trial.rst))
 - clk_half's skew depends on how one gated tree's net is routed: a rerun of the same clock steps
   routed it through a 1.6 kohm detour and read 0.651 ns, over the 0.6 ns allowed, where the signed
   off layout reads 0.473 ns; the flow's extraction does not price that detour as the sign-off's does
 
-Figures below come from the run at `19b7036`.
+Figures below come from the run at `1abf934`.
 
 ## Targets and results
 
@@ -65,7 +71,8 @@ Figures below come from the run at `19b7036`.
 The cell counts exceed the specification's plan; sign-off's size bar (1.5 times the planned
 cells) passes at both levels. The top's sign-off times each partition by its Liberty view; the flat
 figures read both levels' netlists with the parasitics that the sign-off extracted. The picture
-above and the IR map are of the run at `19b7036`.
+above and the IR map, drawn again from the run at `1abf934`, came out byte for byte those of the run
+at `19b7036`.
 
 ## Closed and open
 
@@ -76,17 +83,16 @@ Closed:
 - the partition outline at the specification's 53%, the top grid over every row with declared feed
   points, the trees balanced at the clock muxes and on the routed wires to the partition's mean
   register arrival
-- SIGNOFF PASS of both levels in `make signoff` at `19b7036`, and of the partition's release bars
-- the project's own checks, every one passing at `19b7036`: four-state reset check, scan shift
+- SIGNOFF PASS of both levels in `make signoff` at `1abf934`, and of both levels' release bars
+- the project's own checks, every one passing at `1abf934`: four-state reset check, scan shift
   through all 20 chains, fixed latency on the final netlists, crossing report, floorplan measure,
   flat timing in both modes at both corners, clock insertion, skew, crossings and host_clk at both
   corners
 - hand-off views of both levels by `make handoff`, with LEF and Liberty of the top, from the run at
-  `19b7036`; the stricter antenna deck found no marker on its merged top GDS
+  `1abf934`; the stricter antenna deck found no marker on its merged top GDS
 
-Open: nothing in [signoff/pending](signoff/pending). The top's release bars are open until their
-run from a clean checkout of the release commit passes (its first run was cut off). The weaknesses
-above are listed in the release note.
+Open: nothing in [signoff/pending](signoff/pending); the weaknesses above are listed in the
+release note.
 
 ## Building
 
