@@ -1,15 +1,23 @@
 # Hand-off views of both levels. They are written from the routed databases as they stand and never
 # start the layout flow, so a level that has not been routed fails here. Point the work folders at an
-# earlier run to hand that one off, for example HANDOFF_TOP_WORK=build/flow/previous/fec_top_final5.
+# earlier run to hand that one off, for example HANDOFF_TOP_WORK=build/flow/previous/fec_top_final5,
+# and HANDOFF_TOP_VARIANT at a variant of the top's results.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PORT_WORK ?= build/flow/fec_port
 HANDOFF_TOP_WORK ?= build/flow/fec_top
+HANDOFF_TOP_VARIANT ?= base
 HANDOFF_PORT_RESULTS = $(HANDOFF_PORT_WORK)/results/ihp-sg13g2/fec_port/base
-HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/ihp-sg13g2/fec_top/base
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/ihp-sg13g2/fec_top/$(HANDOFF_TOP_VARIANT)
+HANDOFF_DEF_fec_port = $(HANDOFF_PORT_RESULTS)/6_final.def
+HANDOFF_DEF_fec_top = $(HANDOFF_TOP_RESULTS)/6_final.def
 HANDOFF_THREADS ?= 3
 HANDOFF_TIMER ?= sta
-HANDOFF_CONSTRAINTS ?= constraints
+
+# constraints of each level, read in this order; MODE stands for the mode's name
+HANDOFF_SDC_fec_port ?= constraints/fec_port.MODE.sdc
+HANDOFF_SDC_fec_top ?= constraints/fec_top.MODE.sdc
+handoff_sdc = $(subst MODE,$(2),$(HANDOFF_SDC_$(1)))
 
 # the partition's abstract and timing views that the top was built and timed with
 HANDOFF_PORT_VIEWS ?= $(HANDOFF_PORT_WORK)/views
@@ -33,10 +41,14 @@ handoff_liberty = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(2)).
   $(HANDOFF_SRAMS)/lib/RM_IHPSG13_$(HANDOFF_SRAM_$(1))_$(HANDOFF_SRAM_CORNER_$(2)).lib \
   $(if $(filter fec_top,$(1)),$(HANDOFF_DIR)/fec_port_$(2).lib)
 
+# abstracts that the routed DEF of each level is read with; the cut layers take their resistance
+# from the technology LEF
+handoff_lefs = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(HANDOFF_SRAMS)/lef/RM_IHPSG13_$(HANDOFF_SRAM_$(1)).lef $(if $(filter fec_top,$(1)),$(HANDOFF_DIR)/fec_port.lef)
+
 # The rules file has one model. The slow and fast extractions take the nominal one with the
 # capacitance scaled as in sign-off's extraction corners for IHP, and the resistance unchanged.
 HANDOFF_RULES = $(HANDOFF_PLATFORM)/IHP_rcx_patterns.rules
-HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CAPACITANCE_slow = 1.12
 HANDOFF_CAPACITANCE_typ = 1.0
 HANDOFF_CAPACITANCE_fast = 0.88
@@ -47,8 +59,8 @@ HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).gds $(
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc)))
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py
-	python3 flow/handoff_manifest.py --folder $(HANDOFF_DIR) --port-run $(HANDOFF_PORT_WORK) \
-	  --port-views $(HANDOFF_PORT_VIEWS) --top-run $(HANDOFF_TOP_WORK) --output $@ $(HANDOFF_VIEWS)
+	python3 flow/handoff_manifest.py --folder $(HANDOFF_DIR) --port-run $(HANDOFF_PORT_RESULTS) \
+	  --port-views $(HANDOFF_PORT_VIEWS) --top-run $(HANDOFF_TOP_RESULTS) --output $@ $(HANDOFF_VIEWS)
 
 # GDS; the top's must hold the partition's own layout in all four places
 $(HANDOFF_DIR)/fec_port.gds: $(HANDOFF_PORT_RESULTS)/6_final.gds
@@ -61,20 +73,24 @@ $(HANDOFF_DIR)/fec_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_PORT_RE
 	  --partition-gds $(HANDOFF_PORT_RESULTS)/6_final.gds --count 4
 	cp $< $@
 
-# extraction and netlists, one session a level
+# Extraction and netlists, one session a level, in openroad from the routed DEF as the sign-off
+# extracts. The router's own extraction was seen to read 1.8% more capacitance than the sign-off's
+# on the same DEF and rules, so openroad stands in for it here.
 handoff_extract = mkdir -p $(HANDOFF_WORK) && \
-  DESIGN_NAME=$(1) HANDOFF_DB=$(2) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_RULES=$(HANDOFF_RULES) \
+  HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_DEF=$(HANDOFF_DEF_$(1)) HANDOFF_RULES=$(HANDOFF_RULES) \
   HANDOFF_SPEF=$(HANDOFF_WORK)/$(1).nominal.spef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1).v \
   HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1).physical.v \
-  $(LAYOUT_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff_extract.tcl > $(HANDOFF_WORK)/$(1).extract.log 2>&1
+  openroad -no_splash -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_extract.tcl \
+  > $(HANDOFF_WORK)/$(1).extract.log 2>&1 && ! grep -q -E '^\[(ERROR|WARNING)' $(HANDOFF_WORK)/$(1).extract.log || \
+  { tail -20 $(HANDOFF_WORK)/$(1).extract.log; exit 1; }
 
 $(HANDOFF_WORK)/fec_port.nominal.spef $(HANDOFF_DIR)/fec_port.v $(HANDOFF_DIR)/fec_port.physical.v &: \
-  $(HANDOFF_PORT_RESULTS)/6_final.odb flow/handoff_extract.tcl
-	$(call handoff_extract,fec_port,$<)
+  $(HANDOFF_DEF_fec_port) $(call handoff_lefs,fec_port) flow/handoff_extract.tcl
+	$(call handoff_extract,fec_port)
 
 $(HANDOFF_WORK)/fec_top.nominal.spef $(HANDOFF_DIR)/fec_top.v $(HANDOFF_DIR)/fec_top.physical.v &: \
-  $(HANDOFF_TOP_RESULTS)/6_final.odb flow/handoff_extract.tcl
-	$(call handoff_extract,fec_top,$<)
+  $(HANDOFF_DEF_fec_top) $(call handoff_lefs,fec_top) flow/handoff_extract.tcl
+	$(call handoff_extract,fec_top)
 
 $(HANDOFF_DIR)/%.slow.spef: $(HANDOFF_WORK)/%.nominal.spef flow/handoff_scale_spef.py
 	python3 flow/handoff_scale_spef.py --factor $(HANDOFF_CAPACITANCE_slow) $< $@
@@ -97,9 +113,9 @@ $(HANDOFF_DIR)/fec_port_%.lib: $(HANDOFF_PORT_VIEWS)/fec_port_%.lib
 
 # The top's Liberty, one corner a session on that corner's extraction, from constraints without the
 # driving cell, which would otherwise enter every arc. The slow session also writes the LEF.
-$(HANDOFF_WORK)/fec_top.abstract.sdc: $(HANDOFF_CONSTRAINTS)/fec_top.func.sdc
+$(HANDOFF_WORK)/fec_top.abstract.sdc: $(call handoff_sdc,fec_top,func)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	cat $^ | grep -v '^set_driving_cell' > $@
 
 $(HANDOFF_DIR)/fec_top_%.lib: $(HANDOFF_DIR)/fec_top.%.spef $(HANDOFF_DIR)/fec_port_%.lib $(HANDOFF_WORK)/fec_top.abstract.sdc \
   $(HANDOFF_TOP_RESULTS)/6_final.odb flow/write_abstract.tcl
@@ -109,23 +125,26 @@ $(HANDOFF_DIR)/fec_top_%.lib: $(HANDOFF_DIR)/fec_top.%.spef $(HANDOFF_DIR)/fec_p
 
 $(HANDOFF_DIR)/fec_top.lef: $(HANDOFF_DIR)/fec_top_slow.lib
 
-# constraints resolved for each mode and corner, read back with the corner's views and extraction
+# Constraints resolved for each mode and corner in openroad, read back with the corner's views and
+# extraction. Resolved in sta on the netlist alone, they counted the partitions' clock pins as
+# registers, which moved the PHY budgets' reference register away from the sign-off's.
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc handoff-timing-$(level).$(mode).$(corner): \
     HANDOFF_KEY = $(level) $(mode) $(corner))\
-  $(eval $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc: $(HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc $(HANDOFF_DIR)/$(level).physical.v \
-    $(HANDOFF_DIR)/$(level).$(corner).spef $(filter $(HANDOFF_DIR)/%,$(call handoff_liberty,$(level),$(corner)))))))
+  $(eval $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc: $(call handoff_sdc,$(level),$(mode)) $(HANDOFF_DEF_$(level)) \
+    $(call handoff_lefs,$(level)) $(HANDOFF_DIR)/$(level).$(corner).spef $(filter $(HANDOFF_DIR)/%,$(call handoff_liberty,$(level),$(corner)))))))
 handoff_level = $(word 1,$(HANDOFF_KEY))
 handoff_mode = $(word 2,$(HANDOFF_KEY))
 handoff_corner = $(word 3,$(HANDOFF_KEY))
 
 $(HANDOFF_DIR)/%.sdc: flow/handoff_sdc.tcl
-	DESIGN_NAME=$(handoff_level) HANDOFF_LIBERTY="$(call handoff_liberty,$(handoff_level),$(handoff_corner))" \
-	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(handoff_level).physical.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(handoff_level).$(handoff_corner).spef \
-	HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(handoff_level).$(handoff_mode).sdc HANDOFF_CORNER_NAME=$(HANDOFF_CORNER_$(handoff_corner)) \
-	HANDOFF_OUTPUT=$@ $(HANDOFF_TIMER) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_sdc.tcl \
+	HANDOFF_LIBERTY="$(call handoff_liberty,$(handoff_level),$(handoff_corner))" \
+	HANDOFF_LEFS="$(call handoff_lefs,$(handoff_level))" HANDOFF_DEF=$(HANDOFF_DEF_$(handoff_level)) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(handoff_level).$(handoff_corner).spef \
+	HANDOFF_SDC="$(call handoff_sdc,$(handoff_level),$(handoff_mode))" HANDOFF_CORNER_NAME=$(HANDOFF_CORNER_$(handoff_corner)) \
+	HANDOFF_OUTPUT=$@ openroad -no_splash -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/$*.sdc.log 2>&1; \
-	  status=$$?; test $$status -eq 0 -a -s $@ && ! grep -q -E '^(Error|Warning)' $(HANDOFF_WORK)/$*.sdc.log || \
+	  status=$$?; test $$status -eq 0 -a -s $@ && ! grep -q -E '^(Error|Warning|\[ERROR|\[WARNING)' $(HANDOFF_WORK)/$*.sdc.log || \
 	  { tail -20 $(HANDOFF_WORK)/$*.sdc.log; rm -f $@; exit 1; }
 
 # Setup and hold of every level, mode and corner from the hand-off files alone, to set beside

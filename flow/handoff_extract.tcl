@@ -1,21 +1,14 @@
-read_db $::env(HANDOFF_DB)
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
 
-# Every cut layer takes the technology LEF's resistance, as in sign-off's extraction, whatever the
-# flow's RC settings left in the database.
-set tech [ord::get_db_tech]
-set lef [open $::env(HANDOFF_TECH_LEF)]
-set layer ""
-foreach line [split [read $lef] "\n"] {
-  regexp {^LAYER\s+(\S+)} $line -> layer
-  if { [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && [$tech findLayer $layer] != "NULL" } {
-    set cut [$tech findLayer $layer]
-    if { [$cut getType] == "CUT" } {
-      $cut setResistance $ohms
-      puts "handoff: $layer $ohms ohm a cut"
-    }
+# cut resistances as the technology LEF gives them
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] == "CUT" } {
+    puts "handoff: [$layer getName] [$layer getResistance] ohm a cut"
   }
 }
-close $lef
 
 # nominal extraction, scaled to the slow and fast corners afterwards
 define_process_corner -ext_model_index 0 nominal
