@@ -48,7 +48,7 @@ top_clock_values = CLOCK_ROOT_REGISTERS="$(ROOT_REGISTERS)" HOST_CLK_LATENCY=$(H
 CHECK_TIME_LIMIT = 1800
 
 .PHONY: checks check-cases floorplan-measure clock-report clock-report-port clock-report-top clock-report-flat \
-        flat-timing crossing-report
+        flat-timing crossing-report boundary-check
 
 checks: x-check scan-shift latency-final floorplan-measure clock-report flat-timing
 
@@ -148,6 +148,26 @@ crossing-report-top-%:
 	  LAYOUT_SPEF="$(TOP_SPEF_$*)" CROSSING_CAPTURES="$(TOP_PHASE_CAPTURES)" \
 	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$*.lib")
 
+# The partitions' data pins against the loads and edges that their constraints assume, at the slow
+# corner, and hold at their PHY receive pins at the fast corner in both modes.
+BOUNDARY_LOAD_LIMIT = 0.020
+BOUNDARY_INPUT_SLEW = 0.071
+BOUNDARY_HOLD_MARGIN = 0.030
+boundary-check: boundary-check-func-slow boundary-check-func-fast boundary-check-shift-fast
+
+boundary-check-%:
+	mkdir -p $(CHECKS)/boundary
+	rm -f $(CHECKS)/boundary/$*.txt
+	LAYOUT_TOP=fec_top LAYOUT_DEF=$(TOP_CHECK_DEF) LAYOUT_LEF="$(CHECK_LEFS) $(PORT_VIEW_LEF)" \
+	LAYOUT_SPEF="$(TOP_SPEF_$(lastword $(subst -, ,$*)))" LAYOUT_SDC=constraints/fec_top.$(firstword $(subst -, ,$*)).sdc \
+	LAYOUT_TREE=$(CLOCK_TREE) LAYOUT_LIBERTY="$(call cell_view,$(lastword $(subst -, ,$*))) \
+	  $(call sram_view,$(lastword $(subst -, ,$*)),$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$(lastword $(subst -, ,$*)).lib" \
+	BOUNDARY_MODE=$(firstword $(subst -, ,$*)) BOUNDARY_CORNER=$(lastword $(subst -, ,$*)) \
+	BOUNDARY_LOAD_LIMIT=$(BOUNDARY_LOAD_LIMIT) BOUNDARY_INPUT_SLEW=$(BOUNDARY_INPUT_SLEW) \
+	BOUNDARY_HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) BOUNDARY_REPORT=$(CHECKS)/boundary/$*.txt \
+	  timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit -threads 2 scripts/boundary_check.tcl > $(CHECKS)/boundary/$*.log 2>&1; \
+	  status=$$?; tail -n 4 $(CHECKS)/boundary/$*.txt 2>/dev/null || tail -20 $(CHECKS)/boundary/$*.log; exit $$status
+
 # Each check must fail on its bad input in tests/cases with the lines of its .expected file.
 expect_failure = if $(1) > $(strip $(2)) 2>&1; then echo "$(strip $(3)): passed a bad input"; exit 1; fi; \
   while IFS= read -r line; do \
@@ -195,20 +215,22 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LOGS = $(CHECKS)/signoff
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
+SIGNOFF_TOP ?= fec_top_eco1
 signoff_layouts = CLOCK_TREE=1 \
   PORT_CHECK_DEF=$(SIGNOFF_OUT)/fec_port/layout/final.def PORT_CHECK_NETLIST=$(SIGNOFF_OUT)/fec_port/layout/final.v \
-  TOP_CHECK_DEF=$(SIGNOFF_OUT)/fec_top/layout/final.def TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/fec_top/layout/final.v \
-  LATENCY_PORT_NETLIST=$(SIGNOFF_OUT)/fec_port/layout/final.v LATENCY_TOP_NETLIST=$(SIGNOFF_OUT)/fec_top/layout/final.v \
+  TOP_CHECK_DEF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.def TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v \
+  LATENCY_PORT_NETLIST=$(SIGNOFF_OUT)/fec_port/layout/final.v LATENCY_TOP_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v \
   $(foreach corner,slow fast,PORT_SPEF_$(corner)=$(SIGNOFF_OUT)/fec_port/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
-    TOP_SPEF_$(corner)=$(SIGNOFF_OUT)/fec_top/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+    TOP_SPEF_$(corner)=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 
 signoff_step = mkdir -p $(SIGNOFF_LOGS); \
   if $(2) > $(SIGNOFF_LOGS)/$(strip $(1)).log 2>&1; then result=pass; else result=FAIL; fi; \
   echo "$(strip $(1)) $$result" > $(SIGNOFF_LOGS)/$(strip $(1)).status; echo "$(strip $(1)): $$result"
 
-SIGNOFF_PARTS = synthesis fec_port-layout fec_top-layout power-sources signoff-fec_port signoff-fec_top
+SIGNOFF_PARTS = synthesis fec_port-layout fec_top-layout fec_top_eco1-layout power-sources signoff-fec_port \
+  signoff-fec_top_eco1
 SIGNOFF_CHECKS = scan-shift x-check flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow \
-  flat-timing-shift-fast clock-report crossing-report floorplan-measure latency-final
+  flat-timing-shift-fast clock-report crossing-report floorplan-measure latency-final boundary-check
 
 .PHONY: signoff-checks signoff-summary
 
