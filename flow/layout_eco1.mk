@@ -4,7 +4,9 @@ ECO1_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/fec_top/eco1
 ECO1_SDC = constraints/fec_top_eco1.sdc
 ECO1_SLEW_MARGIN = 12
 ECO1_SLEW_TARGET = 0.50
-ECO1_SETUP_MARGIN = 0.1
+# The flow's extraction reads the long, weakly driven nets lighter than the sign-off's, and a path
+# that met by 0.13 ns in the ECO missed by 0.02 ns at sign-off, so the repair aims higher.
+ECO1_SETUP_MARGIN = 0.3
 ECO1_HOLD_MARGIN = 0.06
 
 eco1_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -20,13 +20,11 @@ sdc = ["constraints/fec_top.func.sdc", "constraints/fec_top_eco1.sdc"]
 name = "shift"
 sdc = ["constraints/fec_top.shift.sdc", "constraints/fec_top_eco1.sdc"]
 
-# Release 1.1 is an ECO on the routed top of release 1.0. Only buffers join it, beside the
-# partitions' pins and on the slow data nets, and some cells change size.
+# Release 1.1 is an ECO on the routed top of release 1.0. Buffers join it, beside the partitions'
+# pins and on the slow data nets, and some drivers grow in place. No released cell moves.
 [frozen]
 start = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["eco1_*"]
-reason = "eco1_* are the ECO's buffers, placed in the free sites of the released rows"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
