@@ -46,7 +46,8 @@ remove_fillers
 
 # partition pins
 # A partition was closed with 20 fF on each output and an sg13g2_buf_4 on each input, so every data
-# pin gets a buffer of its own beside it, on the top's side of the edge. The strip above the
+# pin gets a buffer of its own beside it, on the top's side of the edge. A north input's buffer
+# stands 40 to 60 um off across the wire strip, so it is an sg13g2_buf_8. The strip above the
 # partitions is kept for wires but for its first row, the trunk row, so a north pin under a buffer
 # SRAM can be reached only from that row, which is full. Such pins keep their released drivers. The
 # forwarded clocks keep theirs too, because the clocks are frozen.
@@ -60,6 +61,7 @@ foreach inst [$block getInsts] {
   }
 }
 set added {}
+set pin_nets {}
 set kept {}
 foreach partition [$block getInsts] {
   if { [[$partition getMaster] getName] ne "fec_port" } {
@@ -105,13 +107,17 @@ foreach partition [$block getInsts] {
           lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
         }
       }
-      set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      set buffer [insert_buffer -load_pins $loads -buffer_cell [expr { $north ? "sg13g2_buf_8" : "sg13g2_buf_4" }] \
         -location [list $x $y] -buffer_name eco1_in_$label -net_name eco1_in_$label]
     }
     lappend added [get_full_name $buffer]
+    lappend pin_nets [get_full_name [get_nets -of_objects $sta_pin]]
   }
 }
+
+# The repairs leave the buffers and their wires to the pins as they are.
 set_dont_touch $added
+set_dont_touch [get_nets $pin_nets]
 puts "eco1: [llength $added] partition pin buffers, released drivers kept at [join $kept {, }]"
 
 # Every cell of the release keeps its place. The new ones are legalized into the free sites.
