@@ -44,5 +44,5 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 fec_top_eco1-final: $(ECO1_RESULTS)/6_final.gds
 
 fec_top_eco1-picture:
-	$(call layout_image,fec_top,$(TOP_LEFS),$(ECO1_RESULTS)/6_final.def,$(TOP_WORK)/eco1_final.png,6)
-	cp $(TOP_WORK)/eco1_final.png runs/fec_top_eco1.png
+	$(call layout_image,fec_top,$(TOP_LEFS),$(ECO1_RESULTS)/6_final.def,$(TOP_WORK)/eco1_final_small.png,8)
+	cp $(TOP_WORK)/eco1_final_small.png runs/fec_top_eco1_small.png
