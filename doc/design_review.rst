@@ -304,3 +304,30 @@ list, so a finding that rests on one of those items is marked open.
        (top_route_22.rst).
      - sign-off clocks of the top (slew at the typical corner), ``make
        clock-report`` at both corners for the skew that the trim keeps.
+   * - I8
+     - Read against the partition's constraints, the released top loaded 125 of
+       the partition's 168 output pins with more than the 20 fF they assume, up
+       to 501 fF, drove 251 of its 256 data inputs slower than the
+       sg13g2_buf_4 they assume, and left 2,756 nets with edges over 0.6 ns at
+       the slow corner. Hold at the PHY receive pins was +0.003 ns at the fast
+       corner.
+     - moderate
+     - Release 1.1, an ECO on the routed top: a buffer beside each partition
+       data pin, drivers of slow nets grown in place, the routed repair with
+       every placed cell locked, and a 0.6 ns edge limit in the ECO's
+       constraints (specification, section Release 1.1 ECO).
+     - ``make boundary-check`` (loads, edges and PHY receive hold of every
+       partition pin), sign-off electrical and slack of ``fec_top_eco1``,
+       ``make handoff-timing``.
+   * - I9
+     - The hand-off views timed alone read the top's fast-corner hold 7 ps
+       below the sign-off's. Their extraction came from the router, whose
+       engine reads 1.8% more capacitance than the sign-off's on the same DEF,
+       and their constraints were resolved on the netlist alone, where the
+       partitions' and SRAMs' clock pins count as registers and move the PHY
+       budgets' reference register.
+     - minor
+     - The hand-off extracts and resolves its constraints in openroad from the
+       routed DEF, as the sign-off does.
+     - ``make handoff-timing`` against the sign-off's figures of each level,
+       mode and corner.

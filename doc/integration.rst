@@ -486,7 +486,10 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration receives into
 ``build/handoff``, from the routed databases of both levels as they stand. It
-does not start the layout flow, so both levels must be routed first. The
+does not start the layout flow, so both levels must be routed first. The top
+is handed off as release 1.1, the ECO's results (``HANDOFF_TOP_VARIANT=eco1``)
+with its constraints; ``HANDOFF_TOP_VARIANT=base`` with
+``HANDOFF_SDC_fec_top=constraints/fec_top.MODE.sdc`` hands off release 1.0. The
 layout folders are ``build/flow/fec_port`` and ``build/flow/fec_top`` unless
 ``HANDOFF_PORT_WORK`` and ``HANDOFF_TOP_WORK`` name an earlier run, and
 ``HANDOFF_PORT_VIEWS`` names the partition views that the top was built with
@@ -514,11 +517,12 @@ clean, and the layout run that it came from.
        cell with its supply pins.
    * - SPEF
      - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
-     - one extraction of the routed database with the platform's
+     - one extraction of the routed DEF with the platform's
        ``IHP_rcx_patterns.rules`` and the via resistance of the kit's
-       technology LEF. The typical file is that extraction, and the slow and
-       fast files carry 1.12 and 0.88 times its capacitance with the same
-       resistance, as in the sign-off extraction.
+       technology LEF, run in OpenROAD as the sign-off extracts. The typical
+       file is that extraction, and the slow and fast files carry 1.12 and
+       0.88 times its capacitance with the same resistance, as in the sign-off
+       extraction.
    * - LEF
      - ``fec_top.lef``, ``fec_port.lef``
      - the top's abstract written from its routed database. The partition's
@@ -531,9 +535,10 @@ clean, and the layout run that it came from.
        are those that the top was built and timed with.
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``
-     - the committed constraints of the mode, read in a timing session with
-       the corner's views, SPEF and ``LEVEL.physical.v``, and written back
-       with every port budget's reference register and value resolved. The
+     - the committed constraints of the mode (for the top of release 1.1,
+       followed by ``fec_top_eco1.sdc``), read in a timing session with the
+       corner's views, SPEF and the routed DEF, and written back with every
+       port budget's reference register and value resolved. The
        files need nothing from the sign-off installation. The reason for each
        exception stands in the committed constraints, which the files name.
 
@@ -554,20 +559,18 @@ SPEF files, SDC files and Liberty models, with the kit's cell and SRAM views,
 and prints the worst setup and hold slack of each level, mode and corner, to be
 set beside the sign-off figures. The partition's Liberty, on which the top's
 timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` at commit
-19b7036, which read both levels' netlists and sign-off parasitics flat: setup
-+0.138 ns at the slow corner against the top's sign-off +0.055 ns, and hold
-+0.059 ns at the fast corner against the top's +0.003 ns (runs/signoff_make_4.rst).
+e6c9636, which read both levels' netlists and sign-off parasitics flat: setup
++0.102 ns at the slow corner against the top's sign-off +0.081 ns, and hold
++0.045 ns at the fast corner against the top's +0.043 ns (runs/signoff_make_6.rst).
 At b854a54 flat hold had missed by 0.012 ns at crossings inside a partition,
 which the partition alone times with its three clocks at one pin arrival; the
 partition now keeps a hold uncertainty at those crossings (runs/top_route_21.rst).
 
 ``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run at 19b7036 and wrote 32 views, in 12 and 5 minutes, and again
-on that of the release run at 1abf934 (runs/signoff_make_5.rst), with the same
-slacks. The hand-off files alone give
-these worst slacks, beside the sign-off's (the hand-off extraction carries about
-2% more capacitance in all than the sign-off's of the same layout, 6% on the
-median net; runs/handoff_parasitics_trial.rst):
+make signoff run of release 1.1 (runs/signoff_make_6.rst) and wrote 32 views, in
+5 minutes together. The hand-off files alone give the sign-off's worst setup
+and hold at every level, mode and corner, to the printed picosecond
+(runs/eco1_top_2.rst):
 
 .. list-table::
    :header-rows: 1
@@ -577,35 +580,30 @@ median net; runs/handoff_parasitics_trial.rst):
      - setup at slow, hand-off (sign-off)
      - hold at fast, hand-off (sign-off)
    * - fec_port, func
-     - +0.433 ns (+0.491 ns)
-     - +0.125 ns (+0.124 ns)
+     - +0.491 ns (+0.491 ns)
+     - +0.124 ns (+0.124 ns)
    * - fec_port, shift
-     - +16.228 ns (+16.265 ns)
-     - +0.134 ns (+0.131 ns)
+     - +16.265 ns (+16.265 ns)
+     - +0.131 ns (+0.131 ns)
    * - fec_top, func
-     - +0.084 ns (+0.055 ns)
-     - -0.004 ns (+0.003 ns)
+     - +0.081 ns (+0.081 ns)
+     - +0.043 ns (+0.043 ns)
    * - fec_top, shift
-     - +12.011 ns (+11.991 ns)
-     - +0.059 ns (+0.059 ns)
+     - +11.403 ns (+11.403 ns)
+     - +0.045 ns (+0.045 ns)
 
-Timed with the hand-off views alone, three PHY receive inputs of partition 2
-(``phy2_rx_symbol[2]``, ``[4]`` and ``[3]``) miss hold at the fast corner by 4,
-3 and 1 ps, where the sign-off, the block's verdict, reads the worst of them at
-+0.003 ns. The margin there is thin because the routed repair adds no delay on
-those inputs that would cost setup slack below its 0.7 ns margin. A chip
-timing run with these views will show these three endpoints; a PHY whose data
-holds at least 0.01 ns past the minimum input delay of the port budgets covers
-them. The gap to the sign-off has two parts. The own extraction reads more
-capacitance, and with the sign-off's parasitics in its place every other
-hand-off figure in the table equalled the sign-off's. The resolved SDC counts
-the PHY budgets from the register nearest the mean arrival in a session of the
-hand-off files, ``u_clock_reset.g_copy[1].history[0]`` at the fast corner,
-where the sign-off's resolved constraints name
-``u_clock_reset.g_copy[1].history[3]``, 3 ps later; with the sign-off's
-parasitics the hand-off session chose ``u_clock_reset.sym_reset[2]``, 11 ps
-earlier, and read -0.008 ns (runs/handoff_parasitics_trial.rst). Why the
-choices differ was not traced.
+Release 1.0's views did not. Their SPEF came from the router's own extraction,
+whose engine reads 1.8% more capacitance in all than the sign-off's on the same
+DEF and rules (6% on the median net), and their constraints were resolved on the
+netlist alone, where the partitions' and SRAMs' clock pins count as registers
+of the clock and move the register nearest the mean arrival, from which the
+PHY budgets count (``u_clock_reset.sym_reset[2]`` against the sign-off's
+``u_clock_reset.g_copy[1].history[3]`` at the fast corner). Both now run in
+OpenROAD from the routed DEF, as the sign-off does. With release 1.0's views
+the top's fast hold read -0.004 ns against the sign-off's +0.003 ns at three
+PHY receive inputs of partition 2 (runs/handoff_parasitics_trial.rst). In
+release 1.1 every PHY receive input has at least +0.043 ns of hold at the fast
+corner, in the sign-off and in the views alone.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
@@ -699,19 +697,24 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-Release 1.0 is commit 1abf934. ``make signoff`` rebuilt both levels from a
-clean checkout of it (runs/signoff_make_5.rst) and gave SIGNOFF PASS for
-``fec_port`` and for ``fec_top`` with four placed partitions, in both modes at
-both corners, and every own check of the project passed, flat timing in both
-modes at both corners and the flat clock report included. ``signoff run
---release`` then gave SIGNOFF PASS at both levels in the same checkout. The
-block is signed off at 1abf934; later commits change records and documents
-only. Commit 1abf934 differs from 19b7036, whose ``make signoff`` passed first
-(runs/signoff_make_4.rst), in documents and records only, and the two runs gave
-the same figures to the last printed digit, so the figures above that name
-19b7036 hold for 1abf934 too. The run before, at 3140e1a
-(runs/signoff_make_2.rst), had missed the top's clock slew at four register
-clock pins behind a buffer that the routed balance had strengthened and
-legalization had moved 170 um from its registers; the routed balance now keeps
-such a buffer at its place (runs/top_route_22.rst). The hand-off views are
-written by ``make handoff`` from the routed databases.
+Release 1.1, the current release, is commit e6c9636: an ECO on the routed top
+of release 1.0 (Karlskrona-FEC specification, section Release 1.1 ECO).
+``make signoff`` rebuilt release 1.0 from a clean checkout, applied the ECO and
+gave SIGNOFF PASS for ``fec_port`` and, for the ECO'd top ``fec_top_eco1``,
+SIGNOFF FAIL on the electrical check alone: 600 pins on 243 nets over the ECO's
+0.6 ns edge limit at the slow corner (runs/signoff_make_6.rst). Release 1.1 is
+therefore not signed off, and those nets and the partition pins that still see
+more load or slower edges than the partition assumes stand in the sign-off
+pending list. Its timing passes with more margin than release 1.0's (setup
++0.081 ns, hold +0.043 ns, PHY receive hold at least +0.043 ns), and its
+hand-off views time as the sign-off does. The clock arrivals and latencies
+given above are those of release 1.0; the ECO left the trees unchanged, and the
+flat clock report of release 1.1 reads the latest insertion at 3.941 ns and
+clk_sym's skew at 0.368 ns at the slow corner, within 2% of the period of
+release 1.0's figures.
+
+Release 1.0 is commit 1abf934, the last signed-off release. ``make signoff``
+rebuilt both levels from a clean checkout of it (runs/signoff_make_5.rst) and
+gave SIGNOFF PASS for ``fec_port`` and for ``fec_top``, and every own check of
+the project passed. ``signoff run --release`` then gave SIGNOFF PASS at both
+levels in the same checkout.

@@ -1527,6 +1527,82 @@ output register would take 12 or 13 cycles. A beat that straddles the 16 check
 symbols fills in 15.5 cycles, which the age limit cuts short.
 
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 is an ECO on the routed top of release 1.0. The RTL, the partition,
+the clock trees and every released cell's place stay as they were, so ``make``
+still builds the 1.0 databases and applies the ECO to a copy of the routed top
+(``flow/eco1_top.tcl``). The ECO answers three findings on the 1.0 hand-off,
+all at the top.
+
+The partition was closed with 20 fF on each output and an sg13g2_buf_4 driving
+each input, but at 1.0 the top loaded 125 of its 168 output pins with more than
+20 fF, up to 501 fF, and drove 251 of its 256 data input pins with edges slower
+than an sg13g2_buf_4 gives, up to 1.19 ns at the slow corner. The fix belongs at the
+top, beside the pins, because the partition's views are right for the load that
+they assume. Every partition data pin therefore gets a buffer of its own on the
+top's side of the edge, at the nearest free site, and the repairs leave the
+buffer and its wire to the pin alone. The strip above the partitions is kept for
+wires (section Floorplan), so on the north edge that site lies 40 to 60 um from
+the pin, and a north input's buffer is an sg13g2_buf_8. Outputs and the PHY
+receive inputs get an sg13g2_buf_4. The reset pins stand under
+the buffer SRAMs, where only the full trunk row is within reach, and keep their
+released drivers. The forwarded phy_tx_clk pins keep theirs too, because the
+clocks are frozen.
+
+The hold margin at the PHY receive pins was +0.003 ns at the fast corner. The
+partition's hold requirement at those pins and the clock arrivals on both sides
+are frozen, so the delay belongs on the top's wire from the PHY pin to the
+partition pin. The buffer beside each partition input already adds about
+0.05 ns there at the fast corner and 0.1 ns at the slow one, where the PHY inputs
+had 0.17 ns of setup slack. The ECO's target is at least +0.030 ns at every PHY
+receive input in both modes, in the sign-off and in the hand-off views alone,
+three times the largest gap seen between the two.
+
+At 1.0, 2,756 nets of the top (9,204 pins) had edges over 0.6 ns at the slow
+corner, up to 2.13 ns, within the cells' own 2.5 ns but with no margin left on the long wires
+between the port buffers and the north edge. The ECO's constraints
+(``constraints/fec_top_eco1.sdc``) limit every edge to 0.6 ns, the SRAM pins'
+own limit. Drivers of the slow nets first grow to a larger size where the free
+sites to their right take the new cell in place. The routed repair then buffers
+the rest, with every placed cell locked. Its slew margin of 12% covers the
+sign-off's 1.12 times the flow's capacitance at the slow corner. The drivers of
+243 nets stand in full rows among crowded wires, where neither step succeeds
+without moving released cells, so those nets stay over the limit in release 1.1
+(runs/eco1_top_2.rst).
+
+.. list-table:: Targets of release 1.1
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - target
+     - limit
+     - checked by
+   * - hold at every PHY receive pin, fast corner, both modes
+     - at least +0.030 ns
+     - ``make boundary-check``, sign-off, ``make handoff-timing``
+   * - load on every partition output pin, slow corner
+     - at most 20 fF
+     - ``make boundary-check``
+   * - edge at every partition input pin, slow corner
+     - at most 0.071 ns
+     - ``make boundary-check``
+   * - edge on every net of the top, slow corner
+     - at most 0.6 ns
+     - sign-off electrical, with the ECO's constraints
+   * - hand-off worst setup and hold against the sign-off's
+     - within 5 ps, same sign
+     - ``make handoff-timing``
+   * - every other figure against release 1.0
+     - within the record's 2%
+     - sign-off record, clock report, IR drop, ``make latency-final``
+
+The input edge limit is the slow-corner transition of an sg13g2_buf_4 into
+20 fF from a 0.33 ns input edge (0.071 ns in the kit's Liberty), the partition's
+assumed driver at the load that its outputs are allowed.
+
+
 Sizing
 ------
 
