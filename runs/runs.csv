@@ -53,3 +53,5 @@ top_route_20,fec_top,sign-off,0.144,0.000,0.003,,0,,"buffer beside each mux ahea
 top_route_21,fec_top,sign-off,0.095,0.000,0.003,,0,,"late leaves strengthened up to their clock gate; flat func hold +0.075 fast, +0.247 slow; flat clk_half skew 0.752 ns slow; commit 3140e1a"
 top_route_22,fec_top,sign-off,0.079,0.000,0.006,,,,"ECO rerun of the 3140e1a layout; strengthened buffers that legalization moved over 10 um taken back a drive step; sign-off clocks pass, slew 70.5 ps; flat clk_half skew 0.651 ns slow from a 1.6 kohm route of one gated tree's net"
 top_route_23,fec_top,sign-off,0.055,0.000,0.003,,,,"as top_route_22 with the row drivers left strong and a second pass over early leaves (none found); sign-off clocks pass, slew 70.5 ps; flat clk_half skew 0.473 ns slow, 0.263 ns fast; the committed flow"
+eco1_top_1,fec_top,sign-off,-0.019,-0.019,0.043,,,,"release 1.1 ECO at f88e768 on the 1.0 routed top, sign-off of frozen, slack, electrical and clocks only; 1140 pins over 0.6 ns at slow; 98 partition outputs over 20 fF; frozen exception matched nothing"
+eco1_top_2,fec_top,sign-off,0.081,0.000,0.043,,0,912571,"release 1.1 ECO at e6c9636 in make signoff; electrical fails on 600 pins (243 nets) over 0.6 ns at slow, every other check passes; PHY receive hold +0.043 ns; hand-off equals sign-off"

@@ -29,3 +29,18 @@ fec_top,setup_slack_ns,0.055486
 fec_top,synth_cells,30793
 fec_top,timed_endpoints,38008
 fec_top,wire_length_um,5.1815e+06
+fec_top_eco1,bench_decoded_symbols_per_cycle,1
+fec_top_eco1,bench_top_latency_clk_half,9.5
+fec_top_eco1,cell_area_um2,912571
+fec_top_eco1,core_area_um2,1.05226e+07
+fec_top_eco1,die_area_um2,1.0681e+07
+fec_top_eco1,excepted_endpoints,3828
+fec_top_eco1,exceptions,8
+fec_top_eco1,hold_slack_ns,0.043402
+fec_top_eco1,max_delays_ns,25.714
+fec_top_eco1,period_ns,5.714
+fec_top_eco1,power_mw,176.54
+fec_top_eco1,setup_slack_ns,0.080657
+fec_top_eco1,synth_cells,30793
+fec_top_eco1,timed_endpoints,38008
+fec_top_eco1,wire_length_um,5.28173e+06
