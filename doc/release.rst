@@ -1,5 +1,112 @@
-Karlskrona-FEC release 1.0
-==========================
+Karlskrona-FEC release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed top of release 1.0, and the current
+release. It gives each partition data pin a buffer of its own, raises the hold
+margin at the PHY receive inputs, repairs most of the top's slow data nets under
+a 0.6 ns edge limit in its own constraints (``constraints/fec_top_eco1.sdc``),
+and hands off views that time as the sign-off does. The RTL, the partition, the
+clock trees and every released cell's place are those of release 1.0, which
+``make`` still builds on the way (Karlskrona-FEC specification, section Release
+1.1 ECO).
+
+Release 1.1 is commit e6c9636, whose ``make signoff`` ran from a clean checkout
+(runs/signoff_make_6.rst, runs/eco1_top_2.rst). SIGNOFF PASS for ``fec_port``,
+and its release bars passed. The ECO'd top, ``fec_top_eco1``, passed every
+check but electrical, which failed on the 0.6 ns edge limit alone, so release
+1.1 is **not signed off**; its release bars were not run, since they admit
+nothing open. Release 1.0 (commit 1abf934) stays the last signed-off release.
+The commits after e6c9636 add records, documents, the hand-off default for the
+top and a picture rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - top sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, electrical only
+   * - PHY receive hold, fast corner, func and shift
+     - +0.003 and +0.117 ns
+     - +0.043 and +0.160 ns
+   * - worst setup of the top, slow corner
+     - +0.055 ns
+     - +0.081 ns (flat +0.102 ns)
+   * - worst hold of the top
+     - +0.003 ns
+     - +0.043 ns
+   * - top nets over 0.6 ns, slow corner
+     - 2,756 nets, 9,204 pins
+     - 243 nets, 600 pins
+   * - partition outputs over 20 fF
+     - 125 of 168
+     - 98 of 168
+   * - partition inputs slower than 0.071 ns
+     - 251 of 256
+     - 46 of 256
+   * - hand-off timing against sign-off
+     - top fast hold -0.004 against +0.003 ns
+     - equal at every level, mode and corner
+   * - frozen check
+     -
+     - 2,632 cells added, 845 resized in place, none moved, 8,783 nets
+       rerouted; ports, pins, outline, clock trees and logic unchanged
+
+``make handoff`` writes release 1.1's views (the top from the ECO's results,
+with the ECO's constraints); ``HANDOFF_TOP_VARIANT=base`` with
+``HANDOFF_SDC_fec_top=constraints/fec_top.MODE.sdc`` writes release 1.0's. The
+views hold the same 32 files as in release 1.0. Their SPEF files are now
+extracted in OpenROAD from the routed DEF, and their SDC files resolved there,
+as the sign-off does both. The stricter antenna deck was not run on release
+1.1's GDS.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure and cause
+   * - edges over 0.6 ns
+     - 600 pins on 243 nets at the slow corner, worst 1.73 ns, 67 pins at the
+       typical corner and 18 at the fast one. Their drivers stand in full rows
+       and crowded wires, where the ECO can neither grow them in place nor add
+       a buffer without moving released cells. The next rebuild of the top
+       should carry the limit from placement on.
+   * - partition pin loads and edges
+     - 98 outputs over 20 fF, up to 204 fF, where the wire from the pin to its
+       buffer detours through the strip kept for wires above the partitions;
+       46 inputs slower than 0.071 ns, among them the 12 reset pins under the
+       buffer SRAMs, which keep their released drivers because only the full
+       trunk row is within reach. Routing the pin nets first with a length
+       bound, and room in the trunk row beside the reset pins, are the next
+       steps.
+   * - clk_half skew against the route of one gated tree
+     - 0.471 ns (slow) against 0.6 ns. A rerun of release 1.0's clock steps
+       routed one net of port buffer 2's write-data tree through a 1.6 kohm
+       detour and read 0.651 ns (runs/top_route_22.rst). The top's clock nets
+       have no non-default rule, and the routed balance had to move
+       strengthened buffers back because the rows around the port buffers are
+       full. The clocks were frozen in this ECO, so this is the first item of
+       the next rebuild.
+   * - clock skew moved by the ECO
+     - the trees are unchanged, but 215 registers grew to sg13g2_sdfrbpq_2,
+       whose clock pin loads the leaves more: clk_sym's skew is 0.368 ns at
+       the slow corner against 0.323 ns at release 1.0, within the record's 2%.
+   * - no spare cells
+     - the layout has no spare cells, so no metal-only ECO is possible on it.
+
+
+Release 1.0
+-----------
 
 Release 1.0 hands Karlskrona-FEC to chip integration as one hard block,
 ``fec_top``, with the partition ``fec_port`` placed four times inside it.
@@ -16,7 +123,7 @@ signoff`` at 19b7036 had passed first (runs/signoff_make_4.rst), and the run at
 at 19b7036 was cut off by a shutdown of the machine before its verdict.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 databases of both levels, with ``MANIFEST.txt`` naming each file's size,
@@ -47,7 +154,7 @@ The stricter antenna deck for partition pins (``make antenna-strict``) found no
 marker on the merged top GDS of that run, in 45 minutes on one core.
 
 Figures
--------
+~~~~~~~
 
 Sign-off figures are from runs/signoff_make_5.rst, flat figures from the
 project's own checks in the same run.
@@ -99,7 +206,7 @@ chip are in the Karlskrona-FEC integration notes, sections Measured clock
 arrival, Data latency and Requirements on the chip.
 
 Open items
-----------
+~~~~~~~~~~
 
 The sign-off pending list is empty: no sign-off item is open.
 
