@@ -4,6 +4,7 @@ load_design 6_0_start.odb 6_0_start.sdc
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set extraction [list -ext_model_file $::env(RCX_RULES)]
+source $::env(ECO1_ROUTE_TCL)
 
 proc eco_summary { label } {
   foreach scene [sta::scenes] {
@@ -41,7 +42,7 @@ set released {}
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [[$inst getMaster] getName]
 }
-follow_edits
+open_edits
 remove_fillers
 
 # partition pins
@@ -250,7 +251,7 @@ legalize
 # data edges
 grow_in_place $::env(ECO1_SLEW_TARGET)
 legalize
-puts "eco1: [follow_edits -detailed -extract_args $extraction]"
+route_edits
 routed_parasitics
 eco_summary grown
 orfs_write_db $::env(RESULTS_DIR)/6_0_grown.odb
@@ -278,7 +279,7 @@ while { [check_antennas] > 0 && $rounds < 3 } {
   repair_antennas $::env(ANTENNA_CELL)
   global_connect
   legalize
-  puts "eco1: [follow_edits -detailed -extract_args $extraction]"
+  route_edits
   incr rounds
 }
 routed_parasitics

@@ -1,7 +1,8 @@
 foreach library $::env(HANDOFF_LIBERTY) {
   read_liberty $library
 }
-# The helper leaves the SRAMs and partitions out of the mean clock arrival by their LEF masters, so the
+# The budget procedures that the constraints source leave the SRAMs and partitions out of the mean clock
+# arrival by their LEF masters, so the
 # design is read from LEF and DEF, as the sign-off reads it.
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
