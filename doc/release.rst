@@ -20,7 +20,10 @@ check but electrical, which failed on the 0.6 ns edge limit alone, so release
 1.1 is **not signed off**; its release bars were not run, since they admit
 nothing open. Release 1.0 (commit 1abf934) stays the last signed-off release.
 The commits after e6c9636 add records, documents, the hand-off default for the
-top and a picture rule.
+top and a picture rule, and move the ECO's two calls that place and route its
+edits into a hook in ``tools/``. A rerun of the ECO up to its routed repair gave
+the same figures to the last digit after the move; ``make signoff`` was not run
+again after it.
 
 .. list-table::
    :header-rows: 1

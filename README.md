@@ -26,7 +26,9 @@ The partition's release bars gave SIGNOFF PASS; the top's were not run, since th
 open. Those edges, and the partition pins that still see more load or slower edges than the
 partition assumes, stand in [signoff/pending](signoff/pending) with their figures, so **release
 1.1 is not signed off**. The commits after `e6c9636` add records, documents, the hand-off default
-and a picture rule.
+and a picture rule, and move the ECO's two calls that place and route its edits into a hook in
+`tools/`. That move was checked by a rerun of the ECO up to its routed repair, which gave the same
+figures to the last digit; `make signoff` was not run again after it.
 
 Release 1.0, commit `1abf934`, is the last signed-off release: `make signoff` gave SIGNOFF PASS for
 `fec_port` and `fec_top` and every own check passed, and `signoff run --release` passed at both
