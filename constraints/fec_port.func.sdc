@@ -21,7 +21,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top drives every data pin from a buffer of its own beside the pin and loads every output with
+# one such buffer, so these are the budgets that the top keeps at each pin.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_sym clk_half clk_qtr}]
+set_input_transition 0.100 [get_ports {phy_rx_* div_phase[*] rst_* up_data[*] up_keep[*] up_last up_valid cfg_* scan_mode scan_en scan_in[*]}]
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers. The top builds its own trees and the
@@ -123,6 +126,9 @@ set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_co
 # begins phase 0, two clk_half cycles after launch. The assertion on first_half at its load guards it.
 set_multicycle_path -setup 2 -end -from [get_clocks clk_qtr] -to [get_pins {u_uplink_encoder.u_fifo.read_pointer_half_q*/D}]
 set_multicycle_path -hold 1 -end -from [get_clocks clk_qtr] -to [get_pins {u_uplink_encoder.u_fifo.read_pointer_half_q*/D}]
+
+# data edges
+set_max_transition 0.6 [current_design]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -12,7 +12,10 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top drives every data pin from a buffer of its own beside the pin and loads every output with
+# one such buffer, so these are the budgets that the top keeps at each pin.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_sym clk_half clk_qtr}]
+set_input_transition 0.100 [get_ports {phy_rx_* div_phase[*] rst_* up_data[*] up_keep[*] up_last up_valid cfg_* scan_mode scan_en scan_in[*]}]
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -37,6 +40,9 @@ set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 $functional_outputs
 set reset_inputs [get_ports {rst_sym_n rst_half_n rst_qtr_n}]
 set_max_delay 20.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# data edges
+set_max_transition 0.6 [current_design]
 
 # on-chip variation
 set_timing_derate -early 0.95
