@@ -16,7 +16,3 @@ LAYOUT_TOOL_HOOKS_fec_port = tools/layout_eco.tcl:5_3_fillcell
 LAYOUT_TOOL_VARIABLES_fec_top = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.2 -no_tree_balance $(CLOCK_BUFFERS)"
 LAYOUT_TOOL_VARIABLES_fec_top += PRE_FILLCELL_TCL=$(CURDIR)/tools/layout_eco.tcl
 LAYOUT_TOOL_HOOKS_fec_top = tools/layout_eco.tcl:5_3_fillcell
-
-# release 1.1: the ECO's last repair on the routed top
-LAYOUT_TOOL_VARIABLES_eco1 = ECO1_REPAIR_TCL=$(CURDIR)/tools/eco1_repair.tcl ECO1_ROUTE_TCL=$(CURDIR)/tools/eco1_route.tcl
-LAYOUT_TOOL_HOOKS_eco1 = tools/eco1_repair.tcl tools/eco1_route.tcl
