@@ -87,6 +87,11 @@ set reset_inputs [get_ports {rst_sym_n rst_half_n rst_qtr_n}]
 set_max_delay 5.714 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# data edges
+# The partitions are closed with a buffer's edge at their inputs, and the SRAM pins allow 0.6 ns, so
+# no net of the top is slower than that.
+set_max_transition 0.6 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

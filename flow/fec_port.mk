@@ -32,7 +32,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_scan_stitch.tcl
 
 # The placement steps size only for slew and load, so detailed placement ends with a setup repair.
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

@@ -59,8 +59,11 @@ export FLOW_SHIFT_SDC ?= $(PROJECT_DIR)/build/synth/fec_top/shift.sdc
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 # Sign-off's extraction takes 1.12 times the flow's capacitance at the slow corner, and six pins
-# ended over the slew limit and two over the capacitance limit, so the repairs keep 20% off both.
-export SLEW_MARGIN = 20
+# ended over the slew limit and two over the capacitance limit, so the repairs keep 20% off the
+# capacitance limit. Under the 0.6 ns edge limit, with 20% off it as well, the repairs put in about
+# 4,200 more buffers than at release 1.0 and the port buffer channels overflowed, so the edges keep
+# the 12% that the sign-off's extraction needs.
+export SLEW_MARGIN = 12
 export CAP_MARGIN = 20
 
 # routing

@@ -7,12 +7,10 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.53
-
-# The clock tree, repair and port buffers grew the partition's cell area from 490,333 um2 synthesized
-# (scan twins counted) to 543,805 um2 routed in port_route_5. Utilization is counted on the routed
-# partition, so the outline is sized for the grown area.
-ROUTED_CELL_GROWTH = 543805.0 / 490333.0
+# The top's outline, held by the chip floorplan since release 1.0, is four partitions wide, so the
+# partition keeps the core sized then for 53% of its routed area (port_route_5). Spare cells and the
+# repairs under the 0.6 ns edge limit count against that same core.
+PORT_CORE = (1243.68, 1512.0)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 TRACK_PITCH = {"Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48}
@@ -27,7 +25,6 @@ SCAN_TWIN = {
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
 
-PORT_ASPECT = 1150.0 / 1400.0
 TOP_ASPECT = 2.5
 TOP_CHANNEL = 30.0
 
@@ -38,8 +35,11 @@ PORT_NORTH_ZONE = 0.17
 TOP_SRAM_GAP = 40.0
 TOP_SOUTH_ROWS = 4
 ROUTE_TILE = 7.2
-TOP_SRAM_CHANNEL = 80.0
+TOP_SRAM_CHANNEL = 100.0
 TOP_NORTH_ZONE = 100.0
+PIN_BUFFER_ROWS = 3
+PIN_GROUP_GAP = 40.0
+PIN_WINDOW_MARGIN = 8.0
 
 CLOCK_CLEARANCE = 20.0
 CLOCK_GROUP = ("clk_sym", "clk_half", "clk_qtr", "clk_scan", "host_clk", "rst_sym_n", "rst_half_n", "rst_qtr_n")
@@ -126,12 +126,6 @@ def netlist_area(instances, cell_areas, macro_sizes):
     if unknown:
         sys.exit("floorplan: no area for " + ", ".join(sorted(unknown)))
     return cells, macros
-
-
-def outline(area, aspect):
-    core_width = snap(math.sqrt(area * aspect), SITE_WIDTH)
-    core_height = snap(area / core_width, ROW_HEIGHT)
-    return core_width, core_height
 
 
 def find_macro(instances, macro_sizes, pattern):
@@ -231,7 +225,7 @@ def bits_of(ports, names):
 
 
 def plan_port(ports, instances, cell_area, macro_area, macro_sizes):
-    core_width, core_height = outline((cell_area * ROUTED_CELL_GROWTH + macro_area) / UTILIZATION, PORT_ASPECT)
+    core_width, core_height = PORT_CORE
     plan = Plan(core_width + 2 * CORE_MARGIN_X, core_height + 2 * CORE_MARGIN_Y)
     left, bottom, right, top = plan.core
 
@@ -310,10 +304,29 @@ def plan_top(ports, instances, macro_sizes, partition_pins):
 
     # The strip between the partitions and the buffer SRAMs carries the wires from the partitions' north
     # pins sideways to the gaps between the SRAMs, and cells placed there took its tracks. It keeps one
-    # row for the clock trunk and is otherwise free of cells.
+    # row for the clock trunk, blocked until the trunk is built in it, and above it a window of a few
+    # rows over each group of north pins, where every data pin gets its buffer straight above it.
+    # Elsewhere it is free of cells.
     trunk_row = bottom + math.ceil((partition_y + partition_height + 2 - bottom) / ROW_HEIGHT) * ROW_HEIGHT
+    window_top = trunk_row + (1 + PIN_BUFFER_ROWS) * ROW_HEIGHT
     plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(
-        (left, trunk_row + ROW_HEIGHT, right, partition_y + partition_height + TOP_SRAM_GAP)))
+        (left, trunk_row, right, trunk_row + ROW_HEIGHT)))
+    plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(
+        (left, window_top, right, partition_y + partition_height + TOP_SRAM_GAP)))
+    north_pins = sorted(x for name, x in partition_pins.items() if not name.startswith("phy_"))
+    groups = [[north_pins[0], north_pins[0]]]
+    for x in north_pins[1:]:
+        if x - groups[-1][1] > PIN_GROUP_GAP:
+            groups.append([x, x])
+        groups[-1][1] = x
+    windows = [(left + index * (partition_width + TOP_CHANNEL) + low - PIN_WINDOW_MARGIN,
+                left + index * (partition_width + TOP_CHANNEL) + high + PIN_WINDOW_MARGIN)
+               for index in range(4) for low, high in groups]
+    edges = [left] + [edge for window in windows for edge in window] + [right]
+    for low, high in zip(edges[::2], edges[1::2]):
+        if high > low:
+            plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(
+                (low, trunk_row + ROW_HEIGHT, high, window_top)))
     edges = [left] + [edge for strip in open_strips for edge in strip] + [right]
     for low, high in zip(edges[::2], edges[1::2]):
         plan.macro_lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % plan.clip(

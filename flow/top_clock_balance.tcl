@@ -98,6 +98,7 @@ proc balance_step { name loads location measure aim } {
   }
   set buffer [insert_buffer -buffer_cell $best -load_pins $loads -location $location \
     -buffer_name $name -net_name ${name}_net]
+  place_on_free_sites [get_full_name $buffer]
   set_dont_touch $buffer
   {*}$::balance_parasitics
   return 1

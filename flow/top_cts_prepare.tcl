@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] cts_prepare.tcl]
+source [file join [file dirname [info script]] clock_room.tcl]
 
 # partition clock pins wait for the trunk
 # The tree builder would hang the partitions on the top's own tree. They are taken off here and fed

@@ -38,6 +38,7 @@ foreach side {first second} loads [list $first $second] {
   [$buffer findITerm X] connect $net
   $buffer setLocation {*}$root_location
   $buffer setPlacementStatus PLACED
+  place_on_free_sites clk_sym_root_$side
   foreach iterm $loads {
     $iterm connect $net
   }
@@ -72,6 +73,7 @@ proc leaf_arrival { net } {
 
 # SRAMs onto the branch of their input registers
 set sram_pins {}
+set sram_copies 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
   dict lappend sram_pins $inst_name $pin
@@ -128,9 +130,10 @@ dict for {inst_name pins} $sram_pins {
     if { [llength [$parent getITerms]] > $max_fanout } {
       continue
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
+    set copy_name "[$driver getName]_sram[incr sram_copies]"
+    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
     [$copy findITerm A] connect $parent
-    set net [odb::dbNet_create $block "[$driver getName]_sram_net"]
+    set net [odb::dbNet_create $block "${copy_name}_net"]
     $net setSigType CLOCK
     [$copy findITerm X] connect $net
     $copy setLocation {*}[$driver getLocation]
@@ -196,6 +199,7 @@ proc trunk_buffer { name master x y input } {
   [$inst findITerm X] connect $output
   $inst setLocation [expr { round($x * $micron) }] [expr { round($y * $micron) }]
   $inst setPlacementStatus PLACED
+  place_on_free_sites $name
   lappend ::trunk_cells $name
   return $output
 }
@@ -234,6 +238,13 @@ foreach row [$block getRows] {
   set row_y [lindex [$row getOrigin] 1]
   if { $row_y >= $partition_top && ($bar_y == "" || $row_y < $bar_y) } {
     set bar_y $row_y
+  }
+}
+# The bar's row is kept free of cells until the trunk stands in it.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box yMin] == $bar_y } {
+    odb::dbBlockage_destroy $blockage
   }
 }
 set bar_y [expr { $bar_y / double($micron) }]
@@ -323,6 +334,11 @@ set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -placement
 repair_timing_helper
+
+source [file join [file dirname [info script]] test_nets.tcl]
+without_test_case {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 
 detailed_placement
 check_placement -verbose

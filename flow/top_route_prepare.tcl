@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 set diodes 0
 proc place_diode { name net x y } {
   set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ANTENNA_CELL)] $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
@@ -67,3 +70,36 @@ foreach bterm [$block getBTerms] {
 puts "route: $buffers outputs that a partition drives get a buffer"
 
 source [file join [file dirname [info script]] route_prepare.tcl]
+
+# clock route rule
+# A rerun of the release 1.0 clock steps routed one gated clk_half net through a 1.6 kohm detour and
+# read 0.651 ns of skew, where the released layout read 0.473 ns. Every clock net above the leaves,
+# the trunks to the partitions included, is routed at twice the spacing, which keeps its neighbours'
+# coupling off the tree. Twice the width as well overflowed the port buffer channels on every net
+# above the leaves and left 3,848 faults after detailed routing, and on the trunks alone it made the
+# partitions' pins about 0.7 ns later than release 1.0's, since the trunk buffers drive the wider wire's
+# larger capacitance. The leaf nets keep the default rule, since they are short and many.
+create_ndr -name clock_spaced -spacing {Metal2:Metal5 *2}
+set spaced 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set leaf 1
+  foreach load [$net getITerms] {
+    if { [$load isOutputSignal] } {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    set sink [expr { ([$master isSequential] && ![regexp {lgcp} [$master getName]])
+                     || ([$master isBlock] && [$master getName] ne "fec_port") }]
+    if { !$sink } {
+      set leaf 0
+    }
+  }
+  if { !$leaf } {
+    assign_ndr -ndr clock_spaced -net [$net getName]
+    incr spaced
+  }
+}
+puts "route: $spaced clock nets above the leaves on the clock route rule"

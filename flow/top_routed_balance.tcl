@@ -4,12 +4,21 @@
 # at every partition input (top_route_7.rst). Each branch is measured here on the extracted wires,
 # and an early one gets a chain of delay cells at its root, which is then routed.
 source [file join [file dirname [info script]] top_clock_balance.tcl]
+source [file join [file dirname [info script]] clock_room.tcl]
 
 # the routed repair's extraction options, set in the scope that sources this file
 set ::extraction $extraction
 
+# The incremental routes of the steps below can end with a short or two in the crowded channel
+# mouths, which stops the extraction, so such a route gets another detailed routing call first.
 proc routed_parasitics { } {
-  extract_parasitics {*}$::extraction
+  for { set attempt 1 } { [catch { extract_parasitics {*}$::extraction } message] } { incr attempt } {
+    if { $attempt > 2 } {
+      error $message
+    }
+    puts "balance: extraction stopped ($message), routing again"
+    detailed_route
+  }
   write_spef $::env(RESULTS_DIR)/balance.spef
   read_spef $::env(RESULTS_DIR)/balance.spef
 }
@@ -46,6 +55,7 @@ proc delay_chain { name loads location need } {
     }
     set buffer [insert_buffer -buffer_cell [lindex $best 0] -load_pins $loads -location $location \
       -buffer_name $name -net_name ${name}_net]
+    place_on_free_sites [get_full_name $buffer]
     set_dont_touch $buffer
     if { $first == "" } {
       set first [get_pins [get_full_name $buffer]/A]
@@ -76,10 +86,10 @@ proc legalize_new_cells { {movable {}} } {
 # place, which in the top's full rows was up to 230 um off: a leaf buffer strengthened to buf_16 then
 # drove its registers over a 170 um wire, and their clock slew was 224 ps against 150 at the typical
 # corner (signoff_make_2.rst). Such a cell goes back to its place one drive step weaker, down to the
-# drive it had, and is legalized again until it stands within reach of where it was.
+# drive it had, and is legalized again until it stands within one row of where it was.
 proc settle_resized { original } {
   set block [ord::get_db_block]
-  set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
+  set reach [expr { 3.78 * [$block getDbUnitsPerMicron] }]
   for { set round 1 } { $round <= 4 } { incr round } {
     set moved {}
     dict for {name entry} $original {
@@ -464,10 +474,51 @@ if { [llength $resized] } {
 }
 puts "balance: [llength $resized] drivers of nets across the partition row made strong"
 
+# drivers of test control nets
+# On the routed wires a driver that still gives too slow an edge is made stronger where it stands.
+source [file join [file dirname [info script]] test_nets.tcl]
+set strengthened {}
+without_test_case {
+  foreach name [slow_edge_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set clocked 1
+      }
+    }
+    if { $clocked } {
+      continue
+    }
+    if { [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] && $drive < 16 } {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr { $drive < 8 ? 8 : 16 }]]
+      lappend strengthened $inst
+    }
+  }
+}
+if { [llength $strengthened] } {
+  global_connect
+  global_route -start_incremental
+  foreach inst $strengthened {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  legalize_new_cells $strengthened
+  global_route -end_incremental
+  detailed_route
+  routed_parasitics
+}
+puts "balance: [llength $strengthened] drivers of test control nets made strong"
+
 # SRAM outputs with a long net
-# The SRAM's read data pins may drive only 64 fF. A read net whose loads lie far from the pin takes a
-# buffer at the pin, because the router's extraction gave one such net 10% less than the sign-off's,
-# which left it 0.5 fF over the limit.
+# The SRAM's read data pins may drive only 64 fF. A read net whose loads lie far from the pin, or whose
+# routed load is over three quarters of that, takes a buffer at the pin, because the router's
+# extraction gave such nets about 10% less than the sign-off's, which left one 13 fF over the limit.
 set buffered 0
 global_route -start_incremental
 foreach inst [$block getInsts] {
@@ -490,7 +541,8 @@ foreach inst [$block getInsts] {
       set reach [expr { max($reach, abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter])) }]
       lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
     }
-    if { [llength $loads] == 0 || $reach < 120 * $micron } {
+    set load [expr { [sta::Net_capacitance [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] [sta::cmd_scene] max] * 1e15 }]
+    if { [llength $loads] == 0 || ($reach < 120 * $micron && $load < 48) } {
       continue
     }
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \

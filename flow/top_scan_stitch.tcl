@@ -54,3 +54,7 @@ foreach inst $root {
   incr bypassed
 }
 puts "scan: $bypassed lockup latches ahead of the root registers taken out"
+
+source [file join [file dirname [info script]] top_pin_buffers.tcl]
+
+source [file join [file dirname [info script]] spare_cells.tcl]
