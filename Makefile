@@ -77,18 +77,29 @@ ci-function-top:
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
-# Every level from a clean checkout to GDS, the partition with its ECO stage and views, the top
-# synthesized against those views and the ECO of release 1.1 on the routed top, then sign-off of the
-# partition and of the ECO'd top one after the other and the project's own checks on the layouts and
-# parasitics that sign-off read. Every part runs whatever the others give, and the summary at the end fails when one
-# part failed. The sign-off runs record their figures in runs/signoff.csv, which is then committed.
+# Every level from a clean checkout to GDS, the partition with its ECO stage and views and the top
+# synthesized against those views, then sign-off of both levels, the project's own checks on the
+# layouts and parasitics that sign-off read, and the release bars of both levels. The sign-off runs
+# of the two levels, and the checks beside the top's release run, go two at a time. Every part runs
+# whatever the others give, and the summary at the end fails when one part failed. The sign-off runs
+# record their figures in runs/signoff.csv, which is then committed.
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	$(call signoff_step,synthesis,$(MAKE) synth-port)
 	$(call signoff_step,fec_port-layout,$(MAKE) fec_port-final fec_port-abstract fec_port-views)
 	$(call signoff_step,fec_top-layout,$(MAKE) synth-top fec_top-final)
-	$(call signoff_step,fec_top_eco1-layout,$(MAKE) fec_top_eco1-final)
 	$(call signoff_step,power-sources,$(MAKE) power-sources)
+	$(MAKE) -j2 signoff-port-runs signoff-top-run
+	$(MAKE) -j2 signoff-checks signoff-top-release
+	$(MAKE) signoff-summary
+
+.PHONY: signoff-port-runs signoff-top-run signoff-top-release
+signoff-port-runs:
 	$(call signoff_step,signoff-fec_port,signoff run signoff/fec_port.toml --record --out $(SIGNOFF_OUT)/fec_port)
-	$(call signoff_step,signoff-fec_top_eco1,signoff run signoff/fec_top_eco1.toml --record --out $(SIGNOFF_OUT)/fec_top_eco1)
-	$(MAKE) signoff-checks
+	$(call signoff_step,release-fec_port,signoff run signoff/fec_port.toml --release --out $(SIGNOFF_OUT)/release-fec_port)
+
+signoff-top-run:
+	$(call signoff_step,signoff-fec_top,signoff run signoff/fec_top.toml --record --out $(SIGNOFF_OUT)/fec_top)
+
+signoff-top-release:
+	$(call signoff_step,release-fec_top,signoff run signoff/fec_top.toml --release --out $(SIGNOFF_OUT)/release-fec_top)

@@ -1,13 +1,11 @@
 # Hand-off views of both levels. They are written from the routed databases as they stand and never
 # start the layout flow, so a level that has not been routed fails here. Point the work folders at an
 # earlier run to hand that one off, for example HANDOFF_TOP_WORK=build/flow/previous/fec_top_final5.
-# The top is handed off as release 1.1, the ECO variant of its results with the ECO's constraints;
-# HANDOFF_TOP_VARIANT=base and HANDOFF_SDC_fec_top=constraints/fec_top.MODE.sdc hand off release 1.0.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PORT_WORK ?= build/flow/fec_port
 HANDOFF_TOP_WORK ?= build/flow/fec_top
-HANDOFF_TOP_VARIANT ?= eco1
+HANDOFF_TOP_VARIANT ?= base
 HANDOFF_PORT_RESULTS = $(HANDOFF_PORT_WORK)/results/ihp-sg13g2/fec_port/base
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/ihp-sg13g2/fec_top/$(HANDOFF_TOP_VARIANT)
 HANDOFF_DEF_fec_port = $(HANDOFF_PORT_RESULTS)/6_final.def
@@ -17,7 +15,7 @@ HANDOFF_TIMER ?= sta
 
 # constraints of each level, read in this order; MODE stands for the mode's name
 HANDOFF_SDC_fec_port ?= constraints/fec_port.MODE.sdc
-HANDOFF_SDC_fec_top ?= constraints/fec_top.MODE.sdc constraints/fec_top_eco1.sdc
+HANDOFF_SDC_fec_top ?= constraints/fec_top.MODE.sdc
 handoff_sdc = $(subst MODE,$(2),$(HANDOFF_SDC_$(1)))
 
 # the partition's abstract and timing views that the top was built and timed with

@@ -2,13 +2,112 @@ source [file join [file dirname [info script]] read_layout.tcl]
 
 set corner $::env(BOUNDARY_CORNER)
 set mode $::env(BOUNDARY_MODE)
-set load_limit $::env(BOUNDARY_LOAD_LIMIT)
-set slew_limit $::env(BOUNDARY_INPUT_SLEW)
+set budget_file $::env(BOUNDARY_BUDGETS)
 set hold_margin $::env(BOUNDARY_HOLD_MARGIN)
-set skipped {clk_sym clk_half clk_qtr}
+set clock_pins {clk_sym clk_half clk_qtr}
 set failures $::layout_failures
 set report [open $::env(BOUNDARY_REPORT) w]
 puts $report "boundary check, $mode mode, $corner corner, parasitics $::layout_parasitics"
+
+# partition pins by name
+set partitions [get_cells -filter "ref_name == fec_port"]
+set directions [dict create]
+foreach partition $partitions {
+  foreach pin [get_pins -of_objects $partition] {
+    regexp {[^/]+$} [get_full_name $pin] pin_name
+    if { ![string match V* $pin_name] } {
+      dict set directions $pin_name [get_property $pin direction]
+    }
+  }
+}
+if { ![dict size $directions] } {
+  lappend failures "no partition pins found"
+}
+
+# A port pattern matches a pin or, for a bus, its name without the index. Brackets are literal in
+# port names, so they are escaped ahead of the glob match.
+proc matching_pins { pattern names } {
+  set glob [string map {[ \\[ ] \\]} $pattern]
+  return [lmap name $names {
+    regexp {^([^\[]+)} $name -> base
+    expr { [string match $glob $name] || [string match $glob $base] ? $name : [continue] }
+  }]
+}
+
+# Budgets from the partition's constraints. Only the plain forms below are read, with the value in
+# the library's units, so a variable, an option or a loop around either command fails the check
+# instead of dropping a budget unseen.
+set budget_form {^(set_load|set_input_transition)\s+([0-9]*\.?[0-9]+)\s+\[(all_outputs|all_inputs|get_ports\s+\{([^{}]*)\}|get_ports\s+([^][{}$\s]+))\]$}
+set budgets {set_load {} set_input_transition {}}
+set stream [open $budget_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set number 0
+set statement ""
+foreach line $lines {
+  incr number
+  if { $statement eq "" } {
+    set first $number
+  }
+  append statement $line
+  if { [string index $statement end] eq "\\" } {
+    set statement "[string range $statement 0 end-1] "
+    continue
+  }
+  set command [string trim $statement]
+  set statement ""
+  if { [string index $command 0] eq "#" || ![regexp {\m(set_load|set_input_transition)\M} $command] } {
+    continue
+  }
+  if { ![regexp $budget_form $command -> kind value objects braced bare] } {
+    lappend failures "$budget_file line $first cannot be read: $command"
+    continue
+  }
+  if { $objects eq "all_outputs" } {
+    set pins [dict keys [dict filter $directions value output]]
+  } elseif { $objects eq "all_inputs" } {
+    set pins [dict keys [dict filter $directions value input]]
+  } else {
+    set pins {}
+    foreach pattern [expr { $braced ne "" ? $braced : $bare }] {
+      set matched [matching_pins $pattern [dict keys $directions]]
+      if { ![llength $matched] } {
+        lappend failures "$budget_file line $first: $pattern matches no partition pin"
+      }
+      lappend pins {*}$matched
+    }
+  }
+  foreach pin_name $pins {
+    dict set budgets $kind $pin_name $value
+  }
+}
+set load_budget [dict get $budgets set_load]
+set edge_budget [dict get $budgets set_input_transition]
+set summary {}
+foreach {label budget unit} [list load $load_budget pF edge $edge_budget ns] {
+  set values [join [lsort -unique -real [dict values $budget]] ", "]
+  lappend summary "$label on [dict size $budget] pins[expr { $values eq "" ? "" : " ($values $unit)" }]"
+}
+puts $report "budgets from $budget_file: [join $summary {, }]"
+
+# every data pin needs its budget, clock pins aside
+set unbudgeted {}
+dict for {pin_name direction} $directions {
+  if { $pin_name in $clock_pins } {
+    continue
+  }
+  if { $direction ne "input" && ![dict exists $load_budget $pin_name] } {
+    puts $report "budget $pin_name: $direction without a load"
+    lappend unbudgeted $pin_name
+  }
+  if { $direction ne "output" && ![dict exists $edge_budget $pin_name] } {
+    puts $report "budget $pin_name: $direction without an edge"
+    lappend unbudgeted $pin_name
+  }
+}
+if { [llength $unbudgeted] } {
+  lappend failures "[llength $unbudgeted] partition pins without a budget in $budget_file, first [lindex $unbudgeted 0]"
+}
 
 # data pins of the partitions
 set outputs 0
@@ -16,30 +115,32 @@ set inputs 0
 set receive 0
 set misses 0
 set scene [sta::cmd_scene]
-foreach partition [get_cells -filter "ref_name == fec_port"] {
+foreach partition $partitions {
   foreach pin [get_pins -of_objects $partition] {
     set name [get_full_name $pin]
     regexp {[^/]+$} $name pin_name
     set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" || $pin_name in $skipped || [string match V* $pin_name] } {
+    if { $net eq "" || $pin_name in $clock_pins || [string match V* $pin_name] } {
       continue
     }
     set direction [get_property $pin direction]
 
     # loads and edges at the slow corner
-    if { $corner eq "slow" && $direction eq "output" } {
+    if { $corner eq "slow" && $direction eq "output" && [dict exists $load_budget $pin_name] } {
       incr outputs
+      set limit [dict get $load_budget $pin_name]
       set load [expr { [sta::Net_capacitance $net $scene max] * 1e12 }]
-      set verdict [expr { $load <= $load_limit ? "ok" : "over" }]
-      puts $report [format "output %-36s load %.4f pF %s" $name $load $verdict]
+      set verdict [expr { $load <= $limit ? "ok" : "over" }]
+      puts $report [format "output %-36s load %.4f pF of %.4f %s" $name $load $limit $verdict]
       if { $verdict ne "ok" } {
         incr misses
       }
-    } elseif { $corner eq "slow" && $direction eq "input" } {
+    } elseif { $corner eq "slow" && $direction eq "input" && [dict exists $edge_budget $pin_name] } {
       incr inputs
+      set limit [dict get $edge_budget $pin_name]
       set slew [get_property $pin slew_max]
-      set verdict [expr { $slew <= $slew_limit ? "ok" : "slow" }]
-      puts $report [format "input  %-36s edge %.4f ns %s" $name $slew $verdict]
+      set verdict [expr { $slew <= $limit ? "ok" : "slow" }]
+      puts $report [format "input  %-36s edge %.4f ns of %.4f %s" $name $slew $limit $verdict]
       if { $verdict ne "ok" } {
         incr misses
       }
@@ -64,13 +165,13 @@ foreach partition [get_cells -filter "ref_name == fec_port"] {
 }
 
 if { $corner eq "slow" && ($outputs == 0 || $inputs == 0) } {
-  lappend failures "no partition data pins found"
+  lappend failures "no budgeted partition data pins found"
 }
 if { $corner eq "fast" && $receive == 0 } {
   lappend failures "no PHY receive pins found"
 }
 if { $misses } {
-  lappend failures "$misses pins outside the limits (load $load_limit pF, edge $slew_limit ns, hold $hold_margin ns)"
+  lappend failures "$misses pins outside the limits (budgets of $budget_file, hold $hold_margin ns)"
 }
 set verdict [expr { [llength $failures] ? "FAIL" : "PASS" }]
 foreach failure $failures {

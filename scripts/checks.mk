@@ -48,9 +48,9 @@ top_clock_values = CLOCK_ROOT_REGISTERS="$(ROOT_REGISTERS)" HOST_CLK_LATENCY=$(H
 CHECK_TIME_LIMIT = 1800
 
 .PHONY: checks check-cases floorplan-measure clock-report clock-report-port clock-report-top clock-report-flat \
-        flat-timing crossing-report boundary-check
+        flat-timing crossing-report boundary-check density-measure spare-check spare-check-port spare-check-top
 
-checks: x-check scan-shift latency-final floorplan-measure clock-report flat-timing
+checks: x-check scan-shift latency-final floorplan-measure clock-report flat-timing spare-check
 
 # netlist of the placed top with its chains, for the scan and flat checks
 $(CHECKS)/fec_top/placed.v: $(TOP_PLACED_DEF)
@@ -148,10 +148,9 @@ crossing-report-top-%:
 	  LAYOUT_SPEF="$(TOP_SPEF_$*)" CROSSING_CAPTURES="$(TOP_PHASE_CAPTURES)" \
 	  LAYOUT_LIBERTY="$(call cell_view,$*) $(call sram_view,$*,$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$*.lib")
 
-# The partitions' data pins against the loads and edges that their constraints assume, at the slow
-# corner, and hold at their PHY receive pins at the fast corner in both modes.
-BOUNDARY_LOAD_LIMIT = 0.020
-BOUNDARY_INPUT_SLEW = 0.071
+# The partitions' data pins against the load and edge budgets of the partition's constraints, at the
+# slow corner, and hold at their PHY receive pins at the fast corner in both modes.
+BOUNDARY_BUDGETS ?= constraints/fec_port.func.sdc
 BOUNDARY_HOLD_MARGIN = 0.030
 boundary-check: boundary-check-func-slow boundary-check-func-fast boundary-check-shift-fast
 
@@ -163,10 +162,38 @@ boundary-check-%:
 	LAYOUT_TREE=$(CLOCK_TREE) LAYOUT_LIBERTY="$(call cell_view,$(lastword $(subst -, ,$*))) \
 	  $(call sram_view,$(lastword $(subst -, ,$*)),$(SRAM_1P)) $(PORT_VIEWS)/fec_port_$(lastword $(subst -, ,$*)).lib" \
 	BOUNDARY_MODE=$(firstword $(subst -, ,$*)) BOUNDARY_CORNER=$(lastword $(subst -, ,$*)) \
-	BOUNDARY_LOAD_LIMIT=$(BOUNDARY_LOAD_LIMIT) BOUNDARY_INPUT_SLEW=$(BOUNDARY_INPUT_SLEW) \
-	BOUNDARY_HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) BOUNDARY_REPORT=$(CHECKS)/boundary/$*.txt \
+	BOUNDARY_BUDGETS=$(BOUNDARY_BUDGETS) BOUNDARY_HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
+	BOUNDARY_REPORT=$(CHECKS)/boundary/$*.txt \
 	  timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit -threads 2 scripts/boundary_check.tcl > $(CHECKS)/boundary/$*.log 2>&1; \
 	  status=$$?; tail -n 4 $(CHECKS)/boundary/$*.txt 2>/dev/null || tail -20 $(CHECKS)/boundary/$*.log; exit $$status
+
+# Standard-cell density in each port buffer's channel and box, and in a 20 um window around each cell
+# of the top's clock trees. It measures a layout with its trees and judges no figure.
+DENSITY_DEF ?= $(TOP_CHECK_DEF)
+density-measure:
+	mkdir -p $(CHECKS)/density
+	rm -f $(CHECKS)/density/fec_top.txt
+	DENSITY_DEF=$(DENSITY_DEF) DENSITY_LEF="$(CHECK_LEFS) $(PORT_VIEW_LEF)" DENSITY_REPORT=$(CHECKS)/density/fec_top.txt \
+	  timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit scripts/measure_density.tcl > $(CHECKS)/density/fec_top.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/density/fec_top.txt 2>/dev/null || tail -20 $(CHECKS)/density/fec_top.log; exit $$status
+
+# Spare cells of each level against the list of places that the spare step wrote in the same run, and
+# every point of the free rows within SPARE_DISTANCE_LIMIT um of a group.
+SPARE_DISTANCE_LIMIT = 150
+PORT_SPARE_PLACED ?= $(BUILD)/flow/fec_port/results/ihp-sg13g2/fec_port/base/spare_cells.txt
+TOP_SPARE_PLACED ?= $(BUILD)/flow/fec_top/results/ihp-sg13g2/fec_top/base/spare_cells.txt
+spare_check = SPARE_DEF=$(1) SPARE_LEF="$(2)" SPARE_PLACED=$(3) SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) \
+  timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit scripts/spare_check.tcl
+spare_run = mkdir -p $(CHECKS)/spare; \
+  $(call spare_check,$(2),$(3),$(4)) > $(CHECKS)/spare/$(1).log 2>&1; \
+  status=$$?; grep '^spare' $(CHECKS)/spare/$(1).log || tail -20 $(CHECKS)/spare/$(1).log; exit $$status
+spare-check: spare-check-port spare-check-top
+
+spare-check-port:
+	$(call spare_run,fec_port,$(PORT_CHECK_DEF),$(CHECK_LEFS),$(PORT_SPARE_PLACED))
+
+spare-check-top:
+	$(call spare_run,fec_top,$(TOP_CHECK_DEF),$(CHECK_LEFS) $(PORT_VIEW_LEF),$(TOP_SPARE_PLACED))
 
 # Each check must fail on its bad input in tests/cases with the lines of its .expected file.
 expect_failure = if $(1) > $(strip $(2)) 2>&1; then echo "$(strip $(3)): passed a bad input"; exit 1; fi; \
@@ -176,6 +203,12 @@ expect_failure = if $(1) > $(strip $(2)) 2>&1; then echo "$(strip $(3)): passed 
 
 check-cases: x-check-case scan-shift-case latency-final-case
 	mkdir -p $(CHECKS)/cases
+	for case in no_spares missing_group lone_group; do \
+	  sed -f tests/cases/spare_check/$$case.sed $(PORT_PLACED_DEF) > $(CHECKS)/cases/spare_$$case.def || exit 1; \
+	  cmp -s $(PORT_PLACED_DEF) $(CHECKS)/cases/spare_$$case.def && { echo "spare check: $$case.sed changed nothing"; exit 1; }; \
+	  $(call expect_failure,$(call spare_check,$(CHECKS)/cases/spare_$$case.def,$(CHECK_LEFS)),\
+	    $(CHECKS)/cases/spare_$$case.log,spare check $$case,tests/cases/spare_check/$$case.expected); \
+	done
 	$(call expect_failure,python3 scripts/measure_floorplan.py --def tests/cases/measure_floorplan/overlap.def \
 	  --partition-lef tests/cases/measure_floorplan/fec_port.lef,$(CHECKS)/cases/measure_floorplan.log,\
 	  floorplan measure,tests/cases/measure_floorplan/overlap.expected)
@@ -205,6 +238,13 @@ check-cases: x-check-case scan-shift-case latency-final-case
 	  CROSSING_CAPTURES="$(PORT_PHASE_CAPTURES)" TIMING_MODE=func TIMING_CORNER=slow \
 	  CROSSING_REPORT=$(CHECKS)/cases/crossing_report.txt timeout 600 $(TIMER) -exit -threads 2 scripts/crossing_report.tcl,\
 	  $(CHECKS)/cases/crossing_report.log,crossing report,tests/cases/crossing_report/widened.expected)
+	sed -f tests/cases/boundary_check/unreadable.sed $(BOUNDARY_BUDGETS) > $(CHECKS)/cases/unreadable.sdc
+	$(call expect_failure,LAYOUT_TOP=boundary_case LAYOUT_NETLIST=tests/cases/boundary_check/partition.v \
+	  LAYOUT_LIBERTY="$(call cell_view,slow) tests/cases/boundary_check/fec_port.lib" \
+	  LAYOUT_SDC=tests/cases/boundary_check/partition.sdc BOUNDARY_MODE=func BOUNDARY_CORNER=slow \
+	  BOUNDARY_BUDGETS=$(CHECKS)/cases/unreadable.sdc BOUNDARY_HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
+	  BOUNDARY_REPORT=$(CHECKS)/cases/boundary_check.txt timeout 300 $(FLAT_TIMER) -exit scripts/boundary_check.tcl,\
+	  $(CHECKS)/cases/boundary_check.log,boundary check,tests/cases/boundary_check/unreadable.expected)
 
 # the simulation checks, after the layouts they read are named above
 include tools/checks.mk
@@ -215,7 +255,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LOGS = $(CHECKS)/signoff
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
-SIGNOFF_TOP ?= fec_top_eco1
+SIGNOFF_TOP ?= fec_top
 signoff_layouts = CLOCK_TREE=1 \
   PORT_CHECK_DEF=$(SIGNOFF_OUT)/fec_port/layout/final.def PORT_CHECK_NETLIST=$(SIGNOFF_OUT)/fec_port/layout/final.v \
   TOP_CHECK_DEF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.def TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/layout/final.v \
@@ -227,21 +267,21 @@ signoff_step = mkdir -p $(SIGNOFF_LOGS); \
   if $(2) > $(SIGNOFF_LOGS)/$(strip $(1)).log 2>&1; then result=pass; else result=FAIL; fi; \
   echo "$(strip $(1)) $$result" > $(SIGNOFF_LOGS)/$(strip $(1)).status; echo "$(strip $(1)): $$result"
 
-SIGNOFF_PARTS = synthesis fec_port-layout fec_top-layout fec_top_eco1-layout power-sources signoff-fec_port \
-  signoff-fec_top_eco1
+SIGNOFF_PARTS = synthesis fec_port-layout fec_top-layout power-sources signoff-fec_port signoff-fec_top
+SIGNOFF_RELEASES = release-fec_port release-fec_top
 SIGNOFF_CHECKS = scan-shift x-check flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow \
-  flat-timing-shift-fast clock-report crossing-report floorplan-measure latency-final boundary-check
+  flat-timing-shift-fast clock-report crossing-report floorplan-measure latency-final boundary-check \
+  spare-check density-measure
 
 .PHONY: signoff-checks signoff-summary
 
 signoff-checks:
 	rm -f $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).status)
 	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) -k $(check) $(signoff_layouts));)
-	$(MAKE) signoff-summary
 
 signoff-summary:
 	@failed=0; printf '%-28s %s\n' part result; \
-	for part in $(SIGNOFF_PARTS) $(SIGNOFF_CHECKS); do \
+	for part in $(SIGNOFF_PARTS) $(SIGNOFF_CHECKS) $(SIGNOFF_RELEASES); do \
 	  result="not run"; if [ -f $(SIGNOFF_LOGS)/$$part.status ]; then read name result < $(SIGNOFF_LOGS)/$$part.status; fi; \
 	  printf '%-28s %s\n' $$part "$$result"; [ "$$result" = pass ] || failed=1; \
 	done; exit $$failed

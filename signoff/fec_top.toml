@@ -19,6 +19,12 @@ sdc = ["constraints/fec_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/fec_top.shift.sdc"]
 
+# The chip floorplan holds the top's outline, pins and their order as release 1.0 gave them. The start
+# is that layout's boundary, written from its routed DEF with the four partitions that place it.
+[frozen]
+start = "signoff/fec_top_1v0_boundary.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
