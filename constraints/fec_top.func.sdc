@@ -24,6 +24,16 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The root registers are clocked at the clk_sym pin, a whole tree before the register that the chain
+# gives them, so their scan input gets a cycle less the tree's latency, and the cells' setup check on
+# a scan input holds whatever the scan enable is. With scan_en at 0 these flops load D, so no value
+# on their scan inputs reaches them in this mode; shift mode times those paths, and their hold stays
+# timed here. The scan flops come with the layout, so the synthesized netlist has no such pins.
+set root_scan_inputs [get_pins -quiet {u_clock_reset.divider*/SCD u_clock_reset.u_sym_sync.*/SCD}]
+if { [llength $root_scan_inputs] } {
+  set_false_path -setup -to $root_scan_inputs
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -40,6 +40,7 @@ TOP_NORTH_ZONE = 100.0
 PIN_BUFFER_ROWS = 3
 PIN_GROUP_GAP = 40.0
 PIN_WINDOW_MARGIN = 8.0
+CLOCK_WINDOW_MARGIN = 50.0
 
 CLOCK_CLEARANCE = 20.0
 CLOCK_GROUP = ("clk_sym", "clk_half", "clk_qtr", "clk_scan", "host_clk", "rst_sym_n", "rst_half_n", "rst_qtr_n")
@@ -319,9 +320,13 @@ def plan_top(ports, instances, macro_sizes, partition_pins):
         if x - groups[-1][1] > PIN_GROUP_GAP:
             groups.append([x, x])
         groups[-1][1] = x
-    windows = [(left + index * (partition_width + TOP_CHANNEL) + low - PIN_WINDOW_MARGIN,
-                left + index * (partition_width + TOP_CHANNEL) + high + PIN_WINDOW_MARGIN)
-               for index in range(4) for low, high in groups]
+    # The window over the clock and reset pins also holds the top's copies of the phase and reset
+    # registers that drive those pins, so it reaches further to either side.
+    clock_x = partition_pins["clk_sym"]
+    margins = [CLOCK_WINDOW_MARGIN if low <= clock_x <= high else PIN_WINDOW_MARGIN for low, high in groups]
+    windows = [(left + index * (partition_width + TOP_CHANNEL) + low - margin,
+                left + index * (partition_width + TOP_CHANNEL) + high + margin)
+               for index in range(4) for (low, high), margin in zip(groups, margins)]
     edges = [left] + [edge for window in windows for edge in window] + [right]
     for low, high in zip(edges[::2], edges[1::2]):
         if high > low:

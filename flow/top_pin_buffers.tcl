@@ -134,14 +134,27 @@ foreach entry $receive_pins {
 }
 puts "pin buffers: [llength $delays] delay cells ahead of the PHY receive pins"
 
-# The rest of each window is closed, because registers that the placer put there were clocked over
-# long leaf nets from the band above and came about 0.25 ns after the mean of their tree.
+# The rest of each data window is closed, because registers that the placer put there were clocked
+# over long leaf nets from the band above and came about 0.25 ns after the mean of their tree. The
+# window over the clock and reset pins stays open for the top's copies of the phase and reset
+# registers, which drive those pins. With it closed, the legalizer took them to the strip under the
+# partitions, and the clk_sym tree that reached them there was 22 to 29 buffers deep.
+set centres {}
+foreach partition [$block getInsts] {
+  if { [[$partition getMaster] getName] ne "fec_port" } {
+    continue
+  }
+  foreach pin $skipped_pins {
+    lassign [[$partition findITerm $pin] getAvgXY] found pin_x pin_y
+    lappend centres [list [expr { $pin_x - 60 * $micron }] [expr { $pin_x + 60 * $micron }]]
+  }
+}
 set closed 0
 dict for {row_y row} $window_rows_found {
   set box [$row getBBox]
   set x [$box xMin]
   set used_here [expr { [dict exists $taken $row_y] ? [dict get $taken $row_y] : {} }]
-  foreach used [lsort -integer -index 0 $used_here] {
+  foreach used [lsort -integer -index 0 [concat $used_here $centres]] {
     lassign $used low high
     if { $low > $x } {
       odb::dbBlockage_create $block $x $row_y $low [$box yMax]
