@@ -21,10 +21,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-# The top drives every data pin from a buffer of its own beside the pin and loads every output with
-# one such buffer, so these are the budgets that the top keeps at each pin.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_sym clk_half clk_qtr}]
-set_input_transition 0.100 [get_ports {phy_rx_* div_phase[*] rst_* up_data[*] up_keep[*] up_last up_valid cfg_* scan_mode scan_en scan_in[*]}]
+# The top drives every data pin from an sg13g2_buf_4 of its own beside the pin and loads every output
+# with one such buffer, so these are the budgets that the top keeps at each pin.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers. The top builds its own trees and the

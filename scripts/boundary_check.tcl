@@ -37,8 +37,8 @@ proc matching_pins { pattern names } {
 # Budgets from the partition's constraints. Only the plain forms below are read, with the value in
 # the library's units, so a variable, an option or a loop around either command fails the check
 # instead of dropping a budget unseen.
-set budget_form {^(set_load|set_input_transition)\s+([0-9]*\.?[0-9]+)\s+\[(all_outputs|all_inputs|get_ports\s+\{([^{}]*)\}|get_ports\s+([^][{}$\s]+))\]$}
-set budgets {set_load {} set_input_transition {}}
+set budget_form {^(set_load|set_driving_cell -lib_cell)\s+([0-9]*\.?[0-9]+|sg13g2_\w+) *(?:-pin \w+)?\s+\[(all_outputs|all_inputs|get_ports\s+\{([^{}]*)\}|get_ports\s+([^][{}$\s]+))\]$}
+set budgets {set_load {} {set_driving_cell -lib_cell} {}}
 set stream [open $budget_file]
 set lines [split [read $stream] "\n"]
 close $stream
@@ -56,7 +56,7 @@ foreach line $lines {
   }
   set command [string trim $statement]
   set statement ""
-  if { [string index $command 0] eq "#" || ![regexp {\m(set_load|set_input_transition)\M} $command] } {
+  if { [string index $command 0] eq "#" || ![regexp {\m(set_load|set_driving_cell)\M} $command] } {
     continue
   }
   if { ![regexp $budget_form $command -> kind value objects braced bare] } {
@@ -82,9 +82,10 @@ foreach line $lines {
   }
 }
 set load_budget [dict get $budgets set_load]
-set edge_budget [dict get $budgets set_input_transition]
+set driver_budget [dict get $budgets {set_driving_cell -lib_cell}]
+set largest_load [tcl::mathfunc::max 0.0 {*}[dict values $load_budget]]
 set summary {}
-foreach {label budget unit} [list load $load_budget pF edge $edge_budget ns] {
+foreach {label budget unit} [list load $load_budget pF driver $driver_budget ""] {
   set values [join [lsort -unique -real [dict values $budget]] ", "]
   lappend summary "$label on [dict size $budget] pins[expr { $values eq "" ? "" : " ($values $unit)" }]"
 }
@@ -100,8 +101,8 @@ dict for {pin_name direction} $directions {
     puts $report "budget $pin_name: $direction without a load"
     lappend unbudgeted $pin_name
   }
-  if { $direction ne "output" && ![dict exists $edge_budget $pin_name] } {
-    puts $report "budget $pin_name: $direction without an edge"
+  if { $direction ne "output" && ![dict exists $driver_budget $pin_name] } {
+    puts $report "budget $pin_name: $direction without a driving cell"
     lappend unbudgeted $pin_name
   }
 }
@@ -135,12 +136,22 @@ foreach partition $partitions {
       if { $verdict ne "ok" } {
         incr misses
       }
-    } elseif { $corner eq "slow" && $direction eq "input" && [dict exists $edge_budget $pin_name] } {
+    } elseif { $corner eq "slow" && $direction eq "input" && [dict exists $driver_budget $pin_name] } {
+      # The partition is timed with its driving cell into its own pin, so the top must drive the pin
+      # from that cell, or a stronger one of its kind, into no more than the boundary's load budget.
       incr inputs
-      set limit [dict get $edge_budget $pin_name]
+      set budget_cell [dict get $driver_budget $pin_name]
+      regexp {^(.*)_(\d+)$} $budget_cell -> budget_kind budget_drive
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set driver_cell [expr { [llength $drivers] == 1 ? [get_property [get_cells -of_objects $drivers] ref_name] : "none" }]
+      set drive 0
+      set kind ""
+      regexp {^(.*)_(\d+)$} $driver_cell -> kind drive
+      set load [expr { [sta::Net_capacitance $net $scene max] * 1e12 }]
       set slew [get_property $pin slew_max]
-      set verdict [expr { $slew <= $limit ? "ok" : "slow" }]
-      puts $report [format "input  %-36s edge %.4f ns of %.4f %s" $name $slew $limit $verdict]
+      set verdict [expr { $kind ne $budget_kind || $drive < $budget_drive ? "weak" : ($load > $largest_load ? "over" : "ok") }]
+      puts $report [format "input  %-36s driver %s of %s, load %.4f pF of %.4f, edge %.4f ns %s" $name \
+        $driver_cell $budget_cell $load $largest_load $slew $verdict]
       if { $verdict ne "ok" } {
         incr misses
       }
