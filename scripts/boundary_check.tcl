@@ -85,9 +85,9 @@ set load_budget [dict get $budgets set_load]
 set driver_budget [dict get $budgets {set_driving_cell -lib_cell}]
 set largest_load [tcl::mathfunc::max 0.0 {*}[dict values $load_budget]]
 set summary {}
-foreach {label budget unit} [list load $load_budget pF driver $driver_budget ""] {
-  set values [join [lsort -unique -real [dict values $budget]] ", "]
-  lappend summary "$label on [dict size $budget] pins[expr { $values eq "" ? "" : " ($values $unit)" }]"
+foreach {label budget unit} [list load $load_budget " pF" driver $driver_budget ""] {
+  set values [join [lsort -unique [dict values $budget]] ", "]
+  lappend summary "$label on [dict size $budget] pins[expr { $values eq "" ? "" : " ($values$unit)" }]"
 }
 puts $report "budgets from $budget_file: [join $summary {, }]"
 
