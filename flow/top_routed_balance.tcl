@@ -559,34 +559,14 @@ puts "balance: $buffered SRAM outputs with a long net buffered at the pin"
 
 # PHY receive delay cells
 # The delay cell ahead of each PHY receive pin's port buffer gives the hold margin at the fast corner,
-# but at the slow corner it took the receive paths to -0.24 ns of setup on the routed wires. Where
-# the setup slack at the pin is under 0.1 ns, the cell becomes an sg13g2_buf_2 where it stands,
-# which keeps about a third of its delay; the partition pins then keep about 0.04 ns of hold.
+# but at the slow corner it took the receive paths to -0.24 ns of setup on the routed wires, timed
+# one corner at a time as the sign-off times them, with +0.10 ns of hold left at the fast corner.
+# This session times both corners at once, where the receive budgets count from the reference
+# register's late arrival and the setup miss does not show. Every such cell therefore becomes an
+# sg13g2_buf_2 where it stands, which keeps about a third of its delay.
 set swapped {}
 foreach inst [$block getInsts] {
-  if { ![string match receive_delay_* [$inst getName]] } {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  set worst 1.0
-  foreach iterm [$output getITerms] {
-    set buffer [$iterm getInst]
-    if { $buffer == $inst } {
-      continue
-    }
-    set pin_net [[$buffer findITerm X] getNet]
-    foreach load [$pin_net getITerms] {
-      if { [[[$load getInst] getMaster] getName] ne "fec_port" } {
-        continue
-      }
-      set paths [sta::find_timing_paths -to [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-        -path_delay max -group_path_count 1 -endpoint_path_count 1]
-      if { [llength $paths] } {
-        set worst [expr { min($worst, [sta::time_sta_ui [[lindex $paths 0] slack]]) }]
-      }
-    }
-  }
-  if { $worst < 0.1 } {
+  if { [string match receive_delay_* [$inst getName]] } {
     unset_dont_touch [get_cells [$inst getName]]
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
     set_dont_touch [get_cells [$inst getName]]
