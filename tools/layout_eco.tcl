@@ -46,9 +46,10 @@ eco_summary before
 
 # The margins cover the sign-off extraction, which scales the capacitance of these rules by 1.12 at
 # the slow corner and by 0.88 at the fast one, so the slew and capacitance repairs keep the flow's
-# margins too.
+# margins too, or a slew margin of the level's own for this repair.
 set design_args {}
-foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+set slew_variable [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? "ECO_SLEW_MARGIN" : "SLEW_MARGIN" }]
+foreach {variable option} [list $slew_variable -slew_margin CAP_MARGIN -cap_margin] {
   if { [info exists ::env($variable)] && $::env($variable) != "" } {
     lappend design_args $option $::env($variable)
   }
