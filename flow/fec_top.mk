@@ -87,6 +87,9 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 # routed repair aims at 0.7 ns of setup slack.
 export ECO_PREPARE_TCL = $(PROJECT_DIR)/flow/top_routed_balance.tcl
 export ECO_SETUP_MARGIN = 0.7
+# With the 12% of the placement repairs, the sign-off found 23 pins over 0.6 ns at the slow corner,
+# up to 0.77 ns. On the routed wires a buffer crowds no channel, so this repair keeps 25% off.
+export ECO_SLEW_MARGIN = 25
 export ECO_HOLD_MARGIN = 0.1
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.
