@@ -44,9 +44,11 @@ proc clock_latency { pin names } {
 }
 
 # Sinks are flop and SRAM clock pins. A partition read as its abstract has register-like clock pins,
-# which are listed with the partition pins below and are no sinks.
+# which are listed with the partition pins below and are no sinks, and the spare flops' clock pins are
+# tied low, so a clock pin held at a constant is no sink either.
 set sinks [lmap pin [all_registers -edge_triggered -clock_pins] {
-  expr { [get_property [$pin instance] ref_name] == "fec_port" ? [continue] : $pin }
+  expr { [get_property [$pin instance] ref_name] == "fec_port" || [sta::pin_sim_logic_value $pin] in {0 1}
+         ? [continue] : $pin }
 }]
 foreach inst [get_cells -hierarchical -quiet -filter "ref_name=~RM_IHPSG13_*"] {
   foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
