@@ -4,18 +4,17 @@ Karlskrona-FEC design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step. Each finding below was worked
 against the plan and confirmed, and the plan was then fixed. Findings R1 to R13
-come from the first review and S1 to S6 from a second one. Finding I1 was found
-in the early sign-off and the first placements of the top, not in a review. The
-Karlskrona-FEC specification and interface describe the design with all fixes
-in place.
+come from the first review and S1 to S6 from a second one. Findings I1 to I13
+were found in the layouts, the sign-off runs and the hand-off, not in a review.
+The Karlskrona-FEC specification and interface describe the design with all
+fixes in place.
 
 Bench runs are named as ``fec_top_tb +test=NAME`` and ``fec_port_tb +test=NAME``,
 RTL assertions by module, sign-off checks by name (for example slack, gatesim,
 crossings) and the project's own checks by make target (for example
 flat-timing, clock-report). Every bench run named below passes on the RTL, and
-the testbench's pending list is empty. The partition has passed a whole sign-off
-run and the top has run one that failed on the items in the sign-off pending
-list, so a finding that rests on one of those items is marked open.
+the testbench's pending list is empty. A finding whose cover rests on an item
+of the sign-off pending list is marked open.
 
 .. list-table:: First review
    :header-rows: 1
@@ -299,11 +298,14 @@ list, so a finding that rests on one of those items is marked open.
        its registers (runs/signoff_make_2.rst).
      - moderate
      - A buffer that the trim makes stronger and that legalization moves more
-       than 10 um goes back to its place one drive step weaker, down to its old
-       drive, and the leaves are measured again after the trim
-       (top_route_22.rst).
+       than one row (3.78 um, 10 um up to release 1.1) goes back to its place
+       one drive step weaker, down to its old drive, and the leaves are
+       measured again after the trim (top_route_22.rst). From release 1.2 every
+       new clock cell is put on free sites beside its place before
+       legalization (I13).
      - sign-off clocks of the top (slew at the typical corner), ``make
-       clock-report`` at both corners for the skew that the trim keeps.
+       clock-report`` at both corners for the skew that the trim keeps, the
+       flow's report of clock cells moved over one row.
    * - I8
      - Read against the partition's constraints, the released top loaded 125 of
        the partition's 168 output pins with more than the 20 fF they assume, up
@@ -312,13 +314,18 @@ list, so a finding that rests on one of those items is marked open.
        the slow corner. Hold at the PHY receive pins was +0.003 ns at the fast
        corner.
      - moderate
-     - Release 1.1, an ECO on the routed top: a buffer beside each partition
-       data pin, drivers of slow nets grown in place, the routed repair with
-       every placed cell locked, and a 0.6 ns edge limit in the ECO's
-       constraints (specification, section Release 1.1 ECO).
-     - ``make boundary-check`` (loads, edges and PHY receive hold of every
-       partition pin), sign-off electrical and slack of ``fec_top_eco1``,
-       ``make handoff-timing``.
+     - Release 1.1, an ECO on the routed top, left 243 nets over 0.6 ns and 144
+       partition pins outside their budgets, and is superseded. Release 1.2
+       rebuilds both levels with a 0.6 ns edge limit in both levels'
+       constraints, states the driving cell and load budgets in the
+       partition's constraints, and gives every north data pin a buffer of its own in a
+       window of rows above it, placed FIRM and marked dont_touch, with the rest
+       of the window blocked (specification, sections Port budgets, Floorplan
+       and Release 1.2 rebuild).
+     - ``make boundary-check`` (budgets read from the partition's constraints,
+       loads, edges and PHY receive hold of every partition pin), sign-off
+       electrical and slack of ``fec_port`` and ``fec_top``, ``make
+       handoff-timing``.
    * - I9
      - The hand-off views timed alone read the top's fast-corner hold 7 ps
        below the sign-off's. Their extraction came from the router, whose
@@ -331,3 +338,66 @@ list, so a finding that rests on one of those items is marked open.
        routed DEF, as the sign-off does.
      - ``make handoff-timing`` against the sign-off's figures of each level,
        mode and corner.
+   * - I10
+     - A rerun of release 1.0's clock steps routed one gated clk_half net of
+       port buffer 2 through a 1.6 kohm detour, and clk_half's flat skew read
+       0.651 ns at the slow corner against 0.6 ns, where the released layout
+       read 0.473 ns (top_route_22.rst). The top's clock nets had no routing
+       rule of their own.
+     - moderate
+     - Every top clock net above the leaves, the trunks included, is routed
+       at twice the spacing on Metal2 to Metal5. Twice the width overflowed
+       the port buffer channels on every such net and made the partition pins
+       about 0.7 ns later on the trunks alone, so all keep the default width
+       (specification, section Clock trees).
+     - ``make clock-report`` at both corners, with the skew of a second run of
+       the top's clock and routing stages at another thread count recorded
+       beside it.
+   * - I11
+     - scan_mode and scan_en are held by case analysis in both modes, so the
+       repairs saw no edge on the nets that they drive, while the sign-off
+       measured an sg13g2_inv_1 driving 310 fF at 2.2 ns against the 0.6 ns
+       edge limit.
+     - moderate
+     - The top repairs these nets after the tree with the case analysis
+       lifted in the functional mode, and makes a driver that is still too
+       slow on the routed wires stronger where it stands.
+     - sign-off electrical of ``fec_top`` in both modes.
+   * - I12
+     - The flow times both corners in one session, where the port budgets
+       count from the reference register's late arrival, and it read about
+       0.1 ns more hold slack at the PHY receive pins than the sign-off, which
+       read +0.003 ns at the fast corner at release 1.0.
+     - moderate
+     - A delay cell (sg13g2_dlygate4sd1_1) stands ahead of each PHY receive
+       pin's port buffer, for at least +0.030 ns at every such pin. It cost
+       -0.208 ns of setup at the slow corner, so on the routed wires it becomes
+       an sg13g2_buf_2.
+     - ``make boundary-check`` at the fast corner in both modes, sign-off
+       slack (hold), ``make handoff-timing``.
+   * - I13
+     - At release 1.0 the placer filled the row above the partitions that the
+       clock trunk needs, and the trunk's repeaters moved up to 166 um in a
+       trial. With the flow of release 1.2 and an 80 um port buffer channel,
+       the detailed router left over 3,800 faults in port 2's channel.
+     - moderate
+     - The trunk row is blocked for cells until the trunk is built in it, new
+       clock cells go onto free sites beside their place before legalization,
+       and the port buffer channel is 100 um, which leaves 113.84 um for the
+       north band against its lower bound of 100 um.
+     - the flow's report of clock cells moved over one row at every
+       legalization, the detailed router's fault count, ``make
+       density-measure`` (channel density in the release notes).
+
+   * - I14
+     - At release 1.2's register arrival (about 4.2 ns at the slow corner,
+       against 3.80 ns at release 1.0) the scan input of the first root
+       register, driven by a register of the top's tree, missed setup by
+       0.48 ns in the functional mode (runs/rebuild12_trials.rst).
+     - moderate
+     - With scan_en held at 0 no scan flop loads its scan input, so the
+       functional constraints drop the setup check of the root registers' scan
+       inputs alone, with the reason beside it. Shift mode times these paths
+       and hold stays timed (specification, section Scan).
+     - sign-off slack in shift mode, ``make scan-shift`` through every chain,
+       and the sign-off's exception check, which matches the exception to paths.

@@ -169,10 +169,11 @@ release. In the shift mode they carry clk_scan.
 Measured clock arrival
 ----------------------
 
-The figures below come from the flat clock report of ``make signoff`` at commit
-19b7036 (runs/signoff_make_4.rst): the routed top read flat with its four routed
-partitions, each level's parasitics as the sign-off extracted them, counted as
-the specification's section How skew is counted defines. Latencies are from the
+The figures below come from the flat clock report of ``make signoff`` of
+release 1.2 at commit b503dfa, with the top's routed stages taken again at 340005a (runs/signoff_make_7.rst). The report reads the
+routed top flat with its four routed partitions, with each level's parasitics
+as the sign-off extracted them, and counts as the specification's section How
+skew is counted defines. Latencies are from the
 clk_sym pin. The means are taken over the same sinks from the report's list of
 sink latencies.
 
@@ -188,29 +189,28 @@ sink latencies.
      - fast: skew
    * - clk_sym
      - 13,607
-     - 3.481 / 3.698 / 3.804 ns
-     - 0.323 ns
-     - 1.454 / 1.572 / 1.616 ns
-     - 0.162 ns
+     - 3.280 / 3.593 / 3.894 ns
+     - 0.614 ns (over 0.6 ns)
+     - 1.379 / 1.530 / 1.673 ns
+     - 0.294 ns
    * - clk_half
      - 11,392
-     - 3.464 / 3.686 / 3.936 ns
-     - 0.473 ns
-     - 1.468 / 1.566 / 1.731 ns
-     - 0.263 ns
+     - 3.376 / 3.555 / 3.922 ns
+     - 0.546 ns
+     - 1.452 / 1.516 / 1.762 ns
+     - 0.309 ns
    * - clk_qtr
      - 1,184
-     - 3.603 / 3.681 / 3.759 ns
-     - 0.156 ns
-     - 1.522 / 1.570 / 1.615 ns
-     - 0.094 ns
+     - 3.523 / 3.570 / 3.599 ns
+     - 0.076 ns
+     - 1.479 / 1.499 / 1.510 ns
+     - 0.031 ns
 
 The divider and the root synchronizer, clocked at the pin, count only toward
 insertion. The port budgets refer to the register nearest each clock's mean, so
-the arrival that each budget assumes is the mean above: 3.70 and 3.69 ns for
-clk_sym and clk_half at the slow corner, 1.57 ns for both at the fast one. The
-host-stream registers (197) have a mean clk_half arrival of 3.728 ns (slow) and
-1.566 ns (fast).
+the arrival that each budget assumes is the mean above. The host-stream
+registers have a mean clk_half arrival of 3.573 and 1.527 ns (slow and
+fast).
 
 .. list-table:: Forwarded clocks, pin latency from the clk_sym pin
    :header-rows: 1
@@ -220,20 +220,20 @@ host-stream registers (197) have a mean clk_half arrival of 3.728 ns (slow) and
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - host_clk
-     - 2.122 ns (specified 2.2 ns)
-     - 0.873 ns (specified 0.95 ns)
+     - 2.102 ns (specified 2.2 ns)
+     - 0.857 ns (specified 0.95 ns)
    * - phy0_tx_clk to phy3_tx_clk
-     - 4.045, 4.046, 3.915, 3.902 ns
-     - 1.721, 1.722, 1.643, 1.636 ns
+     - not measured at release 1.2
+     - not measured at release 1.2
 
 The phyN_tx_clk latencies are read flat at each port buffer's output, without
 the on-chip variation derate, by a timing run on the same netlists and
 parasitics as the clock report. At crossing registers, clk_sym lies within
-0.285 ns of clk_half and 0.258 ns of clk_qtr at the slow corner, and within
-0.116 and 0.139 ns at the fast corner, against 0.5 ns. The top's trunks bring the three clocks to each partition's pins
-at the partition's mean register arrival of each clock, which its layout writes
-beside its timing views: 1.425, 1.378 and 1.441 ns for clk_sym, clk_half and
-clk_qtr at the slow corner.
+0.505 ns (over 0.5 ns) and 0.212 ns of clk_half and clk_qtr at the slow corner, and within
+0.217 and 0.100 ns at the fast corner, against 0.5 ns. The top's trunks bring
+the three clocks to each partition's pins at the partition's mean register
+arrival of each clock, which its layout writes beside its timing views
+(1.312, 1.274 and 1.320 ns for clk_sym, clk_half and clk_qtr at the slow corner).
 
 
 Resets
@@ -422,9 +422,10 @@ timed input delay exceeds 2.3 ns while the PHY's share stays 2.3 ns after its
 own clock edge. The fast-corner arrival is the 5.1 ns scaled by the kit's
 fast-to-slow delay ratio of about 0.45 (Karlskrona-FEC specification, section
 Clock trees), and the typical corner takes 0.65 of the slow figure, the ratio
-of the block's own trees. In the top's sign-off of make signoff at 19b7036
-the block's mean clk_sym arrival is 3.51 ns at the slow corner and 1.46 ns at the
-fast one, which gives input delays of 3.89 and 3.14 ns. The minimum input delay stays 0 from the block's mean
+of the block's own trees. The constraints read the block's mean clk_sym arrival
+in each sign-off run (3.59 ns at the slow corner and 1.53 ns at the fast one in
+release 1.2's flat clock report). The minimum input delay
+stays 0 from the block's mean
 arrival and takes no credit for the later neighbour trees, because their
 arrival is an assumption that chip integration must confirm.
 
@@ -455,10 +456,10 @@ arrival is an assumption that chip integration must confirm.
      - the block's mean arrival
 
 The host streams see the same kind of difference only as far as the bridge's
-tree differs from its assumed delay, which the 0.3 ns bounds (0.11 ns at the
-slow corner and 0.01 ns at the fast one in make signoff at 19b7036). The uplink counts
-from the forwarded clock at the pin, so the PHY's own tree lies inside its
-9.1 ns and no arrival is assumed.
+tree differs from its assumed delay, which the 0.3 ns bounds
+(+0.029 and +0.030 ns at the slow and the fast corner in release 1.2). The
+uplink counts from the forwarded clock at the pin, so the PHY's own tree lies
+inside its 9.1 ns and no arrival is assumed.
 
 Partition abstract
 ------------------
@@ -481,15 +482,71 @@ each ``u_portN`` instance, confirm them (section Measured clock arrival). The
 chip needs none of these views unless it times the block flat.
 
 
+Partition pins
+--------------
+
+The partition is closed against what the top gives each of its pins, and its
+functional constraints state it. Any change to the top, an ECO included, must
+keep the same at every pin.
+
+.. list-table:: What the top gives each partition pin
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - budget
+     - how the top keeps it
+   * - every input but the clock pins
+     - driven as by an sg13g2_buf_4, into at most 20 fF at the slow corner
+     - on the north edge an sg13g2_buf_4 of its own in the window above the
+       pin, on the south edge the top's port buffer under the partition
+   * - every output
+     - load at most 20 fF at the slow corner
+     - as for the inputs
+   * - clk_sym, clk_half, clk_qtr
+     - driven as by an sg13g2_buf_4
+     - the top's trunk
+   * - phy_rx_symbol, phy_rx_erasure, phy_rx_frame
+     - hold at least +0.030 ns at the fast corner
+     - a delay cell ahead of the port buffer, an sg13g2_buf_2 once routed
+
+Every north data pin of each partition has its sg13g2_buf_4 in a window of
+three rows straight above the pin group, the reset pins at the centre of the
+north edge included. The buffers are placed FIRM, and they and their nets to
+the pins are marked dont_touch, so no repair of the top changes them. The PHY
+pins are met by the top's port buffers in the strip under each partition, and
+the clock pins by the trunk. ``make boundary-check`` reads the driving cell and
+load budgets from the partition's constraints and holds every partition pin of the
+routed top to them at the slow corner, and the PHY receive pins to their hold
+margin at the fast corner in both modes.
+
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later logic change can be
+made in the metal layers alone. A group holds inverters, NAND, NOR and XOR
+gates, multiplexers, a21oi cells, buffers, flops with reset and tie cells
+(Karlskrona-FEC specification, section Spare cells). Every point of each
+level's standard-cell area lies within 150 um of a group. The spare cells stand
+outside the scan chains and the netlist's logic, with their outputs open, and
+are placed FIRM and marked dont_touch.
+
+A metal-only ECO picks the spare cells nearest the change, disconnects their
+inputs from the tie cells and connects them into the logic, and reroutes only
+the nets that it touches. The front-end layers and every placed cell stay as
+they are. A spare flop is clocked from the nearest leaf of the clock that its
+new function needs, and its clock pin adds to that leaf's load, so the flat
+clock report must be run again after such a change. A spare flop that enters
+the logic is not in a scan chain.
+
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views that chip integration receives into
 ``build/handoff``, from the routed databases of both levels as they stand. It
-does not start the layout flow, so both levels must be routed first. The top
-is handed off as release 1.1, the ECO's results (``HANDOFF_TOP_VARIANT=eco1``)
-with its constraints; ``HANDOFF_TOP_VARIANT=base`` with
-``HANDOFF_SDC_fec_top=constraints/fec_top.MODE.sdc`` hands off release 1.0. The
+does not start the layout flow, so both levels must be routed first. The
 layout folders are ``build/flow/fec_port`` and ``build/flow/fec_top`` unless
 ``HANDOFF_PORT_WORK`` and ``HANDOFF_TOP_WORK`` name an earlier run, and
 ``HANDOFF_PORT_VIEWS`` names the partition views that the top was built with
@@ -535,8 +592,7 @@ clean, and the layout run that it came from.
        are those that the top was built and timed with.
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``
-     - the committed constraints of the mode (for the top of release 1.1,
-       followed by ``fec_top_eco1.sdc``), read in a timing session with the
+     - the committed constraints of the mode, read in a timing session with the
        corner's views, SPEF and the routed DEF, and written back with every
        port budget's reference register and value resolved. The
        files need nothing from the sign-off installation. The reason for each
@@ -558,19 +614,20 @@ of both netlists.
 SPEF files, SDC files and Liberty models, with the kit's cell and SRAM views,
 and prints the worst setup and hold slack of each level, mode and corner, to be
 set beside the sign-off figures. The partition's Liberty, on which the top's
-timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` at commit
-e6c9636, which read both levels' netlists and sign-off parasitics flat: setup
-+0.102 ns at the slow corner against the top's sign-off +0.081 ns, and hold
-+0.045 ns at the fast corner against the top's +0.043 ns (runs/signoff_make_6.rst).
-At b854a54 flat hold had missed by 0.012 ns at crossings inside a partition,
-which the partition alone times with its three clocks at one pin arrival; the
-partition now keeps a hold uncertainty at those crossings (runs/top_route_21.rst).
+timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` of
+release 1.2, which read both levels' netlists and sign-off parasitics flat:
+setup -0.146 ns at the slow corner against the top's sign-off
+-0.208 ns, and hold +0.064 ns at the fast corner against the top's
++0.064 ns (runs/signoff_make_7.rst). At b854a54 flat hold had missed by
+0.012 ns at crossings inside a partition, which the partition alone times with
+its three clocks at one pin arrival. The partition now keeps a hold uncertainty
+at those crossings (runs/top_route_21.rst).
 
 ``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run of release 1.1 (runs/signoff_make_6.rst) and wrote 32 views, in
-5 minutes together. The hand-off files alone give the sign-off's worst setup
-and hold at every level, mode and corner, to the printed picosecond
-(runs/eco1_top_2.rst):
+make signoff run of release 1.2 (runs/signoff_make_7.rst), on its first layout
+of the top, and wrote 32
+views. The hand-off files alone give the worst setup and hold below, beside
+the sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -580,17 +637,17 @@ and hold at every level, mode and corner, to the printed picosecond
      - setup at slow, hand-off (sign-off)
      - hold at fast, hand-off (sign-off)
    * - fec_port, func
-     - +0.491 ns (+0.491 ns)
+     - +0.502 ns (+0.502 ns)
      - +0.124 ns (+0.124 ns)
    * - fec_port, shift
-     - +16.265 ns (+16.265 ns)
-     - +0.131 ns (+0.131 ns)
+     - +16.842 ns (+16.842 ns)
+     - +0.129 ns (+0.129 ns)
    * - fec_top, func
-     - +0.081 ns (+0.081 ns)
-     - +0.043 ns (+0.043 ns)
+     - -0.208 ns (-0.208 ns)
+     - +0.064 ns (+0.064 ns)
    * - fec_top, shift
-     - +11.403 ns (+11.403 ns)
-     - +0.045 ns (+0.045 ns)
+     - +11.710 ns (+11.710 ns)
+     - +0.064 ns (+0.064 ns)
 
 Release 1.0's views did not. Their SPEF came from the router's own extraction,
 whose engine reads 1.8% more capacitance in all than the sign-off's on the same
@@ -602,8 +659,8 @@ PHY budgets count (``u_clock_reset.sym_reset[2]`` against the sign-off's
 OpenROAD from the routed DEF, as the sign-off does. With release 1.0's views
 the top's fast hold read -0.004 ns against the sign-off's +0.003 ns at three
 PHY receive inputs of partition 2 (runs/handoff_parasitics_trial.rst). In
-release 1.1 every PHY receive input has at least +0.043 ns of hold at the fast
-corner, in the sign-off and in the views alone.
+release 1.2 every PHY receive input has at least +0.079 ns in the sign-off's parasitics (``make boundary-check``) of hold at
+the fast corner in both modes, in the sign-off and in the views alone.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
@@ -614,16 +671,16 @@ manufacture. The copy is made from the kit's deck at run time outside the
 repository and counts a diode only on the layers where it is joined. The target
 fails on any marker, which is any cumulative ratio at or above the deck's limit
 of 200. On the merged top GDS of the make signoff runs at 19b7036 and 1abf934 it
-found no marker in its 31 rules, in 45 and 44 minutes on one core, as on those of 3140e1a and b854a54; an
-earlier routed partition alone took 13 minutes and found none.
+found no marker in its 31 rules, in 45 and 44 minutes on one core, as on those
+of 3140e1a and b854a54. An earlier routed partition alone took 13 minutes and
+found none. Its result on release 1.2's merged GDS is not known, because it was not run.
 
 
 Data latency
 ------------
 
-The fixed-latency test ran on the final netlists of ``make signoff`` at commit
-19b7036 (``make latency-final``, runs/signoff_make_4.rst), with the same figures
-as at 3140e1a and b854a54.
+The fixed-latency test ran on the final netlists of ``make signoff`` of
+release 1.2 (``make latency-final``, runs/signoff_make_7.rst).
 
 .. list-table::
    :header-rows: 1
@@ -633,11 +690,12 @@ as at 3140e1a and b854a54.
      - value
    * - partition, PHY pin to ``dn_data``, less the deinterleaver's structural
        delay of (15 - j) x 256 cycles on branch j
-     - 626 clk_sym cycles for every byte of clean, corrected and failed
-       codewords (limit 660), on the RTL and on the partition's final netlist
+     - 626 clk_sym cycles for every byte of clean, corrected and
+       failed codewords (limit 660), on the RTL and on the partition's final
+       netlist
    * - top, ``dn_data`` to the output transfer, without contention
-     - 9.5 clk_half cycles at most (limit 10), on the final netlists of the top
-       and four partitions
+     - 9.5 clk_half cycles at most (limit 10), on the final
+       netlists of the top and four partitions
    * - throughput
      - 1.000 decoded symbols per clk_sym cycle on every port
 
@@ -697,24 +755,23 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-Release 1.1, the current release, is commit e6c9636: an ECO on the routed top
-of release 1.0 (Karlskrona-FEC specification, section Release 1.1 ECO).
-``make signoff`` rebuilt release 1.0 from a clean checkout, applied the ECO and
-gave SIGNOFF PASS for ``fec_port`` and, for the ECO'd top ``fec_top_eco1``,
-SIGNOFF FAIL on the electrical check alone: 600 pins on 243 nets over the ECO's
-0.6 ns edge limit at the slow corner (runs/signoff_make_6.rst). Release 1.1 is
-therefore not signed off, and those nets and the partition pins that still see
-more load or slower edges than the partition assumes stand in the sign-off
-pending list. Its timing passes with more margin than release 1.0's (setup
-+0.081 ns, hold +0.043 ns, PHY receive hold at least +0.043 ns), and its
-hand-off views time as the sign-off does. The clock arrivals and latencies
-given above are those of release 1.0; the ECO left the trees unchanged, and the
-flat clock report of release 1.1 reads the latest insertion at 3.941 ns and
-clk_sym's skew at 0.368 ns at the slow corner, within 2% of the period of
-release 1.0's figures.
+Release 1.2, the current release, is commit 5eafb5d. It rebuilds both levels
+from the RTL of release 1.0 to GDS under a 0.6 ns edge limit, with the
+partition pin budgets, pin buffers, clock route rules and spare cells described
+above (Karlskrona-FEC specification, section Release 1.2 rebuild). ``make
+signoff`` rebuilt both levels from a clean checkout and gave SIGNOFF PASS
+for ``fec_port`` and SIGNOFF FAIL (slack, electrical, drc) for ``fec_top``, with the project's own
+checks passing but for flat timing, the clock report, the crossing report, the boundary check and the top's spare check (runs/signoff_make_7.rst). ``signoff run --release`` then gave
+SIGNOFF PASS for the partition and was not run for the top, whose bars admit nothing open, in the same checkout. The clock arrivals,
+latencies and hand-off figures above are those of release 1.2.
 
-Release 1.0 is commit 1abf934, the last signed-off release. ``make signoff``
-rebuilt both levels from a clean checkout of it (runs/signoff_make_5.rst) and
-gave SIGNOFF PASS for ``fec_port`` and for ``fec_top``, and every own check of
-the project passed. ``signoff run --release`` then gave SIGNOFF PASS at both
-levels in the same checkout.
+Release 1.1 (commit e6c9636), an ECO on the routed top of release 1.0, was never
+signed off and is superseded by release 1.2. Its records stay in runs/
+(signoff_make_6.rst, eco1_top_2.rst).
+
+Release 1.0 is commit 1abf934 and was signed off. ``make signoff`` rebuilt both
+levels from a clean checkout of it (runs/signoff_make_5.rst) and gave SIGNOFF
+PASS for ``fec_port`` and for ``fec_top``, and every own check of the project
+passed. ``signoff run --release`` then gave SIGNOFF PASS at both levels in the
+same checkout. It is built from its own commit with ``git checkout 1abf934 &&
+make fec_port-views fec_top-final`` (from a clean clone it took the partition to GDS in under 3 minutes and the top through detailed routing in 11 minutes before it was stopped).

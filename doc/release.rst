@@ -1,24 +1,188 @@
 Karlskrona-FEC release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the current release. It rebuilds both levels from the RTL of
+release 1.0 to GDS, and supersedes release 1.1. Both levels carry a 0.6 ns edge
+limit in both modes, the partition's constraints state the load and edge that
+the top gives each pin, and the top gives every north data pin of each
+partition a buffer of its own in a window of rows above it. A delay cell stands
+ahead of each PHY receive pin's port buffer. The top's clock nets above the
+leaves have routing rules of their own, new clock cells are placed on free
+sites beside their place, the trunk's row is kept free for the trunk, and the
+port buffer channel is 100 um. The test control nets are repaired with their
+case analysis lifted, and both levels carry spare cells. An SRAM read data net
+of the top whose routed load is over 48 fF, three quarters of the pin's 64 fF,
+gets a buffer at the pin, because the router's extraction reads such nets about
+10% lighter than the sign-off's. The top keeps
+release 1.0's outline, ports, pins and pin order, which its sign-off
+configuration checks in a ``[frozen]`` table (Karlskrona-FEC specification,
+section Release 1.2 rebuild).
+
+Release 1.2 is commit 5eafb5d. ``make signoff`` ran from a clean checkout of
+it (runs/signoff_make_7.rst) and gave SIGNOFF PASS for ``fec_port`` and
+SIGNOFF FAIL (slack, electrical, drc) for ``fec_top``, with the project's own checks
+passing but for flat timing, the clock report, the crossing report, the boundary check and the top's spare check. ``signoff run --release`` then gave SIGNOFF PASS for ``fec_port`` and
+was not run for ``fec_top``, whose bars admit nothing open, in the same checkout. ``make handoff`` writes release 1.2's
+views. Release 1.0 is built from its own commit with ``git checkout 1abf934 &&
+make fec_port-views fec_top-final`` (from a clean clone it took the partition to GDS in under 3 minutes and the top through detailed routing in 11 minutes before it was stopped).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - sign-off verdict, partition and top
+     - SIGNOFF PASS, SIGNOFF PASS
+     - SIGNOFF PASS, SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS, SIGNOFF FAIL (slack, electrical, drc)
+   * - worst setup of the top, slow corner
+     - +0.055 ns
+     - +0.081 ns
+     - -0.208 ns (PHY receive pins), recovery -0.146 ns
+   * - worst hold of the top
+     - +0.003 ns
+     - +0.043 ns
+     - +0.064 ns
+   * - worst setup and hold of the partition
+     - +0.491 and +0.124 ns
+     - as release 1.0
+     - +0.502 and +0.124 ns
+   * - PHY receive hold, fast corner, func and shift
+     - +0.003 and +0.117 ns
+     - +0.043 and +0.160 ns
+     - +0.079 and +0.214 ns
+   * - partition pins over 0.6 ns, slow corner
+     - 674 pins on 163 nets, worst 1.10 ns
+     - as release 1.0
+     - none
+   * - top pins over 0.6 ns, slow corner
+     - 9,204 pins on 2,756 nets, worst 2.13 ns
+     - 600 pins on 243 nets, worst 1.73 ns
+     - 23 pins, worst 0.771 ns
+   * - partition outputs over 20 fF
+     - 125 of 168
+     - 98 of 168
+     - none over 20 fF
+   * - partition inputs outside their budget (edge of 0.071 ns up to 1.1,
+       driver and 20 fF in 1.2)
+     - 251 of 256
+     - 46 of 256
+     - 170 pins outside the driver and load budgets (48 PHY receive pins on sg13g2_buf_1, inputs up to 103 fF)
+   * - flat clock skew, slow: clk_sym, clk_half, clk_qtr
+     - 0.323, 0.473, 0.156 ns
+     - 0.368, 0.471, 0.144 ns
+     - 0.614, 0.546, 0.076 ns
+   * - flat clock skew, fast: clk_sym, clk_half, clk_qtr
+     - 0.162, 0.263, 0.094 ns
+     - 0.182, 0.267, 0.091 ns
+     - 0.294, 0.309, 0.031 ns
+   * - clk_half skew, slow, in a second run of the clock and routing stages
+     - 0.651 ns, same steps (top_route_22.rst)
+     -
+     - the same layout, byte for byte, another thread count
+   * - latest insertion, slow
+     - 3.936 ns
+     - 3.941 ns
+     - 3.922 ns
+   * - clk_sym against clk_half and clk_qtr at crossings, slow
+     - 0.285, 0.258 ns
+     - 0.297, 0.268 ns
+     - 0.505, 0.212 ns
+   * - clock cells moved over one row by legalization
+     -
+     -
+     - two delay cells of the routed balance, up to 19 um
+   * - port buffer channel density, ports 0 to 3
+     - 0.695, 0.681, 0.683, 0.672
+     - 0.713, 0.713, 0.717, 0.691
+     - 0.741, 0.706, 0.760, 0.704
+   * - partition utilization, die
+     - 53.2%, 1.940 mm2
+     - as release 1.0
+     - 54.1%, 1.940 mm2
+   * - spare cells, partition and top
+     - none
+     - none
+     - 410 cells in 41 groups and 690 in 69
+   * - static IR drop, partition and top (VDD)
+     - 0.071%, 0.317%
+     - 0.071%, 0.314%
+     - 0.054%, 0.259%
+   * - power, typical corner, workload, top with partitions
+     - 176.2 mW
+     - 176.5 mW
+     - 176.1 mW, the spares' leakage included
+   * - latency, partition and top
+     - 626 clk_sym, 9.5 clk_half cycles
+     - as release 1.0
+     - 626 clk_sym, 9.5 clk_half cycles
+   * - hand-off timing against sign-off
+     - top fast hold -0.004 against +0.003 ns
+     - equal at every level, mode and corner
+     - equal at every level, mode and corner to the printed ps (top: setup -0.208 ns slow, hold +0.064 ns fast)
+
+The frozen check of the top against release 1.0's routed boundary passed 4 of 4
+items (ports, pins, pin order, outline). The top's clock and routing stages were
+run a second time at 4 threads against 8, and the routed top came out byte for
+byte the same, so both runs read the same skew. The probe shows that the thread
+count does not move this router's result, not how far the skew depends on the
+route (runs/rebuild12_trials.rst). At 4 threads against 8 the routed top came out byte for byte the same, so both runs read the same skew, and the probe shows that the thread count does not move this router's result, not how far the skew depends on the route).
+
+Open items
+~~~~~~~~~~
+
+Release 1.2 is not signed off. These stand in signoff/pending with their
+figures and causes (runs/signoff_make_7.rst):
+
+- the top's setup at the 36 PHY receive endpoints (-0.208 ns at the slow
+  corner), from the delay cell ahead of each receive pin, which the routed stage
+  does not see because it times both corners in one session
+- the top's reset recovery into port buffers 0 and 1 (-0.146 ns, 11 endpoints),
+  through a reset net 22 buffers deep, which the routed repair does not take
+- 23 pins of the top over 0.6 ns at the slow corner, up to 0.771 ns
+- 4 NW.b faults in the lowest row of the pin windows, where the blockages that
+  close the windows keep the fill out of one-site gaps between pin buffers
+- flat clk_sym skew 0.614 ns and clk_half 0.546 ns at the slow corner, and
+  clk_sym against clk_half 0.505 ns at one crossing
+- 170 partition pins outside the boundary check: the PHY receive pins driven by
+  sg13g2_buf_1 port buffers, and inputs whose own pin capacitance passes 20 fF
+- the top's spare cover of the trunk row (a point 254 um from a group) and the
+  partition's utilization of 54.1% against 53%
+- two delay cells of the routed balance moved 19 um by legalization
+
+A second layout of the top at 5e56674 swaps every PHY receive delay cell for an
+sg13g2_buf_2 and keeps 25% off the edge limit in the routed repair. Its sign-off, not a release run, met the reset
+recovery (+0.006 ns) and brought the PHY receive setup to -0.095 ns, but missed
+setup by 0.195 ns from ``u_config.age_register[3]`` to the output register of
+``m_axis_tdata[16]`` and left 25 pins up to 0.771 ns over 0.6 ns.
+
+
 Release 1.1
 -----------
 
-Release 1.1 is an ECO on the routed top of release 1.0, and the current
-release. It gives each partition data pin a buffer of its own, raises the hold
-margin at the PHY receive inputs, repairs most of the top's slow data nets under
-a 0.6 ns edge limit in its own constraints (``constraints/fec_top_eco1.sdc``),
-and hands off views that time as the sign-off does. The RTL, the partition, the
-clock trees and every released cell's place are those of release 1.0, which
-``make`` still builds on the way (Karlskrona-FEC specification, section Release
-1.1 ECO).
+Release 1.1 is superseded by release 1.2 and was never signed off. It was an
+ECO on the routed top of release 1.0. It gave each partition data pin a buffer
+of its own, raised the hold margin at the PHY receive inputs, repaired most of
+the top's slow data nets under a 0.6 ns edge limit in its own constraints
+(``constraints/fec_top_eco1.sdc``), and handed off views that time as the
+sign-off does. The RTL, the partition, the
+clock trees and every released cell's place were those of release 1.0. The
+ECO's scripts, constraints and sign-off configuration were removed from the
+flow after e6c9636, so release 1.1 is built only from its own commit
+(Karlskrona-FEC specification, section Release 1.1 ECO).
 
 Release 1.1 is commit e6c9636, whose ``make signoff`` ran from a clean checkout
 (runs/signoff_make_6.rst, runs/eco1_top_2.rst). SIGNOFF PASS for ``fec_port``,
 and its release bars passed. The ECO'd top, ``fec_top_eco1``, passed every
 check but electrical, which failed on the 0.6 ns edge limit alone, so release
 1.1 is **not signed off**; its release bars were not run, since they admit
-nothing open. Release 1.0 (commit 1abf934) stays the last signed-off release.
+nothing open. Release 1.0 (commit 1abf934) remained the last signed-off release.
 The commits after e6c9636 add records, documents, the hand-off default for the
 top and a picture rule, and move the ECO's two calls that place and route its
 edits into a hook in ``tools/``. A rerun of the ECO up to its routed repair gave
@@ -61,16 +225,14 @@ again after it.
      - 2,632 cells added, 845 resized in place, none moved, 8,783 nets
        rerouted; ports, pins, outline, clock trees and logic unchanged
 
-``make handoff`` writes release 1.1's views (the top from the ECO's results,
-with the ECO's constraints); ``HANDOFF_TOP_VARIANT=base`` with
-``HANDOFF_SDC_fec_top=constraints/fec_top.MODE.sdc`` writes release 1.0's. The
-views hold the same 32 files as in release 1.0. Their SPEF files are now
-extracted in OpenROAD from the routed DEF, and their SDC files resolved there,
-as the sign-off does both. The stricter antenna deck was not run on release
-1.1's GDS.
+At e6c9636 ``make handoff`` wrote release 1.1's views, the top from the ECO's
+results with the ECO's constraints. The views held the same 32 files as in
+release 1.0. Their SPEF files were extracted in OpenROAD from the routed DEF,
+and their SDC files resolved there, as the sign-off does both, which release
+1.2 keeps. The stricter antenna deck was not run on release 1.1's GDS.
 
-Open items
-~~~~~~~~~~
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +269,8 @@ Open items
    * - no spare cells
      - the layout has no spare cells, so no metal-only ECO is possible on it.
 
+Release 1.2 takes up every item above in its rebuild.
+
 
 Release 1.0
 -----------
@@ -118,7 +282,8 @@ Release 1.0 is commit 1abf934. ``make signoff`` ran from a clean checkout of it
 the functional and scan shift modes at the slow and fast corners, and every one
 of the project's own checks passing. In the same checkout ``signoff run
 --release`` then gave SIGNOFF PASS at both levels. The views are those of that
-run. Commits after 1abf934 add records and documents only.
+run. The commits between 1abf934 and the release 1.1 work add records and
+documents only.
 
 Commit 1abf934 differs from 19b7036 in documents and records only. ``make
 signoff`` at 19b7036 had passed first (runs/signoff_make_4.rst), and the run at

@@ -1153,25 +1153,52 @@ clk_scan, the divider is bypassed, the reset synchronizers pass the pins through
 and the clock gates are opened by their test enable (scan_en). Each partition's
 clk_sym, clk_half and clk_qtr pins then all carry clk_scan. Shift runs at 25 MHz.
 
+The constraints hold scan_mode and scan_en by case analysis in both modes, so
+the repairs see no edge on the nets that they drive, while the sign-off
+measures those edges all the same. An sg13g2_inv_1 drove 310 fF there at
+2.2 ns. The top therefore repairs these nets after the tree with the case
+analysis lifted in the functional mode (``flow/test_nets.tcl``), and on the
+routed wires a driver whose edge is still over the limit is made stronger where
+it stands.
+
+The root registers (the divider and the clk_sym synchronizer) are clocked at the
+clk_sym pin, a whole tree before the register that the chain puts ahead of them,
+without a lockup latch between. Their scan input therefore gets a clock cycle
+less the tree's latency, and the cells' setup check on a scan input holds
+whatever the scan enable is. At release 1.0's register arrival of 3.80 ns that
+path met the functional clock, and at release 1.2's later arrival it did not.
+With scan_en at 0 every scan flop loads D, so no value on a root register's
+scan input reaches it in the functional mode. The functional constraints
+therefore drop the setup check of those scan inputs alone. Shift mode times the
+same paths against clk_scan, hold stays timed in both modes, and ``make
+scan-shift`` shifts every chain through them.
+
 
 Floorplan
 ---------
 
 The partition's utilization of 53% is counted as the sign-off report counts it,
 standard-cell and macro area over the core area of the routed partition. The
-outline is therefore sized for the routed area. The synthesized netlist at
+outline was sized for the routed area at release 1.0. The synthesized netlist at
 PE_COUNT 9 (section Sizing) has 490,333 um2 of cells, every register counted at
 the size of its scan flop because scan replaces each flop right after the
 floorplan, and the three RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x
 219.77 um each) take 451,950 um2. The clock tree, repair and port buffers grew
-the cells by 10.9% in port_route_5 (490,333 to 543,805 um2), so the floorplan
-sizes the core for 1.109 times the synthesized cell area. At the plan's aspect of
-1,150 to 1,400 that gives a core of 1,242.24 x 1,512.00 um and, with the core
-margins of 10.08 um and 11.34 um, a die of 1,262.40 x 1,534.68 um (1.937 mm2),
-against the planned 1,150 x 1,400 um. The outline is larger because the netlist
-has 23,598 cells against the estimate of 18,000. The macros stand in one column
-flush with the west core edge, SRAM A flush with the south edge, with a column
-of about 555 um beside them.
+the cells by 10.9% in port_route_5 (490,333 to 543,805 um2), so the core was
+sized for 1.109 times the synthesized cell area. At the plan's aspect of 1,150
+to 1,400 that gave a core of 1,243.68 x 1,512.00 um and, with the core margins
+of 10.08 um and 11.34 um, a die of 1,263.84 x 1,534.68 um (1.9396 mm2), against
+the planned 1,150 x 1,400 um. The outline is larger because the netlist has
+23,598 cells against the estimate of 18,000.
+
+From release 1.2 the partition keeps that core, and the floorplan no longer
+derives it from the netlist. The top's outline is four partitions wide and is
+held by the chip floorplan as release 1.0 gave it, so the partition cannot
+grow. The spare cells and the repairs under the 0.6 ns edge limit count against
+the same core, and the routed utilization, spare cells included, is measured
+against the 53% target (54.1% at release 1.2, against 53.2% at release 1.0). The macros stand
+in one column flush with the west core edge, SRAM A flush with the south edge,
+with a column of about 555 um beside them.
 
 PHY pins are on the partition's south edge and all other pins on its north
 edge, with the clock pins at its centre. The data flows north. SRAM A stands
@@ -1184,16 +1211,25 @@ routes signals on Metal1 to Metal5.
 
 The four partitions stand in a row along the south edge of the top in port
 order, at y = 30.24 um, with channels of 30 um between them (the limit is 40 um).
-The row is 4 x 1,262.40 + 3 x 30 = 5,139.60 um wide, and with the core margins
-the top is 5,160.00 um wide and, at 2.5:1, 2,063.88 um high, against the planned
-4,800 x 1,920 um. Above each partition, 40 um clear of it, its two
-RM_IHPSG13_1P_256x64_c2_bm_bist macros face each other across an 80 um channel
-that holds the port's buffer logic. The remaining band along the north edge holds
-the arbiter, the output registers and the configuration engine, under the host
-pins. The clock pins are at the centre of the north edge with the clock unit
-below them, so an H-shaped trunk reaches the four partitions' clock pins at equal
-length. The top's PHY pins are on the south edge in port order, each port's just
-south of its partition's PHY pins.
+The row is 4 x 1,263.84 + 3 x 30 = 5,145.36 um wide, 5,145.60 um on the site
+grid, and with the core margins the top is 5,165.76 um wide and, at 2.5:1 on the
+row grid, 2,067.66 um high, against the planned 4,800 x 1,920 um. Above each
+partition, 40 um clear of it, its two RM_IHPSG13_1P_256x64_c2_bm_bist macros
+(118.78 um high) face each other across a 100 um channel that holds the port's
+buffer logic. The partition's top edge is at 1,564.92 um, so the stack of gap,
+SRAMs and channel reaches 1,942.48 um, which leaves 113.84 um below the core's
+top edge at 2,056.32 um for the north band (the floorplan's lower bound is
+100 um). The north band holds the arbiter, the output registers and the
+configuration engine, under the host pins. The clock pins are at the centre of
+the north edge with the clock unit below them, so an H-shaped trunk reaches the
+four partitions' clock pins at equal length. The top's PHY pins are on the south
+edge in port order, each port's just south of its partition's PHY pins.
+
+The channel between each port's two SRAMs was 80 um up to release 1.1. With
+the flow of release 1.2 at that width the detailed router left over 3,800
+faults in port 2's channel, so the channel is now 100 um. ``make
+density-measure`` gives the local cell density in the four channels of the
+routed top, which the release notes record.
 
 The partition row with its channels, and the strip below it, are blocked for the
 top's cells, except for a window under each partition's PHY pins where the
@@ -1204,10 +1240,28 @@ data pins outside the span of the buffer SRAMs above it, with div_phase, scan
 and the downlink to the west and the uplink, status and configuration pins to
 the east. Only the clock and reset pins stay at the centre of its north edge.
 
-The die is 10.65 mm2, of which the partitions take 7.75 mm2. Besides the
-channels and the strip, the row of cells just above the partitions holds only
-the clock trunk, and the strip between that row and the buffer SRAMs is kept
-free of cells for the wires from the partitions' north pins. The top is routed
+The strip between the partitions and the buffer SRAMs carries the wires from
+the partitions' north pins sideways to the gaps between the SRAMs. Its lowest
+full row, just above the partitions, holds the clock trunk and is blocked for
+cells until the trunk is built in it. At release 1.0 the placer had filled that
+row, and the trunk's repeaters moved up to 166 um in a trial. The three rows
+above the trunk row hold a window over each group of the partition's north
+pins, and the rest of the strip is free of cells. A group is split where two
+neighbouring pins are more than 40 um apart, and its window reaches 8 um beyond
+the outer pins. The reset pins at the centre of the north edge have a window of
+their own. Up to release 1.1 they stood under the buffer SRAMs with no room
+nearby and kept drivers far from the pins.
+
+Every north data pin of each partition gets an sg13g2_buf_4 of its own in the
+window straight above it, on the free site of the window nearest the pin
+(``flow/top_pin_buffers.tcl``). The buffer is placed FIRM, and the buffer and its
+net to the pin are marked dont_touch, so no repair moves or resizes them. The
+rest of each window is then blocked. Registers that the placer had put there
+were clocked over long leaf nets from the band above and came about 0.25 ns
+after the mean of their tree. The PHY pins are met by the top's port buffers in
+the strip under each partition, and the clock pins by the trunk.
+
+The die is 10.68 mm2, of which the partitions take 7.76 mm2. The top is routed
 against the partition's abstract and timing views, written from the routed
 partition (section Partition abstract of the integration notes).
 
@@ -1290,15 +1344,39 @@ delay from its mux input. In shift mode clk_scan enters the three muxes alike,
 so the balance holds in both modes. The delay is set once after the tree is
 built and again on the extracted wires of the routed top, where the tree
 step's delay cells behind the muxes are taken out, each early branch gets a
-chain of delay cells and outlying leaves of the top's own trees are trimmed, because the estimates before routing priced the top's long tree
-nets at up to twice their extracted capacitance (top_route_7.rst). The trim
-makes the buffers above a late leaf stronger only where the stronger cell fits
-within 10 um of its place; elsewhere it takes the buffer back one drive step at
-a time, down to its old drive, since a buffer moved away from its registers
-drives them over the longer wire with a slow edge (top_route_22.rst). The
-neighbours' trees arrive at 5.1 ns at the slow corner, later than the block's
-registers, and the PHY receive budget carries the difference (section Port
-budgets).
+chain of delay cells and outlying leaves of the top's own trees are trimmed,
+because the estimates before routing priced the top's long tree nets at up to
+twice their extracted capacitance (top_route_7.rst). The neighbours' trees
+arrive at 5.1 ns at the slow corner, later than the block's registers, and the
+PHY receive budget carries the difference (section Port budgets).
+
+Every new clock cell of the top (the root and trunk buffers, and the delay cells
+of both balance steps) is put on the nearest free sites of its own row or the
+rows beside it before legalization, so that the legalizer has no reason to move
+it. The trim makes the buffers above a late leaf stronger only where the
+stronger cell stays within one row (3.78 um) of its place after legalization.
+A buffer moved further goes back to its place one drive step weaker, down to its
+old drive, because a buffer moved away from its registers drives them over the
+longer wire with a slow edge (top_route_22.rst). Release 1.0 allowed 10 um here.
+Every legalization of the clock stages reports how many clock cells it moved by
+more than one row. The trunk's own row is kept free for it (section Floorplan).
+
+The top routes every clock net above the leaves, the trunks to the partitions
+included, by a rule of twice the default spacing on Metal2 to Metal5
+(``clock_spaced``), which keeps the neighbours' coupling off the tree. The leaf
+nets keep the default rule, since they are short and many. A rerun of release
+1.0's clock steps routed one gated clk_half net through a 1.6 kohm detour and
+read 0.651 ns of skew, where release 1.0's layout read 0.473 ns
+(top_route_22.rst). Twice the width as well would halve the resistance that such
+a detour adds, but on every net above the leaves it overflowed the port buffer
+channels and left 3,848 faults after detailed routing, and on the trunks alone
+the partition pins came about 0.7 ns later than at release 1.0, because the trunk
+buffers then drive the wider wire's larger capacitance (runs/rebuild12_trials.rst).
+The partition's clock
+nets keep the rule of the tree builder, because its records show no skew that
+depends on the route. The top's clock and routing stages are run a second time
+at another thread count, and the flat skew of both runs is recorded, to show
+how far the skew still depends on the route.
 
 The bridge clocks its registers from host_clk through a tree of its own. Its
 registers are meant to be clocked together with the block's clk_half registers
@@ -1488,6 +1566,36 @@ cfg_* and div_phase, come from the north edge.
      - 30% of the period
      - as at the top
 
+The partition's constraints also state what the top does at each of its pins.
+Every input is timed as driven by an sg13g2_buf_4, the buffer that the top puts
+beside each pin (section Floorplan), and every output against a load of 20 fF.
+``make boundary-check`` reads both budgets from the partition's functional
+constraints and holds every partition pin of the routed top to them at the slow
+corner. An input passes when the top drives it from that cell, or a stronger one
+of its kind, into no more than the load budget, and an output when its load is
+within the budget. The check fails on a budget line that it cannot read and on a
+data pin without a budget. Up to release 1.1 the check held inputs to an edge of
+0.071 ns, the edge of an sg13g2_buf_4 into 20 fF, which it kept as a figure of
+its own.
+
+Both levels limit every edge to 0.6 ns in both modes, the SRAM pins' own limit.
+The limit stands in the constraints, so every repair from the first one after
+the floorplan to the routed repair works against it, and the sign-off times it
+in both modes.
+
+At the fast corner the PHY receive pins must keep at least +0.030 ns of hold
+in both modes, in the sign-off and in the hand-off views timed alone. The flow
+times both corners in one session, where the port budgets count from the
+reference register's late arrival, and it read about 0.1 ns more hold slack at
+these pins than the sign-off. A delay cell (sg13g2_dlygate4sd1_1) therefore
+stands ahead of the port buffer of each PHY receive pin at the top from
+placement on. At the slow corner that cell took the receive paths to -0.208 ns
+of setup in the sign-off of release 1.2's first layout, with +0.079 ns of hold
+left at the fast corner, and the flow's session of both corners does not see
+that miss either. On the routed wires every such cell therefore becomes an
+sg13g2_buf_2 where it stands, which keeps about a third of its delay
+(runs/signoff_make_7.rst).
+
 
 Latency budget
 --------------
@@ -1527,80 +1635,216 @@ output register would take 12 or 13 cycles. A beat that straddles the 16 check
 symbols fills in 15.5 cycles, which the age limit cuts short.
 
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic change after routing can
+be made in the metal and via layers alone. Every group holds the same ten cells
+in one row, 42.24 um long and 159.67 um2 in area.
+
+.. list-table:: Cells of a spare group, west to east
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - function
+     - cell
+     - inputs
+   * - tielo
+     - sg13g2_tielo
+     - none, drives ``spare_N_low``
+   * - inv
+     - sg13g2_inv_2
+     - A low
+   * - nand2
+     - sg13g2_nand2_2
+     - A, B low
+   * - nor2
+     - sg13g2_nor2_2
+     - A, B low
+   * - xor2
+     - sg13g2_xor2_1
+     - A, B low
+   * - mux2
+     - sg13g2_mux2_2
+     - A0, A1, S low
+   * - a21oi
+     - sg13g2_a21oi_2
+     - A1, A2, B1 low
+   * - buf
+     - sg13g2_buf_4
+     - A low
+   * - flop
+     - sg13g2_dfrbp_1
+     - D and CLK low, RESET_B high
+   * - tiehi
+     - sg13g2_tiehi
+     - none, drives ``spare_N_high``
+
+A cell is named ``spare_N_FUNCTION`` and the group's tie nets ``spare_N_low`` and
+``spare_N_high``, with the groups numbered from the south-west corner. Every
+output is left open and every input is held by the group's own tie cells, so a
+group shares no net with the design. The flop is a plain sg13g2_dfrbp_1, not a
+scan flop, so no chain passes through it, and its clock pin is on a tie net, not
+on a clock net, so the tree builder never sees it as a sink.
+
+The groups are added by ``flow/spare_cells.tcl`` after the scan chains are
+stitched in the first global placement, and before the resizing, detailed
+placement, clock tree, routing and fill. Each cell is placed FIRM, so that no
+later placement moves it, and the cells and both tie nets are marked dont_touch,
+so that no repair resizes, removes or buffers them. The resizer otherwise merges
+tie cells whose loads a neighbour can serve, and on the partition it removed
+3,011 of the design's own.
+
+Placement
+~~~~~~~~~
+
+Every point of a level's standard-cell rows, outside the macros, their halos and
+the placement blockages, lies within 150 um of the centre of a group. The step
+finds the rows, macros and blockages by query. It samples the middle of every
+row each 10 um, so every point of a row lies within 5.4 um of a sample, and it
+plans the cover at a radius of 144 um. A hexagonal pattern covers the plane at
+that radius with points sqrt(3) x 144 = 249 um apart in a line and lines
+1.5 x 144 = 216 um apart. The pattern is tried in both orientations and at 16
+offsets. Each point moves to the nearest free slot on the site grid of a row
+within 72 um, points that fall over macros are dropped, the samples that remain
+out of reach get groups chosen greedily, and groups that no sample needs are
+taken out again. The trial with the fewest groups is kept.
+
+No group is placed in the row beside a pin of a macro or partition, nor within
+20 um of it along the row, because the pin's driver and antenna diode are placed
+there. At the top a group once stood on the reset pin of a partition, the pin's
+driver was pushed away, and the reset missed setup by 1.85 ns.
+
+The rows around the macros and in the narrow windows of the top need more groups
+than the open pattern, so the share of cells is above the 1% that the pattern
+alone would give. At the top the trunk row above the partitions is blocked
+while the groups are placed, so it holds none, and the groups in the band above
+it reach it.
+
+.. list-table:: Spare cells of release 1.2, as placed
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fec_port
+     - fec_top
+   * - groups
+     - 41
+     - 69
+   * - cells
+     - 410
+     - 690
+   * - area
+     - 6,546 um2
+     - 11,017 um2
+   * - farthest row point from a group, at placement
+     - 143.3 um
+     - 144.0 um
+
+``make spare-check`` reads each level's DEF and fails on a missing or incomplete
+group, a cell of another size, an input not held by its group's tie cell, an
+output that drives a net, a net shared with the design, a spare that moved,
+turned or changed size since the spare step placed it, or a row point farther
+than 150 um from every group.
+
+Use in an ECO
+~~~~~~~~~~~~~
+
+An ECO on the routed database takes the nearest group that has the functions it
+needs. The dont_touch mark is taken off the chosen cells and their tie net first,
+because a net marked dont_touch takes no new pins. Each chosen input is moved
+from the tie net to its functional net and the output is joined to its loads.
+Global routing is then run incrementally, the wires of every net whose pins
+changed are destroyed, and the detailed router routes them again. The cells, the
+fill and every base layer stay as they were. A spare flop takes its clock from
+the nearest leaf net of its clock, which changes that leaf's load, so the
+clock's skew is checked again after such an ECO.
+
+
 Release 1.1 ECO
 ---------------
 
-Release 1.1 is an ECO on the routed top of release 1.0. The RTL, the partition,
-the clock trees and every released cell's place stay as they were, so ``make``
-still builds the 1.0 databases and applies the ECO to a copy of the routed top
-(``flow/eco1_top.tcl``). The ECO answers three findings on the 1.0 hand-off,
-all at the top.
+Release 1.1 (commit e6c9636) was an ECO on the routed top of release 1.0. It
+buffered the partition pins, added delay at the PHY receive pins and repaired
+the top's slow nets under a 0.6 ns edge limit of its own. It was never signed
+off, because 243 nets stayed over that limit, and release 1.2 supersedes it. Its
+scripts are no longer part of the flow, and its records stay in runs/
+(eco1_top_1.rst, eco1_top_2.rst, signoff_make_6.rst).
 
-The partition was closed with 20 fF on each output and an sg13g2_buf_4 driving
-each input, but at 1.0 the top loaded 125 of its 168 output pins with more than
-20 fF, up to 501 fF, and drove 251 of its 256 data input pins with edges slower
-than an sg13g2_buf_4 gives, up to 1.19 ns at the slow corner. The fix belongs at the
-top, beside the pins, because the partition's views are right for the load that
-they assume. Every partition data pin therefore gets a buffer of its own on the
-top's side of the edge, at the nearest free site, and the repairs leave the
-buffer and its wire to the pin alone. The strip above the partitions is kept for
-wires (section Floorplan), so on the north edge that site lies 40 to 60 um from
-the pin, and a north input's buffer is an sg13g2_buf_8. Outputs and the PHY
-receive inputs get an sg13g2_buf_4. The reset pins stand under
-the buffer SRAMs, where only the full trunk row is within reach, and keep their
-released drivers. The forwarded phy_tx_clk pins keep theirs too, because the
-clocks are frozen.
 
-The hold margin at the PHY receive pins was +0.003 ns at the fast corner. The
-partition's hold requirement at those pins and the clock arrivals on both sides
-are frozen, so the delay belongs on the top's wire from the PHY pin to the
-partition pin. The buffer beside each partition input already adds about
-0.05 ns there at the fast corner and 0.1 ns at the slow one, where the PHY inputs
-had 0.17 ns of setup slack. The ECO's target is at least +0.030 ns at every PHY
-receive input in both modes, in the sign-off and in the hand-off views alone,
-three times the largest gap seen between the two.
+Release 1.2 rebuild
+-------------------
 
-At 1.0, 2,756 nets of the top (9,204 pins) had edges over 0.6 ns at the slow
-corner, up to 2.13 ns, within the cells' own 2.5 ns but with no margin left on the long wires
-between the port buffers and the north edge. The ECO's constraints
-(``constraints/fec_top_eco1.sdc``) limit every edge to 0.6 ns, the SRAM pins'
-own limit. Drivers of the slow nets first grow to a larger size where the free
-sites to their right take the new cell in place. The routed repair then buffers
-the rest, with every placed cell locked. Its slew margin of 12% covers the
-sign-off's 1.12 times the flow's capacitance at the slow corner. The drivers of
-243 nets stand in full rows among crowded wires, where neither step succeeds
-without moving released cells, so those nets stay over the limit in release 1.1
-(runs/eco1_top_2.rst).
+Release 1.2 rebuilds both levels from the RTL of release 1.0 to GDS with the
+changes below. The top keeps release 1.0's outline, ports, pins and pin order,
+which the chip floorplan holds.
 
-.. list-table:: Targets of release 1.1
+At release 1.0 the constraints set no edge limit, so the repairs worked only
+against the cells' own limit of 2.5 ns. The partition had 674 pins on 163 nets
+over 0.6 ns at the slow corner (worst 1.10 ns) and the top 9,204 pins on 2,756
+nets (worst 2.13 ns). Both levels now
+carry the 0.6 ns limit in both modes (section Port budgets). The released top
+also loaded 125 of the partition's 168 outputs with more than 20 fF and drove
+251 of its 256 data inputs with slower edges than the partition assumed. The
+partition's constraints now state the load and edge at every pin, and the top
+keeps them with a buffer beside every north data pin (section Floorplan). Hold
+at the PHY receive pins was +0.003 ns at the fast corner, and a delay cell now
+stands ahead of each of them. The clock changes (section Clock trees) answer
+the route-dependent skew of clk_half and the clock buffers that legalization
+moved away from their registers, and the test control nets are repaired
+(section Scan).
+
+The top's sign-off configuration ``signoff/fec_top.toml`` has a ``[frozen]``
+table that keeps ports, pins, pin order and outline against release 1.0's
+routed top. Its start, ``signoff/fec_top_1v0_boundary.def``, is written by
+``scripts/boundary_def.py`` from release 1.0's routed DEF and holds the header,
+die, rows, the four partitions and the pins. In a trial the check passed on
+release 1.1's layout and failed when one pin was moved by 5 um.
+
+.. list-table:: Targets of release 1.2
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 6 44 24 26
 
-   * - target
+   * - no.
+     - target
      - limit
      - checked by
-   * - hold at every PHY receive pin, fast corner, both modes
+   * - 1
+     - sign-off of both levels, with the 0.6 ns edge limit in both modes
+     - SIGNOFF PASS
+     - ``make signoff``, ``signoff run --release``
+   * - 2
+     - load and edge at every partition pin of the routed top, against the
+       partition's budgets, and the boundary that the chip floorplan holds
+     - no pin outside, frozen check passing
+     - ``make boundary-check``, sign-off frozen check
+   * - 3
+     - hold at every PHY receive pin, fast corner, both modes
      - at least +0.030 ns
      - ``make boundary-check``, sign-off, ``make handoff-timing``
-   * - load on every partition output pin, slow corner
-     - at most 20 fF
-     - ``make boundary-check``
-   * - edge at every partition input pin, slow corner
-     - at most 0.071 ns
-     - ``make boundary-check``
-   * - edge on every net of the top, slow corner
-     - at most 0.6 ns
-     - sign-off electrical, with the ECO's constraints
-   * - hand-off worst setup and hold against the sign-off's
+   * - 4
+     - skew within each clock at the slow and the fast corner, with the clock
+       route rules and the room for clock cells
+     - at most 0.5 ns, crossings within 0.5 ns, insertion at most 5.1 ns,
+       the second run's skew recorded
+     - ``make clock-report`` on both runs, the flow's reports of clock cell
+       moves
+   * - 5
+     - spare cells at both levels
+     - every point of the standard-cell area within 150 um of a group
+     - ``scripts/spare_check.tcl``
+   * - 6
+     - hand-off worst setup and hold against the sign-off's
      - within 5 ps, same sign
      - ``make handoff-timing``
-   * - every other figure against release 1.0
-     - within the record's 2%
+   * - 7
+     - every other figure against release 1.0
+     - no worse by more than 2% of the period
      - sign-off record, clock report, IR drop, ``make latency-final``
 
-The input edge limit is the slow-corner transition of an sg13g2_buf_4 into
-20 fF from a 0.33 ns input edge (0.071 ns in the kit's Liberty), the partition's
-assumed driver at the load that its outputs are allowed.
+The skew target is tighter than the 0.6 ns of section Clock trees, because the
+route alone moved clk_half's skew by 0.18 ns in a rerun of release 1.0's clock
+steps (top_route_22.rst).
 
 
 Sizing

@@ -55,3 +55,11 @@ top_route_22,fec_top,sign-off,0.079,0.000,0.006,,,,"ECO rerun of the 3140e1a lay
 top_route_23,fec_top,sign-off,0.055,0.000,0.003,,,,"as top_route_22 with the row drivers left strong and a second pass over early leaves (none found); sign-off clocks pass, slew 70.5 ps; flat clk_half skew 0.473 ns slow, 0.263 ns fast; the committed flow"
 eco1_top_1,fec_top,sign-off,-0.019,-0.019,0.043,,,,"release 1.1 ECO at f88e768 on the 1.0 routed top, sign-off of frozen, slack, electrical and clocks only; 1140 pins over 0.6 ns at slow; 98 partition outputs over 20 fF; frozen exception matched nothing"
 eco1_top_2,fec_top,sign-off,0.081,0.000,0.043,,0,912571,"release 1.1 ECO at e6c9636 in make signoff; electrical fails on 600 pins (243 nets) over 0.6 ns at slow, every other check passes; PHY receive hold +0.043 ns; hand-off equals sign-off"
+port_1,fec_port,sign-off,0.880,0.000,0.114,,,,"release 1.2: 0.6 ns edge limit and input budget in the partition's constraints, outline held at release 1.0's; partial sign-off passed slack and electrical"
+top_1,fec_top,clock tree,,,,,,,"release 1.2 trial: pin windows and buffers, clock rule at twice width and spacing; stopped at the tree stage, clock room padding failed the legalizer's check at fixed root cells"
+top_3,fec_top,detailed route,,,,13174,3848,,"clock rule at twice width and spacing on 764 nets above the leaves; faults in port 2's channel"
+top_4,fec_top,detailed route,,,,13818,4004,,"twice spacing above the leaves, twice width on the trunks; stopped after seven rounds"
+top_6,fec_top,sign-off,-0.480,,,12086,0,,"port buffer channel 100 um; partial sign-off: frozen passed, root register scan input -0.48 ns, 142 pins over 0.6 ns on test control nets, two SRAM outputs over 64 fF"
+top_7,fec_top,routed balance,,,,13147,,,"pin windows closed after the buffers; tree aims back at release 1.0's; a short after a routed balance route stopped the extraction"
+top_8,fec_top,routed balance,,,,12621,,,"test control nets repaired with case analysis lifted; routed balance mean 4.28 ns against 3.80 at release 1.0; stopped"
+top_11,fec_top,clock tree,,,,,,,"spare cells at the top: phase and reset copies legalized under the partitions, clk_sym tree 22 to 29 buffers deep; stopped"

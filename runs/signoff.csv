@@ -1,34 +1,34 @@
 name,figure,value
 fec_port,bench_partition_latency_cycles,626
-fec_port,cell_area_um2,547873
+fec_port,cell_area_um2,564953
 fec_port,core_area_um2,1.88044e+06
 fec_port,die_area_um2,1.93959e+06
 fec_port,excepted_endpoints,2088
 fec_port,exceptions,14
-fec_port,hold_slack_ns,0.123608
+fec_port,hold_slack_ns,0.124409
 fec_port,max_delays_ns,20
 fec_port,multicycles,3
 fec_port,period_ns,5.714
-fec_port,power_mw,39.4078
-fec_port,setup_slack_ns,0.491374
-fec_port,synth_cells,23595
+fec_port,power_mw,39.3013
+fec_port,setup_slack_ns,0.501722
+fec_port,synth_cells,23685
 fec_port,timed_endpoints,21407
-fec_port,wire_length_um,1.44937e+06
+fec_port,wire_length_um,1.48261e+06
 fec_top,bench_decoded_symbols_per_cycle,1
 fec_top,bench_top_latency_clk_half,9.5
-fec_top,cell_area_um2,878817
+fec_top,cell_area_um2,961576
 fec_top,core_area_um2,1.05226e+07
 fec_top,die_area_um2,1.0681e+07
-fec_top,excepted_endpoints,3828
-fec_top,exceptions,8
-fec_top,hold_slack_ns,0.002619
+fec_top,excepted_endpoints,4160
+fec_top,exceptions,9
+fec_top,hold_slack_ns,0.064395
 fec_top,max_delays_ns,25.714
 fec_top,period_ns,5.714
-fec_top,power_mw,176.205
-fec_top,setup_slack_ns,0.055486
-fec_top,synth_cells,30793
-fec_top,timed_endpoints,38008
-fec_top,wire_length_um,5.1815e+06
+fec_top,power_mw,176.079
+fec_top,setup_slack_ns,-0.207883
+fec_top,synth_cells,31093
+fec_top,timed_endpoints,37999
+fec_top,wire_length_um,5.07851e+06
 fec_top_eco1,bench_decoded_symbols_per_cycle,1
 fec_top_eco1,bench_top_latency_clk_half,9.5
 fec_top_eco1,cell_area_um2,912571
