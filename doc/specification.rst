@@ -1786,8 +1786,9 @@ nets (worst 2.13 ns). Both levels now
 carry the 0.6 ns limit in both modes (section Port budgets). The released top
 also loaded 125 of the partition's 168 outputs with more than 20 fF and drove
 251 of its 256 data inputs with slower edges than the partition assumed. The
-partition's constraints now state the load and edge at every pin, and the top
-keeps them with a buffer beside every north data pin (section Floorplan). Hold
+partition's constraints now state the driving cell and the load at every pin,
+and the top keeps them with a buffer beside every north data pin (section
+Floorplan). Hold
 at the PHY receive pins was +0.003 ns at the fast corner, and a delay cell now
 stands ahead of each of them. The clock changes (section Clock trees) answer
 the route-dependent skew of clk_half and the clock buffers that legalization
@@ -1844,7 +1845,9 @@ release 1.1's layout and failed when one pin was moved by 5 um.
 
 The skew target is tighter than the 0.6 ns of section Clock trees, because the
 route alone moved clk_half's skew by 0.18 ns in a rerun of release 1.0's clock
-steps (top_route_22.rst).
+steps (top_route_22.rst). The results against these targets, and the targets
+that release 1.2 misses, stand in the release note and in
+runs/signoff_make_7.rst.
 
 
 Sizing

@@ -63,3 +63,7 @@ top_6,fec_top,sign-off,-0.480,,,12086,0,,"port buffer channel 100 um; partial si
 top_7,fec_top,routed balance,,,,13147,,,"pin windows closed after the buffers; tree aims back at release 1.0's; a short after a routed balance route stopped the extraction"
 top_8,fec_top,routed balance,,,,12621,,,"test control nets repaired with case analysis lifted; routed balance mean 4.28 ns against 3.80 at release 1.0; stopped"
 top_11,fec_top,clock tree,,,,,,,"spare cells at the top: phase and reset copies legalized under the partitions, clk_sym tree 22 to 29 buffers deep; stopped"
+signoff_make_7_port,fec_port,sign-off,0.502,0.000,0.124,,0,564953,"release 1.2 make signoff at b503dfa: SIGNOFF PASS and release bars pass; 41 spare groups; utilization 54.1%"
+signoff_make_7_top,fec_top,sign-off,-0.208,,0.064,14452,4,961580,"release 1.2 make signoff, top routed stages at 340005a: SIGNOFF FAIL on slack (PHY receive setup, recovery -0.146), electrical (23 pins up to 0.771 ns), drc (4 NW.b)"
+top_12c,fec_top,sign-off,-0.195,,,,,,"second layout at 5e56674: PHY receive delay cells swapped for sg13g2_buf_2, routed repair slew margin 25%; setup -0.195 on the output path, PHY -0.095, recovery +0.006, 25 slow pins"
+probe12,fec_top,final,,,,,0,,"clock and routing stages at 4 threads against 8 on the placed top of b503dfa: routed DEF byte for byte the same"
