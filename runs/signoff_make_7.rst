@@ -111,7 +111,14 @@ and the earlier stages as in the first layout. The routed repair ended at +0.037
 The reset recovery now met with +0.006 ns, and the PHY receive paths came to -0.095 ns (from
 -0.208 ns). The output path from the configuration engine's age register to the arbiter's output
 register took the setup miss instead, and the net at rebuffer22637/A kept its 0.771 ns edge, which
-the routed repair did not take at a 25% margin either. @@SECOND_REST@@
+the routed repair did not take at a 25% margin either. Every other check of that run that had
+ended by 04:13 passed (frozen 4 of 4, clocks, exceptions, sdc, equivalence, gate simulation,
+power, drop, routing), but LVS, which stopped with an error because that clone held no sign-off
+of the partition to show that the macro is clean; its DRC had not ended when this record was
+written. The flat clock report on the second layout, with the first layout's partition
+parasitics, read the same skews as the first (clk_sym 0.613 ns, clk_half 0.547 ns, clk_qtr
+0.074 ns at the slow corner, clk_sym against clk_half 0.505 ns), with the report of 5eafb5d copied
+into that clone.
 
 Not run: the release bars of the top, which admit nothing open; the own checks and the hand-off on
 the second layout.

@@ -15,8 +15,9 @@ level `fec_top`, which divides the clock, buffers each port's packets, arbitrate
 Release 1.2 is current and **not signed off**. It rebuilds both levels from the released RTL with
 a 0.6 ns edge limit in both levels' constraints from the first repair on, a buffer beside every
 partition data pin in a window of rows kept for it, a delay cell ahead of every PHY receive pin,
-the top's clock nets on a route rule of twice the spacing, clock cells that stay within a row of
-where they were placed or sized, and spare cells at both levels.
+the top's clock nets on a route rule of twice the spacing, clock cells kept within a row of where
+they were placed or sized (two delay cells excepted, listed below), and spare cells at both levels.
+Its flow is that of commit `5eafb5d`; the commits after it add records and documents.
 
 `make signoff` ran from a clean checkout of `b503dfa` ([runs/signoff_make_7.rst](runs/signoff_make_7.rst)),
 with the top's routed stages taken again at `340005a`: **SIGNOFF PASS** for `fec_port` and for its
