@@ -1572,8 +1572,11 @@ beside each pin (section Floorplan), and every output against a load of 20 fF.
 ``make boundary-check`` reads both budgets from the partition's functional
 constraints and holds every partition pin of the routed top to them at the slow
 corner. An input passes when the top drives it from that cell, or a stronger one
-of its kind, into no more than the load budget, and an output when its load is
-within the budget. The check fails on a budget line that it cannot read and on a
+of its kind, and adds no more than the load budget of wire and other loads to the
+pin's own capacitance in the partition's timing view, because the partition was
+timed with that cell driving its own pin. An output passes when the top adds no
+more than its load budget to the pin's own capacitance. The edge at each input is
+reported, not judged. The check fails on a budget line that it cannot read and on a
 data pin without a budget. Up to release 1.1 the check held inputs to an edge of
 0.071 ns, the edge of an sg13g2_buf_4 into 20 fF, which it kept as a figure of
 its own.

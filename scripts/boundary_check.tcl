@@ -90,7 +90,9 @@ foreach {label budget unit} [list load $load_budget " pF" driver $driver_budget 
   lappend summary "$label on [dict size $budget] pins[expr { $values eq "" ? "" : " ($values$unit)" }]"
 }
 puts $report "budgets from $budget_file: [join $summary {, }]"
-
+puts $report "an input passes when its driver is the budget cell or a stronger one of its kind and the top adds\
+  at most the largest load budget to the pin's own capacitance in the timing view, an output when the top adds at\
+  most its load budget"
 # every data pin needs its budget, clock pins aside
 set unbudgeted {}
 dict for {pin_name direction} $directions {
@@ -115,6 +117,8 @@ set outputs 0
 set inputs 0
 set receive 0
 set misses 0
+set weak_inputs 0
+set loaded_inputs 0
 set scene [sta::cmd_scene]
 foreach partition $partitions {
   foreach pin [get_pins -of_objects $partition] {
@@ -127,18 +131,26 @@ foreach partition $partitions {
     set direction [get_property $pin direction]
 
     # loads and edges at the slow corner
+    # set_load stands for what the top adds to the pin, so the pin's own capacitance in the view is no
+    # part of it
     if { $corner eq "slow" && $direction eq "output" && [dict exists $load_budget $pin_name] } {
       incr outputs
       set limit [dict get $load_budget $pin_name]
-      set load [expr { [sta::Net_capacitance $net $scene max] * 1e12 }]
+      set port [$pin liberty_port]
+      if { $port eq "" || $port eq "NULL" } {
+        lappend failures "no timing view pin for $name"
+        continue
+      }
+      set load [expr { [sta::Net_capacitance $net $scene max] * 1e12 - [$port capacitance $scene max] * 1e12 }]
       set verdict [expr { $load <= $limit ? "ok" : "over" }]
-      puts $report [format "output %-36s load %.4f pF of %.4f %s" $name $load $limit $verdict]
+      puts $report [format "output %-36s added load %.4f pF of %.4f %s" $name $load $limit $verdict]
       if { $verdict ne "ok" } {
         incr misses
       }
     } elseif { $corner eq "slow" && $direction eq "input" && [dict exists $driver_budget $pin_name] } {
-      # The partition is timed with its driving cell into its own pin, so the top must drive the pin
-      # from that cell, or a stronger one of its kind, into no more than the boundary's load budget.
+      # The partition is timed with its driving cell into its own pin, and the pin's capacitance in the
+      # timing view stands for the partition's side of the net. The top must drive the pin from that cell,
+      # or a stronger one of its kind, and may add wire and other loads up to the largest load budget.
       incr inputs
       set budget_cell [dict get $driver_budget $pin_name]
       regexp {^(.*)_(\d+)$} $budget_cell -> budget_kind budget_drive
@@ -147,11 +159,25 @@ foreach partition $partitions {
       set drive 0
       set kind ""
       regexp {^(.*)_(\d+)$} $driver_cell -> kind drive
-      set load [expr { [sta::Net_capacitance $net $scene max] * 1e12 }]
+      set port [$pin liberty_port]
+      if { $port eq "" || $port eq "NULL" } {
+        lappend failures "no timing view pin for $name"
+        continue
+      }
+      set pin_load [expr { [$port capacitance $scene max] * 1e12 }]
+      set added [expr { [sta::Net_capacitance $net $scene max] * 1e12 - $pin_load }]
       set slew [get_property $pin slew_max]
-      set verdict [expr { $kind ne $budget_kind || $drive < $budget_drive ? "weak" : ($load > $largest_load ? "over" : "ok") }]
-      puts $report [format "input  %-36s driver %s of %s, load %.4f pF of %.4f, edge %.4f ns %s" $name \
-        $driver_cell $budget_cell $load $largest_load $slew $verdict]
+      if { $kind ne $budget_kind || $drive < $budget_drive } {
+        set verdict weak
+        incr weak_inputs
+      } elseif { $added > $largest_load } {
+        set verdict over
+        incr loaded_inputs
+      } else {
+        set verdict ok
+      }
+      puts $report [format "input  %-36s driver %s of %s, added load %.4f pF of %.4f, edge %.4f ns %s" \
+        $name $driver_cell $budget_cell $added $largest_load $slew $verdict]
       if { $verdict ne "ok" } {
         incr misses
       }
@@ -183,6 +209,9 @@ if { $corner eq "fast" && $receive == 0 } {
 }
 if { $misses } {
   lappend failures "$misses pins outside the limits (budgets of $budget_file, hold $hold_margin ns)"
+}
+if { $corner eq "slow" } {
+  puts $report "inputs: $weak_inputs with a weak driver, $loaded_inputs over the added load"
 }
 set verdict [expr { [llength $failures] ? "FAIL" : "PASS" }]
 foreach failure $failures {

@@ -245,6 +245,16 @@ check-cases: x-check-case scan-shift-case latency-final-case
 	  BOUNDARY_BUDGETS=$(CHECKS)/cases/unreadable.sdc BOUNDARY_HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
 	  BOUNDARY_REPORT=$(CHECKS)/cases/boundary_check.txt timeout 300 $(FLAT_TIMER) -exit scripts/boundary_check.tcl,\
 	  $(CHECKS)/cases/boundary_check.log,boundary check,tests/cases/boundary_check/unreadable.expected)
+	for case in weak_driver added_load output_load; do \
+	  sed -f tests/cases/boundary_check/$$case.sed tests/cases/boundary_check/partition.v > $(CHECKS)/cases/boundary_$$case.v || exit 1; \
+	  cmp -s tests/cases/boundary_check/partition.v $(CHECKS)/cases/boundary_$$case.v && { echo "boundary check: $$case.sed changed nothing"; exit 1; }; \
+	  $(call expect_failure,LAYOUT_TOP=boundary_case LAYOUT_NETLIST=$(CHECKS)/cases/boundary_$$case.v \
+	    LAYOUT_LIBERTY="$(call cell_view,slow) tests/cases/boundary_check/fec_port.lib" \
+	    LAYOUT_SDC=tests/cases/boundary_check/partition.sdc BOUNDARY_MODE=func BOUNDARY_CORNER=slow \
+	    BOUNDARY_BUDGETS=$(BOUNDARY_BUDGETS) BOUNDARY_HOLD_MARGIN=$(BOUNDARY_HOLD_MARGIN) \
+	    BOUNDARY_REPORT=$(CHECKS)/cases/boundary_$$case.txt timeout 300 $(FLAT_TIMER) -exit scripts/boundary_check.tcl,\
+	    $(CHECKS)/cases/boundary_$$case.log,boundary check $$case,tests/cases/boundary_check/$$case.expected); \
+	done
 
 # the simulation checks, after the layouts they read are named above
 include tools/checks.mk

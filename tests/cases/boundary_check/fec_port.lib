@@ -76,7 +76,7 @@ library (boundary_case) {
     }
     pin (scan_mode) {
       direction : input;
-      capacitance : 0.002;
+      capacitance : 0.080;
     }
     pin (scan_en) {
       direction : input;
