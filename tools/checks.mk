@@ -38,7 +38,7 @@ scan-shift-top: $(filter $(CHECKS)/%,$(SCAN_TOP_NETLIST))
 # The fixed-latency runs of both benches on the routed netlists, the top with its four partitions. The
 # cells take the same models as in the scan shift check.
 LATENCY_PORT_NETLIST ?= $(BUILD)/flow/fec_port/results/ihp-sg13g2/fec_port/base/6_final.v
-LATENCY_TOP_NETLIST ?= $(BUILD)/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.v
+LATENCY_TOP_NETLIST ?= $(BUILD)/flow/fec_top/results/ihp-sg13g2/fec_top/eco/6_final.v
 LATENCY_SIMULATION := $(SIMULATOR) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 3 --build-threads 3 \
   --seed 1
 latency_final = python3 scripts/latency_final.py --netlist $(1) --bench tb/fec_tb_pkg.sv tb/$(2)_tb.sv --top $(2)_tb \

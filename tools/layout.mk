@@ -16,3 +16,6 @@ LAYOUT_TOOL_HOOKS_fec_port = tools/layout_eco.tcl:5_3_fillcell
 LAYOUT_TOOL_VARIABLES_fec_top = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.2 -no_tree_balance $(CLOCK_BUFFERS)"
 LAYOUT_TOOL_VARIABLES_fec_top += PRE_FILLCELL_TCL=$(CURDIR)/tools/layout_eco.tcl
 LAYOUT_TOOL_HOOKS_fec_top = tools/layout_eco.tcl:5_3_fillcell
+
+# the ECO of the routed top (flow/top_eco.tcl) takes the router's own settings from this file
+LAYOUT_TOOL_VARIABLES_fec_top += FINAL_ECO_TOOL_TCL=$(CURDIR)/tools/final_eco.tcl
