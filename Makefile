@@ -87,7 +87,7 @@ signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	$(call signoff_step,synthesis,$(MAKE) synth-port)
 	$(call signoff_step,fec_port-layout,$(MAKE) fec_port-final fec_port-abstract fec_port-views)
-	$(call signoff_step,fec_top-layout,$(MAKE) synth-top fec_top-final)
+	$(call signoff_step,fec_top-layout,$(MAKE) synth-top fec_top-final fec_top-eco)
 	$(call signoff_step,power-sources,$(MAKE) power-sources)
 	$(MAKE) -j2 signoff-port-runs signoff-top-run
 	$(MAKE) -j2 signoff-checks signoff-top-release

@@ -497,18 +497,22 @@ keep the same at every pin.
      - budget
      - how the top keeps it
    * - every input but the clock pins
-     - driven as by an sg13g2_buf_4, into at most 20 fF at the slow corner
+     - driven as by an sg13g2_buf_4, with at most 20 fF added to the pin's own
+       capacitance at the slow corner
      - on the north edge an sg13g2_buf_4 of its own in the window above the
        pin, on the south edge the top's port buffer under the partition
    * - every output
-     - load at most 20 fF at the slow corner
-     - as for the inputs
+     - at most 20 fF added to the pin's own capacitance at the slow corner
+     - as for the inputs, and a buffer beside the pin where the routed net adds
+       more than 18 fF (the top's ECO)
    * - clk_sym, clk_half, clk_qtr
      - driven as by an sg13g2_buf_4
      - the top's trunk
    * - phy_rx_symbol, phy_rx_erasure, phy_rx_frame
      - hold at least +0.030 ns at the fast corner
-     - a delay cell ahead of the port buffer, an sg13g2_buf_2 once routed
+     - a delay cell ahead of the port buffer, chosen per pin by the top's ECO
+       (sg13g2_dlygate4sd1_1, sg13g2_buf_2 or sg13g2_buf_1) on the sign-off's
+       extraction, and the port buffer an sg13g2_buf_4
 
 Every north data pin of each partition has its sg13g2_buf_4 in a window of
 three rows straight above the pin group, the reset pins at the centre of the

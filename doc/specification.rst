@@ -1853,6 +1853,66 @@ that release 1.2 misses, stand in the release note and in
 runs/signoff_make_7.rst.
 
 
+ECO of the routed top
+---------------------
+
+The flow's last repair times both corners in one session on the router's own
+extraction, which reads about 10% less capacitance at the slow corner than the
+sign-off's. On release 1.2's second layout it saw +0.037 ns of setup where the
+sign-off found -0.195 ns, and it left 25 pins over the edge limit. The top
+therefore ends with an ECO on its routed database (``flow/top_eco.tcl``, the
+layout flow's variant ``eco``, ``make fec_top-eco``), which the sign-off reads.
+
+The routed top is first extracted as the sign-off extracts it, and the
+capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one.
+The ECO reads these parasitics per corner, so its timing equals the sign-off's
+on every net that keeps its wires. The PHY receive pins are also timed one
+mode and corner a session (``flow/eco_timing.tcl``), because their budgets are
+worked out from the clock arrivals when the constraints are read, and in a
+session of two corners they take the slow corner's late arrival. The ECO takes
+the difference between the two timings as an offset for each pin and mode.
+
+The ECO makes these changes, in order:
+
+.. list-table:: Steps of the top's ECO
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - change
+   * - PHY receive pins
+     - The port buffer becomes an sg13g2_buf_4, the partition's budget cell.
+       The delay cell ahead of it becomes the cell (sg13g2_dlygate4sd1_1,
+       sg13g2_buf_2 or sg13g2_buf_1) that leaves the most of the smaller of
+       setup at the slow corner and hold less 0.06 ns at the fast corner.
+   * - late clock branches
+     - A clock buffer whose top registers all come more than 0.2 ns after the
+       mean of their clock is made one step stronger, up to sg13g2_buf_16,
+       whether it drives the registers or other buffers.
+   * - partition outputs
+     - An output whose net adds more than 18 fF to the pin gets an
+       sg13g2_buf_4 beside the pin.
+   * - nets across the partition band
+     - A net from the south strip to the north area, or back, whose edge is
+       over 0.57 ns gets an sg13g2_buf_8 midway up the channel between two
+       partitions where one lies within 200 um of its course, and is routed at
+       twice the width and spacing.
+   * - edges, setup, hold
+     - The resizer's repairs with 5% off the edge and load limits, with the
+       scan case analysis lifted, then setup with 0.08 ns of margin, and hold
+       only where an end misses.
+   * - blockages and spare cells
+     - Every placement blockage but the partition band is taken out, so that
+       the fill closes the gaps between the pin buffers (NW.b). Spare groups
+       are added where a point of the rows lies over 144 um from a group.
+   * - routing
+     - The nets whose pins changed or moved are routed again, and the route is
+       checked and taken on until it has no fault, three more times at most.
+
+Only new and resized cells move in legalization. A resized cell that moves
+more than 20 um, or a clock cell more than one row, goes back to its place and
+cell, except the PHY receive cells.
+
 Sizing
 ------
 

@@ -92,6 +92,24 @@ export ECO_SETUP_MARGIN = 0.7
 export ECO_SLEW_MARGIN = 25
 export ECO_HOLD_MARGIN = 0.1
 
+# ECO after the final report, on the sign-off's extraction of the routed layout (flow/top_eco.tcl).
+# Its timing is that of the sign-off for every net that keeps its wires; a new or rerouted net is
+# estimated until it is routed, so setup keeps 0.08 ns and edges and loads 5%. Hold is repaired only
+# where it misses: with 0.04 ns asked for where the worst end had 0.032 ns, the repair put in 1,169
+# buffers.
+export FINAL_ECO_SETUP_MARGIN = 0.08
+export FINAL_ECO_SLEW_MARGIN = 5
+export FINAL_ECO_CAP_MARGIN = 5
+export FINAL_ECO_HOLD_MARGIN = 0.0
+# a partition output whose net adds more than this to its pin gets a buffer, 10% inside the 20 fF of
+# the partition's set_load budget
+export FINAL_ECO_PARTITION_LOAD = 0.018
+# a clock buffer whose registers all come this much after the mean of its clock is made stronger
+export FINAL_ECO_LATE_LEAF = 0.2
+# spare groups are added where a point of the rows is farther than this from one, the reach that the
+# spare step plans for
+export FINAL_ECO_SPARE_REACH = 144
+
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

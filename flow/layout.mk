@@ -38,7 +38,8 @@ layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
 
 # ORFS for one level; the netlist and the SDC are copied in, so it never synthesizes. It runs
 # serially even under make -j, because its rules reach some results only as side effects.
-layout_flow = $(call layout_restart,$(1)) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+layout_flow = $(call layout_restart,$(1)) && $(call layout_orfs,$(1),$(2),$(3))
+layout_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(LAYOUT_BUILD)/$(1)) \
   NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) $(LAYOUT_TOOL_VARIABLES_$(1)) \
@@ -224,19 +225,19 @@ fec_top-route: $(TOP_INPUTS)
 fec_top-final: $(TOP_INPUTS)
 	$(call layout_flow,fec_top,$(TOP_NETLIST),$(TOP_SDC)) $(abspath $(TOP_RESULTS))/6_final.gds
 
-# feed points of both levels for the sign-off's static drop, from the routed top
+# feed points of both levels for the sign-off's static drop, from the routed top after its ECO
 .PHONY: power-sources
 power-sources:
-	python3 scripts/power_sources.py --top-def $(TOP_RESULTS)/6_final.def \
+	python3 scripts/power_sources.py --top-def $(TOP_ECO_RESULTS)/6_final.def \
 	  --partition-lef $(PARTITION_VIEWS)/fec_port.lef \
 	  --top-output signoff/fec_top.power.toml --partition-output signoff/fec_port.power.toml
 
 # pictures of the routed top for the records and the README
 .PHONY: fec_top-picture
 fec_top-picture:
-	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_WORK)/final.png,4)
+	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_ECO_RESULTS)/6_final.def,$(TOP_WORK)/final.png,4)
 	cp $(TOP_WORK)/final.png runs/fec_top.png
-	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_WORK)/final_small.png,8)
+	$(call layout_image,fec_top,$(TOP_LEFS),$(TOP_ECO_RESULTS)/6_final.def,$(TOP_WORK)/final_small.png,8)
 	cp $(TOP_WORK)/final_small.png runs/fec_top_small.png
 
 fec_top-timing: fec_top-detail-place
@@ -248,3 +249,60 @@ fec_top-image: fec_top-detail-place
 # the constraints are copied beside each netlist when it is written
 $(PORT_SDC) $(PORT_ABSTRACT_SDC): $(PORT_NETLIST)
 $(TOP_SDC): $(TOP_NETLIST)
+
+# ECO of the routed top (flow/top_eco.tcl), written as the layout flow's variant eco
+# The routed repair of the flow reads the router's own extraction with both corners in one session.
+# Here the layout is extracted as the sign-off extracts it, the capacitance scaled to each corner as
+# the sign-off's corners scale it, and the PHY receive pins are timed one mode and corner a session,
+# so that the ECO can take its offsets to the sign-off's figures.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/fec_top/eco
+TOP_ECO_VIEWS = $(TOP_WORK)/eco_views
+TOP_ECO_LEFS = $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_LEFS)
+TOP_ECO_CAPACITANCE_slow = 1.12
+TOP_ECO_CAPACITANCE_fast = 0.88
+TOP_ECO_VIEWS_slow = $(TOP_SLOW_VIEWS)
+TOP_ECO_VIEWS_fast = $(TOP_FAST_VIEWS)
+TOP_ECO_TABLES = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_ECO_VIEWS)/timing/$(mode)_$(corner).csv))
+
+.PHONY: fec_top-eco
+fec_top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_VIEWS)/fec_top.nominal.spef $(TOP_ECO_VIEWS)/fec_top.physical.v &: $(TOP_RESULTS)/6_final.def flow/handoff_extract.tcl
+	mkdir -p $(TOP_ECO_VIEWS)
+	HANDOFF_LEFS="$(TOP_ECO_LEFS)" HANDOFF_DEF=$(TOP_RESULTS)/6_final.def \
+	  HANDOFF_RULES=$(LAYOUT_PLATFORM)/IHP_rcx_patterns.rules HANDOFF_SPEF=$(TOP_ECO_VIEWS)/fec_top.nominal.spef \
+	  HANDOFF_NETLIST=$(TOP_ECO_VIEWS)/fec_top.v HANDOFF_PHYSICAL_NETLIST=$(TOP_ECO_VIEWS)/fec_top.physical.v \
+	  openroad -no_splash -no_init -exit -threads $(LAYOUT_CORES) flow/handoff_extract.tcl \
+	  > $(TOP_ECO_VIEWS)/extract.log 2>&1 && ! grep -q -E '^\[(ERROR|WARNING)' $(TOP_ECO_VIEWS)/extract.log || \
+	  { tail -20 $(TOP_ECO_VIEWS)/extract.log; exit 1; }
+
+$(TOP_ECO_VIEWS)/fec_top.%.spef: $(TOP_ECO_VIEWS)/fec_top.nominal.spef flow/handoff_scale_spef.py
+	python3 flow/handoff_scale_spef.py --factor $(TOP_ECO_CAPACITANCE_$*) $< $@
+
+# each mode and corner in a session of its own, the four side by side
+$(TOP_ECO_VIEWS)/timing/%.csv: $(TOP_ECO_VIEWS)/fec_top.physical.v $(TOP_ECO_VIEWS)/fec_top.slow.spef \
+  $(TOP_ECO_VIEWS)/fec_top.fast.spef flow/eco_timing.tcl constraints/fec_top.func.sdc constraints/fec_top.shift.sdc
+	mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	DESIGN_NAME=fec_top ECO_LIBERTY="$(if $(findstring slow,$*),$(TOP_ECO_VIEWS_slow),$(TOP_ECO_VIEWS_fast))" \
+	  ECO_NETLIST=$(TOP_ECO_VIEWS)/fec_top.physical.v ECO_SPEF=$(TOP_ECO_VIEWS)/fec_top.$$corner.spef \
+	  ECO_SDC=constraints/fec_top.$$mode.sdc ECO_MODE=$$mode ECO_CORNER=$$corner ECO_PORTS='phy*_rx_*' \
+	  ECO_TABLE=$@.part sta -no_init -exit -threads 1 flow/eco_timing.tcl > $(@D)/$*.log 2>&1 && \
+	  grep '^eco timing:' $(@D)/$*.log && ! grep -q -E '^(Error|Warning)' $(@D)/$*.log && mv $@.part $@ || \
+	  { tail -20 $(@D)/$*.log; rm -f $@.part; exit 1; }
+
+# The stage starts from copies of the final database and constraints, then takes the final report
+# and GDS of the flow.
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_TABLES) flow/top_eco.tcl flow/fec_top.mk \
+  flow/spare_cover.tcl flow/clock_room.tcl flow/test_nets.tcl \
+  $(wildcard tools/final_eco.tcl)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_0_eco.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/spare_cells.txt $(TOP_ECO_RESULTS)/spare_cells.txt
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.*
+	$(call layout_orfs,fec_top,$(TOP_NETLIST),$(TOP_SDC)) FLOW_VARIANT=eco FINAL_ECO_VIEWS=$(abspath $(TOP_ECO_VIEWS)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(call layout_orfs,fec_top,$(TOP_NETLIST),$(TOP_SDC)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

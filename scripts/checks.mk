@@ -181,7 +181,7 @@ density-measure:
 # every point of the free rows within SPARE_DISTANCE_LIMIT um of a group.
 SPARE_DISTANCE_LIMIT = 150
 PORT_SPARE_PLACED ?= $(BUILD)/flow/fec_port/results/ihp-sg13g2/fec_port/base/spare_cells.txt
-TOP_SPARE_PLACED ?= $(BUILD)/flow/fec_top/results/ihp-sg13g2/fec_top/base/spare_cells.txt
+TOP_SPARE_PLACED ?= $(BUILD)/flow/fec_top/results/ihp-sg13g2/fec_top/eco/spare_cells.txt
 spare_check = SPARE_DEF=$(1) SPARE_LEF="$(2)" SPARE_PLACED=$(3) SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) \
   timeout $(CHECK_TIME_LIMIT) $(TIMER) -exit scripts/spare_check.tcl
 spare_run = mkdir -p $(CHECKS)/spare; \

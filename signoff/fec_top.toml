@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/fec_top/synth.v"
-def = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.def"
-gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/base/6_final.gds"
+def = "build/flow/fec_top/results/ihp-sg13g2/fec_top/eco/6_final.def"
+gds = "build/flow/fec_top/results/ihp-sg13g2/fec_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
