@@ -70,7 +70,7 @@ remove_fillers
 set before [net_signatures]
 set held_places {}
 foreach inst [$block getInsts] {
-  dict set held_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set held_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
 
@@ -184,8 +184,8 @@ foreach line $receive_report {
 }
 
 # Only the new and resized cells may move, so that no routed cell loses its wires. A resized cell that
-# the legalizer moves more than 20 um goes back to its place and its old cell, since in full rows such
-# a move was seen to reach 200 um; a clock cell may move one row at most.
+# the legalizer moves more than 20 um goes back to its old cell at the nearest free sites to its place,
+# since in full rows such a move was seen to reach 200 um; a clock cell may move one row at most.
 proc legalize_changed { held_places } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -216,7 +216,7 @@ proc legalize_changed { held_places } {
       if { ![dict exists $held_places $name] } {
         continue
       }
-      lassign [dict get $held_places $name] master x y
+      lassign [dict get $held_places $name] master x y orient
       lassign [$inst getLocation] now_x now_y
       set reach [expr { ([is_clock_cell $inst] ? 3.78 : 20.0) * $micron }]
       if { $master eq [[$inst getMaster] getName] || abs($now_x - $x) + abs($now_y - $y) <= $reach } {
@@ -232,8 +232,10 @@ proc legalize_changed { held_places } {
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
       $inst setLocation $x $y
       $inst setDoNotTouch $kept
+      place_on_free_sites $name
       incr undone
     }
     puts "eco: legalization round $round, $undone resized cells back to their place and cell"
@@ -638,9 +640,67 @@ proc route_faults { } {
   close $stream
   return $faults
 }
+proc fault_boxes { } {
+  set stream [open $::env(RESULTS_DIR)/6_0_eco_drc.rpt]
+  set boxes [regexp -all -inline -line {^\s*bbox\s*=\s*\(([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(([-0-9.]+),\s*([-0-9.]+)\)} [read $stream]]
+  close $stream
+  lmap {match x0 y0 x1 y1} $boxes { list $x0 $y0 $x1 $y1 }
+}
+# A fault that the router cannot mend lay at a pin hemmed in by its neighbours, each time beside a
+# cell that this stage had placed or moved. Such cells go to other free sites, and their nets are
+# routed again.
+proc move_cells_at_faults { held_places } {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set margin [expr { 2 * $micron }]
+  set cells {}
+  foreach box [fault_boxes] {
+    lassign [lmap value $box { expr { round($value * $micron) } }] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      set outline [$inst getBBox]
+      if { [$outline xMax] < $x0 - $margin || [$outline xMin] > $x1 + $margin
+           || [$outline yMax] < $y0 - $margin || [$outline yMin] > $y1 + $margin } {
+        continue
+      }
+      set name [$inst getName]
+      if { [dict exists $held_places $name] && [lrange [dict get $held_places $name] 0 3]
+           eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+        continue
+      }
+      if { [lsearch -exact $cells $inst] < 0 } {
+        lappend cells $inst
+      }
+    }
+  }
+  if { [llength $cells] == 0 } {
+    return 0
+  }
+  global_route -start_incremental
+  foreach inst $cells {
+    set outline [$inst getBBox]
+    set held [odb::dbBlockage_create $block [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    place_on_free_sites [$inst getName]
+    odb::dbBlockage_destroy $held
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [$inst getName] beside a route fault, moved to free sites"
+  }
+  global_route -end_incremental
+  return [llength $cells]
+}
 detailed_route
 for { set attempt 1 } { [set faults [route_faults]] > 0 && $attempt <= 3 } { incr attempt } {
   puts "eco: $faults route faults left, routing again"
+  if { [move_cells_at_faults $held_places] == 0 } {
+    puts "eco: no cell of this stage beside the faults"
+  }
   detailed_route
 }
 puts "eco: $faults route faults after the last call"
