@@ -374,9 +374,11 @@ puts "eco: $buffered_outputs partition outputs buffered"
 # nets across the partition band
 # Between the partitions the band has channels of a few sites with rows but no cells, and east of the
 # last partition no rows at all, so a net from the south strip to the north runs 1.6 mm without a
-# buffer, and the repairs find no place for one. Such a net whose edge is over the limit gets a strong
+# buffer, and the repairs find no place for one. Such a net whose edge is over the aim gets a strong
 # buffer in the channel nearest its course, midway up the band, where the channel lies within 200 um of
-# it, and its wires are routed at twice the width and spacing.
+# it, and its wires are routed at twice the width. Otherwise, over the limit itself, it is only routed
+# at twice the width: at twice the spacing as well, 14 such nets crowded the north area and the route
+# kept faults there.
 set band ""
 set partition_boxes [lmap inst [$block getInsts] {
   expr { [[$inst getMaster] getName] eq "fec_port" ? [$inst getBBox] : [continue] } }]
@@ -448,7 +450,7 @@ proc channel_slot { channel mid_y width } {
   return ""
 }
 
-create_ndr -name band_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+create_ndr -name band_wide -width {Metal2:Metal5 *2}
 set wide_nets {}
 set repeaters 0
 set mid_y [expr { ($band_low + $band_high) / 2 }]
@@ -513,7 +515,7 @@ without_test_case {
       incr repeaters
       puts [format "eco: %s %.3f ns across the band, a buffer in the channel at %.1f %.1f um" $name $worst \
         [expr { $x / double($micron) }] [expr { $y / double($micron) }]]
-    } else {
+    } elseif { $worst > $edge_limit } {
       lappend wide_nets $net
       puts [format "eco: %s %.3f ns across the band, no channel within reach, wide wires" $name $worst]
     }
@@ -589,14 +591,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved"
 
-# 3. the blockages go, but for the band of the partitions, so that the fill closes every gap
+# 3. the blockages between the pin windows go, so that the fill closes every gap
 # The pin windows were closed by blockages down to a site wide between two windows, which left n-well
-# gaps under three sites that no fill could close (NW.b). Rows that the blockages kept free are then
-# rows of the standard-cell area like any other, so spare groups are added where a point of the rows
-# lies too far from one, the trunk row among them.
+# gaps under three sites that no fill could close (NW.b). The rows between the windows are then rows
+# of the standard-cell area like any other, so spare groups are added where a point of the rows lies
+# too far from one, the trunk row among them. The strips north and south of the band and the keep-outs
+# at the SRAMs stay closed: spare groups placed there took the tracks of the wires from the partitions'
+# and SRAMs' pins, and the route kept 28 faults where they stood.
 set blockages 0
+set window_top [expr { $band_high + 20 * $micron }]
 foreach blockage [$block getBlockages] {
-  if { $blockage ne $band } {
+  set box [$blockage getBBox]
+  if { $blockage ne $band && [$box yMin] >= $band_high && [$box yMax] <= $window_top } {
     odb::dbBlockage_destroy $blockage
     incr blockages
   }
