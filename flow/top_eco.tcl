@@ -280,8 +280,11 @@ proc clock_registers { net } {
   }
   return $registers
 }
+# Only clk_sym's branches change: strengthening 32 of clk_half's in the port buffers took their
+# parents' nets, on the clock rule's double spacing, through the crowded Metal5 above the SRAMs again,
+# and the route kept 15 shorts there.
 set strengthened {}
-foreach clock {clk_sym clk_half} {
+foreach clock {clk_sym} {
   set arrivals {}
   set arrival_of {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
