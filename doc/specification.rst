@@ -1595,9 +1595,11 @@ stands ahead of the port buffer of each PHY receive pin at the top from
 placement on. At the slow corner that cell took the receive paths to -0.208 ns
 of setup in the sign-off of release 1.2's first layout, with +0.079 ns of hold
 left at the fast corner, and the flow's session of both corners does not see
-that miss either. On the routed wires every such cell therefore becomes an
-sg13g2_buf_2 where it stands, which keeps about a third of its delay
-(runs/signoff_make_7.rst).
+that miss either. On the routed wires every such cell becomes an sg13g2_buf_2
+where it stands, which left -0.095 ns of setup (runs/signoff_make_7.rst). The
+top's ECO then chooses the cell of each pin one by one against that pin's
+figures from one-corner sessions, and makes the port buffer an sg13g2_buf_4
+(section ECO of the routed top).
 
 
 Latency budget
@@ -1886,28 +1888,35 @@ The ECO makes these changes, in order:
        sg13g2_buf_2 or sg13g2_buf_1) that leaves the most of the smaller of
        setup at the slow corner and hold less 0.06 ns at the fast corner.
    * - late clock branches
-     - A clock buffer whose top registers all come more than 0.2 ns after the
-       mean of their clock is made one step stronger, up to sg13g2_buf_16,
-       whether it drives the registers or other buffers.
+     - A clk_sym buffer whose top registers all come more than 0.2 ns after the
+       mean of the clock is made one step stronger, up to sg13g2_buf_16,
+       whether it drives the registers, other buffers or a clock gate.
    * - partition outputs
      - An output whose net adds more than 18 fF to the pin gets an
        sg13g2_buf_4 beside the pin.
    * - nets across the partition band
      - A net from the south strip to the north area, or back, whose edge is
        over 0.57 ns gets an sg13g2_buf_8 midway up the channel between two
-       partitions where one lies within 200 um of its course, and is routed at
-       twice the width and spacing.
+       partitions where one lies within 200 um of its course, and both halves
+       are routed at twice the width. Without a channel in reach, a net over
+       0.6 ns is only routed at twice the width.
    * - edges, setup, hold
      - The resizer's repairs with 5% off the edge and load limits, with the
        scan case analysis lifted, then setup with 0.08 ns of margin, and hold
        only where an end misses.
    * - blockages and spare cells
-     - Every placement blockage but the partition band is taken out, so that
-       the fill closes the gaps between the pin buffers (NW.b). Spare groups
-       are added where a point of the rows lies over 144 um from a group.
+     - The placement blockages between the pin windows are taken out, so that
+       the fill closes the gaps between the pin buffers (NW.b). The strips
+       north and south of the partitions and the keep-outs at the SRAM pins
+       stay closed. Spare groups are added where a point of the rows lies over
+       144 um from a group.
    * - routing
      - The nets whose pins changed or moved are routed again, and the route is
        checked and taken on until it has no fault, three more times at most.
+   * - edges on the routed wires
+     - The routed top is extracted and scaled to the slow corner, and the
+       driver of every edge within 2% of the limit is made one step stronger
+       where it stands and routed again.
 
 Only new and resized cells move in legalization. A resized cell that moves
 more than 20 um, or a clock cell more than one row, goes back to its place and

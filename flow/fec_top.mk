@@ -109,6 +109,9 @@ export FINAL_ECO_LATE_LEAF = 0.2
 # spare groups are added where a point of the rows is farther than this from one, the reach that the
 # spare step plans for
 export FINAL_ECO_SPARE_REACH = 144
+# the sign-off's capacitance at the slow corner against the extraction rules' nominal one
+export FINAL_ECO_SLOW_CAPACITANCE = 1.12
+export FINAL_ECO_ROUTED_SLEW_MARGIN = 2
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -294,7 +294,7 @@ $(TOP_ECO_VIEWS)/timing/%.csv: $(TOP_ECO_VIEWS)/fec_top.physical.v $(TOP_ECO_VIE
 # The stage starts from copies of the final database and constraints, then takes the final report
 # and GDS of the flow.
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_TABLES) flow/top_eco.tcl flow/fec_top.mk \
-  flow/spare_cover.tcl flow/clock_room.tcl flow/test_nets.tcl \
+  flow/spare_cover.tcl flow/clock_room.tcl flow/test_nets.tcl flow/handoff_scale_spef.py \
   $(wildcard tools/final_eco.tcl)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco.odb

@@ -5,8 +5,9 @@
 # every net that keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
-source [file join [file dirname [info script]] clock_room.tcl]
-source [file join [file dirname [info script]] test_nets.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir clock_room.tcl]
+source [file join $flow_dir test_nets.tcl]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -613,7 +614,7 @@ foreach blockage [$block getBlockages] {
 # The band stays closed to placement, but soft, since the band repeaters stand in it.
 $band setSoft
 puts "eco: $blockages placement blockages taken out ahead of the fill"
-source [file join [file dirname [info script]] spare_cover.tcl]
+source [file join $flow_dir spare_cover.tcl]
 spare_cover $::env(FINAL_ECO_SPARE_REACH) $::env(RESULTS_DIR)
 
 # routes of the nets whose pins were changed or moved
@@ -704,15 +705,64 @@ proc move_cells_at_faults { held_places } {
   global_route -end_incremental
   return [llength $cells]
 }
-detailed_route
-for { set attempt 1 } { [set faults [route_faults]] > 0 && $attempt <= 3 } { incr attempt } {
-  puts "eco: $faults route faults left, routing again"
-  if { [move_cells_at_faults $held_places] == 0 } {
-    puts "eco: no cell of this stage beside the faults"
-  }
+proc route_until_clean { held_places } {
   detailed_route
+  for { set attempt 1 } { [set faults [route_faults]] > 0 && $attempt <= 3 } { incr attempt } {
+    puts "eco: $faults route faults left, routing again"
+    if { [move_cells_at_faults $held_places] == 0 } {
+      puts "eco: no cell of this stage beside the faults"
+    }
+    detailed_route
+  }
+  puts "eco: $faults route faults after the last call"
 }
-puts "eco: $faults route faults after the last call"
+route_until_clean $held_places
+
+# edges on the routed wires
+# The routes of the nets that this stage touched are longer than its estimates where they pass the
+# crowded gcells at the SRAMs, and two nets ended 4 and 7 ps over 0.6 ns at the sign-off. The routed
+# top is extracted, scaled to the slow corner as the sign-off scales it, and every driver of an edge
+# within 2% of the limit is made one step stronger where it stands, and routed again. The router's
+# extraction reads about 2% more capacitance than the sign-off's.
+set spef $::env(RESULTS_DIR)/6_0_eco_routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef.spef
+exec python3 [file join $flow_dir handoff_scale_spef.py] --factor $::env(FINAL_ECO_SLOW_CAPACITANCE) $spef.spef $spef.slow.spef
+foreach scene {slow shift_slow} {
+  read_spef -corner $scene $spef.slow.spef
+}
+set_max_transition [expr { $edge_limit * (1 - $::env(FINAL_ECO_ROUTED_SLEW_MARGIN) / 100.0) }] [current_design]
+without_test_case {
+  set slow_drivers [slow_edge_drivers]
+}
+set stronger_drivers {}
+foreach name [lsort -unique $slow_drivers] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
+       || ![regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} [[$inst getMaster] getName] -> kind drive] } {
+    puts "eco: $name drives an edge over the aim and stays as it is"
+    continue
+  }
+  lappend stronger_drivers $inst
+}
+if { [llength $stronger_drivers] } {
+  global_route -start_incremental
+  foreach inst $stronger_drivers {
+    regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr { 2 * $drive }]]
+    place_on_free_sites [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [$inst getName] made [[$inst getMaster] getName] for an edge over the aim on the routed wires"
+  }
+  global_route -end_incremental
+  route_until_clean $held_places
+}
+puts "eco: [llength $stronger_drivers] drivers of edges over the aim made stronger on the routed wires"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
