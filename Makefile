@@ -93,12 +93,16 @@ signoff:
 	$(MAKE) -j2 signoff-checks signoff-top-release
 	$(MAKE) signoff-summary
 
-.PHONY: signoff-port-runs signoff-top-run signoff-top-release
-signoff-port-runs:
+# The top's LVS takes the partition as clean only from the partition's recorded sign-off, and run side
+# by side it reached LVS first and stopped with an error, so the top's run waits for that record.
+.PHONY: signoff-port-record signoff-port-runs signoff-top-run signoff-top-release
+signoff-port-record:
 	$(call signoff_step,signoff-fec_port,signoff run signoff/fec_port.toml --record --out $(SIGNOFF_OUT)/fec_port)
+
+signoff-port-runs: signoff-port-record
 	$(call signoff_step,release-fec_port,signoff run signoff/fec_port.toml --release --out $(SIGNOFF_OUT)/release-fec_port)
 
-signoff-top-run:
+signoff-top-run: signoff-port-record
 	$(call signoff_step,signoff-fec_top,signoff run signoff/fec_top.toml --record --out $(SIGNOFF_OUT)/fec_top)
 
 signoff-top-release:
