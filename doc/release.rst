@@ -21,11 +21,17 @@ release 1.0's outline, ports, pins and pin order, which its sign-off
 configuration checks in a ``[frozen]`` table (Karlskrona-FEC specification,
 section Release 1.2 rebuild).
 
-Release 1.2 is commit 5eafb5d. ``make signoff`` ran from a clean checkout of
-it (runs/signoff_make_7.rst) and gave SIGNOFF PASS for ``fec_port`` and
-SIGNOFF FAIL (slack, electrical, drc) for ``fec_top``, with the project's own checks
-passing but for flat timing, the clock report, the crossing report, the boundary check and the top's spare check. ``signoff run --release`` then gave SIGNOFF PASS for ``fec_port`` and
-was not run for ``fec_top``, whose bars admit nothing open, in the same checkout. ``make handoff`` writes release 1.2's
+The routed top ends with an ECO on the sign-off's extraction (Karlskrona-FEC
+specification, section ECO of the routed top), which sizes the PHY receive
+cells per pin, repairs setup and edges, adds repeaters across the partition
+band and spare groups, and fills the gaps between the pin windows.
+
+Release 1.2 is commit 5699916. ``make signoff`` at that commit
+(runs/signoff_make_8.rst) gave SIGNOFF PASS for both levels and for both
+levels' ``signoff run --release``, and the project's own checks passed but for
+the clock report (flat clk_half skew 0.600 ns at the slow corner against
+0.6 ns) and the boundary check (four outputs of u_port2 over 20 fF). The block
+is therefore not signed off. ``make handoff`` writes release 1.2's
 views. Release 1.0 is built from its own commit with ``git checkout 1abf934 &&
 make fec_port-views fec_top-final`` (from a clean clone it took the partition to GDS in under 3 minutes and the top through detailed routing in 11 minutes before it was stopped).
 
@@ -40,15 +46,15 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - sign-off verdict, partition and top
      - SIGNOFF PASS, SIGNOFF PASS
      - SIGNOFF PASS, SIGNOFF FAIL (electrical)
-     - SIGNOFF PASS, SIGNOFF FAIL (slack, electrical, drc)
+     - SIGNOFF PASS, SIGNOFF PASS
    * - worst setup of the top, slow corner
      - +0.055 ns
      - +0.081 ns
-     - -0.208 ns (PHY receive pins), recovery -0.146 ns
+     - +0.042 ns
    * - worst hold of the top
      - +0.003 ns
      - +0.043 ns
-     - +0.064 ns
+     - +0.017 ns
    * - worst setup and hold of the partition
      - +0.491 and +0.124 ns
      - as release 1.0
@@ -56,7 +62,7 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - PHY receive hold, fast corner, func and shift
      - +0.003 and +0.117 ns
      - +0.043 and +0.160 ns
-     - +0.079 and +0.214 ns
+     - +0.064 and +0.200 ns
    * - partition pins over 0.6 ns, slow corner
      - 674 pins on 163 nets, worst 1.10 ns
      - as release 1.0
@@ -64,36 +70,36 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - top pins over 0.6 ns, slow corner
      - 9,204 pins on 2,756 nets, worst 2.13 ns
      - 600 pins on 243 nets, worst 1.73 ns
-     - 23 pins, worst 0.771 ns
+     - none
    * - partition outputs over 20 fF
      - 125 of 168
      - 98 of 168
-     - none over 20 fF
+     - 4 of 168 with more than 20 fF added (u_port2)
    * - partition inputs outside their budget (edge of 0.071 ns up to 1.1,
        driver and 20 fF in 1.2)
      - 251 of 256
      - 46 of 256
-     - 170 pins outside the driver and load budgets (48 PHY receive pins on sg13g2_buf_1, inputs up to 103 fF)
+     - none outside the driver budget and 20 fF added
    * - flat clock skew, slow: clk_sym, clk_half, clk_qtr
      - 0.323, 0.473, 0.156 ns
      - 0.368, 0.471, 0.144 ns
-     - 0.614, 0.546, 0.076 ns
+     - 0.558, 0.600, 0.074 ns
    * - flat clock skew, fast: clk_sym, clk_half, clk_qtr
      - 0.162, 0.263, 0.094 ns
      - 0.182, 0.267, 0.091 ns
-     - 0.294, 0.309, 0.031 ns
+     - 0.252, 0.347, 0.030 ns
    * - clk_half skew, slow, in a second run of the clock and routing stages
      - 0.651 ns, same steps (top_route_22.rst)
      -
-     - the same layout, byte for byte, another thread count
+     - the same routed stage, byte for byte, another thread count (before the ECO)
    * - latest insertion, slow
      - 3.936 ns
      - 3.941 ns
-     - 3.922 ns
+     - 3.970 ns
    * - clk_sym against clk_half and clk_qtr at crossings, slow
      - 0.285, 0.258 ns
      - 0.297, 0.268 ns
-     - 0.505, 0.212 ns
+     - 0.444, 0.212 ns
    * - clock cells moved over one row by legalization
      -
      -
@@ -109,11 +115,11 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - spare cells, partition and top
      - none
      - none
-     - 410 cells in 41 groups and 690 in 69
+     - 410 cells in 41 groups and 870 in 87
    * - static IR drop, partition and top (VDD)
      - 0.071%, 0.317%
      - 0.071%, 0.314%
-     - 0.054%, 0.259%
+     - 0.054%, 0.260%
    * - power, typical corner, workload, top with partitions
      - 176.2 mW
      - 176.5 mW
@@ -125,7 +131,7 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - hand-off timing against sign-off
      - top fast hold -0.004 against +0.003 ns
      - equal at every level, mode and corner
-     - equal at every level, mode and corner to the printed ps (top: setup -0.208 ns slow, hold +0.064 ns fast)
+     - see runs/signoff_make_8.rst (the layout before the ECO: equal to the printed ps)
 
 The frozen check of the top against release 1.0's routed boundary passed 4 of 4
 items (ports, pins, pin order, outline). The top's clock and routing stages were
@@ -138,29 +144,16 @@ Open items
 ~~~~~~~~~~
 
 Release 1.2 is not signed off. These stand in signoff/pending with their
-figures and causes (runs/signoff_make_7.rst):
+figures and causes (runs/signoff_make_8.rst):
 
-- the top's setup at the 36 PHY receive endpoints (-0.208 ns at the slow
-  corner), from the delay cell ahead of each receive pin, which the routed stage
-  does not see because it times both corners in one session
-- the top's reset recovery into port buffers 0 and 1 (-0.146 ns, 11 endpoints),
-  through a reset net 22 buffers deep, which the routed repair does not take
-- 23 pins of the top over 0.6 ns at the slow corner, up to 0.771 ns
-- 4 NW.b faults in the lowest row of the pin windows, where the blockages that
-  close the windows keep the fill out of one-site gaps between pin buffers
-- flat clk_sym skew 0.614 ns and clk_half 0.546 ns at the slow corner, and
-  clk_sym against clk_half 0.505 ns at one crossing
-- 170 partition pins outside the boundary check: the PHY receive pins driven by
-  sg13g2_buf_1 port buffers, and inputs whose own pin capacitance passes 20 fF
-- the top's spare cover of the trunk row (a point 254 um from a group) and the
-  partition's utilization of 54.1% against 53%
-- two delay cells of the routed balance moved 19 um by legalization
+- flat clk_half skew 0.600 ns at the slow corner, at the specification's limit
+  and over the release's 0.5 ns; clk_sym 0.558 ns also misses 0.5 ns
+- four outputs of u_port2 (phy_tx_frame, phy_tx_symbol[7:9]) over the 20 fF
+  load budget
 
-A second layout of the top at 5e56674 swaps every PHY receive delay cell for an
-sg13g2_buf_2 and keeps 25% off the edge limit in the routed repair. Its sign-off, not a release run, met the reset
-recovery (+0.006 ns) and brought the PHY receive setup to -0.095 ns, but missed
-setup by 0.195 ns from ``u_config.age_register[3]`` to the output register of
-``m_axis_tdata[16]`` and left 25 pins up to 0.771 ns over 0.6 ns.
+Also open: the partition's utilization of 54.1% against 53%, two delay cells of
+the routed balance moved 19 um by legalization, and the hand-off views of the
+layout after the ECO with their timing.
 
 
 Release 1.1
