@@ -67,3 +67,5 @@ signoff_make_7_port,fec_port,sign-off,0.502,0.000,0.124,,0,564953,"release 1.2 m
 signoff_make_7_top,fec_top,sign-off,-0.208,,0.064,14452,4,961580,"release 1.2 make signoff, top routed stages at 340005a: SIGNOFF FAIL on slack (PHY receive setup, recovery -0.146), electrical (23 pins up to 0.771 ns), drc (4 NW.b)"
 top_12c,fec_top,sign-off,-0.195,,,,,,"second layout at 5e56674: PHY receive delay cells swapped for sg13g2_buf_2, routed repair slew margin 25%; setup -0.195 on the output path, PHY -0.095, recovery +0.006, 25 slow pins"
 probe12,fec_top,final,,,,,0,,"clock and routing stages at 4 threads against 8 on the placed top of b503dfa: routed DEF byte for byte the same"
+make13,fec_top,sign-off,0.037,,0.032,,,,"make signoff at 101feb9 with the top's ECO: setup and hold met, 2 pins up to 0.607 ns over the edge limit; LVS stopped (partition not yet recorded)"
+make14,fec_top,sign-off,0.042,,0.017,,0,,"make signoff at 5699916: SIGNOFF PASS of both levels and release bars; clock report clk_half 0.600 ns, boundary check 4 outputs of u_port2 over 20 fF"
