@@ -91,7 +91,7 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - clk_half skew, slow, in a second run of the clock and routing stages
      - 0.651 ns, same steps (top_route_22.rst)
      -
-     - the same routed stage, byte for byte, another thread count (before the ECO)
+     - the same routed stage and ECO, byte for byte, at 4 threads (runs/signoff_make_9.rst)
    * - latest insertion, slow
      - 3.936 ns
      - 3.941 ns
@@ -131,14 +131,15 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - hand-off timing against sign-off
      - top fast hold -0.004 against +0.003 ns
      - equal at every level, mode and corner
-     - see runs/signoff_make_8.rst (the layout before the ECO: equal to the printed ps)
+     - equal within 1 ps at every level, mode and corner (runs/signoff_make_9.rst)
 
 The frozen check of the top against release 1.0's routed boundary passed 4 of 4
 items (ports, pins, pin order, outline). The top's clock and routing stages were
 run a second time at 4 threads against 8, and the routed top came out byte for
 byte the same, so both runs read the same skew. The probe shows that the thread
 count does not move this router's result, not how far the skew depends on the
-route (runs/rebuild12_trials.rst). At 4 threads against 8 the routed top came out byte for byte the same, so both runs read the same skew, and the probe shows that the thread count does not move this router's result, not how far the skew depends on the route).
+route (runs/rebuild12_trials.rst). Run again after the ECO, the probe gave the
+same routed top and the same ECO byte for byte (runs/signoff_make_9.rst).
 
 Open items
 ~~~~~~~~~~
@@ -151,9 +152,12 @@ figures and causes (runs/signoff_make_8.rst):
 - four outputs of u_port2 (phy_tx_frame, phy_tx_symbol[7:9]) over the 20 fF
   load budget
 
-Also open: the partition's utilization of 54.1% against 53%, two delay cells of
-the routed balance moved 19 um by legalization, and the hand-off views of the
-layout after the ECO with their timing.
+Also open: the partition's utilization of 54.1% against 53%, and two delay cells
+of the routed balance moved 19 um by legalization. The hand-off views of the
+layout after the ECO time as its sign-off does, within 1 ps at every level, mode
+and corner, and the top's tree, routing and ECO at 4 threads came out byte for
+byte those at 8 (runs/signoff_make_9.rst, at c9c235c, which changes records
+only).
 
 
 Release 1.1

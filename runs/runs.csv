@@ -69,3 +69,5 @@ top_12c,fec_top,sign-off,-0.195,,,,,,"second layout at 5e56674: PHY receive dela
 probe12,fec_top,final,,,,,0,,"clock and routing stages at 4 threads against 8 on the placed top of b503dfa: routed DEF byte for byte the same"
 make13,fec_top,sign-off,0.037,,0.032,,,,"make signoff at 101feb9 with the top's ECO: setup and hold met, 2 pins up to 0.607 ns over the edge limit; LVS stopped (partition not yet recorded)"
 make14,fec_top,sign-off,0.042,,0.017,,0,,"make signoff at 5699916: SIGNOFF PASS of both levels and release bars; clock report clk_half 0.600 ns, boundary check 4 outputs of u_port2 over 20 fF"
+make15,fec_top,sign-off,0.042,,0.017,,0,,"make signoff at c9c235c from an empty build folder: every figure as make14; hand-off timing equal to sign-off within 1 ps"
+probe15,fec_top,final,,,,,0,,"tree, routing and ECO at 4 threads against 8 from the placed top of make15: routed and ECO DEF byte for byte the same"

@@ -27,7 +27,9 @@ sign-off's extraction (Karlskrona-FEC specification, section ECO of the routed t
 
 That `make signoff` ran in a clean clone whose build folder was seeded from an earlier run of the
 same flow at `101feb9` (synthesis, the partition and the top's routed stages, which the later
-commits do not change), and redid the top's ECO and every sign-off run and check.
+commits do not change), and redid the top's ECO and every sign-off run and check. `make signoff`
+at `c9c235c`, which changes records only, ran from an empty build folder and gave every figure
+again ([runs/signoff_make_9.rst](runs/signoff_make_9.rst)).
 
 Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is superseded and was never
 signed off. Its records stay in [runs/](runs/). Release 1.0 (commit `1abf934`) is the last
@@ -85,15 +87,19 @@ Closed:
   spare cells at both levels and the top's frozen outline, pins and pin order against release 1.0;
   flat timing, scan shift, the four-state check, fixed latency, crossing report and spare check
   passing on the same layouts; hold of at least +0.064 ns at every PHY receive pin
+- release 1.2 from an empty build folder at `c9c235c`: the same figures as at `5699916`, the
+  hand-off views timed alone equal to the sign-off within 1 ps at every level, mode and corner, and
+  the top's tree, routing and ECO at 4 threads byte for byte those at 8
+  ([runs/signoff_make_9.rst](runs/signoff_make_9.rst))
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause, or listed here:
 - flat clk_half skew 0.600 ns at the slow corner against 0.6 ns; clk_sym 0.558 ns and clk_half
   miss the release's own 0.5 ns
-- four outputs of u_port2 over the 20 fF load budget in the boundary check
+- four outputs of u_port2 over the 20 fF load budget in the boundary check: the south strip's rows
+  below their pins have no free site for the ECO's buffers, which legalization put 190 to 250 um
+  west (runs/signoff_make_9.rst)
 - the partition's utilization of 54.1% against 53%, and two delay cells of the routed balance that
   legalization moved 19 um from the free sites chosen for them
-- the hand-off views and their timing, and the probe at another thread count, on the layout after
-  the ECO (runs/signoff_make_8.rst says what ran)
 
 ## Building
 
