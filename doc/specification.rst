@@ -1852,7 +1852,7 @@ The skew target is tighter than the 0.6 ns of section Clock trees, because the
 route alone moved clk_half's skew by 0.18 ns in a rerun of release 1.0's clock
 steps (top_route_22.rst). The results against these targets, and the targets
 that release 1.2 misses, stand in the release note and in
-runs/signoff_make_8.rst.
+runs/signoff_make_8.rst and runs/signoff_make_9.rst.
 
 
 ECO of the routed top
