@@ -20,21 +20,25 @@ PORT_ABSTRACT_SDC ?= build/synth/fec_port/abstract.sdc
 -include $(CURDIR)/tools/layout.mk
 
 # A new netlist or SDC sends the flow back to its start, and a hook that changed to its own stage,
-# which ORFS alone would not notice.
+# which ORFS alone would not notice. A change is one of content: each input's checksum is kept beside
+# the results, and a stage whose input has no checksum there yet is redone.
 LAYOUT_HOOKS = flow/tracks.tcl:2_1_floorplan flow/fastroute.tcl:2_1_floorplan flow/scan_replace.tcl:2_1_floorplan \
   flow/scan_stitch.tcl:3_3_place_gp flow/port_scan_stitch.tcl:3_3_place_gp flow/spare_cells.tcl:3_3_place_gp flow/place_repair.tcl:3_5_place_dp flow/cts_prepare.tcl:4_1_cts \
   flow/cts_repair.tcl:4_1_cts flow/route_prepare.tcl:5_1_grt flow/route_antennas.tcl:5_1_grt \
   flow/detail_antennas.tcl:5_2_route
-LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_scan_stitch.tcl:3_3_place_gp flow/top_pin_buffers.tcl:3_3_place_gp \
+LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_south_clear.tcl:3_3_place_gp flow/top_scan_stitch.tcl:3_3_place_gp flow/top_pin_buffers.tcl:3_3_place_gp \
   flow/top_cts_prepare.tcl:4_1_cts flow/clock_room.tcl:4_1_cts flow/test_nets.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_clock_balance.tcl:4_1_cts \
   flow/top_route_prepare.tcl:5_1_grt flow/top_route_balance.tcl:5_1_grt \
   flow/top_routed_balance.tcl:5_3_fillcell
 layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
+  mkdir -p $$results/checksums; \
   for input in 1_2_yosys.v 1_2_yosys.sdc; do \
-  if [ -f $$results/1_synth.odb ] && [ $$results/$$input -nt $$results/1_synth.odb ]; then rm $$results/1_synth.odb; fi; done; \
+  stamp=$$results/checksums/$$input.sha256; sum=$$(sha256sum < $$results/$$input); \
+  if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then rm -f $$results/1_synth.odb; echo "$$sum" > $$stamp; fi; done; \
   for hook in $(LAYOUT_HOOKS) $(LAYOUT_HOOKS_$(1)) $(LAYOUT_TOOL_HOOKS_$(1)); do \
-  stage=$$results/$${hook\#*:}.odb; \
-  if [ -f $$stage ] && [ $(CURDIR)/$${hook%%:*} -nt $$stage ]; then rm $$stage; fi; done
+  stage=$${hook\#*:}; file=$${hook%%:*}; stamp=$$results/checksums/$$stage.$$(echo $$file | tr / _).sha256; \
+  sum=$$(sha256sum < $(CURDIR)/$$file); \
+  if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then rm -f $$results/$$stage.odb; echo "$$sum" > $$stamp; fi; done
 
 # ORFS for one level; the netlist and the SDC are copied in, so it never synthesizes. It runs
 # serially even under make -j, because its rules reach some results only as side effects.
