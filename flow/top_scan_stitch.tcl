@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] top_south_clear.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # no lockup latch ahead of the root registers
