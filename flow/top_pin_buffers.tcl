@@ -131,12 +131,12 @@ foreach entry $receive_pins {
     -buffer_name receive_delay_$label -net_name receive_delay_$label]
   lappend delays [get_full_name $delay]
   lappend buffers [get_full_name $port_buffer]
-  # The nets from the PHY port to the partition pin keep no other cell: a repair after the tree,
+  # The nets from the delay cell to the partition pin keep no other cell: a repair after the tree,
   # where the windows under the pins have room, put a pair of inverters between 41 port buffers and
-  # their pins, which took up to 0.12 ns of the receive budget at the sign-off's slow corner.
+  # their pins, which took up to 0.12 ns of the receive budget at the sign-off's slow corner. The
+  # port's own net stays free, since the input's antenna diode joins it before global routing.
   lappend pin_nets [get_full_name [get_nets -of_objects [get_pins $partition_name/$pin_name]]]
   lappend pin_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $port_buffer]/A]]]
-  lappend pin_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $delay]/A]]]
 }
 puts "pin buffers: [llength $delays] delay cells ahead of the PHY receive pins"
 
