@@ -281,11 +281,15 @@ proc clock_registers { net } {
   }
   return $registers
 }
-# Only clk_sym's branches change: strengthening 32 of clk_half's in the port buffers took their
-# parents' nets, on the clock rule's double spacing, through the crowded Metal5 above the SRAMs again,
-# and the route kept 15 shorts there.
+# Up to commit b5010f2 only clk_sym's branches changed: strengthening 32 of clk_half's in the port
+# buffers took their parents' nets, on the clock rule's double spacing, through the crowded Metal5
+# above the SRAMs again, and the route kept 15 shorts there. With the top's logic lifted out of the
+# strip under the partitions, the flat clock report read clk_half 0.630 ns of skew at the slow corner:
+# all 64 registers over 3.99 ns were head registers of g_buffer[2] behind one clock gate, whose two
+# sg13g2_buf_8 stages drive 1,085 and 909 um of wire, and every register behind that gate came
+# 0.23 ns or more after the clock's mean. clk_half's branches now take the same rule.
 set strengthened {}
-foreach clock {clk_sym} {
+foreach clock {clk_sym clk_half} {
   set arrivals {}
   set arrival_of {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
