@@ -188,12 +188,12 @@ foreach line $receive_report {
 # A clock buffer made stronger is wider, and with every other cell locked the legalizer took it to the
 # nearest gap wide enough, 5 to 68 um off, so it went back to its old cell: on the layout with the
 # strip under the partitions cleared, all nine buffers of the latest clk_half branch did. It now keeps
-# its left edge, fixed, and the unfixed logic cells of its row within 15 um on either side may move
-# aside, where that stretch of row has the room.
+# its left edge, its centre or, within one row's height, its right edge, fixed, and the unfixed logic
+# cells of its row within 20 um on either side may move aside, where that stretch of row has the room.
 proc room_for_clock_cells { held_places } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set window [expr { 15 * $micron }]
+  set window [expr { 20 * $micron }]
   set fixed {}
   set movers {}
   set changed {}
@@ -220,44 +220,60 @@ proc room_for_clock_cells { held_places } {
       set box [$row getBBox]
       if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
         set row_box $box
+        set site_width [[$row getSite] getWidth]
       }
     }
     if { $row_box eq "" } {
       continue
     }
-    set low [expr { max([$row_box xMin], $x - $window) }]
-    set high [expr { min([$row_box xMax], $x + $width + $window) }]
-    set used 0
-    set neighbours {}
-    set blocked 0
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      if { [$box xMin] < $high && [$box xMax] > $low && [$box yMin] < [$row_box yMax] && [$box yMax] > $y } {
-        set blocked 1
-      }
-    }
-    foreach other [expr { [dict exists $by_row $y] ? [dict get $by_row $y] : {} }] {
-      set box [$other getBBox]
-      if { $other == $inst || [$box yMin] != $y || [$box xMax] <= $low || [$box xMin] >= $high } {
+    # the left edge kept, the centre kept, or the right edge kept where that is within one row
+    set old_width [[[ord::get_db] findMaster $master] getWidth]
+    set placed 0
+    foreach shift [list 0 [expr { (($width - $old_width) / 2 / $site_width) * $site_width }] [expr { $width - $old_width }]] {
+      set new_x [expr { $x - $shift }]
+      if { $shift > 3.78 * $micron || $new_x < [$row_box xMin] } {
         continue
       }
-      incr used [expr { min([$box xMax], $high) - max([$box xMin], $low) }]
-      if { [$other getPlacementStatus] eq "PLACED" && ![is_clock_cell $other] && ![[$other getMaster] isBlock]
-           && [$box xMin] >= $low && [$box xMax] <= $high } {
-        lappend neighbours $other
-      } elseif { [$box xMin] < $x + $width && [$box xMax] > $x } {
-        set blocked 1
+      set low [expr { max([$row_box xMin], $new_x - $window) }]
+      set high [expr { min([$row_box xMax], $new_x + $width + $window) }]
+      set used 0
+      set neighbours {}
+      set blocked 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if { [$box xMin] < $high && [$box xMax] > $low && [$box yMin] < [$row_box yMax] && [$box yMax] > $y } {
+          set blocked 1
+        }
       }
+      foreach other [expr { [dict exists $by_row $y] ? [dict get $by_row $y] : {} }] {
+        set box [$other getBBox]
+        if { $other == $inst || [$box yMin] != $y || [$box xMax] <= $low || [$box xMin] >= $high } {
+          continue
+        }
+        incr used [expr { min([$box xMax], $high) - max([$box xMin], $low) }]
+        if { [$other getPlacementStatus] eq "PLACED" && ![is_clock_cell $other] && ![[$other getMaster] isBlock]
+             && [$box xMin] >= $low && [$box xMax] <= $high } {
+          lappend neighbours $other
+        } elseif { [$box xMin] < $new_x + $width && [$box xMax] > $new_x } {
+          set blocked 1
+        }
+      }
+      if { $blocked || $used + $width > $high - $low } {
+        continue
+      }
+      $inst setOrient $orient
+      $inst setLocation $new_x $y
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+      foreach other $neighbours {
+        dict set movers [$other getName] 1
+      }
+      set placed 1
+      break
     }
-    if { $blocked || $used + $width > $high - $low } {
-      continue
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
-    foreach other $neighbours {
-      dict set movers [$other getName] 1
+    if { !$placed && ![info exists ::room_reported($name)] } {
+      set ::room_reported($name) 1
+      puts "eco: no room in its row for the stronger clock buffer $name"
     }
   }
   return [list $fixed $movers]
