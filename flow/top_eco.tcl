@@ -188,8 +188,9 @@ foreach line $receive_report {
 # A clock buffer made stronger is wider, and with every other cell locked the legalizer took it to the
 # nearest gap wide enough, 5 to 68 um off, so it went back to its old cell: on the layout with the
 # strip under the partitions cleared, all nine buffers of the latest clk_half branch did. It now keeps
-# its left edge, its centre or, within one row's height, its right edge, fixed, and the unfixed logic
-# cells of its row within 20 um on either side may move aside, where that stretch of row has the room.
+# its left edge, its centre or its right edge, fixed, so that it covers the sites of its old cell and
+# has grown in place rather than moved, and the unfixed logic cells of its row within 20 um on either
+# side may move aside, where that stretch of row, less its blockages, has the room.
 proc room_for_clock_cells { held_places } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -226,12 +227,12 @@ proc room_for_clock_cells { held_places } {
     if { $row_box eq "" } {
       continue
     }
-    # the left edge kept, the centre kept, or the right edge kept where that is within one row
+    # the left edge, the centre or the right edge kept, so that the new cell covers the old one
     set old_width [[[ord::get_db] findMaster $master] getWidth]
     set placed 0
     foreach shift [list 0 [expr { (($width - $old_width) / 2 / $site_width) * $site_width }] [expr { $width - $old_width }]] {
       set new_x [expr { $x - $shift }]
-      if { $shift > 3.78 * $micron || $new_x < [$row_box xMin] } {
+      if { $new_x < [$row_box xMin] } {
         continue
       }
       set low [expr { max([$row_box xMin], $new_x - $window) }]
@@ -242,7 +243,10 @@ proc room_for_clock_cells { held_places } {
       foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         if { [$box xMin] < $high && [$box xMax] > $low && [$box yMin] < [$row_box yMax] && [$box yMax] > $y } {
-          set blocked 1
+          incr used [expr { min([$box xMax], $high) - max([$box xMin], $low) }]
+          if { [$box xMin] < $new_x + $width && [$box xMax] > $new_x } {
+            set blocked 1
+          }
         }
       }
       foreach other [expr { [dict exists $by_row $y] ? [dict get $by_row $y] : {} }] {
@@ -331,6 +335,11 @@ proc legalize_changed { held_places } {
       lassign [$inst getLocation] now_x now_y
       set reach [expr { ([is_clock_cell $inst] ? 3.78 : 20.0) * $micron }]
       if { $master eq [[$inst getMaster] getName] || abs($now_x - $x) + abs($now_y - $y) <= $reach } {
+        continue
+      }
+      # a stronger cell that covers its old cell's sites has grown in place, not moved
+      set old_width [[[ord::get_db] findMaster $master] getWidth]
+      if { $now_y == $y && $now_x <= $x && $now_x + [[$inst getMaster] getWidth] >= $x + $old_width } {
         continue
       }
       if { [lsearch -exact $::receive_cells $inst] >= 0 } {
