@@ -184,105 +184,6 @@ foreach line $receive_report {
   puts "eco: receive $line"
 }
 
-# Room for a stronger clock buffer
-# A clock buffer made stronger is wider, and with every other cell locked the legalizer took it to the
-# nearest gap wide enough, 5 to 68 um off, so it went back to its old cell: on the layout with the
-# strip under the partitions cleared, all nine buffers of the latest clk_half branch did. It now keeps
-# its left edge, its centre or its right edge, fixed, so that it covers the sites of its old cell and
-# has grown in place rather than moved, and the unfixed logic cells of its row within 20 um on either
-# side may move aside, where that stretch of row, less its blockages, has the room.
-proc room_for_clock_cells { held_places } {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set window [expr { 20 * $micron }]
-  set fixed {}
-  set movers {}
-  set changed {}
-  set by_row {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict lappend by_row [[$inst getBBox] yMin] $inst
-    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $held_places $name] } {
-      continue
-    }
-    if { [lindex [dict get $held_places $name] 0] ne [[$inst getMaster] getName] } {
-      lappend changed $inst
-    }
-  }
-  foreach inst $changed {
-    set name [$inst getName]
-    lassign [dict get $held_places $name] master x y orient
-    if { $master eq [[$inst getMaster] getName] || ![is_clock_cell $inst] } {
-      continue
-    }
-    set width [[$inst getMaster] getWidth]
-    set row_box ""
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
-        set row_box $box
-        set site_width [[$row getSite] getWidth]
-      }
-    }
-    if { $row_box eq "" } {
-      continue
-    }
-    # the left edge, the centre or the right edge kept, so that the new cell covers the old one
-    set old_width [[[ord::get_db] findMaster $master] getWidth]
-    set placed 0
-    foreach shift [list 0 [expr { (($width - $old_width) / 2 / $site_width) * $site_width }] [expr { $width - $old_width }]] {
-      set new_x [expr { $x - $shift }]
-      if { $new_x < [$row_box xMin] } {
-        continue
-      }
-      set low [expr { max([$row_box xMin], $new_x - $window) }]
-      set high [expr { min([$row_box xMax], $new_x + $width + $window) }]
-      set used 0
-      set neighbours {}
-      set blocked 0
-      foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if { [$box xMin] < $high && [$box xMax] > $low && [$box yMin] < [$row_box yMax] && [$box yMax] > $y } {
-          incr used [expr { min([$box xMax], $high) - max([$box xMin], $low) }]
-          if { [$box xMin] < $new_x + $width && [$box xMax] > $new_x } {
-            set blocked 1
-          }
-        }
-      }
-      foreach other [expr { [dict exists $by_row $y] ? [dict get $by_row $y] : {} }] {
-        set box [$other getBBox]
-        if { $other == $inst || [$box yMin] != $y || [$box xMax] <= $low || [$box xMin] >= $high } {
-          continue
-        }
-        incr used [expr { min([$box xMax], $high) - max([$box xMin], $low) }]
-        if { [$other getPlacementStatus] eq "PLACED" && ![is_clock_cell $other] && ![[$other getMaster] isBlock]
-             && [$box xMin] >= $low && [$box xMax] <= $high } {
-          lappend neighbours $other
-        } elseif { [$box xMin] < $new_x + $width && [$box xMax] > $new_x } {
-          set blocked 1
-        }
-      }
-      if { $blocked || $used + $width > $high - $low } {
-        continue
-      }
-      $inst setOrient $orient
-      $inst setLocation $new_x $y
-      $inst setPlacementStatus FIRM
-      lappend fixed $inst
-      foreach other $neighbours {
-        dict set movers [$other getName] 1
-      }
-      set placed 1
-      break
-    }
-    if { !$placed && ![info exists ::room_reported($name)] } {
-      set ::room_reported($name) 1
-      puts "eco: no room in its row for the stronger clock buffer $name"
-    }
-  }
-  return [list $fixed $movers]
-}
-
 # Only the new and resized cells may move, so that no routed cell loses its wires. A resized cell that
 # the legalizer moves more than 20 um goes back to its old cell at the nearest free sites to its place,
 # since in full rows such a move was seen to reach 200 um; a clock cell may move one row at most.
@@ -290,11 +191,10 @@ proc legalize_changed { held_places } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   for { set round 1 } { $round <= 3 } { incr round } {
-    lassign [room_for_clock_cells $held_places] fixed movers
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if { [$inst getPlacementStatus] ne "PLACED" || [dict exists $movers $name] } {
+      if { [$inst getPlacementStatus] ne "PLACED" } {
         continue
       }
       if { ![dict exists $held_places $name] || [lindex [dict get $held_places $name] 0] ne [[$inst getMaster] getName] } {
@@ -304,23 +204,9 @@ proc legalize_changed { held_places } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-    set room_before {}
-    foreach name [dict keys $movers] {
-      dict set room_before $name [[$block findInst $name] getLocation]
-    }
     detailed_placement
-    foreach inst [concat $locked $fixed] {
+    foreach inst $locked {
       $inst setPlacementStatus PLACED
-    }
-    if { [llength $fixed] } {
-      set farthest 0.0
-      dict for {name place} $room_before {
-        lassign $place x y
-        lassign [[$block findInst $name] getLocation] now_x now_y
-        set farthest [expr { max($farthest, (abs($now_x - $x) + abs($now_y - $y)) / double($micron)) }]
-      }
-      puts [format "eco: %d stronger clock buffers kept in place, %d cells beside them free to move, the farthest moved %.1f um" \
-        [llength $fixed] [dict size $movers] $farthest]
     }
     if { [catch { check_placement -verbose } message] } {
       puts "eco: placement check after legalization: $message"
@@ -335,11 +221,6 @@ proc legalize_changed { held_places } {
       lassign [$inst getLocation] now_x now_y
       set reach [expr { ([is_clock_cell $inst] ? 3.78 : 20.0) * $micron }]
       if { $master eq [[$inst getMaster] getName] || abs($now_x - $x) + abs($now_y - $y) <= $reach } {
-        continue
-      }
-      # a stronger cell that covers its old cell's sites has grown in place, not moved
-      set old_width [[[ord::get_db] findMaster $master] getWidth]
-      if { $now_y == $y && $now_x <= $x && $now_x + [[$inst getMaster] getWidth] >= $x + $old_width } {
         continue
       }
       if { [lsearch -exact $::receive_cells $inst] >= 0 } {
