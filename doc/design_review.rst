@@ -401,3 +401,18 @@ of the sign-off pending list is marked open.
        and hold stays timed (specification, section Scan).
      - sign-off slack in shift mode, ``make scan-shift`` through every chain,
        and the sign-off's exception check, which matches the exception to paths.
+   * - I15
+     - The global placement left about 700 of the top's cells over the lower
+       half of the partition band and in the strip under it, and legalization
+       put them into the windows under the PHY pins, 1.6 mm from the rest of
+       their logic. Their repair and clock buffers filled the rows below
+       u_port2's transmit pins, and four partition outputs stayed over their
+       20 fF load budget (runs/signoff_make_9.rst).
+     - moderate
+     - After global placement every such cell but the PHY port buffers is
+       lifted above the band, and the nets from each PHY receive delay cell to
+       the partition pin are dont_touch, since with room in the strip a repair
+       had put inverters on 41 of them (specification, sections Floorplan and
+       ECO of the routed top; runs/signoff_make_10.rst).
+     - ``make boundary-check`` in both modes at both corners, sign-off slack
+       of ``fec_top``.

@@ -170,7 +170,7 @@ Measured clock arrival
 ----------------------
 
 The figures below come from the flat clock report of ``make signoff`` of
-release 1.2 at commit b503dfa, with the top's routed stages taken again at 340005a (runs/signoff_make_7.rst). The report reads the
+release 1.2 at commit 5171384 (runs/signoff_make_10.rst, run 2). The report reads the
 routed top flat with its four routed partitions, with each level's parasitics
 as the sign-off extracted them, and counts as the specification's section How
 skew is counted defines. Latencies are from the
@@ -189,27 +189,27 @@ sink latencies.
      - fast: skew
    * - clk_sym
      - 13,607
-     - 3.280 / 3.593 / 3.894 ns
-     - 0.614 ns (over 0.6 ns)
-     - 1.379 / 1.530 / 1.673 ns
-     - 0.294 ns
+     - 3.620 / 3.735 / 3.995 ns
+     - 0.375 ns
+     - 1.522 / 1.578 / 1.757 ns
+     - 0.235 ns
    * - clk_half
      - 11,392
-     - 3.376 / 3.555 / 3.922 ns
-     - 0.546 ns
-     - 1.452 / 1.516 / 1.762 ns
-     - 0.309 ns
+     - 3.659 / 3.797 / 4.306 ns
+     - 0.646 ns (over 0.6 ns)
+     - 1.549 / 1.624 / 1.956 ns
+     - 0.407 ns
    * - clk_qtr
      - 1,184
-     - 3.523 / 3.570 / 3.599 ns
-     - 0.076 ns
-     - 1.479 / 1.499 / 1.510 ns
-     - 0.031 ns
+     - 3.724 / 3.772 / 3.803 ns
+     - 0.078 ns
+     - 1.559 / 1.578 / 1.589 ns
+     - 0.030 ns
 
 The divider and the root synchronizer, clocked at the pin, count only toward
 insertion. The port budgets refer to the register nearest each clock's mean, so
 the arrival that each budget assumes is the mean above. The host-stream
-registers have a mean clk_half arrival of 3.573 and 1.527 ns (slow and
+registers have a mean clk_half arrival of 3.854 and 1.660 ns (slow and
 fast).
 
 .. list-table:: Forwarded clocks, pin latency from the clk_sym pin
@@ -220,8 +220,8 @@ fast).
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - host_clk
-     - 2.102 ns (specified 2.2 ns)
-     - 0.857 ns (specified 0.95 ns)
+     - 2.316 ns (specified 2.2 ns)
+     - 0.958 ns (specified 0.95 ns)
    * - phy0_tx_clk to phy3_tx_clk
      - not measured at release 1.2
      - not measured at release 1.2
@@ -229,8 +229,8 @@ fast).
 The phyN_tx_clk latencies are read flat at each port buffer's output, without
 the on-chip variation derate, by a timing run on the same netlists and
 parasitics as the clock report. At crossing registers, clk_sym lies within
-0.505 ns (over 0.5 ns) and 0.212 ns of clk_half and clk_qtr at the slow corner, and within
-0.217 and 0.100 ns at the fast corner, against 0.5 ns. The top's trunks bring
+0.236 ns and 0.145 ns of clk_half and clk_qtr at the slow corner, and within
+0.153 and 0.096 ns at the fast corner, against 0.5 ns. The top's trunks bring
 the three clocks to each partition's pins at the partition's mean register
 arrival of each clock, which its layout writes beside its timing views
 (1.312, 1.274 and 1.320 ns for clk_sym, clk_half and clk_qtr at the slow corner).
@@ -423,7 +423,7 @@ own clock edge. The fast-corner arrival is the 5.1 ns scaled by the kit's
 fast-to-slow delay ratio of about 0.45 (Karlskrona-FEC specification, section
 Clock trees), and the typical corner takes 0.65 of the slow figure, the ratio
 of the block's own trees. The constraints read the block's mean clk_sym arrival
-in each sign-off run (3.59 ns at the slow corner and 1.53 ns at the fast one in
+in each sign-off run (3.74 ns at the slow corner and 1.58 ns at the fast one in
 release 1.2's flat clock report). The minimum input delay
 stays 0 from the block's mean
 arrival and takes no credit for the later neighbour trees, because their
@@ -457,7 +457,7 @@ arrival is an assumption that chip integration must confirm.
 
 The host streams see the same kind of difference only as far as the bridge's
 tree differs from its assumed delay, which the 0.3 ns bounds
-(+0.029 and +0.030 ns at the slow and the fast corner in release 1.2). The
+(-0.038 and -0.002 ns at the slow and the fast corner in release 1.2). The
 uplink counts from the forwarded clock at the pin, so the PHY's own tree lies
 inside its 9.1 ns and no arrival is assumed.
 
@@ -620,16 +620,15 @@ and prints the worst setup and hold slack of each level, mode and corner, to be
 set beside the sign-off figures. The partition's Liberty, on which the top's
 timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` of
 release 1.2, which read both levels' netlists and sign-off parasitics flat:
-setup -0.146 ns at the slow corner against the top's sign-off
--0.208 ns, and hold +0.064 ns at the fast corner against the top's
-+0.064 ns (runs/signoff_make_7.rst). At b854a54 flat hold had missed by
+setup +0.211 ns at the slow corner against the top's sign-off
++0.179 ns, and hold +0.027 ns at the fast corner against the top's
++0.027 ns (runs/signoff_make_10.rst, run 2). At b854a54 flat hold had missed by
 0.012 ns at crossings inside a partition, which the partition alone times with
 its three clocks at one pin arrival. The partition now keeps a hold uncertainty
 at those crossings (runs/top_route_21.rst).
 
 ``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run of release 1.2 (runs/signoff_make_7.rst), on its first layout
-of the top, and wrote 32
+make signoff run of release 1.2 (runs/signoff_make_10.rst, run 2) and wrote 32
 views. The hand-off files alone give the worst setup and hold below, beside
 the sign-off's:
 
@@ -647,11 +646,11 @@ the sign-off's:
      - +16.842 ns (+16.842 ns)
      - +0.129 ns (+0.129 ns)
    * - fec_top, func
-     - -0.208 ns (-0.208 ns)
-     - +0.064 ns (+0.064 ns)
+     - +0.179 ns (+0.179 ns)
+     - +0.027 ns (+0.027 ns)
    * - fec_top, shift
-     - +11.710 ns (+11.710 ns)
-     - +0.064 ns (+0.064 ns)
+     - +12.908 ns (+12.908 ns)
+     - +0.027 ns (+0.027 ns)
 
 Release 1.0's views did not. Their SPEF came from the router's own extraction,
 whose engine reads 1.8% more capacitance in all than the sign-off's on the same
@@ -663,7 +662,7 @@ PHY budgets count (``u_clock_reset.sym_reset[2]`` against the sign-off's
 OpenROAD from the routed DEF, as the sign-off does. With release 1.0's views
 the top's fast hold read -0.004 ns against the sign-off's +0.003 ns at three
 PHY receive inputs of partition 2 (runs/handoff_parasitics_trial.rst). In
-release 1.2 every PHY receive input has at least +0.079 ns in the sign-off's parasitics (``make boundary-check``) of hold at
+release 1.2 every PHY receive input has at least +0.139 ns in the sign-off's parasitics (``make boundary-check``) of hold at
 the fast corner in both modes, in the sign-off and in the views alone.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
@@ -684,7 +683,7 @@ Data latency
 ------------
 
 The fixed-latency test ran on the final netlists of ``make signoff`` of
-release 1.2 (``make latency-final``, runs/signoff_make_7.rst).
+release 1.2 (``make latency-final``, runs/signoff_make_10.rst, run 2).
 
 .. list-table::
    :header-rows: 1
@@ -759,15 +758,16 @@ The behaviour below is specified, and the chip must allow for it.
 Status
 ------
 
-Release 1.2, the current release, is commit 5eafb5d. It rebuilds both levels
-from the RTL of release 1.0 to GDS under a 0.6 ns edge limit, with the
-partition pin budgets, pin buffers, clock route rules and spare cells described
-above (Karlskrona-FEC specification, section Release 1.2 rebuild). ``make
-signoff`` rebuilt both levels from a clean checkout and gave SIGNOFF PASS
-for ``fec_port`` and SIGNOFF FAIL (slack, electrical, drc) for ``fec_top``, with the project's own
-checks passing but for flat timing, the clock report, the crossing report, the boundary check and the top's spare check (runs/signoff_make_7.rst). ``signoff run --release`` then gave
-SIGNOFF PASS for the partition and was not run for the top, whose bars admit nothing open, in the same checkout. The clock arrivals,
-latencies and hand-off figures above are those of release 1.2.
+Release 1.2, the current release, is commit 5171384, whose flow files the later
+commits keep. It rebuilds both levels from the RTL of release 1.0 to GDS under a
+0.6 ns edge limit, with the partition pin budgets, pin buffers, the top's logic
+kept out of the strip under the partitions, clock route rules and spare cells
+described above (Karlskrona-FEC specification, section Release 1.2 rebuild).
+``make signoff`` at that commit gave SIGNOFF PASS for both levels and for both
+levels' ``signoff run --release``, with the project's own checks passing but
+for the clock report (clk_half skew 0.646 ns against 0.6 ns), so the block is
+not signed off (runs/signoff_make_10.rst, run 2). The clock arrivals, latencies
+and hand-off figures above are those of that run.
 
 Release 1.1 (commit e6c9636), an ECO on the routed top of release 1.0, was never
 signed off and is superseded by release 1.2. Its records stay in runs/

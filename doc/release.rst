@@ -8,8 +8,11 @@ Release 1.2 is the current release. It rebuilds both levels from the RTL of
 release 1.0 to GDS, and supersedes release 1.1. Both levels carry a 0.6 ns edge
 limit in both modes, the partition's constraints state the load and edge that
 the top gives each pin, and the top gives every north data pin of each
-partition a buffer of its own in a window of rows above it. A delay cell stands
-ahead of each PHY receive pin's port buffer. The top's clock nets above the
+partition a buffer of its own in a window of rows above it. The top's own logic
+is lifted out of the partition band and the strip under it after global
+placement, so that the strip holds only the PHY port buffers, their delay cells
+and spare cells. A delay cell stands ahead of each PHY receive pin's port
+buffer, on nets that no repair may change. The top's clock nets above the
 leaves have routing rules of their own, new clock cells are placed on free
 sites beside their place, the trunk's row is kept free for the trunk, and the
 port buffer channel is 100 um. The test control nets are repaired with their
@@ -26,13 +29,13 @@ specification, section ECO of the routed top), which sizes the PHY receive
 cells per pin, repairs setup and edges, adds repeaters across the partition
 band and spare groups, and fills the gaps between the pin windows.
 
-Release 1.2 is commit 5699916. ``make signoff`` at that commit
-(runs/signoff_make_8.rst) gave SIGNOFF PASS for both levels and for both
-levels' ``signoff run --release``, and the project's own checks passed but for
-the clock report (flat clk_half skew 0.600 ns at the slow corner against
-0.6 ns) and the boundary check (four outputs of u_port2 over 20 fF). The block
-is therefore not signed off. ``make handoff`` writes release 1.2's
-views. Release 1.0 is built from its own commit with ``git checkout 1abf934 &&
+Release 1.2 is commit 5171384, whose flow files the later commits keep
+(f06bb03 takes back an ECO change tried after it). ``make signoff`` at that
+commit (runs/signoff_make_10.rst, run 2) gave SIGNOFF PASS for both levels and
+for both levels' ``signoff run --release``, and the project's own checks passed
+but for the clock report (flat clk_half skew 0.646 ns at the slow corner against
+0.6 ns). The block is therefore not signed off. ``make handoff`` writes release
+1.2's views. Release 1.0 is built from its own commit with ``git checkout 1abf934 &&
 make fec_port-views fec_top-final`` (from a clean clone it took the partition to GDS in under 3 minutes and the top through detailed routing in 11 minutes before it was stopped).
 
 .. list-table::
@@ -50,11 +53,11 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - worst setup of the top, slow corner
      - +0.055 ns
      - +0.081 ns
-     - +0.042 ns
+     - +0.179 ns
    * - worst hold of the top
      - +0.003 ns
      - +0.043 ns
-     - +0.017 ns
+     - +0.027 ns
    * - worst setup and hold of the partition
      - +0.491 and +0.124 ns
      - as release 1.0
@@ -62,7 +65,7 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - PHY receive hold, fast corner, func and shift
      - +0.003 and +0.117 ns
      - +0.043 and +0.160 ns
-     - +0.064 and +0.200 ns
+     - +0.139 and +0.256 ns
    * - partition pins over 0.6 ns, slow corner
      - 674 pins on 163 nets, worst 1.10 ns
      - as release 1.0
@@ -74,7 +77,7 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - partition outputs over 20 fF
      - 125 of 168
      - 98 of 168
-     - 4 of 168 with more than 20 fF added (u_port2)
+     - none of 168 with more than 20 fF added
    * - partition inputs outside their budget (edge of 0.071 ns up to 1.1,
        driver and 20 fF in 1.2)
      - 251 of 256
@@ -83,31 +86,32 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - flat clock skew, slow: clk_sym, clk_half, clk_qtr
      - 0.323, 0.473, 0.156 ns
      - 0.368, 0.471, 0.144 ns
-     - 0.558, 0.600, 0.074 ns
+     - 0.375, **0.646**, 0.078 ns
    * - flat clock skew, fast: clk_sym, clk_half, clk_qtr
      - 0.162, 0.263, 0.094 ns
      - 0.182, 0.267, 0.091 ns
-     - 0.252, 0.347, 0.030 ns
+     - 0.235, 0.407, 0.030 ns
    * - clk_half skew, slow, in a second run of the clock and routing stages
      - 0.651 ns, same steps (top_route_22.rst)
      -
-     - the same routed stage and ECO, byte for byte, at 4 threads (runs/signoff_make_9.rst)
+     - tree, global and detailed route byte for byte the same at 4 threads;
+       the routed balance and ECO not compared (runs/signoff_make_10.rst)
    * - latest insertion, slow
      - 3.936 ns
      - 3.941 ns
-     - 3.970 ns
+     - **4.306 ns**
    * - clk_sym against clk_half and clk_qtr at crossings, slow
      - 0.285, 0.258 ns
      - 0.297, 0.268 ns
-     - 0.444, 0.212 ns
+     - 0.236, 0.145 ns
    * - clock cells moved over one row by legalization
      -
      -
-     - two delay cells of the routed balance, up to 19 um
+     - new delay cells of the routed balance: 2 up to 20.3 um, 7 up to 31.5 um
    * - port buffer channel density, ports 0 to 3
      - 0.695, 0.681, 0.683, 0.672
      - 0.713, 0.713, 0.717, 0.691
-     - 0.741, 0.706, 0.760, 0.704
+     - 0.707, 0.722, 0.759, 0.703
    * - partition utilization, die
      - 53.2%, 1.940 mm2
      - as release 1.0
@@ -119,7 +123,7 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - static IR drop, partition and top (VDD)
      - 0.071%, 0.317%
      - 0.071%, 0.314%
-     - 0.054%, 0.260%
+     - 0.054%, 0.172%
    * - power, typical corner, workload, top with partitions
      - 176.2 mW
      - 176.5 mW
@@ -131,33 +135,35 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - hand-off timing against sign-off
      - top fast hold -0.004 against +0.003 ns
      - equal at every level, mode and corner
-     - equal within 1 ps at every level, mode and corner (runs/signoff_make_9.rst)
+     - equal within 1 ps at every level, mode and corner (runs/signoff_make_10.rst)
 
 The frozen check of the top against release 1.0's routed boundary passed 4 of 4
-items (ports, pins, pin order, outline). The top's clock and routing stages were
-run a second time at 4 threads against 8, and the routed top came out byte for
-byte the same, so both runs read the same skew. The probe shows that the thread
-count does not move this router's result, not how far the skew depends on the
-route (runs/rebuild12_trials.rst). Run again after the ECO, the probe gave the
-same routed top and the same ECO byte for byte (runs/signoff_make_9.rst).
+items (ports, pins, pin order, outline). The top's clock and routing
+stages were run a second time at 4 threads against 8 from the placed top of
+runs/signoff_make_10.rst, run 2: the tree (``4_cts.odb``), global route
+(``5_1_grt.odb``) and detailed route (``5_2_route.odb``) came out byte for byte
+the same, so the two runs read the same clock trees. The probe shows that the
+thread count does not move this router's result, not how far the skew depends on
+the route; the routed balance and the ECO of the 4-thread run had not ended when
+this note was written and are not compared.
 
 Open items
 ~~~~~~~~~~
 
-Release 1.2 is not signed off. These stand in signoff/pending with their
-figures and causes (runs/signoff_make_8.rst):
+Release 1.2 is not signed off. This stands in signoff/pending with its figures
+and cause (runs/signoff_make_10.rst):
 
-- flat clk_half skew 0.600 ns at the slow corner, at the specification's limit
-  and over the release's 0.5 ns; clk_sym 0.558 ns also misses 0.5 ns
-- four outputs of u_port2 (phy_tx_frame, phy_tx_symbol[7:9]) over the 20 fF
-  load budget
+- flat clk_half skew 0.646 ns at the slow corner, over the specification's
+  0.6 ns and the release's 0.5 ns: the head registers of g_buffer[2] behind one
+  clock gate come last, and the ECO could not make that branch's buffers
+  stronger in its full rows without breaking the edge limit
 
-Also open: the partition's utilization of 54.1% against 53%, and two delay cells
-of the routed balance moved 19 um by legalization. The hand-off views of the
-layout after the ECO time as its sign-off does, within 1 ps at every level, mode
-and corner, and the top's tree, routing and ECO at 4 threads came out byte for
-byte those at 8 (runs/signoff_make_9.rst, at c9c235c, which changes records
-only).
+Also open: the latest insertion of 4.306 ns, 0.370 ns later than release 1.0's
+and so more than the release's 2% of the period worse; the partition's
+utilization of 54.1% against 53%; and new delay cells of the routed balance
+that legalization put up to 31.5 um from the sites chosen for them. The hand-off
+views of the layout after the ECO time as its sign-off does, within 1 ps at
+every level, mode and corner.
 
 
 Release 1.1

@@ -1240,6 +1240,22 @@ data pins outside the span of the buffer SRAMs above it, with div_phase, scan
 and the downlink to the west and the uplink, status and configuration pins to
 the east. Only the clock and reset pins stay at the centre of its north edge.
 
+The blockages do not keep the global placement off the partitions: it leaves
+some of the top's cells over them, and legalization took those over the lower
+half of the band, with the cells placed in the windows themselves, into the
+windows under the PHY pins. On the layout of runs/signoff_make_9.rst about 700 of the
+top's cells stood there (the configuration router's uplink registers, the
+per-port phase and reset registers, a clock gate and their logic), joined to
+the north area 1.6 mm away. Their repair and clock buffers filled the four rows
+below u_port2's transmit pins, and the ECO's buffers for four partition outputs
+were legalized 190 to 250 um west of their pins. From commit b5010f2, right
+after global placement and ahead of the scan stitching, every movable cell whose
+centre lies below the middle of the band, other than a PHY port buffer, is
+lifted to four rows above the band at its own x (``flow/top_south_clear.tcl``),
+and legalization places it in the north area with the cells that the placement
+left over the band's upper half. The windows then hold only the PHY port
+buffers, their delay cells and the spare cells.
+
 The strip between the partitions and the buffer SRAMs carries the wires from
 the partitions' north pins sideways to the gaps between the SRAMs. Its lowest
 full row, just above the partitions, holds the clock trunk and is blocked for
@@ -1852,7 +1868,7 @@ The skew target is tighter than the 0.6 ns of section Clock trees, because the
 route alone moved clk_half's skew by 0.18 ns in a rerun of release 1.0's clock
 steps (top_route_22.rst). The results against these targets, and the targets
 that release 1.2 misses, stand in the release note and in
-runs/signoff_make_8.rst and runs/signoff_make_9.rst.
+runs/signoff_make_8.rst, runs/signoff_make_9.rst and runs/signoff_make_10.rst.
 
 
 ECO of the routed top
@@ -1888,9 +1904,11 @@ The ECO makes these changes, in order:
        sg13g2_buf_2 or sg13g2_buf_1) that leaves the most of the smaller of
        setup at the slow corner and hold less 0.06 ns at the fast corner.
    * - late clock branches
-     - A clk_sym buffer whose top registers all come more than 0.2 ns after the
-       mean of the clock is made one step stronger, up to sg13g2_buf_16,
-       whether it drives the registers, other buffers or a clock gate.
+     - A clk_sym or clk_half buffer whose top registers all come more than
+       0.2 ns after the mean of its clock is made one step stronger, up to
+       sg13g2_buf_16, whether it drives the registers, other buffers or a
+       clock gate. clk_half was added at commit 5171384, when one gated branch
+       of g_buffer[2]'s head registers read 0.630 ns of flat skew.
    * - partition outputs
      - An output whose net adds more than 18 fF to the pin gets an
        sg13g2_buf_4 beside the pin.
@@ -1920,7 +1938,23 @@ The ECO makes these changes, in order:
 
 Only new and resized cells move in legalization. A resized cell that moves
 more than 20 um, or a clock cell more than one row, goes back to its place and
-cell, except the PHY receive cells.
+cell, except the PHY receive cells. A clock buffer made stronger is wider, and
+with every other cell locked the legalizer takes it to the nearest gap wide
+enough, so in full rows it goes back to its old cell: at commit 5171384, 24 of
+the 32 clk_half and clk_sym buffers that the late-branch step made stronger
+did, every buffer of the latest clk_half branch among them. Commits e06ea23 to
+cb813df let such a buffer keep its place and the logic cells of its row move
+aside; the sign-off of that ECO failed on the edge limit (8 pins at the slow
+corner, up to 1.211 ns, on rerouted nets around g_buffer[2]'s registers), and
+f06bb03 took the change back (runs/signoff_make_10.rst).
+
+The nets from each PHY receive delay cell to its port buffer and from the port
+buffer to the partition pin are dont_touch from placement on (commit 48c9ba4).
+With the strip under the partitions cleared, the repair after the tree had put
+a pair of inverters between 41 port buffers and their pins, and the sign-off
+read phy0_rx_symbol[3] 0.031 ns short of setup at the slow corner. The port's
+own net stays free, since the input's antenna diode joins it before global
+routing.
 
 Sizing
 ------

@@ -13,23 +13,23 @@ level `fec_top`, which divides the clock, buffers each port's packets, arbitrate
 ## Status
 
 Release 1.2 is current. Both levels give **SIGNOFF PASS**, and both pass their release bars, in
-`make signoff` at commit `5699916` ([runs/signoff_make_8.rst](runs/signoff_make_8.rst)). The
-block is **not signed off**, because two of the project's own checks fail on that run: the flat
-clock report (clk_half skew 0.600 ns against 0.6 ns) and the boundary check (four partition
-outputs over their load budget). Both stand in [signoff/pending](signoff/pending).
+`make signoff` at commit `5171384` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst), run 2),
+whose flow files are those of the current commit. The block is **not signed off**, because one of
+the project's own checks fails on that run: the flat clock report (clk_half skew 0.646 ns against
+0.6 ns). It stands in [signoff/pending](signoff/pending). The boundary check, which failed on four
+outputs of u_port2 at `c9c235c`, passes with no pin outside.
 
 Release 1.2 rebuilds both levels from the released RTL with a 0.6 ns edge limit in both levels'
 constraints from the first repair on, a buffer beside every partition data pin in a window of rows
-kept for it, a delay cell ahead of every PHY receive pin, the top's clock nets on a route rule of
-twice the spacing, clock cells kept within a row of where they were placed or sized (two delay
-cells excepted, listed below), spare cells at both levels, and an ECO of the routed top on the
-sign-off's extraction (Karlskrona-FEC specification, section ECO of the routed top).
+kept for it, the top's own logic kept out of the partition band and the strip under it, a delay cell
+ahead of every PHY receive pin on nets that no repair touches, the top's clock nets on a route rule
+of twice the spacing, spare cells at both levels, and an ECO of the routed top on the sign-off's
+extraction (Karlskrona-FEC specification, sections Floorplan and ECO of the routed top).
 
-That `make signoff` ran in a clean clone whose build folder was seeded from an earlier run of the
-same flow at `101feb9` (synthesis, the partition and the top's routed stages, which the later
-commits do not change), and redid the top's ECO and every sign-off run and check. `make signoff`
-at `c9c235c`, which changes records only, ran from an empty build folder and gave every figure
-again ([runs/signoff_make_9.rst](runs/signoff_make_9.rst)).
+`make signoff` at `5171384` ran in a clean clone whose build folder was seeded from the run before
+it in the same record (synthesis and the partition, which the later commits do not change); the
+first run of that record started from an empty build folder. Commits after `5171384` take back an
+ECO change that failed the edge limit (`f06bb03`) and add records.
 
 Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is superseded and was never
 signed off. Its records stay in [runs/](runs/). Release 1.0 (commit `1abf934`) is the last
@@ -54,23 +54,23 @@ Figures below come from the run of `make signoff` named above unless they name a
 | throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle | `fec_top_tb +test=workload`, RTL and final netlists |
 | partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | `make latency-final` |
 | top latency per byte without contention | at most 10 clk_half | 9.5 | `make latency-final` |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.502 ns; fec_top +0.042 ns; flat timing passes | sign-off of each level; `make flat-timing` |
-| hold, slow and fast corners, both modes | not negative | fec_port +0.124 ns; fec_top +0.017 ns (1.0: +0.003 ns) | sign-off of each level |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.502 ns; fec_top +0.179 ns; flat timing passes | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.124 ns; fec_top +0.027 ns (1.0: +0.003 ns) | sign-off of each level |
 | edges, slow corner (1.2) | at most 0.6 ns at both levels | none over at either level (1.0: 9,204 pins of the top, up to 2.13 ns) | sign-off electrical |
-| insertion delay from the clk_sym pin | at most 5.1 ns | 3.970 ns latest, slow corner (1.0: 3.941 ns) | `make clock-report` (flat) |
-| skew within each clock (1.2: at most 0.5 ns) | 0.6 ns | **clk_sym 0.558**, **clk_half 0.600**, clk_qtr 0.074 ns slow; 0.347 ns or less fast (1.0: 0.323, 0.473, 0.156 slow) | `make clock-report` (flat) |
-| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.444 ns (clk_half) slow; 0.160 ns fast | `make clock-report` (flat) |
-| clock slew, typical corner | at most 150 ps | fec_top 70.4 ps; fec_port 64.2 ps | sign-off clocks |
-| host_clk pin latency | 2.2 ns slow, within 0.3 ns | 2.102 ns | `make clock-report` (flat) |
+| insertion delay from the clk_sym pin | at most 5.1 ns | 4.306 ns latest, slow corner (1.0: 3.936 ns; **0.370 ns later**, over the release's 2% of the period) | `make clock-report` (flat) |
+| skew within each clock (1.2: at most 0.5 ns) | 0.6 ns | clk_sym 0.375, **clk_half 0.646**, clk_qtr 0.078 ns slow; 0.407 ns or less fast (1.0: 0.323, 0.473, 0.156 slow) | `make clock-report` (flat) |
+| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.236 ns (clk_half) slow; 0.153 ns fast | `make clock-report` (flat) |
+| clock slew, typical corner | at most 150 ps | fec_top 96.4 ps; fec_port 64.2 ps | sign-off clocks |
+| host_clk pin latency | 2.2 ns slow, within 0.3 ns | 2.316 ns | `make clock-report` (flat) |
 | partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | **54.1%** with the spare cells, die 1.940 mm2 | fec_port sign-off |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.054%; fec_top 0.260% | sign-off of each level |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.054%; fec_top 0.172% | sign-off of each level |
 | DRC, LVS | clean, no waiver | clean and matched at both levels | sign-off of each level |
-| PHY receive hold, fast corner (1.2) | at least +0.030 ns, both modes | +0.064 ns func, +0.200 ns shift | `make boundary-check` |
-| partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | **4 outputs of u_port2 outside**, 22 to 48 fF added; every input passes | `make boundary-check` |
-| spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 144.4 um | `make spare-check` |
+| PHY receive hold, fast corner (1.2) | at least +0.030 ns, both modes | +0.139 ns func, +0.256 ns shift | `make boundary-check` |
+| partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
+| spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 143.7 um | `make spare-check` |
 | cells | 18,000 per partition, 14,000 top own | 23,067 per partition, 28,972 top own (logic cells) | sign-off size |
-| coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.3% | sign-off coverage |
-| mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 97% and 85% | sign-off mutants |
+| coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.0% | sign-off coverage |
+| mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 96.7% and 85.0% | sign-off mutants |
 | power at the typical corner, workload | none | fec_port 39.3 mW, fec_top 176.1 mW | sign-off power |
 
 Rows marked 1.2 are release 1.2's own targets (Karlskrona-FEC specification, section Release 1.2
@@ -85,21 +85,25 @@ Closed:
 - release 1.0: SIGNOFF PASS of both levels and of their release bars
 - release 1.2: SIGNOFF PASS of both levels and of their release bars, with the 0.6 ns edge limit,
   spare cells at both levels and the top's frozen outline, pins and pin order against release 1.0;
-  flat timing, scan shift, the four-state check, fixed latency, crossing report and spare check
-  passing on the same layouts; hold of at least +0.064 ns at every PHY receive pin
-- release 1.2 from an empty build folder at `c9c235c`: the same figures as at `5699916`, the
-  hand-off views timed alone equal to the sign-off within 1 ps at every level, mode and corner, and
-  the top's tree, routing and ECO at 4 threads byte for byte those at 8
-  ([runs/signoff_make_9.rst](runs/signoff_make_9.rst))
+  flat timing, scan shift, the four-state check, fixed latency, crossing report, spare check and
+  boundary check passing on the same layouts, with no partition pin outside its budget and hold of
+  at least +0.139 ns at every PHY receive pin; the hand-off views timed alone equal to the sign-off
+  within 1 ps at every level, mode and corner ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
+- the top's tree, global and detailed route at 4 threads byte for byte those at 8 (the routed
+  balance and ECO of that probe were not compared) ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause, or listed here:
-- flat clk_half skew 0.600 ns at the slow corner against 0.6 ns; clk_sym 0.558 ns and clk_half
-  miss the release's own 0.5 ns
-- four outputs of u_port2 over the 20 fF load budget in the boundary check: the south strip's rows
-  below their pins have no free site for the ECO's buffers, which legalization put 190 to 250 um
-  west (runs/signoff_make_9.rst)
-- the partition's utilization of 54.1% against 53%, and two delay cells of the routed balance that
-  legalization moved 19 um from the free sites chosen for them
+- flat clk_half skew 0.646 ns at the slow corner against 0.6 ns and the release's 0.5 ns: the head
+  registers of g_buffer[2] behind one clock gate come last, and the ECO could not make that
+  branch's buffers stronger in its full rows without breaking the edge limit
+- the latest insertion delay, 4.306 ns, is 0.370 ns later than release 1.0's, more than the
+  release's 2% of the period (within the specification's 5.1 ns)
+- the partition's utilization of 54.1% against 53%: the top's frozen outline fixes the partition's
+  width, and a core large enough for 53% would put the die over the locked 1.98 mm2
+- clock cells moved over one row: the routed balance's legalizations report 2 of its new tree delay
+  cells up to 20.3 um and 7 of its new leaf delay cells up to 31.5 um
+  (clk_half_leaf_delay_routed39099) from the free sites chosen for them; the stronger clock
+  buffers that legalization moved further were put back to their old cells
 
 ## Building
 
