@@ -2,9 +2,10 @@ make signoff with the strip under the partitions cleared
 =========================================================
 
 Four runs of ``make signoff`` in clean clones on 2026-12-22, each with ``LAYOUT_CORES`` at its
-default of 8. The first started from an empty build folder; each later one was seeded with the
-build folder of the run before it (synthesis and the partition do not change between them), so
-that it redid the top from the stage its commit changed. The commits between them change only the
+default of 8. The first was seeded with the synthesis and partition of a run of 719c66d that had
+started from an empty build folder; each later one was seeded with the build folder of the run
+before it (synthesis and the partition do not change between them), so that it redid the top from
+the stage its commit changed. Every run redid the partition's sign-off. The commits between them change only the
 top's placement hooks and ECO (specification, sections Floorplan and ECO of the routed top).
 
 =========== ========= ===================================================================

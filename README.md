@@ -27,9 +27,10 @@ of twice the spacing, spare cells at both levels, and an ECO of the routed top o
 extraction (Karlskrona-FEC specification, sections Floorplan and ECO of the routed top).
 
 `make signoff` at `5171384` ran in a clean clone whose build folder was seeded from the run before
-it in the same record (synthesis and the partition, which the later commits do not change); the
-first run of that record started from an empty build folder. Commits after `5171384` take back an
-ECO change that failed the edge limit (`f06bb03`) and add records.
+it in the same record; the synthesis and partition that every run of the record reused came from a
+run of `719c66d` that started from an empty build folder, and the later commits do not change them.
+Commits after `5171384` add and take back an ECO change that failed the edge limit (`e06ea23` to
+`f06bb03`) and add records.
 
 Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is superseded and was never
 signed off. Its records stay in [runs/](runs/). Release 1.0 (commit `1abf934`) is the last
