@@ -94,8 +94,8 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - clk_half skew, slow, in a second run of the clock and routing stages
      - 0.651 ns, same steps (top_route_22.rst)
      -
-     - tree, global and detailed route byte for byte the same at 4 threads;
-       the routed balance and ECO not compared (runs/signoff_make_10.rst)
+     - tree, routing and routed balance byte for byte the same at 4 threads;
+       the ECO not compared (runs/signoff_make_10.rst)
    * - latest insertion, slow
      - 3.936 ns
      - 3.941 ns
@@ -140,12 +140,12 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
 The frozen check of the top against release 1.0's routed boundary passed 4 of 4
 items (ports, pins, pin order, outline). The top's clock and routing
 stages were run a second time at 4 threads against 8 from the placed top of
-runs/signoff_make_10.rst, run 2: the tree (``4_cts.odb``), global route
-(``5_1_grt.odb``) and detailed route (``5_2_route.odb``) came out byte for byte
-the same, so the two runs read the same clock trees. The probe shows that the
-thread count does not move this router's result, not how far the skew depends on
-the route; the routed balance and the ECO of the 4-thread run had not ended when
-this note was written and are not compared.
+runs/signoff_make_10.rst, run 2: the tree, global route, detailed route and
+routed balance came out byte for byte the same, so the two runs have the same
+clock trees on the same wires up to the ECO. The probe shows that the thread
+count does not move this router's result, not how far the skew depends on the
+route; the ECO of the 4-thread run had not ended when this note was written and
+is not compared.
 
 Open items
 ~~~~~~~~~~

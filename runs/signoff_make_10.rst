@@ -239,8 +239,10 @@ In another clone of 5171384, seeded with run 2's build folder, the top's results
 were deleted and ``make fec_top-final fec_top-eco`` ran with ``LAYOUT_CORES=4``. The tree
 (``base/4_cts.odb``, md5 279a60f39c1904e250b489a33011dd54), the global route (``base/5_1_grt.odb``,
 md5 708c970b9aa982160a048e589c96ecdf) and the detailed route (``base/5_2_route.odb``, md5
-f90c9d79232d2ec1135505988bd56b66) came out byte for byte those of the 8-thread run. The routed
-balance and the ECO of the 4-thread run had not ended when this record was written, so the final
-layouts are not compared, and the skew of the 4-thread run was not read. As in
+f90c9d79232d2ec1135505988bd56b66) came out byte for byte those of the 8-thread run, and so did the
+routed balance and repair (``base/5_route.odb``, md5 872a27bcf0fb4ddc800332f74920c291, and
+``base/6_final.def``, md5 4934fd7eaf5cd29ef26adcf906b13426), so both runs have the same trees on
+the same routed wires up to the ECO. The ECO of the 4-thread run had not ended when this record was
+written, so the final layouts are not compared, and the skew of the 4-thread run was not read. As in
 runs/signoff_make_9.rst, the probe shows that the thread count does not move this router's result,
 not how far the skew depends on one route. The clk_half miss is listed, not hidden.
