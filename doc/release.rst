@@ -94,8 +94,8 @@ make fec_port-views fec_top-final`` (from a clean clone it took the partition to
    * - clk_half skew, slow, in a second run of the clock and routing stages
      - 0.651 ns, same steps (top_route_22.rst)
      -
-     - tree, routing and routed balance byte for byte the same at 4 threads;
-       the ECO not compared (runs/signoff_make_10.rst)
+     - 0.646 ns, the tree, routing and ECO byte for byte the same at 4
+       threads (runs/signoff_make_10.rst)
    * - latest insertion, slow
      - 3.936 ns
      - 3.941 ns
@@ -141,11 +141,9 @@ The frozen check of the top against release 1.0's routed boundary passed 4 of 4
 items (ports, pins, pin order, outline). The top's clock and routing
 stages were run a second time at 4 threads against 8 from the placed top of
 runs/signoff_make_10.rst, run 2: the tree, global route, detailed route and
-routed balance came out byte for byte the same, so the two runs have the same
-clock trees on the same wires up to the ECO. The probe shows that the thread
-count does not move this router's result, not how far the skew depends on the
-route; the ECO of the 4-thread run had not ended when this note was written and
-is not compared.
+routed balance and the ECO came out byte for byte the same, so both runs read
+the same skew. The probe shows that the thread count does not move this
+router's result, not how far the skew depends on the route.
 
 Open items
 ~~~~~~~~~~

@@ -74,3 +74,4 @@ probe15,fec_top,final,,,,,0,,"tree, routing and ECO at 4 threads against 8 from 
 make16,fec_top,sign-off,-0.031,,0.089,,0,,"make signoff at b5010f2, top logic lifted out of the strip under the partitions: 13 PHY receive ends miss setup behind inverter pairs of the repair; boundary 41 inputs outside; clk_half flat skew 0.630 ns"
 make17,fec_top,sign-off,0.179,,0.027,,0,945335,"make signoff at 5171384: SIGNOFF PASS of both levels and release bars; boundary check passes; clock report clk_half 0.646 ns"
 make18,fec_top,sign-off,0.035,,0.026,,0,,"make signoff at cb813df, stronger clock buffers kept in place: electrical fails, 8 pins over 0.6 ns at slow up to 1.211 ns; taken back in f06bb03"
+probe16,fec_top,final,,,,,0,,"tree, routing, routed balance and ECO at 4 threads against 8 from the placed top of make17: every stage and the ECO DEF byte for byte the same"

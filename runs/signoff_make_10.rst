@@ -242,7 +242,8 @@ md5 708c970b9aa982160a048e589c96ecdf) and the detailed route (``base/5_2_route.o
 f90c9d79232d2ec1135505988bd56b66) came out byte for byte those of the 8-thread run, and so did the
 routed balance and repair (``base/5_route.odb``, md5 872a27bcf0fb4ddc800332f74920c291, and
 ``base/6_final.def``, md5 4934fd7eaf5cd29ef26adcf906b13426), so both runs have the same trees on
-the same routed wires up to the ECO. The ECO of the 4-thread run had not ended when this record was
-written, so the final layouts are not compared, and the skew of the 4-thread run was not read. As in
+the same routed wires up to the ECO, and the ECO's ``eco/6_final.def`` (md5
+d34ca23da931abe59a8708fa4f3989ae) came out byte for byte as well, so both runs read the same skew
+(clk_sym 0.375, clk_half 0.646, clk_qtr 0.078 ns at the slow corner). As in
 runs/signoff_make_9.rst, the probe shows that the thread count does not move this router's result,
 not how far the skew depends on one route. The clk_half miss is listed, not hidden.

@@ -90,8 +90,8 @@ Closed:
   boundary check passing on the same layouts, with no partition pin outside its budget and hold of
   at least +0.139 ns at every PHY receive pin; the hand-off views timed alone equal to the sign-off
   within 1 ps at every level, mode and corner ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
-- the top's tree, routing and routed balance at 4 threads byte for byte those at 8 (the ECO of
-  that probe was not compared) ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
+- the top's tree, routing, routed balance and ECO at 4 threads byte for byte those at 8
+  ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause, or listed here:
 - flat clk_half skew 0.646 ns at the slow corner against 0.6 ns and the release's 0.5 ns: the head
