@@ -254,7 +254,8 @@ block's rst_half_n pin.
      - resets
      - at the ports
    * - rst_sym_n
-     - the whole block except the host open-packet records, divider included
+     - the whole block except the host open-packet records and the uplink
+       input register, divider included
      - host_clk and phyN_tx_clk stop low, ``m_axis_tvalid`` and
        ``s_axis_tready`` are low, PHY symbols are discarded. After the release
        the next beat of each TDEST whose output packet was open is a null beat,
@@ -262,11 +263,12 @@ block's rst_half_n pin.
        to TLAST and counted.
    * - rst_half_n
      - receive paths, port buffers, arbiter, registers and counters, uplink
-       router, uplink FIFOs and framers, host open-packet records
+       router, uplink FIFOs and framers, host open-packet records, uplink input
+       register
      - clocks run, ``m_axis_tvalid`` and ``s_axis_tready`` are low, PHY symbols
-       are discarded, and the uplink sends idle symbols with the codeword
-       sequence unbroken. After the release no packet is open on either
-       stream.
+       are discarded, and the uplink sends idle symbols in the data slots with
+       the codeword sequence unbroken. After the release no packet is open on
+       either stream.
    * - rst_qtr_n
      - uplink encoders, FIFOs and framers
      - phyN_tx_symbol is 0 and the next symbol after the release starts a
@@ -281,11 +283,12 @@ in the Karlskrona-FEC specification, section Resets.
 
 At power-up rst_sym_n and rst_half_n must be asserted together. rst_sym_n resets
 the whole block except the host open-packet records (the uplink router's record
-of the packet that the host has open and the output's open flag for each TDEST),
-which only rst_half_n clears, so that they survive a rst_sym_n during which the
-bridge keeps its state. After rst_sym_n alone at power-up they hold whatever the
-power-up left, and the block may discard part of the host's first uplink packet
-or send null beats that no packet needs. rst_qtr_n need not be asserted at
+of the packet that the host has open and the output's open flag for each TDEST)
+and the uplink input register, which only rst_half_n clears, so that they survive
+a rst_sym_n during which the bridge keeps its state. After rst_sym_n alone at
+power-up they hold whatever the power-up left, and the block may discard part of
+the host's first uplink packet, pass on a word that the host never sent, or send
+null beats that no packet needs. rst_qtr_n need not be asserted at
 power-up. The two pins can be released in either order. If the bridge
 synchronizes its reset on host_clk, rst_half_n must stay asserted for its
 synchronizer's cycles after rst_sym_n is released, because host_clk is stopped
@@ -331,9 +334,9 @@ In the shift mode scan_mode and scan_en are 1. The clock multiplexers then pass
 clk_scan to every tree, the divider is bypassed, the clock gates are open, and
 the reset synchronizers are bypassed, so the reset pins reach the asynchronous
 clears directly. The reset pins must be held high and steady while the chains
-shift. The divider and its reset synchronizer stay on the clk_sym pin, and the
-shift constraints time clk_sym at the 40 ns scan period, so clk_sym must not run
-faster than clk_scan in the shift mode.
+shift. The divider and its reset synchronizer stay on the clk_sym pin, and their
+flops lie in the chains between flops clocked by clk_scan. In the shift mode
+clk_sym must therefore carry the clk_scan waveform (the same tester clock).
 
 In the routed partition each of its four chains holds 1,130 or 1,131 flops, and
 each of the top's chains 16 to 19 holds about 2,000, so a full load takes about
@@ -730,8 +733,9 @@ Requirements on the chip
    * - scan
      - 20 chains on scan_in[19:0] and scan_out[19:0], chains 4p to 4p + 3
        through partition p, about 1,131 flops each in a partition and about
-       2,000 in chains 16 to 19, shifted on clk_scan at 25 MHz with clk_sym no
-       faster (section Scan).
+       2,000 in chains 16 to 19, shifted on clk_scan at 25 MHz (section Scan).
+       In the shift mode clk_sym must carry the clk_scan waveform (the same
+       tester clock).
    * - routing
      - No chip signal crosses the block, which uses Metal1 to TopMetal2 over its
        whole area.
@@ -752,6 +756,8 @@ The behaviour below is specified, and the chip must allow for it.
   to run empty, makes the framer send an idle symbol, which ends the packet as
   cut at the far end. The framer drops the rest of that packet, and no counter
   records it. The bridge must send each uplink packet without such gaps.
+* A null word carries no byte, so a run of them inside an uplink packet counts
+  as a pause.
 * The block takes at most one host word every other clk_half cycle.
 
 

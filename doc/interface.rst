@@ -526,10 +526,13 @@ Configuration inputs and div_phase
 
 ``cfg_rx_enable``, ``cfg_tx_enable`` and ``cfg_erasure_enable`` are the port's bits
 of CONTROL. They are static in traffic, and the partition captures them under the
-crossing rules. rx_enable 0 sends the receiver to HUNT, ending an open packet with
-an abort marker. tx_enable 0 makes the framer send idle symbols and stop reading
-the FIFO. erasure_enable 0 masks the erasure flags, and a codeword that is
-arriving when it changes may see both settings.
+crossing rules. rx_enable 0 sends the receiver to HUNT. Codewords that leave the
+deinterleaver whole are still delivered and reported, and an open packet then
+ends with an abort marker. tx_enable 0 makes the framer send idle symbols and
+stop reading the FIFO. erasure_enable 0 masks the erasure flags at the
+deinterleaver output. A CONTROL write reaches that output within four clk_sym
+cycles after its execute cycle, and the codeword then leaving it may see both
+settings.
 
 ``div_phase`` holds, in each cycle, the phase of that cycle, and is 3 while the
 divider is held by rst_sym_n.
@@ -681,6 +684,14 @@ Where requests meet
      - after the release its remaining beats are accepted and discarded up to
        TLAST, and counted once in UP_DISCARDED or CFG_DISCARDED. Words of it
        already in a FIFO are cleared with the FIFO.
+   * - rst_sym_n while a word waits in the uplink input register
+     - the register is kept, and the word is handled after the release. The
+       only word of a packet is routed as usual, so a read is executed and
+       answered (also when it waited for a response entry), a packet to TDEST
+       5 to 7 counts in TDEST_INVALID and a port packet goes to its port. Any
+       other word belongs to a packet that counts as open, which is discarded
+       up to TLAST and counted once. A two-word write whose second word waits
+       is therefore not executed and counts in CFG_DISCARDED.
    * - rst_half_n in the middle of an uplink packet
      - the bridge is reset with the block, and the next beat after the release
        starts a packet
@@ -690,6 +701,10 @@ Where requests meet
        UP_DISCARDED. Words of it already in the FIFO are cleared with the
        FIFO. s_axis_tready is low for every TDEST during the reset, so packets
        to TDEST 4 to 7 wait and are otherwise not affected.
+   * - rst_qtr_n while a word to a port waits in the uplink input register
+     - the register is kept. The only word of a packet waits and goes to its
+       port after the release. Any other word is discarded during the reset
+       with the rest of its packet, which counts once in UP_DISCARDED.
    * - rst_sym_n in the middle of an output packet
      - after the release, the next beat of that TDEST is a null beat. The order
        of the null beats of different TDEST is free.
@@ -699,8 +714,8 @@ Where requests meet
    * - rst_qtr_n in the middle of an output packet
      - no effect
    * - rst_sym_n and rst_half_n together
-     - as rst_sym_n, except that the host records are cleared, so no null beat
-       is sent and no uplink packet is discarded
+     - as rst_sym_n, except that the host records and the uplink input register
+       are cleared, so no null beat is sent and no uplink packet is discarded
    * - a transfer offered in the first cycle after a release
      - it waits by the handshake and is taken exactly once. s_axis_tready and
        up_ready are high by the second clk_half cycle when the destination has

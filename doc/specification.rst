@@ -289,8 +289,10 @@ states.
      - none, the counter runs on (flywheel)
    * - LOCKED
      - marker at any other position
-     - resync, with position 0, a stat_resync report, the codeword in progress
-       cut and the flush restarted
+     - resync, with position 0, a stat_resync report and the flush restarted.
+       The codeword on the deinterleaver output is cut when the resync's
+       codeword 0 reaches it, 12 clk_sym cycles after the marker's sampling
+       edge, and an open packet ends there with an abort marker.
    * - any
      - receive-path reset, or rx_enable cleared
      - go to HUNT
@@ -486,12 +488,15 @@ byte of a packet with ``dn_first`` and the last with ``dn_last``. An A-packet ho
      - abort marker in place of the byte, then bytes are dropped up to the next
        first
 
+The delineator reads only the type, so a symbol of type 0 is idle whatever its
+byte.
+
 The abort marker is one cycle with ``dn_valid`` low and ``dn_last`` and ``dn_error``
 high. It ends the open packet as cut without a byte. An open packet is also ended
 by an abort marker when a codeword that is not good follows (in the cycle of its
-symbol 0) and when rx_enable is cleared. ``dn_error`` is high on every byte of a
-failed codeword. The 16 check symbols of each codeword leave a gap of 16 cycles
-without bytes.
+symbol 0) and, once rx_enable is cleared, after the last codeword delivered.
+``dn_error`` is high on every byte of a failed codeword. The 16 check symbols of
+each codeword leave a gap of 16 cycles without bytes.
 
 
 Uplink path
@@ -511,7 +516,8 @@ both cases in UP_MALFORMED. With no byte ready the framer sends idle symbols. An
 idle symbol inside a packet ends it as cut at the far end, and the framer then
 drops the rest of that packet up to its last byte. A host that pauses inside a
 packet until the FIFO and the framer run empty therefore has that packet cut,
-and nothing counts it.
+and nothing counts it. A null word carries no byte, so a run of them counts as a
+pause.
 
 The encoder sends codewords back to back, 240 data symbols followed by 16 check
 symbols, with ``phy_tx_frame`` high on symbol 0. There is no uplink interleaver.
@@ -533,8 +539,11 @@ AGE_LIMIT clk_half cycles. The queue is empty when the port's SRAMs hold no beat
 and no descriptor. A port with an empty queue sends its beat around the SRAMs,
 straight from the beat register to the output register. A byte that closes its
 beat reaches the output transfer |BYPASS_DEPTH| clk_half cycles after the clk_sym
-cycle in which it was on ``dn_data``, when ``m_axis_tready`` is high and no other
-source requests. The first byte of an aged beat takes AGE_LIMIT cycles more. The
+cycle in which it was on ``dn_data``, counted from the clk_sym edge that begins
+that cycle, when ``m_axis_tready`` is high and no other
+source requests. The first byte of an aged beat takes AGE_LIMIT cycles more.
+A beat that closes in the same clk_half cycle as the port's previous beat leaves
+one clk_half cycle after it. The
 bound of 10 clk_half cycles at the top therefore holds at any setting up to
 AGE_MAX, the largest whole number not above 10 less the bypass depth, which is
 |AGE_MAX|. The bypass depth is the worst of the four alignments of the byte's
@@ -610,8 +619,10 @@ A configuration request is a packet of 32-bit words, each with TKEEP 0xF. Word 0
 is ``{opcode[31:24], tag[23:16], address[15:0]}`` with a word address. Opcode
 0x01 reads one register in a one-word packet. Opcode 0x02 writes one register in
 a two-word packet, with the data in word 1. A request executes in the clk_half
-cycle in which its last beat is transferred. A write takes effect there only if
-the packet is well formed, and a read returns the value held in that cycle.
+cycle that begins one clk_half cycle after the edge at which its last beat is
+transferred, or later while its first beat waits for a response entry. A write
+takes effect there only if the packet is well formed, and a read returns the
+value held in that cycle.
 
 Each request is answered with one response beat on the output stream, with
 TDEST 4 and TKEEP 0x01FF, laid out as below.
@@ -982,7 +993,8 @@ is the cycle that begins at that phase-0 edge, in all domains.
      - resets
    * - rst_sym_int_n (rst_sym_n)
      - rst_sym_n
-     - everything except the host open-packet records, divider included
+     - everything except the host open-packet records and the uplink input
+       register, divider included
    * - rst_half_int_n (rst_half_n)
      - rst_sym_n or rst_half_n
      - the receive path of each partition in both domains (deinterleaver,
@@ -996,7 +1008,8 @@ is the cycle that begins at that phase-0 edge, in all domains.
      - both FIFO pointers and the framer's packet state
    * - host record reset
      - rst_half_n
-     - the router's open-packet record and the output's open flag for each TDEST
+     - the router's open-packet record and uplink input register, and the
+       output's open flag for each TDEST
 
 The partition forms the uplink FIFO and framer reset as the AND of its rst_half_n
 and rst_qtr_n, so one reset alone never leaves the two FIFO pointers or the
@@ -1008,6 +1021,14 @@ rst_sym_n without the bridge being reset. The host open-packet records are
 therefore cleared by rst_half_n alone. While a path is in reset no port behind it
 accepts a transfer, codewords in flight are dropped, and a receive path that
 leaves reset starts in HUNT and suppresses 15 codewords after lock.
+
+The uplink input register is kept through rst_sym_n and rst_qtr_n and cleared by
+rst_half_n, like the host records. A word held there through rst_sym_n is handled
+after the release. The only word of a packet is routed as usual. Any other word
+belongs to a packet that counts as open, which is discarded up to TLAST and
+counted once. During rst_qtr_n a held word to a port waits if it is the only word
+of its packet and is otherwise discarded at once, and a word to TDEST 4 to 7 is
+handled as usual.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -1034,7 +1055,7 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - reset
      - framer reset, codeword sequence runs on
      - reset
-   * - host records
+   * - host records, uplink input register
      - kept
      - cleared
      - kept
@@ -1054,7 +1075,8 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - symbol 0 of a new codeword, phy_tx_frame 1
    * - phyN_rx_*
      - discarded
-     - taken, HUNT, a marker here gives lock
+     - taken from the symbol sampled at the edge that begins it, HUNT, a marker
+       there gives lock
    * - m_axis_*
      - tvalid low, tkeep, tlast, tdest and tuser 0, tdata undefined
      - the next beat of each TDEST whose packet was open is a null beat
@@ -1067,7 +1089,8 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - 0
    * - dn_*, stat_* (partition)
      - low
-     - low until the first good codeword
+     - dn_* and stat_valid low until the first good codeword. stat_resync
+       reports every resync.
    * - up_ready (partition)
      - low
      - high by the second clk_half cycle
@@ -1083,12 +1106,14 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - running
      - running
    * - phyN_tx_symbol, phyN_tx_frame
-     - idle symbols, which cut a packet open at the framer at the far end, with
+     - idle symbols in the data slots and parity in the check slots, so the far
+       end sees the open packet end at the next idle or first-byte symbol, with
        the codeword sequence and phy_tx_frame unbroken
      - idle symbols until bytes arrive
    * - phyN_rx_*
      - discarded
-     - taken, HUNT, a marker here gives lock
+     - taken from the symbol sampled at the edge that begins it, HUNT, a marker
+       there gives lock
    * - m_axis_*
      - tvalid low, tkeep, tlast, tdest and tuser 0, tdata undefined
      - no packet open, tvalid low until a response or a delivered packet
@@ -1100,7 +1125,8 @@ leaves reset starts in HUNT and suppresses 15 codewords after lock.
      - counts on
    * - dn_*, stat_* (partition)
      - low
-     - low until the first good codeword
+     - dn_* and stat_valid low until the first good codeword. stat_resync
+       reports every resync.
    * - up_ready (partition)
      - low
      - high by the second clk_half cycle
@@ -1648,7 +1674,8 @@ for all symbols.
      - bypass depth + AGE_LIMIT
      - 10
 
-The latency of the top runs from the clk_sym cycle in which a byte is on ``dn_data`` to
+The latency of the top runs from the clk_sym cycle in which a byte is on ``dn_data``,
+counted from the clk_sym edge that begins that cycle, to
 the clk_half edge at which the output transfer carrying it completes, with
 ``m_axis_tready`` high and no other source requesting. Without the bypass, the
 crossing, SRAM write, SRAM read (5.2 ns at the slow corner), read register and
