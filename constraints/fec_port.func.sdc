@@ -106,23 +106,25 @@ set_output_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports {scan_out[*]}]
 # crossing that loads at every clk_sym or clk_half edge stays timed in one cycle.
 
 # The deinterleaver's rx_enable_q and erasure_enable_q take the clk_half configuration only at the edges
-# that begin phases 0 and 2, a whole clk_half cycle after launch, and hold at the launching edge. The
-# assertion on phase[0] in their load branch guards it.
+# that begin phases 0 and 2, a whole clk_half cycle after launch, and hold at the launching edge. An
+# assertion that each capture comes at a rising edge of the real clk_half guards it.
 set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.rx_enable_q*/D u_deinterleaver.erasure_enable_q*/D}]
 set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.rx_enable_q*/D u_deinterleaver.erasure_enable_q*/D}]
 
 # The deinterleaver's capture_entry_q, capture_valid_q, capture_first_q and capture_restart_q take the
-# memory side's clk_half word at the same edges. The assertion on phase[0] in their load branch guards it.
+# memory side's clk_half word at the same edges. Assertions that each capture comes at a rising edge of
+# the real clk_half, and that the word did not change at the clk_sym edge before it, guard it.
 set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.capture_*/D}]
 set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_deinterleaver.capture_*/D}]
 
-# The codeword buffer's capture_symbol_q takes the SRAM C read register at the same edges. The assertion
-# on phase[0] in its load branch guards it.
+# The codeword buffer's capture_symbol_q takes the SRAM C read register at the same edges. Assertions on
+# the real clk_half edge and on the word's stability before it guard it.
 set_multicycle_path -setup 2 -end -from [get_clocks clk_half] -to [get_pins {u_codeword_buffer.capture_symbol_q*/D}]
 set_multicycle_path -hold 1 -end -from [get_clocks clk_half] -to [get_pins {u_codeword_buffer.capture_symbol_q*/D}]
 
 # The uplink FIFO's read_pointer_half_q takes the clk_qtr read pointer only at the clk_half edge that
-# begins phase 0, two clk_half cycles after launch. The assertion on first_half at its load guards it.
+# begins phase 0, two clk_half cycles after launch. Assertions that each capture comes where the real
+# clk_qtr rises, and that the pointer did not change at the clk_half edge before it, guard it.
 set_multicycle_path -setup 2 -end -from [get_clocks clk_qtr] -to [get_pins {u_uplink_encoder.u_fifo.read_pointer_half_q*/D}]
 set_multicycle_path -hold 1 -end -from [get_clocks clk_qtr] -to [get_pins {u_uplink_encoder.u_fifo.read_pointer_half_q*/D}]
 

@@ -23,12 +23,21 @@ module codeword_buffer #(
 );
 
   // assertions wait for a first reset, because a random start state before it can break them
+  // Scan shift disarms them until the next reset, since every clock is clk_scan there.
   logic checks_armed = 1'b0;
+  logic checks_on;
 
   always_ff @(posedge clk_sym) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
+    checks_armed <= !scan_en && (checks_armed || rst_n === 1'b0);
+  end
+
+  assign checks_on = checks_armed && rst_n && !scan_en;
+
+  // clk_half a cycle earlier, for the crossing assertions in the middle of each clk_sym cycle
+  logic half_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    half_before_q <= clk_half;
   end
 
   // The key equation takes 40 folds of ceil(17 / PE_COUNT) cycles, so the list is done 514 + 40 * FOLD
@@ -110,7 +119,8 @@ module codeword_buffer #(
   // the list is replaced at the next done, which must not come before data symbol 239 is looked up
   always_ff @(posedge clk_sym) begin
     if (list_done && readout_active_q) begin
-      assert (!checks_armed || (readout_position_q >= 8'(DATA_SYMBOLS)));
+      assert (!checks_armed || (readout_position_q >= 8'(DATA_SYMBOLS)))
+        else $error("codeword_buffer: list replaced before data symbol 239 was read");
     end
   end
 
@@ -138,14 +148,25 @@ module codeword_buffer #(
       pair_symbol_q[1] <= '0;
       pair_fetch_q <= 1'b0;
     end else begin
-      if (load_pair) begin
-        assert (!checks_armed || (phase[0] == 1'b0));
-      end
       pair_valid_q <= early_valid_q || in_valid_q;
       pair_symbol_q[0] <= early_symbol_q;
       pair_symbol_q[1] <= in_symbol_q;
       pair_fetch_q <= fetch;
     end
+  end
+
+  // The pair register is captured on clk_half, so it may load and change only where clk_half falls.
+  logic [21:0] pair_word;
+  logic [21:0] pair_word_before_q;
+
+  assign pair_word = {pair_valid_q, pair_symbol_q[1], pair_symbol_q[0], pair_fetch_q};
+
+  always_ff @(negedge clk_sym) begin
+    pair_word_before_q <= pair_word;
+    assert (!(checks_on && load_pair) || clk_half)
+      else $error("codeword_buffer: pair register loaded at an edge where clk_half does not fall");
+    assert (!checks_on || pair_word === pair_word_before_q || (half_before_q && !clk_half))
+      else $error("codeword_buffer: pair register changed at an edge where clk_half does not fall");
   end
 
   // fixed-lag delay line in sram c
@@ -205,10 +226,21 @@ module codeword_buffer #(
       capture_symbol_q[0] <= '0;
       capture_symbol_q[1] <= '0;
     end else if (load_capture) begin
-      assert (!checks_armed || (phase[0] == 1'b1));
       capture_symbol_q[0] <= read_symbol_q[0];
       capture_symbol_q[1] <= read_symbol_q[1];
     end
+  end
+
+  // multicycle path from clk_half: the capture edge must be a rising edge of clk_half, and the read
+  // register must hold the word launched at the rising edge before
+  logic [19:0] read_word_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    read_word_before_q <= {read_symbol_q[1], read_symbol_q[0]};
+    assert (!(checks_on && load_capture) || !clk_half)
+      else $error("codeword_buffer: read word captured at an edge where clk_half does not rise");
+    assert (!(checks_on && load_capture) || {read_symbol_q[1], read_symbol_q[0]} === read_word_before_q)
+      else $error("codeword_buffer: read word changed at the clk_sym edge before its capture");
   end
 
   // correction from the list, in increasing position

@@ -57,6 +57,23 @@ module fec_port #(
     end
   end
 
+  // assertions wait for a first reset, because a random start state before it can break them
+  // Scan shift disarms them until the next reset, since every clock is clk_scan there and the divider
+  // and its copies can leave shift out of step.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_sym) begin
+    checks_armed <= !scan_en && (checks_armed || rst_sym_n === 1'b0);
+  end
+
+  // phase against the divided clocks, in the middle of each clk_sym cycle
+  // Every crossing rule of the units rests on phase_q being the phase of the cycle, in which the
+  // divider drives clk_half as NOT phase[0] and clk_qtr as NOT phase[1].
+  always_ff @(negedge clk_sym) begin
+    assert (!(checks_armed && rst_sym_n && !scan_en) || (clk_half == !phase_q[0] && clk_qtr == !phase_q[1]))
+      else $error("fec_port: clk_half %b and clk_qtr %b in a cycle of phase %0d", clk_half, clk_qtr, phase_q);
+  end
+
   // Both resets change only at phase-3 edges, where neither divided clock rises, so the product
   // cannot glitch at a live edge.
   assign uplink_rst_n = rst_half_n & rst_qtr_n;
@@ -212,6 +229,18 @@ module fec_port #(
     .stat_erasures(stat_erasures),
     .stat_failed(stat_failed)
   );
+
+  // The top captures the reports on clk_half, so they may change only where clk_half falls.
+  logic        half_before_q;
+  logic [11:0] report_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    half_before_q <= clk_half;
+    report_before_q <= {stat_valid, stat_corrected, stat_erasures, stat_failed};
+    assert (!(checks_armed && rst_half_n && !scan_en) || {stat_valid, stat_corrected, stat_erasures, stat_failed} === report_before_q
+            || (half_before_q && !clk_half))
+      else $error("fec_port: codeword report changed at an edge where clk_half does not fall");
+  end
 
   // read-out, correction and delineation
 

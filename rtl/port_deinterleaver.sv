@@ -22,12 +22,24 @@ module port_deinterleaver (
 );
 
   // assertions wait for a first reset, because a random start state before it can break them
+  // Scan shift disarms them until the next reset, since every clock is clk_scan there and the divider
+  // and its copies can leave shift out of step.
   logic checks_armed = 1'b0;
+  logic checks_on;
 
   always_ff @(posedge clk_sym) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
+    checks_armed <= !scan_en && (checks_armed || rst_n === 1'b0);
+  end
+
+  assign checks_on = checks_armed && rst_n && !scan_en;
+
+  // clk_half a cycle earlier, for the crossing assertions
+  // The crossing assertions run in the middle of each clk_sym cycle, where no clock changes, so they
+  // read the real clk_half and the clk_half words without a race against the edge.
+  logic half_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    half_before_q <= clk_half;
   end
 
   localparam int BRANCHES = 16;
@@ -62,10 +74,15 @@ module port_deinterleaver (
       rx_enable_q <= 1'b0;
       erasure_enable_q <= 1'b0;
     end else if (capture_config) begin
-      assert (!checks_armed || (phase[0] == 1'b1));
       rx_enable_q <= cfg_rx_enable;
       erasure_enable_q <= cfg_erasure_enable;
     end
+  end
+
+  // multicycle path from clk_half: the capture edge must be a rising edge of clk_half
+  always_ff @(negedge clk_sym) begin
+    assert (!(checks_on && capture_config) || !clk_half)
+      else $error("port_deinterleaver: configuration captured at an edge where clk_half does not rise");
   end
 
   // phy input register
@@ -131,24 +148,36 @@ module port_deinterleaver (
     end
   end
 
-  // resync status, held for one clk_half cycle
+  // resync status, one report a clk_half cycle
+  // A marker on consecutive symbols gives a resync every cycle, twice the rate of the reports, so the
+  // resyncs not yet reported wait in a count. It saturates at three, and a resync beyond that is lost.
 
-  logic resync_pending_q;
-  logic load_status;
+  logic [1:0] resync_waiting_q;
+  logic [2:0] resync_due;
+  logic       load_status;
 
   assign load_status = !phase[0];
+  assign resync_due = {1'b0, resync_waiting_q} + {2'd0, resync_q};
 
   always_ff @(posedge clk_sym or negedge rst_n) begin
     if (!rst_n) begin
-      resync_pending_q <= 1'b0;
+      resync_waiting_q <= '0;
       stat_resync <= 1'b0;
     end else if (load_status) begin
-      assert (!checks_armed || (phase[0] == 1'b0));
-      resync_pending_q <= 1'b0;
-      stat_resync <= resync_pending_q || resync_q;
-    end else if (resync_q) begin
-      resync_pending_q <= 1'b1;
+      stat_resync <= resync_due != 3'd0;
+      resync_waiting_q <= (resync_due != 3'd0) ? 2'(resync_due - 3'd1) : 2'd0;
+    end else if (resync_q && resync_waiting_q != 2'd3) begin
+      resync_waiting_q <= resync_waiting_q + 2'd1;
     end
+  end
+
+  // stat_resync is captured on clk_half, so it may change only where clk_half falls
+  logic stat_resync_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    stat_resync_before_q <= stat_resync;
+    assert (!checks_on || stat_resync === stat_resync_before_q || (half_before_q && !clk_half))
+      else $error("port_deinterleaver: stat_resync changed at an edge where clk_half does not fall");
   end
 
   // word groups, one step a codeword
@@ -302,10 +331,6 @@ module port_deinterleaver (
       pair_slot_first_q <= '0;
       pair_slot_restart_q <= '0;
     end else begin
-      if (load_pair) begin
-        assert (!checks_armed || (phase[0] == 1'b0));
-      end
-
       pair_even_valid_q <= even_from_later || (early_kept && !early_branch_q[0]);
       if (even_from_later) begin
         pair_even_write_q <= symbol_odd_visit;
@@ -339,6 +364,22 @@ module port_deinterleaver (
       pair_slot_first_q <= {symbol_first, early_first_q};
       pair_slot_restart_q <= {symbol_restart_q, early_restart_q};
     end
+  end
+
+  // The pair register is captured on clk_half, so it may load and change only where clk_half falls.
+  logic [58:0] pair_word;
+  logic [58:0] pair_word_before_q;
+
+  assign pair_word = {pair_even_valid_q, pair_even_write_q, pair_even_address_q, pair_even_entry_q, pair_even_index_q,
+                      pair_odd_valid_q, pair_odd_write_q, pair_odd_address_q, pair_odd_entry_q, pair_odd_index_q,
+                      pair_odd_bypass_q, pair_slot_valid_q, pair_slot_odd_q, pair_slot_first_q, pair_slot_restart_q};
+
+  always_ff @(negedge clk_sym) begin
+    pair_word_before_q <= pair_word;
+    assert (!(checks_on && load_pair) || clk_half)
+      else $error("port_deinterleaver: pair register loaded at an edge where clk_half does not fall");
+    assert (!checks_on || pair_word === pair_word_before_q || (half_before_q && !clk_half))
+      else $error("port_deinterleaver: pair register changed at an edge where clk_half does not fall");
   end
 
   // sram inputs, loaded every clk_half edge from the pair
@@ -618,13 +659,27 @@ module port_deinterleaver (
       capture_first_q <= '0;
       capture_restart_q <= '0;
     end else if (load_capture) begin
-      assert (!checks_armed || (phase[0] == 1'b1));
       capture_entry_q[0] <= access_read_q.slot_odd[0] ? odd_out : even_out;
       capture_entry_q[1] <= access_read_q.slot_odd[1] ? odd_out : even_out;
       capture_valid_q <= access_read_q.slot_valid;
       capture_first_q <= access_read_q.slot_first;
       capture_restart_q <= access_read_q.slot_restart;
     end
+  end
+
+  // multicycle path from clk_half: the capture edge must be a rising edge of clk_half, and the word
+  // must be the one launched at the rising edge before, unchanged since
+  logic [40:0] capture_source;
+  logic [40:0] capture_source_before_q;
+
+  assign capture_source = {access_read_q, even_out, odd_out};
+
+  always_ff @(negedge clk_sym) begin
+    capture_source_before_q <= capture_source;
+    assert (!(checks_on && load_capture) || !clk_half)
+      else $error("port_deinterleaver: memory word captured at an edge where clk_half does not rise");
+    assert (!(checks_on && load_capture) || capture_source === capture_source_before_q)
+      else $error("port_deinterleaver: memory word changed at the clk_sym edge before its capture");
   end
 
   // back to one symbol a cycle

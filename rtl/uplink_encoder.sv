@@ -22,12 +22,23 @@ module uplink_encoder
 );
 
   // assertions wait for a first reset, because a random start state before it can break them
+  // Scan shift disarms them until the next reset, since every clock is clk_scan there.
   logic checks_armed = 1'b0;
+  logic checks_on;
 
   always_ff @(posedge clk_sym) begin
-    if (!rst_fifo_n) begin
-      checks_armed <= 1'b1;
-    end
+    checks_armed <= !scan_en && (checks_armed || rst_fifo_n === 1'b0);
+  end
+
+  assign checks_on = checks_armed && rst_fifo_n && !scan_en;
+
+  // divided clocks a cycle earlier, for the crossing assertions in the middle of each clk_sym cycle
+  logic half_before_q;
+  logic qtr_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    half_before_q <= clk_half;
+    qtr_before_q <= clk_qtr;
   end
 
   localparam int DATA_SYMBOLS = 240;
@@ -60,9 +71,19 @@ module uplink_encoder
     if (!rst_fifo_n) begin
       qtr_phase_q <= 1'b1;
     end else if (load_qtr_phase) begin
-      assert (!checks_armed || (phase[0] == 1'b0));
       qtr_phase_q <= phase[1];
     end
+  end
+
+  // qtr_phase_q is captured on clk_half, so it may load and change only where clk_half falls
+  logic qtr_phase_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    qtr_phase_before_q <= qtr_phase_q;
+    assert (!(checks_on && load_qtr_phase) || clk_half)
+      else $error("uplink_encoder: qtr_phase_q loaded at an edge where clk_half does not fall");
+    assert (!checks_on || qtr_phase_q === qtr_phase_before_q || (half_before_q && !clk_half))
+      else $error("uplink_encoder: qtr_phase_q changed at an edge where clk_half does not fall");
   end
 
   // high in the clk_half cycle that begins with phase 0
@@ -86,9 +107,20 @@ module uplink_encoder
     if (!rst_fifo_n) begin
       tx_enable_half_q <= 1'b0;
     end else if (load_tx_enable) begin
-      assert (!checks_armed || (first_half_q));
       tx_enable_half_q <= cfg_tx_enable;
     end
+  end
+
+  // tx_enable_half_q is captured on clk_qtr, so it may load and change only at the clk_half edge
+  // where clk_qtr falls
+  logic tx_enable_before_q;
+
+  always_ff @(negedge clk_sym) begin
+    tx_enable_before_q <= tx_enable_half_q;
+    assert (!(checks_on && load_tx_enable && !clk_half) || clk_qtr)
+      else $error("uplink_encoder: tx_enable_half_q loaded at a clk_half edge where clk_qtr does not fall");
+    assert (!checks_on || tx_enable_half_q === tx_enable_before_q || (qtr_before_q && !clk_qtr))
+      else $error("uplink_encoder: tx_enable_half_q changed at an edge where clk_qtr does not fall");
   end
 
   always_ff @(posedge clk_qtr or negedge rst_fifo_n) begin

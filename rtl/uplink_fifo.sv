@@ -19,13 +19,20 @@ module uplink_fifo (
 );
 
   // assertions wait for a first reset, because a random start state before it can break them
+  // The reset arms them itself, because clk_half stops through rst_sym_n. Scan shift disarms them
+  // until the next reset, since every clock is clk_scan there.
   logic checks_armed = 1'b0;
+  logic checks_on;
 
-  always_ff @(posedge clk_half) begin
+  always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed && !scan_en;
     end
   end
+
+  assign checks_on = checks_armed && rst_n && !scan_en;
 
   localparam int DEPTH = 8;
 
@@ -60,16 +67,39 @@ module uplink_fifo (
       up_ready <= 1'b0;
     end else begin
       if (store) begin
-        assert (!checks_armed || (first_half));
         write_pointer_q <= write_pointer_q + 4'd1;
       end
       if (capture_read_pointer) begin
-        assert (!checks_armed || (!first_half));
         read_pointer_half_q <= read_pointer_q;
       end
       // one transfer a clk_qtr cycle, in the clk_half cycle that ends at the phase-2 edge
       up_ready <= capture_read_pointer && fill != 4'(DEPTH);
     end
+  end
+
+  // crossing assertions at the falling edge of clk_half, where clk_qtr never changes
+  // The write side is read on clk_qtr, so it may change only at the clk_half edge where clk_qtr falls.
+  // read_pointer_half_q has a multicycle path from clk_qtr, so it may load only at the clk_half edge
+  // where clk_qtr rises, with the read pointer unchanged since the clk_qtr edge before. clk_half stops
+  // through rst_sym_n, so a comparison with the sample before needs that sample taken out of reset.
+  logic       checks_before_q = 1'b0;
+  logic       qtr_before_q;
+  logic [3:0] write_pointer_before_q;
+  logic [3:0] read_pointer_before_q;
+
+  always_ff @(negedge clk_half) begin
+    checks_before_q <= checks_on;
+    qtr_before_q <= clk_qtr;
+    write_pointer_before_q <= write_pointer_q;
+    read_pointer_before_q <= read_pointer_q;
+    assert (!(checks_on && store) || clk_qtr)
+      else $error("uplink_fifo: word stored at a clk_half edge where clk_qtr does not fall");
+    assert (!(checks_on && checks_before_q) || write_pointer_q === write_pointer_before_q || (qtr_before_q && !clk_qtr))
+      else $error("uplink_fifo: write pointer changed at a clk_half edge where clk_qtr does not fall");
+    assert (!(checks_on && capture_read_pointer) || !clk_qtr)
+      else $error("uplink_fifo: read pointer captured at a clk_half edge where clk_qtr does not rise");
+    assert (!(checks_on && checks_before_q && capture_read_pointer) || read_pointer_q === read_pointer_before_q)
+      else $error("uplink_fifo: read pointer changed at the clk_half edge before its capture");
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -26,9 +26,15 @@ module fec_port_tb;
   longint last_reset_edge = -100;
   bit armed = 0;
 
+  // A nonzero phase_offset runs div_phase that many cycles ahead of the divided clocks, as a bad input
+  // for the crossing assertions.
+  int phase_offset = 0;
+  logic [1:0] div_phase;
+
   assign clk_half = ~phase[0];
   assign clk_qtr = ~phase[1];
   assign next_phase = rst_sym_n ? phase + 2'd1 : 2'd3;
+  assign div_phase = phase + 2'(phase_offset);
 
   logic [9:0] phy_rx_symbol = 0;
   logic phy_rx_erasure = 0;
@@ -63,7 +69,7 @@ module fec_port_tb;
     .rst_sym_n(rst_sym_n),
     .rst_half_n(rst_half_n),
     .rst_qtr_n(rst_qtr_n),
-    .div_phase(phase),
+    .div_phase(div_phase),
     .scan_mode(1'b0),
     .scan_en(1'b0),
     .scan_in(4'd0),
@@ -156,25 +162,61 @@ module fec_port_tb;
     end
   endtask
 
-  // phy receive: one interleaved stream at a time
+  // phy receive: one interleaved stream at a time, and markers added by edge
   link_stream link = null;
   bit frame_missing[longint];
+  bit extra_marker[longint];
+
+  // receiver frame alignment, for the resync reports
+  localparam int RESYNC_REPORT_DELAY = 8;
+  bit align_locked = 0;
+  int align_position = 0;
+  int resyncs_caused = 0;
+  longint resync_edge[$];
+  longint resync_due[$];
+
+  // The marker is sampled at edge cycle + 1, with the receive path's reset and enable of this cycle. A
+  // report is due RESYNC_REPORT_DELAY cycles after its marker, or in a burst two cycles after the report
+  // before it, because reports leave one a clk_half cycle.
+  function automatic void follow_alignment(bit frame);
+    longint due;
+    if (!rst_half_n || !cfg_rx_enable) begin
+      align_locked = 0;
+      return;
+    end
+    align_position = (align_position + 1) % 256;
+    if (frame && !align_locked) begin
+      align_locked = 1;
+      align_position = 0;
+    end else if (frame && align_position != 0) begin
+      align_position = 0;
+      resyncs_caused++;
+      due = cycle + 1 + RESYNC_REPORT_DELAY;
+      if (resync_due.size() > 0 && resync_due[$] + 2 > due) begin
+        due = resync_due[$] + 2;
+      end
+      resync_edge.push_back(cycle + 1);
+      resync_due.push_back(due);
+    end
+  endfunction
 
   always @(negedge clk_sym) begin
     longint tau;
     int value;
+    bit frame;
     if (link != null && cycle + 1 >= link.origin - 4096) begin
       tau = cycle + 1 - link.origin;
       value = link.pin_value(tau);
-      phy_rx_symbol <= value[9:0];
-      phy_rx_erasure <= value[10];
-      phy_rx_frame <= (tau >= 0) && (tau % 256 == 0) && !frame_missing.exists(tau / 256);
+      frame = (tau >= 0) && (tau % 256 == 0) && !frame_missing.exists(tau / 256);
     end else begin
       value = random_below(2048);
-      phy_rx_symbol <= value[9:0];
-      phy_rx_erasure <= value[10];
-      phy_rx_frame <= 0;
+      frame = 0;
     end
+    frame = frame || extra_marker.exists(cycle + 1);
+    phy_rx_symbol <= value[9:0];
+    phy_rx_erasure <= value[10];
+    phy_rx_frame <= frame;
+    follow_alignment(frame);
   end
 
   // expected downlink events by cycle
@@ -197,7 +239,8 @@ module fec_port_tb;
   stat_expect_t stat_queue[$];
   int stat_seen = 0;
   int stat_run = 0;
-  int resync_pulses = 0;
+  int resync_reports = 0;
+  int resync_run = 0;
   longint stat_idle_after = -1;
   longint idle_window_low[$];
   longint idle_window_high[$];
@@ -300,6 +343,8 @@ module fec_port_tb;
     stat_idle_after = -1;
     idle_window_low.delete();
     idle_window_high.delete();
+    resync_edge.delete();
+    resync_due.delete();
   endfunction
 
   always @(negedge clk_sym) if (armed) begin
@@ -375,12 +420,38 @@ module fec_port_tb;
     if (up_ready !== up_ready_last && cycle != last_reset_edge && !(phase == 2'd0 || phase == 2'd2)) begin
       fail($sformatf("up_ready changed at an edge that begins phase %0d", phase));
     end
+    if (up_ready === 1'b1 && phase[1]) begin
+      fail($sformatf("up_ready high in phase %0d, outside the clk_half cycle that begins with phase 0", phase));
+    end
     if ({phy_tx_frame, phy_tx_symbol} !== tx_last && cycle != last_reset_edge && phase != 2'd0) begin
       fail($sformatf("phy_tx_* changed at an edge that begins phase %0d", phase));
     end
-    if (stat_resync === 1'b1 && stat_last[0] !== 1'b1) begin
-      resync_pulses++;
+
+    // resync reports, two cycles each
+    if (stat_resync === 1'b1) begin
+      resync_run++;
+      if (resync_run % 2 == 1) begin
+        resync_reports++;
+        if (resync_due.size() == 0) begin
+          fail($sformatf("stat_resync report %0d with no resync to report", resync_reports));
+        end else begin
+          void'(resync_edge.pop_front());
+          void'(resync_due.pop_front());
+        end
+      end
+    end else begin
+      if (resync_run % 2 == 1) begin
+        fail($sformatf("stat_resync high for %0d cycles", resync_run));
+      end
+      resync_run = 0;
     end
+    if (resync_due.size() > 0 && cycle > resync_due[0]) begin
+      fail($sformatf("resync of the marker at edge %0d not reported by cycle %0d (%0d reports for %0d resyncs)",
+        resync_edge[0], resync_due[0], resync_reports, resyncs_caused));
+      void'(resync_edge.pop_front());
+      void'(resync_due.pop_front());
+    end
+
     if (stat_valid === 1'b1) begin
       stat_run++;
       if (stat_run == 1) begin
@@ -723,6 +794,7 @@ module fec_port_tb;
     link_stream b;
     link_stream c;
     longint marker;
+    int planned_resyncs = 3;
     release_all();
     a = new_link(cycle + 40);
     a.add_traffic(26, 2, 500, 4);
@@ -772,8 +844,47 @@ module fec_port_tb;
     link = a;
     schedule(a, 0, a.codewords - 1);
     wait_expected(64);
-    if (resync_pulses != 3) begin
-      fail($sformatf("%0d stat_resync pulses, expected 3", resync_pulses));
+
+    // Two and three resyncs in consecutive cycles, the first at an edge that begins each phase. Every
+    // marker after the first finds position 1, so each is a resync with its own report.
+    for (int burst = 2; burst <= 3; burst++) begin
+      for (int start = 0; start < 4; start++) begin
+        marker = cycle + 300 + (start - int'(phase) + 4) % 4;
+        if ((marker - link.origin) % 256 == 0) begin
+          marker += 4;
+        end
+        for (int i = 0; i < burst - 1; i++) begin
+          extra_marker[marker + i] = 1;
+        end
+        b = new_link(marker + burst - 1);
+        until_cycle(marker - 2);
+        link = b;
+        planned_resyncs += burst;
+        $display("resyncs at edges %0d to %0d, the first beginning phase %0d", marker, marker + burst - 1, start);
+      end
+    end
+
+    // the link after the bursts, delivered from the codeword that carries its first marker
+    marker = cycle + 300;
+    if ((marker - link.origin) % 256 == 0) begin
+      marker += 4;
+    end
+    a = new_link(marker);
+    a.add_traffic(4, 2, 500, 4);
+    a.encode_all();
+    for (int i = 0; i < a.codewords; i++) begin
+      a.corrupt_random(i);
+    end
+    until_cycle(marker - 2);
+    link = a;
+    planned_resyncs++;
+    schedule(a, 0, a.codewords - 1);
+    wait_expected(64);
+    if (resyncs_caused != planned_resyncs) begin
+      fail($sformatf("bench caused %0d resyncs, planned %0d", resyncs_caused, planned_resyncs));
+    end
+    if (resync_reports != planned_resyncs) begin
+      fail($sformatf("%0d stat_resync reports, expected %0d", resync_reports, planned_resyncs));
     end
   endtask
 
@@ -968,9 +1079,27 @@ module fec_port_tb;
     first_frame_after = cycle;
     wait_expected(64);
     wait_uplink_done(60000);
-    if (resync_pulses != 0) begin
-      fail($sformatf("%0d stat_resync pulses, expected none", resync_pulses));
+    if (resync_reports != 0 || resyncs_caused != 0) begin
+      fail($sformatf("%0d stat_resync reports and %0d resyncs, expected none", resync_reports, resyncs_caused));
     end
+  endtask
+
+  // a short run through every crossing, receive and uplink, for the phase offset case
+  task automatic run_crossings();
+    link_stream s;
+    release_all();
+    s = new_link(cycle + 1);
+    s.add_traffic(2, 2, 200, 2);
+    s.encode_all();
+    s.corrupt(0, 3, 4);
+    s.corrupt_random(1);
+    link = s;
+    schedule(s, 0, s.codewords - 1);
+    for (int i = 0; i < 6; i++) begin
+      queue_uplink(random_range(2, 60), 5);
+    end
+    wait_uplink_done(4000);
+    wait_expected(64);
   endtask
 
   // run control
@@ -981,6 +1110,7 @@ module fec_port_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("phase_offset=%d", phase_offset));
     setup_tables();
     seed_random(seed);
     monitor = new("uplink");
@@ -995,6 +1125,9 @@ module fec_port_tb;
     join_none
     edges(8);
     $display("run %s, partition latency %0d, seed %0d", test_name, latency, seed);
+    if (phase_offset != 0) begin
+      $display("div_phase runs %0d clk_sym cycles ahead of clk_half and clk_qtr", phase_offset % 4);
+    end
     case (test_name)
       "latency": run_latency();
       "decoder_limits": run_decoder_limits();
@@ -1002,13 +1135,17 @@ module fec_port_tb;
       "framing": run_framing();
       "uplink": run_uplink();
       "resets": run_resets();
+      "crossings": run_crossings();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (expect_at.size() > 0) begin
       fail($sformatf("%0d expected downlink events never checked", expect_at.size()));
     end
-    $display("downlink bytes %0d of %0d, failed-codeword bytes %0d, status reports %0d, cycles %0d",
-      bytes_seen, bytes_expected, failed_bytes_seen, stat_seen, cycle);
+    if (resync_due.size() > 0) begin
+      fail($sformatf("%0d resyncs never reported", resync_due.size()));
+    end
+    $display("downlink bytes %0d of %0d, failed-codeword bytes %0d, status reports %0d, resync reports %0d, cycles %0d",
+      bytes_seen, bytes_expected, failed_bytes_seen, stat_seen, resync_reports, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
