@@ -4,7 +4,7 @@ CELL_WRAPPER_MODELS := $(filter-out tb/models/RM_%,$(wildcard tb/models/*.v))
 SCAN_SIMULATION := $(SIMULATOR) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 4
 
 .PHONY: x-check x-check-port x-check-top x-check-case scan-shift scan-shift-port scan-shift-top scan-shift-case \
-        latency-final latency-final-port latency-final-top latency-final-case
+        latency-final latency-final-port latency-final-top latency-final-case phase-offset-case
 
 # The simulator starts every register unknown. Its exit status counts every $error, the RTL's own
 # assertions included, and the bench's last line must say that the outputs were known.
@@ -86,3 +86,23 @@ latency-final-case:
 	$(call expect_failure,$(call latency_final,$(CHECKS)/cases/latency_final/stuck_dn_valid.v,fec_port,+test=latency,\
 	  partition_latency_cycles,$(CHECKS)/cases/latency_final/stuck_dn_valid),$(CHECKS)/cases/latency_final/stuck_dn_valid.log,\
 	  latency final stuck_dn_valid,tests/cases/latency_final/stuck_dn_valid.expected)
+
+# The partition bench with div_phase one clk_sym cycle ahead of clk_half and clk_qtr, so every phase-gated
+# capture is a cycle off. The bench's own checks fail too, so the case asks for the crossing assertions'
+# messages, which the summary lists once each with their count. The error limit is lifted so that the run
+# reaches the first delivered codewords.
+PHASE_OFFSET_CASE = $(CHECKS)/cases/phase_offset
+phase_offset_simulate = cd $(1) && timeout 900 $(SIMULATOR) sim -f files.f --top fec_port_tb --seed 1 --threads 4 \
+  +test=crossings +phase_offset=1 +error_limit=1000000 > simulation.log 2>&1; status=$$?; \
+  sed -n 's/^ERROR: [^ ]*: //p' simulation.log | sort | uniq -c | sort -rn | head -40; \
+  grep -m5 '^ERROR [0-9]' simulation.log; grep '^BENCH' simulation.log; \
+  test $$status -eq 0 && grep -q '^BENCH PASS' simulation.log
+
+phase-offset-case:
+	rm -rf $(PHASE_OFFSET_CASE) && mkdir -p $(PHASE_OFFSET_CASE)
+	printf '%s\n' $(abspath $(RTL_SOURCES) $(SRAM_MODELS) $(CELL_WRAPPER_MODELS) tb/fec_tb_pkg.sv tb/fec_port_tb.sv) \
+	  > $(PHASE_OFFSET_CASE)/files.f
+	$(call expect_failure,($(call phase_offset_simulate,$(PHASE_OFFSET_CASE))),$(PHASE_OFFSET_CASE).log,\
+	  phase offset,tests/cases/phase_offset/ahead_one_cycle.expected)
+
+check-cases: phase-offset-case
