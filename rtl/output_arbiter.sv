@@ -29,6 +29,8 @@ module output_arbiter (
 
   logic         closing;
   logic [3:0]   packet_open;
+  logic [15:0]  final_byte;
+  logic         leaves_open;
   logic [3:0]   null_loaded;
   logic [3:0]   null_pending;
   logic [1:0]   null_dest;
@@ -99,8 +101,13 @@ module output_arbiter (
       load_user = 1'b1;
     end else begin
       load = accept && found;
+      // bytes 12 to 15 of a packed beat hold its end and error masks
       for (int index = 0; index < 16; index++) begin
-        load_data[index*8 +: 8] = source_keep[winner][index] ? source_data[winner][index*8 +: 8] : 8'd0;
+        if (source_keep[winner][index] || (index >= 12 && !source_last[winner] && source_user[winner])) begin
+          load_data[index*8 +: 8] = source_data[winner][index*8 +: 8];
+        end else begin
+          load_data[index*8 +: 8] = 8'd0;
+        end
       end
       load_keep = source_keep[winner];
       load_last = source_last[winner];
@@ -208,11 +215,22 @@ module output_arbiter (
   end
 
   // open packet per port, kept through rst_sym and cleared only by rst_half
+  // A packed beat leaves its port's packet open unless its final byte is marked as an end.
+  assign final_byte = m_axis_tkeep & ~(m_axis_tkeep >> 1);
+
+  always_comb begin
+    if (!m_axis_tlast && m_axis_tuser) begin
+      leaves_open = (m_axis_tdata[111:96] & final_byte) == 16'd0;
+    end else begin
+      leaves_open = !m_axis_tlast;
+    end
+  end
+
   always_ff @(posedge clk_half or negedge rst_record_n) begin
     if (!rst_record_n) begin
       packet_open <= 4'd0;
     end else if (transfer && !m_axis_tdest[2]) begin
-      packet_open[m_axis_tdest[1:0]] <= !m_axis_tlast;
+      packet_open[m_axis_tdest[1:0]] <= leaves_open;
     end
   end
 

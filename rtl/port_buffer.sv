@@ -36,6 +36,7 @@ module port_buffer (
   typedef struct packed {
     logic [8:0] beats;
     logic [4:0] count;
+    logic       last;
     logic       user;
   } descriptor_t;
 
@@ -55,6 +56,10 @@ module port_buffer (
 
   logic [15:0][7:0] beat_bytes;
   logic [4:0]       beat_count;
+  logic [11:0]      beat_ends;
+  logic [11:0]      beat_errors;
+  logic             beat_has_end;
+  logic             beat_reserved;
   logic [3:0]       beat_age;
   logic             packet_open;
   logic             packet_error;
@@ -75,6 +80,9 @@ module port_buffer (
 
   logic [15:0][7:0] work_bytes;
   logic [4:0]       work_count;
+  logic [11:0]      work_ends;
+  logic [11:0]      work_errors;
+  logic             work_reserved;
   logic             work_open;
   logic             work_error;
   logic             work_sent;
@@ -93,6 +101,7 @@ module port_buffer (
   logic             queue_empty;
   logic             beat_aged;
   logic             closed_pop;
+  logic             closed_end;
   logic             closed_bypass;
   logic             closed_write;
   logic             closed_descriptor;
@@ -182,33 +191,43 @@ module port_buffer (
     end
   end
 
-  // commit of the oldest closed beat, or of the beat register by age
+  // commit of the oldest closed beat, or of the beat register by age or packet end
   assign queue_empty = (sram_beats == 9'd0) && descriptor_empty && !read_stage1.valid && !read_stage2.valid && (head_fill == 2'd0);
+  assign beat_has_end = (beat_ends != 12'd0);
   assign beat_aged = (beat_count != 5'd0) && (beat_age >= age_limit);
   assign closed_pop = (closed_fill != 3'd0);
+  assign closed_end = closed_last[0] || closed_user[0];
   assign closed_bypass = closed_pop && queue_empty && beat_grant;
   assign closed_write = closed_pop && !closed_bypass && (closed_count[0] != 5'd0);
-  assign closed_descriptor = closed_pop && !closed_bypass && closed_last[0];
-  assign beat_commit = !closed_pop && queue_empty && beat_aged && beat_grant;
+  assign closed_descriptor = closed_pop && !closed_bypass && closed_end;
+  assign beat_commit = !closed_pop && queue_empty && (beat_aged || beat_has_end) && beat_grant;
   assign head_pop = !queue_empty && beat_grant;
   assign closed_after_pop = closed_fill - 3'(closed_pop);
 
   // beat assembly, two slots a cycle
+  // A packet end closes the beat only when the beat can leave at once or is nearly full. Otherwise
+  // the end is marked and the next packet follows in the same beat, so that short packets do not
+  // take one output transfer each. A marked beat has its sram place reserved from its first mark.
   always_comb begin
     slot_t slot;
     logic  close_now;
     logic  close_user;
     logic  full_now;
+    logic  packed_now;
     logic  space_free;
+    logic  leave_now;
 
     work_bytes = beat_bytes;
     work_count = beat_commit ? 5'd0 : beat_count;
+    work_ends = beat_commit ? 12'd0 : beat_ends;
+    work_errors = beat_commit ? 12'd0 : beat_errors;
+    work_reserved = beat_reserved && !beat_commit;
     work_open = packet_open;
     work_error = packet_error;
     work_sent = packet_sent || beat_commit;
     work_dropping = packet_dropping;
     work_fresh = 1'b0;
-    work_used = descriptors_used;
+    work_used = descriptors_used - 5'(beat_commit && beat_has_end);
     push_count = 2'd0;
     data_pushes = 2'd0;
     drop_events = 2'd0;
@@ -224,6 +243,7 @@ module port_buffer (
       close_now = 1'b0;
       close_user = 1'b0;
       full_now = 1'b0;
+      packed_now = 1'b0;
 
       // a first byte or an abort marker cuts the open packet
       if (work_open && (slot.first || (!slot.valid && slot.last))) begin
@@ -244,21 +264,42 @@ module port_buffer (
           close_user = work_error;
         end else if (work_count == 5'd16) begin
           full_now = 1'b1;
+        end else if (work_count == 5'd12 && work_ends != 12'd0) begin
+          packed_now = 1'b1;
         end
       end
 
-      space_free = (10'(sram_beats) + 10'(closed_fill) + 10'(data_pushes)) < 10'(SRAM_BEATS);
+      space_free = (10'(sram_beats) + 10'(closed_fill) + 10'(data_pushes) + 10'(work_reserved)) < 10'(SRAM_BEATS);
+      leave_now = queue_empty && (closed_after_pop + 3'(push_count) == 3'd0);
 
-      // packet end
-      if (close_now) begin
-        if (work_count != 5'd0 && space_free) begin
+      // packet end, marked in a beat that already holds one
+      if (close_now && work_count != 5'd0 && work_ends != 12'd0) begin
+        work_ends[work_count[3:0] - 4'd1] = 1'b1;
+        work_errors[work_count[3:0] - 4'd1] = close_user;
+        work_used = work_used - 5'd1;
+        packed_now = (work_count == 5'd12);
+        work_open = 1'b0;
+
+      // packet end as the last beat, or as the first mark of a packed beat
+      end else if (close_now && work_count != 5'd0 && space_free) begin
+        if (work_count >= 5'd12 || leave_now) begin
           push_bytes[push_count[0]] = work_bytes;
           push_bytes_count[push_count[0]] = work_count;
           push_last[push_count[0]] = 1'b1;
           push_user[push_count[0]] = close_user;
           push_count = push_count + 2'd1;
           data_pushes = data_pushes + 2'd1;
-        end else if (work_sent) begin
+          work_count = 5'd0;
+        end else begin
+          work_ends[work_count[3:0] - 4'd1] = 1'b1;
+          work_errors[work_count[3:0] - 4'd1] = close_user;
+          work_reserved = 1'b1;
+        end
+        work_open = 1'b0;
+
+      // packet end with no byte of it in the beat, or with no room for its beat
+      end else if (close_now) begin
+        if (work_sent) begin
           push_bytes_count[push_count[0]] = 5'd0;
           push_last[push_count[0]] = 1'b1;
           push_user[push_count[0]] = 1'b1;
@@ -266,7 +307,7 @@ module port_buffer (
         end else begin
           work_used = work_used - 5'd1;
         end
-        if (work_count != 5'd0 && !space_free) begin
+        if (work_count != 5'd0) begin
           drop_events = drop_events + 2'd1;
         end
         work_open = 1'b0;
@@ -307,15 +348,37 @@ module port_buffer (
           work_sent = 1'b0;
           work_dropping = 1'b0;
           work_used = work_used + 5'd1;
-          work_bytes[0] = slot.data;
-          work_count = 5'd1;
-          work_fresh = 1'b1;
+          work_bytes[work_count[3:0]] = slot.data;
+          if (work_count == 5'd0) begin
+            work_fresh = 1'b1;
+          end
+          work_count = work_count + 5'd1;
+          packed_now = (work_count == 5'd12 && work_ends != 12'd0);
         end else begin
           work_dropping = 1'b1;
           drop_events = drop_events + 2'd1;
         end
       end else if (!work_open && slot.last) begin
         work_dropping = 1'b0;
+      end
+
+      // packed beat of 12 bytes, with the masks in bytes 12 to 15, on its reserved place
+      if (packed_now) begin
+        push_bytes[push_count[0]] = work_bytes;
+        push_bytes[push_count[0]][12] = work_ends[7:0];
+        push_bytes[push_count[0]][13] = {4'd0, work_ends[11:8]};
+        push_bytes[push_count[0]][14] = work_errors[7:0];
+        push_bytes[push_count[0]][15] = {4'd0, work_errors[11:8]};
+        push_bytes_count[push_count[0]] = 5'd12;
+        push_last[push_count[0]] = 1'b0;
+        push_user[push_count[0]] = 1'b1;
+        push_count = push_count + 2'd1;
+        data_pushes = data_pushes + 2'd1;
+        work_sent = work_sent || work_open;
+        work_reserved = 1'b0;
+        work_ends = 12'd0;
+        work_errors = 12'd0;
+        work_count = 5'd0;
       end
     end
 
@@ -345,6 +408,9 @@ module port_buffer (
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 5'd0;
+      beat_ends <= 12'd0;
+      beat_errors <= 12'd0;
+      beat_reserved <= 1'b0;
       beat_age <= 4'd0;
       packet_open <= 1'b0;
       packet_error <= 1'b0;
@@ -354,12 +420,15 @@ module port_buffer (
       dropped <= 2'd0;
     end else begin
       beat_count <= work_count;
+      beat_ends <= work_ends;
+      beat_errors <= work_errors;
+      beat_reserved <= work_reserved;
       beat_age <= age_next;
       packet_open <= work_open;
       packet_error <= work_error;
       packet_sent <= work_sent;
       packet_dropping <= work_dropping;
-      descriptors_used <= work_used - 5'(closed_bypass && closed_last[0]) - 5'(descriptor_pop);
+      descriptors_used <= work_used - 5'(closed_bypass && closed_end) - 5'(descriptor_pop);
       dropped <= drop_events;
     end
   end
@@ -379,6 +448,8 @@ module port_buffer (
         else $error("port_buffer: closed beat queue overflow");
       assert (descriptors_used <= 5'(DESCRIPTOR_COUNT))
         else $error("port_buffer: descriptor count out of range");
+      assert (beat_ends == 12'd0 || (beat_count < 5'd12 && beat_reserved))
+        else $error("port_buffer: packed beat over 12 bytes or without its place");
     end
   end
 
@@ -436,6 +507,7 @@ module port_buffer (
   // packet-end descriptors
   assign descriptor_new.beats = open_sram_beats + 9'(closed_write);
   assign descriptor_new.count = closed_count[0];
+  assign descriptor_new.last = closed_last[0];
   assign descriptor_new.user = closed_user[0];
 
   descriptor_queue #(
@@ -464,7 +536,7 @@ module port_buffer (
   always_comb begin
     issue_tag.valid = issue_read || issue_null;
     issue_tag.null_beat = issue_null;
-    issue_tag.last = issue_null || head_is_last;
+    issue_tag.last = issue_null || (head_is_last && descriptor_head.last);
     issue_tag.count = (issue_null || head_is_last) ? descriptor_head.count : 5'd16;
     issue_tag.user = (issue_null || head_is_last) && descriptor_head.user;
   end
@@ -484,14 +556,14 @@ module port_buffer (
     end else begin
       sram_beats <= sram_beats + 9'(closed_write) - 9'(issue_read);
 
-      if (closed_pop && closed_last[0]) begin
+      if ((closed_pop && closed_end) || (beat_commit && beat_has_end)) begin
         open_sram_beats <= 9'd0;
       end else if (closed_write) begin
         open_sram_beats <= open_sram_beats + 9'd1;
       end
 
-      // a last beat that goes around the sram closes the packet for the read side too
-      if ((closed_bypass && closed_last[0]) || descriptor_pop) begin
+      // a beat with a packet end that goes around the sram closes its group for the read side too
+      if ((closed_bypass && closed_end) || (beat_commit && beat_has_end) || descriptor_pop) begin
         beats_issued <= 9'd0;
       end else if (issue_read) begin
         beats_issued <= beats_issued + 9'd1;
@@ -619,11 +691,17 @@ module port_buffer (
       beat_last = closed_last[0];
       beat_user = closed_user[0];
     end else begin
-      beat_valid = beat_aged;
+      beat_valid = beat_aged || beat_has_end;
       beat_data = beat_bytes;
+      if (beat_has_end) begin
+        beat_data[103:96] = beat_ends[7:0];
+        beat_data[111:104] = {4'd0, beat_ends[11:8]};
+        beat_data[119:112] = beat_errors[7:0];
+        beat_data[127:120] = {4'd0, beat_errors[11:8]};
+      end
       out_count = beat_count;
       beat_last = 1'b0;
-      beat_user = 1'b0;
+      beat_user = beat_has_end;
     end
     for (int index = 0; index < 16; index++) begin
       beat_keep[index] = (5'(index) < out_count);

@@ -46,6 +46,14 @@ files = ["tb/fec_tb_pkg.sv", "tb/fec_top_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_entry"]
 
+# Line rate with short packets on every port, and short packets under back-pressure. These runs
+# also exceed the design's twelve.
+[[extra_bench]]
+top = "fec_top_tb"
+files = ["tb/fec_tb_pkg.sv", "tb/fec_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=line_rate", "+test=short_backpressure"]
+
 # the reset pins enter through two-flop synchronizers on clk_sym
 [[crossing]]
 scheme = "synchroniser"

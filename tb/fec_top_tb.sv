@@ -284,7 +284,15 @@ module fec_top_tb;
   int received_index[4];
   int cursor[4];
   int partial[4][$];
+  longint partial_at[4][$];
+  int partial_closing[4][$];
+  int partial_slack[4][$];
   bit relaxed[4];
+  bit ordered[4];
+  int missing[4];
+  int late_bytes[4];
+  string first_late[4];
+  longint previous_beat[4];
   bit open[4];
   bit expect_null[4];
   int intact[4];
@@ -338,12 +346,48 @@ module fec_top_tb;
     return 0;
   endfunction
 
-  function automatic void strict_bytes(input int dest, ref int bytes[$], input bit last, input bit user, input longint at);
-    packet_record packet;
-    int index;
+  // timing of one byte against the cycle it was on dn_data, with the reason when it fails
+  // closing is 1 for the byte that fills a beat by its count, 2 for one that closes it as a packet end
+  function automatic string time_byte(int dest, packet_record packet, int index, longint at, int closing, int slack);
     int delay;
     int others;
     int kind;
+    string message;
+    message = "";
+    if (!check_latency || packet.ready_cycle[index] <= 0) return message;
+    delay = int'(at - packet.ready_cycle[index]);
+    others = count_others(dest, packet.ready_cycle[index], at);
+    if (delay > latency_worst) latency_worst = delay;
+    if (others == 0 && delay > latency_worst_alone) latency_worst_alone = delay;
+    kind = codeword_class(dest, packet.ready_cycle[index]);
+    if (others == 0 && kind >= 0) begin
+      class_bytes[kind]++;
+      if (delay > class_worst[kind]) class_worst[kind] = delay;
+      if (class_lowest[kind] < 0 || delay < class_lowest[kind]) class_lowest[kind] = delay;
+    end
+    if (others == 0 && (closing == 1 || (closing == 2 && !packet.cut))) begin
+      if (delay > closing_worst) closing_worst = delay;
+      if (delay > BYPASS_CYCLES + slack) begin
+        message = $sformatf("tdest %0d: byte that closes its beat left %0d clk_sym cycles after dn_data", dest, delay);
+      end
+    end
+    // Under contention there is no specified bound. A beat that loses arbitration goes round its port's
+    // SRAMs, so each beat of another source may cost a byte two clk_half cycles, not one.
+    if (delay < 1 || delay > 20 + 4 * others) begin
+      mark_bad(dest, packet.ready_cycle[index]);
+      if (message != "") message = {message, ", and "};
+      message = {message, $sformatf("tdest %0d: byte %0d of packet left %0d clk_sym cycles after dn_data with %0d other beats between",
+        dest, index, delay, others)};
+    end
+    return message;
+  endfunction
+
+  // bytes of one packet from one beat, up to its end if last; closing applies to the final byte
+  function automatic void strict_bytes(input int dest, ref int bytes[$], input bit last, input bit user, input longint at,
+                                       input int closing, input int slack);
+    packet_record packet;
+    int index;
+    string message;
     foreach (bytes[i]) begin
       if (expected[dest].size() == 0) begin
         fail($sformatf("tdest %0d: byte %02h with no packet expected", dest, bytes[i]));
@@ -359,33 +403,16 @@ module fec_top_tb;
         fail($sformatf("tdest %0d: byte %0d of packet is %02h, expected %02h", dest, index, bytes[i], packet.bytes[index]));
         mark_bad(dest, packet.ready_cycle[index]);
       end
-      if (check_latency && packet.ready_cycle[index] > 0) begin
-        delay = int'(at - packet.ready_cycle[index]);
-        others = count_others(dest, packet.ready_cycle[index], at);
-        if (delay > latency_worst) latency_worst = delay;
-        if (others == 0 && delay > latency_worst_alone) latency_worst_alone = delay;
-        kind = codeword_class(dest, packet.ready_cycle[index]);
-        if (others == 0 && kind >= 0) begin
-          class_bytes[kind]++;
-          if (delay > class_worst[kind]) class_worst[kind] = delay;
-          if (class_lowest[kind] < 0 || delay < class_lowest[kind]) class_lowest[kind] = delay;
-        end
-        if (others == 0 && i == bytes.size() - 1 && ((last && !packet.cut) || bytes.size() == 16)) begin
-          if (delay > closing_worst) closing_worst = delay;
-          if (delay > BYPASS_CYCLES) begin
-            fail($sformatf("tdest %0d: byte that closes its beat left %0d clk_sym cycles after dn_data", dest, delay));
-          end
-        end
-        if (delay < 1 || delay > 20 + 2 * others) begin
-          mark_bad(dest, packet.ready_cycle[index]);
-          fail($sformatf("tdest %0d: byte %0d of packet left %0d clk_sym cycles after dn_data with %0d other beats between",
-            dest, index, delay, others));
-        end
-      end
+      message = time_byte(dest, packet, index, at, i == bytes.size() - 1 ? closing : 0, slack);
+      if (message != "") fail(message);
       received_index[dest]++;
       bytes_received[dest]++;
     end
     if (last) begin
+      if (expected[dest].size() == 0) begin
+        fail($sformatf("tdest %0d: packet end with no packet expected", dest));
+        return;
+      end
       packet = expected[dest][0];
       if (received_index[dest] != packet.bytes.size()) begin
         fail($sformatf("tdest %0d: packet ended after %0d bytes, expected %0d", dest, received_index[dest], packet.bytes.size()));
@@ -398,6 +425,52 @@ module fec_top_tb;
       void'(expected[dest].pop_front());
       received_index[dest] = 0;
     end
+  endfunction
+
+  // A packet collected whole and matched with the first expected packet of the same bytes. Packets
+  // skipped on the way are counted as missing, so one drop does not turn every later byte into an error.
+  function automatic void ordered_end(int dest, bit user);
+    packet_record packet;
+    int found;
+    bit same;
+    string message;
+    bytes_received[dest] += partial[dest].size();
+    found = -1;
+    for (int i = 0; i < expected[dest].size() && found < 0; i++) begin
+      packet = expected[dest][i];
+      if (packet.bytes.size() != partial[dest].size()) continue;
+      same = 1;
+      foreach (partial[dest][j]) begin
+        if (partial[dest][j] != packet.bytes[j]) begin
+          same = 0;
+          break;
+        end
+      end
+      if (same) found = i;
+    end
+    if (found < 0) begin
+      fail($sformatf("tdest %0d: packet of %0d bytes (tuser %b) matches no expected packet", dest, partial[dest].size(), user));
+    end else begin
+      missing[dest] += found;
+      repeat (found) void'(expected[dest].pop_front());
+      packet = expected[dest].pop_front();
+      if (user != packet.tuser) begin
+        fail($sformatf("tdest %0d: packet of %0d bytes ended with tuser %b, expected %b", dest, packet.bytes.size(), user, packet.tuser));
+      end else begin
+        intact[dest]++;
+      end
+      foreach (partial[dest][i]) begin
+        message = time_byte(dest, packet, i, partial_at[dest][i], partial_closing[dest][i], partial_slack[dest][i]);
+        if (message != "") begin
+          late_bytes[dest]++;
+          if (late_bytes[dest] == 1) first_late[dest] = message;
+        end
+      end
+    end
+    partial[dest].delete();
+    partial_at[dest].delete();
+    partial_closing[dest].delete();
+    partial_slack[dest].delete();
   endfunction
 
   function automatic void relaxed_end(int dest, bit user);
@@ -444,11 +517,35 @@ module fec_top_tb;
   logic [2:0] beat_dest;
   logic beat_user;
 
+  // one packet's bytes from a beat, to the checker that the port's run uses
+  function automatic void take_bytes(int dest, ref int bytes[$], input bit last, input bit user, input longint at,
+                                     input int closing, input int slack);
+    if (ordered[dest]) begin
+      foreach (bytes[i]) begin
+        partial[dest].push_back(bytes[i]);
+        partial_at[dest].push_back(at);
+        partial_closing[dest].push_back(i == bytes.size() - 1 ? closing : 0);
+        partial_slack[dest].push_back(slack);
+      end
+      if (last) ordered_end(dest, user);
+    end else if (relaxed[dest]) begin
+      foreach (bytes[i]) partial[dest].push_back(bytes[i]);
+      if (last) relaxed_end(dest, user);
+    end else begin
+      strict_bytes(dest, bytes, last, user, at, closing, slack);
+    end
+  endfunction
+
   // a beat as sampled before the clk_half edge that transferred it
   function automatic void output_beat(longint at);
     int count;
     int bytes[$];
     int dest;
+    bit packed_beat;
+    logic [15:0] ends;
+    logic [15:0] flags;
+    int closing;
+    int slack;
     dest = beat_dest;
     beats++;
     dest_of_edge[at] = dest;
@@ -457,9 +554,6 @@ module fec_top_tb;
     while (count < 16 && beat_keep[count]) count++;
     if (beat_keep != 16'((32'h1 << count) - 1)) begin
       fail($sformatf("tdest %0d: tkeep %04h not contiguous from byte 0", dest, beat_keep));
-    end
-    if (beat_user && !beat_last) begin
-      fail($sformatf("tdest %0d: tuser on a beat without tlast", dest));
     end
     if (dest == 4) begin
       if (beat_keep != 16'h01FF || !beat_last || beat_user || beat_data[127:72] != 0) begin
@@ -480,8 +574,36 @@ module fec_top_tb;
       fail($sformatf("beat with tdest %0d", dest));
       return;
     end
-    if (count == 0 && !(beat_last && beat_user)) begin
-      fail($sformatf("tdest %0d: empty beat that is not a null beat", dest));
+
+    // beat formats
+    packed_beat = !beat_last && beat_user;
+    ends = 0;
+    flags = 0;
+    if (count == 0) begin
+      if (!(beat_last && beat_user)) begin
+        fail($sformatf("tdest %0d: empty beat that is not a null beat", dest));
+      end
+    end else if (packed_beat) begin
+      ends = beat_data[111:96];
+      flags = beat_data[127:112];
+      if (count > 12) begin
+        fail($sformatf("tdest %0d: tuser without tlast on a beat of %0d bytes, more than a packed beat holds", dest, count));
+        count = 12;
+      end
+      if ((ends >> count) != 0 || (flags >> count) != 0) begin
+        fail($sformatf("tdest %0d: packed beat of %0d bytes with end mask %04h and error mask %04h", dest, count, ends, flags));
+      end
+      if ((flags & ~ends) != 0) begin
+        fail($sformatf("tdest %0d: packed beat error mask %04h outside its end mask %04h", dest, flags, ends));
+      end
+      if (ends == 0) begin
+        fail($sformatf("tdest %0d: packed beat of %0d bytes without a packet end", dest, count));
+      end
+      ends &= 16'((32'h1 << count) - 1);
+      flags &= ends;
+    end else if (beat_last) begin
+      ends[count - 1] = 1;
+      flags[count - 1] = beat_user;
     end
     if (expect_null[dest]) begin
       expect_null[dest] = 0;
@@ -489,15 +611,28 @@ module fec_top_tb;
         fail($sformatf("tdest %0d: first beat after rst_sym_n is not a null beat", dest));
       end
     end
+
+    // A beat that closes in the clk_half cycle of the port's previous beat leaves one cycle after it,
+    // so its closing byte gets one clk_half cycle more whenever the port sent in the cycle before.
+    closing = 0;
+    if (count == 16 || (packed_beat && count == 12)) closing = 1;
+    else if (count > 0 && ends[count - 1]) closing = 2;
+    slack = previous_beat[dest] == at - 2 ? 2 : 0;
+    previous_beat[dest] = at;
+
+    // packets of the beat in order, each up to its end
+    if (count == 0) begin
+      open[dest] = !beat_last;
+      take_bytes(dest, bytes, beat_last, beat_user, at, 0, slack);
+      return;
+    end
+    open[dest] = !ends[count - 1];
     for (int i = 0; i < count; i++) begin
       bytes.push_back(beat_data[8*i +: 8]);
-    end
-    open[dest] = !beat_last;
-    if (relaxed[dest]) begin
-      foreach (bytes[i]) partial[dest].push_back(bytes[i]);
-      if (beat_last) relaxed_end(dest, beat_user);
-    end else begin
-      strict_bytes(dest, bytes, beat_last, beat_user, at);
+      if (ends[i] || i == count - 1) begin
+        take_bytes(dest, bytes, ends[i], flags[i], at, i == count - 1 ? closing : 0, slack);
+        bytes.delete();
+      end
     end
   endfunction
 
@@ -794,6 +929,9 @@ module fec_top_tb;
     in_packet_to_config = 0;
     for (int n = 0; n < 4; n++) begin
       partial[n].delete();
+      partial_at[n].delete();
+      partial_closing[n].delete();
+      partial_slack[n].delete();
       open[n] = 0;
       received_index[n] = 0;
     end
@@ -1553,6 +1691,171 @@ module fec_top_tb;
     end
   endtask
 
+  // Loads at line rate with m_axis_tready high, each for 12 codeword periods: four ports of two-byte
+  // packets back to back, two such ports beside two idle ones, and four ports of four-byte packets.
+  // Nine idle codewords follow each load, so that even full buffers drain before DROPPED is read.
+  localparam int LOAD_CODEWORDS = 12;
+  localparam int DRAIN_CODEWORDS = 9;
+
+  function automatic longint last_byte_ready(packet_record packet);
+    return packet.ready_cycle[packet.ready_cycle.size() - 1];
+  endfunction
+
+  task automatic run_line_rate();
+    link_stream s;
+    string load_names[3] = '{"four ports of two-byte packets", "two ports of two-byte packets and two idle",
+                             "four ports of four-byte packets"};
+    int length;
+    int sent[3][4];
+    int dropped[4];
+    int dropped_before[4];
+    int missing_before[4];
+    int intact_before[4];
+    int load_missing;
+    int load_dropped;
+    int load_sent;
+    longint load_end;
+    longint next_load;
+    longint quiet_since;
+    start();
+    ordered = '{1, 1, 1, 1};
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 5 * n);
+      for (int load = 0; load < 3; load++) begin
+        length = load == 2 ? 4 : 2;
+        if (load == 1 && n >= 2) begin
+          s.add_idle(LOAD_CODEWORDS * DATA_LENGTH);
+        end else begin
+          for (int i = 0; i < LOAD_CODEWORDS * DATA_LENGTH / length; i++) s.add_packet(length);
+          sent[load][n] = LOAD_CODEWORDS * DATA_LENGTH / length;
+        end
+        s.add_idle(DRAIN_CODEWORDS * DATA_LENGTH);
+      end
+      s.encode_all();
+      expect_link(n, s);
+      dropped_before[n] = 0;
+    end
+
+    for (int load = 0; load < 3; load++) begin
+      load_end = links[3].event_cycle(load * (LOAD_CODEWORDS + DRAIN_CODEWORDS) + LOAD_CODEWORDS, 0, 626);
+      next_load = links[0].event_cycle((load + 1) * (LOAD_CODEWORDS + DRAIN_CODEWORDS), 0, 626);
+      for (int n = 0; n < 4; n++) begin
+        missing_before[n] = missing[n];
+        intact_before[n] = intact[n];
+      end
+
+      // wait until the port beats stop, then count what never came
+      until_cycle(load_end + 60);
+      quiet_since = cycle;
+      while (cycle < quiet_since + 100 && cycle < next_load - 600) begin
+        step();
+        for (int n = 0; n < 4; n++) begin
+          if (previous_beat[n] > quiet_since) quiet_since = previous_beat[n];
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        while (expected[n].size() > 0 && last_byte_ready(expected[n][0]) < load_end) begin
+          void'(expected[n].pop_front());
+          missing[n]++;
+        end
+        if (partial[n].size() > 0) begin
+          fail($sformatf("tdest %0d: packet still open %0d cycles after the load", n, cycle - load_end));
+        end
+        read_register(counter(n, 5), dropped[n]);
+      end
+      if (cycle >= next_load) fail("bench: DROPPED read after the next load began");
+
+      load_missing = 0;
+      load_dropped = 0;
+      load_sent = 0;
+      for (int n = 0; n < 4; n++) begin
+        $display("%s: port %0d: %0d packets, %0d whole, %0d missing, DROPPED %0d, %0d bytes late", load_names[load], n,
+          sent[load][n], intact[n] - intact_before[n], missing[n] - missing_before[n], dropped[n] - dropped_before[n], late_bytes[n]);
+
+        // one error a port and load, so that every load is still reported
+        if (intact[n] - intact_before[n] != sent[load][n] || dropped[n] != dropped_before[n] || late_bytes[n] > 0) begin
+          fail($sformatf("%s: tdest %0d delivered %0d of %0d packets whole, DROPPED counts %0d, %0d bytes late%s",
+            load_names[load], n, intact[n] - intact_before[n], sent[load][n], dropped[n] - dropped_before[n], late_bytes[n],
+            late_bytes[n] > 0 ? {", first: ", first_late[n]} : ""));
+        end
+        load_missing += missing[n] - missing_before[n];
+        load_dropped += dropped[n] - dropped_before[n];
+        load_sent += sent[load][n];
+        dropped_before[n] = dropped[n];
+        late_bytes[n] = 0;
+      end
+      $display("%s: %0d of %0d packets missing, %0d counted in DROPPED", load_names[load], load_missing, load_sent, load_dropped);
+    end
+    $display("top latency: worst %0d clk_sym cycles, worst without other beats %0d", latency_worst, latency_worst_alone);
+    $display("byte that closes its beat: worst %0d clk_sym cycles", closing_worst);
+  endtask
+
+  // Short packets while the output is blocked and then released. Whatever is dropped is counted and
+  // whatever arrives is exact. After the queues have drained, a stretch at line rate loses nothing.
+  task automatic run_short_backpressure();
+    link_stream s;
+    int dropped[4];
+    int total;
+    int dropped_sum;
+    longint tail_start;
+    int tail_first[4];
+    start();
+    relaxed = '{1, 1, 1, 1};
+    check_latency = 0;
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 13 * n);
+      s.add_traffic(2, 2, 5, n % 2);
+
+      // cut by a first byte, and by an idle symbol
+      for (int i = 0; i < 4; i++) begin
+        s.add_symbol(TYPE_FIRST, random_below(256));
+        s.add_symbol(TYPE_MIDDLE, random_below(256));
+        s.add_symbol(TYPE_FIRST, random_below(256));
+        s.add_symbol(TYPE_LAST, random_below(256));
+        s.add_packet(3);
+        s.add_symbol(TYPE_FIRST, random_below(256));
+        s.add_symbol(TYPE_MIDDLE, random_below(256));
+        s.add_idle(1);
+        s.add_packet(2);
+      end
+      s.add_traffic(3, 2, 5, 0);
+      s.add_idle(DRAIN_CODEWORDS * DATA_LENGTH);
+      s.add_traffic(2, 2, 5, 0);
+      s.encode_all();
+      if (n % 2 == 1) s.corrupt(1, 9, 0);
+      expect_link(n, s);
+    end
+    tail_start = links[0].event_cycle(6 + DRAIN_CODEWORDS, 0, 626) - 1;
+    for (int n = 0; n < 4; n++) begin
+      tail_first[n] = links[n].packets.size();
+      foreach (links[n].packets[i]) begin
+        if (tail_first[n] == links[n].packets.size() && links[n].packets[i].ready_cycle[0] > tail_start) tail_first[n] = i;
+      end
+    end
+    ready_hold_low = 1;
+    until_cycle(links[0].event_cycle(3, 0, 626));
+    ready_hold_low = 0;
+    wait_output(200);
+    dropped_sum = 0;
+    for (int n = 0; n < 4; n++) begin
+      total = links[n].packets.size();
+      read_register(counter(n, 5), dropped[n]);
+      dropped_sum += dropped[n];
+      $display("port %0d: %0d packets, %0d intact, %0d cut, DROPPED %0d", n, total, intact[n], cut_packets[n], dropped[n]);
+      if (dropped[n] != total - intact[n]) begin
+        fail($sformatf("port %0d: DROPPED %0d, but %0d of %0d packets did not arrive whole", n, dropped[n], total - intact[n], total));
+      end
+      for (int i = tail_first[n]; i < total; i++) begin
+        if (!matched_whole[n].exists(i)) begin
+          fail($sformatf("tdest %0d: packet %0d of the stretch after the drain not delivered whole", n, i));
+          break;
+        end
+      end
+      if (total - tail_first[n] < 100) fail($sformatf("bench: %0d packets on port %0d after the drain", total - tail_first[n], n));
+    end
+    if (dropped_sum == 0) fail("back-pressure dropped no packet");
+  endtask
+
   // resets in traffic, both directions
   task automatic reset_traffic(int which);
     link_stream s;
@@ -1750,6 +2053,8 @@ module fec_top_tb;
       "config_errors": run_config_errors();
       "uplink": run_uplink();
       "latency_age": run_latency_age();
+      "line_rate": run_line_rate();
+      "short_backpressure": run_short_backpressure();
       "scan_entry": run_scan_entry();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
