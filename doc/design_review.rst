@@ -88,7 +88,7 @@ of the sign-off pending list is marked open.
      - A 20-byte packet buffered under back-pressure left its 4-byte last beat
        with no stored tkeep, tlast or tuser.
      - moderate
-     - Only a packet's last beat is partial in the SRAMs, and a 16-entry
+     - Only a beat with a packet end is partial in the SRAMs, and a 16-entry
        packet-end descriptor queue a port holds its byte count and flags.
      - fec_top_tb +test=backpressure, sign-off size (31,137 cells at first
        synthesis, against the check's bar of 42,000)

@@ -136,7 +136,7 @@ N is 0 to 3. The PHY ports stand on the south edge in port order.
      - 1
      - clk_half
      - north
-     - last beat of a packet
+     - last beat of a packet, 0 on a packed beat
    * - m_axis_tdest
      - out
      - 3
@@ -148,7 +148,8 @@ N is 0 to 3. The PHY ports stand on the south edge in port order.
      - 1
      - clk_half
      - north
-     - on a last beat, the packet holds uncorrectable bytes or was cut
+     - on a last beat, the packet holds uncorrectable bytes or was cut; with
+       TLAST 0, a packed beat
    * - m_axis_tvalid
      - out
      - 1
@@ -369,9 +370,10 @@ cycles, with ``phyN_tx_frame`` 1 on symbol 0. A data symbol is
 Output stream
 -------------
 
-A beat carries the bytes of one packet of one port, or one configuration
-response. Beats of different TDEST interleave, and the bridge reassembles packets
-by TDEST.
+A beat carries bytes of one port, or one configuration response. Beats of
+different TDEST interleave, and the bridge reassembles packets by TDEST. A port's
+beat holds bytes of one packet, except a packed beat, which carries the ends of
+one or more packets.
 
 .. list-table:: Output beats
    :header-rows: 1
@@ -397,6 +399,11 @@ by TDEST.
      - 0
      - 0
      - port
+   * - packed beat
+     - 1 to 12 contiguous bits from bit 0
+     - 0
+     - 1
+     - port
    * - null beat
      - 0
      - 1
@@ -408,10 +415,36 @@ by TDEST.
      - 0
      - 4
 
-TUSER is 0 on all beats with TLAST 0. Bytes outside TKEEP carry no meaning,
-except in a response, whose layout is given in the Karlskrona-FEC specification,
-section Configuration. A null beat ends a packet that was cut with no byte
-pending, and follows a rst_sym_n release for each port whose packet was open.
+TUSER is 0 on all beats with TLAST 0 except packed beats. Bytes outside TKEEP
+carry no meaning, except in a response, whose layout is given in the
+Karlskrona-FEC specification, section Configuration, and in bytes 12 to 15 of a
+packed beat. A null beat ends a packet that was cut with no byte pending, and
+follows a rst_sym_n release for each port whose packet was open.
+
+A packed beat carries two masks beside its bytes.
+
+.. list-table:: Packed beat
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - contents
+   * - ``tdata[95:0]``
+     - bytes 0 to 11, as many as TKEEP marks
+   * - ``tdata[107:96]``
+     - end mask: bit i is 1 when byte i is the last byte of a packet
+   * - ``tdata[123:112]``
+     - error mask: bit i is 1 when the packet that ends at byte i held a byte
+       with dn_error or was cut
+   * - ``tdata[111:108]``, ``tdata[127:124]``
+     - 0
+
+A packed beat has at least one end bit, and mask bits at or above its byte count
+are 0. Its bytes up to the first end bit continue the packet that the port's
+previous beat left open, or begin a packet if that beat ended one. The bytes
+between two end bits are a whole packet, and the bytes after the last end bit
+begin a packet that continues in the port's next beat. An end on a packed beat's
+last byte is marked in the end mask alone.
 
 
 Uplink stream
@@ -518,7 +551,12 @@ cycles. ``stat_corrected`` is the number of non-zero error values over all 256
 positions, check symbols included (0 when the codeword failed),
 ``stat_erasures`` is the erasure count saturated at 31, and ``stat_failed`` is 1
 for a failed codeword. ``stat_resync`` is 1 for two cycles, loaded the same way,
-once for each resync. The top counts each report once.
+once for each resync, so resyncs close together give reports back to back. Up to
+three resyncs wait for their report. Every resync is reported at rates up to one
+a clk_half cycle, and in a run of up to six in consecutive clk_sym cycles, or
+seven when the first marker is sampled at an edge that begins phase 1 or 3. A
+resync that finds three waiting, at an edge that loads no report, is neither
+reported nor counted in RESYNCS. The top counts each report once.
 
 
 Configuration inputs and div_phase
@@ -542,9 +580,9 @@ Register behaviour
 ------------------
 
 The register map is given in the Karlskrona-FEC specification, section
-Configuration. A read returns the value held in the clk_half cycle in which the
-request executes. A write stores its value at the end of that cycle, and the
-response carries the value then stored.
+Configuration. A write stores its value at the end of the clk_half cycle in which
+the request executes, and the response carries the value then stored. A read
+returns the value held in the cycle after the execute cycle, the answer cycle.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -644,10 +682,11 @@ Where requests meet
      - the counter stores the written value plus the increment, and the
        response carries that sum
    * - read of a counter in the cycle of an increment
-     - returns the value before the increment
+     - a read whose execute cycle holds the increment returns the value after
+       it, and one whose answer cycle holds it returns the value before it
    * - read of a counter as it wraps
-     - a read in the cycle that holds 0xFFFF returns 0xFFFF, and a read in a
-       later cycle returns the wrapped value
+     - a read whose answer cycle holds 0xFFFF returns 0xFFFF, and a read with a
+       later answer cycle returns the wrapped value
    * - read of a counter while a partition's report is on its way
      - the order is free for a report whose stat_valid rises within four
        clk_half cycles of the execute cycle. Earlier reports are included.

@@ -102,8 +102,11 @@ interface.
 
 A port receives 175 Msymbol/s, of which 240 in 256 symbols are data. It
 delivers at most 1.875 bytes per clk_half cycle, and four ports give 7.5 bytes
-per clk_half cycle against 16 at the output. The output is therefore at most 47%
-loaded by received data. On the uplink a PHY takes 240 bytes in 256 clk_qtr
+per clk_half cycle against 16 at the output. Short packets do not take a transfer
+each, because a beat that waits behind others carries the ends of several packets
+(section Port buffers). Every such beat holds at least 12 bytes, so at line rate
+the four ports need at most 7.5 / 12 = 62.5% of the output's transfers, whatever
+the packet lengths. On the uplink a PHY takes 240 bytes in 256 clk_qtr
 cycles, which is 0.47 bytes per clk_half cycle, while the top accepts a host
 word of 4 bytes every other clk_half cycle. Back-pressure on the uplink stream
 is therefore the normal case.
@@ -298,7 +301,8 @@ states.
      - go to HUNT
 
 The first lock after HUNT is not a resync and is not reported. A resync is
-reported once on ``stat_resync`` and counted in RESYNCS.
+reported once on ``stat_resync`` and counted in RESYNCS, up to the rates given in
+the Karlskrona-FEC interface, section Status interface.
 
 After lock the deinterleaver still holds entries from before it. The codeword
 that leaves the deinterleaver n codeword periods after lock (n = 0 for the first)
@@ -530,35 +534,73 @@ Port buffers
 
 ``port_buffer`` packs the bytes of a port in pairs on clk_sym and hands each pair
 to clk_half under the clk_sym to clk_half rule. A port delivers at most two bytes
-a clk_half cycle. The pairs are assembled into 16-byte beats, byte 0 in
-``tdata[7:0]``, and a beat only ever holds bytes of one packet.
+a clk_half cycle. The pairs are assembled into beats of up to 16 bytes, byte 0 in
+``tdata[7:0]``. A beat holds bytes of one port, and of one packet unless it is a
+packed beat, whose layout is given in the Karlskrona-FEC interface, section Output
+stream.
 
-A beat leaves the beat register when it holds 16 bytes, when its packet ends,
-or, only while its port's queue is empty, when its first byte has waited
-AGE_LIMIT clk_half cycles. The queue is empty when the port's SRAMs hold no beat
-and no descriptor. A port with an empty queue sends its beat around the SRAMs,
-straight from the beat register to the output register. A byte that closes its
-beat reaches the output transfer |BYPASS_DEPTH| clk_half cycles after the clk_sym
-cycle in which it was on ``dn_data``, counted from the clk_sym edge that begins
-that cycle, when ``m_axis_tready`` is high and no other
-source requests. The first byte of an aged beat takes AGE_LIMIT cycles more.
-A beat that closes in the same clk_half cycle as the port's previous beat leaves
-one clk_half cycle after it. The
-bound of 10 clk_half cycles at the top therefore holds at any setting up to
-AGE_MAX, the largest whole number not above 10 less the bypass depth, which is
-|AGE_MAX|. The bypass depth is the worst of the four alignments of the byte's
-clk_sym cycle to the divider's phase. AGE_LIMIT resets to AGE_MAX and a
-larger written value is clamped to it. While the queue holds beats, beats fill
-to 16 bytes.
+The queue of a port is empty when its SRAMs hold no beat and no descriptor and no
+read beat waits. A beat leaves the beat register as shown below. The closed beats
+wait in the queue of four described further down.
+
+.. list-table:: Beat closing
+   :header-rows: 1
+   :widths: 50 50
+
+   * - beat register
+     - beat
+   * - 16 bytes, no packet end
+     - full beat
+   * - a packet end and no earlier one, at byte 11 to 15 of the beat
+     - last beat
+   * - a packet end and no earlier one, while the queue is empty, no closed beat
+       of the port is left waiting after the cycle and no other beat of the port
+       closes in the cycle
+     - last beat
+   * - any other packet end
+     - marked in the beat register, and the next packet's bytes follow in the same
+       beat
+   * - 12 bytes and at least one marked end
+     - packed beat
+   * - a marked end, while the queue is empty and no closed beat waits
+     - packed beat, straight to the output register
+   * - no marked end, the first byte has waited AGE_LIMIT clk_half cycles, while
+       the queue is empty and no closed beat waits
+     - aged beat, straight to the output register
+   * - a first byte or an abort marker cuts the open packet, and no byte of it is
+       in the beat register
+     - null beat
+
+Packet ends are thus packed only while a port's beats wait, and a beat that waits
+behind others holds at least 12 bytes unless it is a null beat. The SRAM place of
+a packed beat is reserved when its first end is marked, so a packed beat is never
+dropped. A port with an empty queue sends its beats around the SRAMs, straight
+from the closed queue or the beat register to the output register.
+
+A byte that closes its beat reaches the output transfer |BYPASS_DEPTH| clk_half
+cycles after the clk_sym cycle in which it was on ``dn_data``, counted from the
+clk_sym edge that begins that cycle, when ``m_axis_tready`` is high and no other
+source requests. The first byte of an aged beat takes AGE_LIMIT cycles more. A
+beat that closes in the same clk_half cycle as the port's previous beat leaves one
+clk_half cycle after it, and a packed beat waits in the beat register only until
+the port's closed beats have left. The bound of 10 clk_half cycles
+at the top therefore holds at any setting up to AGE_MAX, the largest whole number
+not above 10 less the bypass depth, which is |AGE_MAX|. The bypass depth is the
+worst of the four alignments of the byte's clk_sym cycle to the divider's phase.
+AGE_LIMIT resets to AGE_MAX and a larger written value is clamped to it. While
+the queue holds beats, beats fill to 16 bytes, or to 12 once a packet end is
+marked.
 
 While the output is blocked, beats go into the port's two
 RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, one 128-bit beat across the pair at one
-address, 256 beats a port. Only the last beat of a packet can be partial there.
-Its byte count and flags go into a packet-end descriptor queue of 16 entries
-beside the SRAMs. A descriptor holds the packet's beat count, the byte count of
-its last beat (0 to 16, where 0 is a null beat) and its error flag. A packet may
+address, 256 beats a port. Only a beat with a packet end, a last, packed or
+null beat, can be partial there. Its byte count and flags go into a packet-end
+descriptor queue of 16 entries beside the SRAMs. A descriptor holds the number of
+beats from the one after the previous descriptor's beat up to its own, its byte
+count (0 to 16, where 0 is a null beat) and its TLAST and TUSER. A packet may
 start only when a descriptor is free and at least two of the four places for
-closed beats (below) are free, and the descriptor is reserved for it.
+closed beats (below) are free, and the descriptor is reserved for it. A packet
+whose end is marked in a beat that already holds one gives its descriptor back.
 
 Between the beat register and the SRAMs each port buffer keeps a queue of four
 closed beats, waiting for the output or an SRAM write, and a queue of three beats
@@ -573,10 +615,11 @@ take 3,584 registers over the four ports, close to half of the top's registers
    * - event
      - output
    * - ``dn_last``
-     - last beat with TLAST, and TUSER when a byte of the packet had dn_error
+     - the packet's end, on a last beat with TLAST or marked in a packed beat,
+       flagged (TUSER or the error bit) when a byte of the packet had dn_error
    * - ``dn_first`` while a packet is open
-     - the pending bytes as a last beat with TLAST and TUSER, or a null beat if
-       no byte is pending, then the new packet
+     - the end of the pending bytes, flagged, or a null beat if no byte is
+       pending, then the new packet
    * - abort marker
      - as for dn_first while a packet is open
    * - SRAMs full
@@ -590,7 +633,7 @@ A null beat carries no byte and has TLAST and TUSER set. When the SRAMs are full
 before any beat of a packet is written, the whole packet is dropped, because no beat of it
 can have left around them. DROPPED counts only the two drop events of the table.
 A packet that the delineator cuts (``dn_first`` while open, or an abort marker)
-ends with TUSER but is not counted.
+ends flagged but is not counted.
 
 
 Output arbitration
@@ -621,8 +664,9 @@ is ``{opcode[31:24], tag[23:16], address[15:0]}`` with a word address. Opcode
 a two-word packet, with the data in word 1. A request executes in the clk_half
 cycle that begins one clk_half cycle after the edge at which its last beat is
 transferred, or later while its first beat waits for a response entry. A write
-takes effect there only if the packet is well formed, and a read returns the
-value held in that cycle.
+takes effect at the end of that cycle only if the packet is well formed. A read
+returns the value held in the next cycle, which includes any write or increment
+of the execute cycle.
 
 Each request is answered with one response beat on the output stream, with
 TDEST 4 and TKEEP 0x01FF, laid out as below.
@@ -902,9 +946,15 @@ admits the word only at the edge that ends the slow cycle. The word thus has
 the whole slow period, and the multicycle path times that capture and no other. An earlier
 capture would be a single-cycle path that the exception times as a longer one,
 so a destination that needs the word earlier must take it through a register that
-keeps the rule. Each crossing register carries an assertion of its rule, and
-for a slow source the assertion checks the destination's capture phase, because
-the source side of such a path always holds.
+keeps the rule. Each crossing register carries an assertion of its rule. The
+assertions sample at the falling clk_sym edge, where no clock changes, and
+compare each load with the real clk_half and clk_qtr: a capture of a slow word
+must come at the slow clock's rising edge, and the slow word must not have
+changed at the clk_sym edge before it. A clk_sym word that a slow clock
+captures may change only where that clock falls. In each partition a further
+assertion compares the registered phase with clk_half and clk_qtr in every
+cycle. A bench run with div_phase one cycle ahead (``make phase-offset-case``)
+makes them fire.
 
 Each multicycle path names its capture registers by their D pins, and never a
 whole clock, so a crossing added later is timed in one cycle until its capture
@@ -923,19 +973,20 @@ one clk_sym period.
      - assertion that guards the capture
    * - clk_half
      - ``u_deinterleaver.rx_enable_q``, ``u_deinterleaver.erasure_enable_q``
-     - phase[0] is 1 in their load branch (port_deinterleaver, configuration
-       capture)
+     - configuration captured at a clk_half rising edge (port_deinterleaver)
    * - clk_half
      - ``u_deinterleaver.capture_*`` (capture_entry_q, capture_valid_q,
        capture_first_q, capture_restart_q)
-     - phase[0] is 1 in their load branch (port_deinterleaver, capture back on
-       clk_sym)
+     - memory word captured at a clk_half rising edge and unchanged at the
+       clk_sym edge before it (port_deinterleaver)
    * - clk_half
      - ``u_codeword_buffer.capture_symbol_q``
-     - phase[0] is 1 in its load branch (codeword_buffer)
+     - read word captured at a clk_half rising edge and unchanged at the
+       clk_sym edge before it (codeword_buffer)
    * - clk_qtr
      - ``u_uplink_encoder.u_fifo.read_pointer_half_q``
-     - first_half is 0 at its load (uplink_fifo)
+     - read pointer captured at a clk_half edge where clk_qtr rises, and
+       unchanged at the clk_half edge before it (uplink_fifo)
 
 ``make crossing-report`` reads a layout of each level with the functional
 constraints at the slow and the fast corner. It lists every path between two of
