@@ -67,9 +67,8 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 # last repair on the routed database, with the router's own command in tools/
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
-# Sign-off scales the extraction rules' capacitance by 1.12 at the slow corner. Without a margin six
-# scan enable pins of the deinterleaver came out at 0.6085 ns against the 0.6 ns edge limit.
-export ECO_SLEW_MARGIN = 15
+export ECO_PREPARE_TCL = $(PROJECT_DIR)/flow/port_test_nets.tcl
+export TEST_NET_SLEW_MARGIN = 12
 
 # Decap cells break M1.b next to some cells, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

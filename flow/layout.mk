@@ -26,6 +26,7 @@ LAYOUT_HOOKS = flow/tracks.tcl:2_1_floorplan flow/fastroute.tcl:2_1_floorplan fl
   flow/scan_stitch.tcl:3_3_place_gp flow/port_scan_stitch.tcl:3_3_place_gp flow/spare_cells.tcl:3_3_place_gp flow/place_repair.tcl:3_5_place_dp flow/cts_prepare.tcl:4_1_cts \
   flow/cts_repair.tcl:4_1_cts flow/route_prepare.tcl:5_1_grt flow/route_antennas.tcl:5_1_grt \
   flow/detail_antennas.tcl:5_2_route
+LAYOUT_HOOKS_fec_port = flow/port_test_nets.tcl:5_3_fillcell
 LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_south_clear.tcl:3_3_place_gp flow/top_scan_stitch.tcl:3_3_place_gp flow/top_pin_buffers.tcl:3_3_place_gp \
   flow/top_cts_prepare.tcl:4_1_cts flow/clock_room.tcl:4_1_cts flow/test_nets.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_clock_balance.tcl:4_1_cts \
   flow/top_route_prepare.tcl:5_1_grt flow/top_route_balance.tcl:5_1_grt \
