@@ -932,6 +932,7 @@ module fec_port_tb;
 
   task automatic run_uplink();
     uplink_packet packet;
+    int seen;
     release_all();
     queue_uplink(2, 0);
     queue_uplink(17, 0);
@@ -961,6 +962,29 @@ module fec_port_tb;
       end
       up_queue.push_back(packet);
       wait_uplink_done(4000);
+    end
+
+    // first byte alone in its word, so the framer holds it across a word boundary before its type is known
+    seen = monitor.packets_seen;
+    for (int lane = 0; lane < 4; lane++) begin
+      packet = new();
+      packet.fill(12, 0);
+      for (int other = 0; other < 4; other++) begin
+        packet.keep[other] = (other == lane);
+      end
+      up_queue.push_back(packet);
+    end
+
+    // two bytes in two words
+    packet = new();
+    packet.fill(8, 0);
+    for (int i = 0; i < 8; i++) begin
+      packet.keep[i] = (i == 3 || i == 4);
+    end
+    up_queue.push_back(packet);
+    wait_uplink_done(8000);
+    if (monitor.packets_seen != seen + 5) begin
+      fail($sformatf("%0d of 5 packets with a lone first byte arrived whole", monitor.packets_seen - seen));
     end
 
     // host pause inside a packet, which the link ends as cut
