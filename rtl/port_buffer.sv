@@ -227,7 +227,7 @@ module port_buffer (
     work_sent = packet_sent || beat_commit;
     work_dropping = packet_dropping;
     work_fresh = 1'b0;
-    work_used = descriptors_used - 5'(beat_commit && beat_has_end);
+    work_used = descriptors_used;
     push_count = 2'd0;
     data_pushes = 2'd0;
     drop_events = 2'd0;
@@ -251,9 +251,14 @@ module port_buffer (
         close_user = 1'b1;
       end
 
+      // Every byte is written at the next free place. A first byte behind a beat that then closes
+      // lands beyond the closed beat's count and is written again at place 0 of the new beat.
+      if (slot.first || (work_open && slot.valid)) begin
+        work_bytes[work_count[3:0]] = slot.data;
+      end
+
       // middle and last bytes
       if (work_open && slot.valid && !slot.first) begin
-        work_bytes[work_count[3:0]] = slot.data;
         if (work_count == 5'd0) begin
           work_fresh = 1'b1;
         end
@@ -348,8 +353,8 @@ module port_buffer (
           work_sent = 1'b0;
           work_dropping = 1'b0;
           work_used = work_used + 5'd1;
-          work_bytes[work_count[3:0]] = slot.data;
           if (work_count == 5'd0) begin
+            work_bytes[0] = slot.data;
             work_fresh = 1'b1;
           end
           work_count = work_count + 5'd1;
@@ -428,7 +433,9 @@ module port_buffer (
       packet_error <= work_error;
       packet_sent <= work_sent;
       packet_dropping <= work_dropping;
-      descriptors_used <= work_used - 5'(closed_bypass && closed_end) - 5'(descriptor_pop);
+      // The descriptor of a beat that leaves straight from the beat register is given back here,
+      // not to the packet starts of the same cycle, so that the grant does not reach them.
+      descriptors_used <= work_used - 5'(closed_bypass && closed_end) - 5'(descriptor_pop) - 5'(beat_commit && beat_has_end);
       dropped <= drop_events;
     end
   end
