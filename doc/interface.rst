@@ -731,6 +731,8 @@ Where requests meet
        other word belongs to a packet that counts as open, which is discarded
        up to TLAST and counted once. A two-word write whose second word waits
        is therefore not executed and counts in CFG_DISCARDED.
+   * - rst_sym_n acting in a request's execute cycle
+     - the request is not answered
    * - rst_half_n in the middle of an uplink packet
      - the bridge is reset with the block, and the next beat after the release
        starts a packet

@@ -1954,6 +1954,71 @@ module fec_top_tb;
     end
   endtask
 
+  // rst_sym_n in the execute cycle of a read
+  // Each trial moves the pin one clk_sym edge later against the request, so that in some trial the reset
+  // takes effect at the phase 3 edge inside the execute cycle. The cut read may be answered once or not
+  // at all, and no other response may appear.
+  task automatic reset_in_execute();
+    int request;
+    int follow;
+    int taken_before;
+    int hits;
+    int answered;
+    int found;
+    int cut_answers;
+    longint stop;
+    hits = 0;
+    answered = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_host_idle(4000);
+      edges(20);
+      responses_status.delete();
+      responses_data.delete();
+      responses_word.delete();
+      while (phase != 2'd1) step();
+
+      taken_before = words_taken;
+      request = (32'h01 << 24) | ((tag & 'hFF) << 16);
+      config_send(1, 'h000, 0);
+      edges(offset);
+      pulse_pin(0, 9);
+      if (words_taken > taken_before && last_assert[0] == word_edge + 3) hits++;
+
+      follow = (32'h01 << 24) | ((tag & 'hFF) << 16) | 'h008;
+      config_send(1, 'h008, 0);
+      stop = cycle + 4000;
+      found = 0;
+      while (!found && cycle < stop) begin
+        step();
+        foreach (responses_word[i]) found |= responses_word[i] == follow;
+      end
+      if (!found) fail($sformatf("rst_sym_n at offset %0d: no response to the read after the release", offset));
+
+      cut_answers = 0;
+      foreach (responses_word[i]) begin
+        if (responses_word[i] == follow) begin
+          if (responses_status[i] != 0 || responses_data[i] != 0) begin
+            fail($sformatf("rst_sym_n at offset %0d: CFG_MALFORMED read after the release gives status %0d, data %08h",
+              offset, responses_status[i], responses_data[i]));
+          end
+        end else if (responses_word[i] == request) begin
+          cut_answers++;
+          if (cut_answers > 1) fail($sformatf("rst_sym_n at offset %0d: read cut by the reset answered twice", offset));
+          if (responses_status[i] != 0 || responses_data[i] != 'h4B460100) begin
+            fail($sformatf("rst_sym_n at offset %0d: read of ID cut by the reset answered with status %0d, data %08h",
+              offset, responses_status[i], responses_data[i]));
+          end
+        end else begin
+          fail($sformatf("rst_sym_n at offset %0d: response with word %08h, status %0d, data %08h, to no request sent",
+            offset, responses_word[i], responses_status[i], responses_data[i]));
+        end
+      end
+      answered += cut_answers;
+    end
+    $display("rst_sym_n in the execute cycle of a read: %0d of 8 trials, cut reads answered %0d", hits, answered);
+    if (hits == 0) fail("bench: no reset met the execute cycle of a read");
+  endtask
+
   // shift mode straight out of reset, then the power-up reset and traffic
   localparam int SHIFT_CYCLES = 256;
 
@@ -2017,6 +2082,34 @@ module fec_top_tb;
     end
   endtask
 
+  // leaving shift mode
+  // Scan mode holds the root reset request, so after scan_mode falls the divided clocks stay stopped low
+  // until the request has passed the two-flop synchronizer, and then start together at a phase 0 edge.
+  always @(negedge scan_mode) begin
+    int start_edge;
+    logic [4:0] level[11];
+    for (int count = 1; count <= 10; count++) begin
+      @(posedge clk_sym);
+      #(period_ns / 8.0);
+      level[count] = {tx_clk[3], tx_clk[2], tx_clk[1], tx_clk[0], host_clk};
+    end
+    for (int count = 1; count <= 3; count++) begin
+      if (level[count] !== 5'b0) begin
+        fail($sformatf("clk_sym edge %0d after scan_mode fell: host_clk and phy tx clocks %b, not stopped low", count, level[count]));
+      end
+    end
+    start_edge = 0;
+    for (int count = 4; count <= 8 && start_edge == 0; count++) begin
+      if (level[count] !== 5'b0) start_edge = count;
+    end
+    if (start_edge == 0) begin
+      fail("divided clocks not started within 8 clk_sym edges after scan_mode fell");
+    end else if (level[start_edge] !== 5'b11111 || level[start_edge + 1] !== 5'b11110 || level[start_edge + 2] !== 5'b00001) begin
+      fail($sformatf("divided clocks start after scan_mode fell with %b, %b, %b, not a phase 0, 1 and 2",
+        level[start_edge], level[start_edge + 1], level[start_edge + 2]));
+    end
+  end
+
   // run control
   initial begin
     longint limit;
@@ -2045,7 +2138,10 @@ module fec_top_tb;
       "decoder_limits": run_decoder_limits();
       "link_loss": run_link_loss();
       "framing": run_framing();
-      "reset_sym": reset_traffic(0);
+      "reset_sym": begin
+        reset_traffic(0);
+        reset_in_execute();
+      end
       "reset_half": reset_traffic(1);
       "reset_qtr": reset_traffic(2);
       "backpressure": run_backpressure();
