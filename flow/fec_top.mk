@@ -37,11 +37,7 @@ export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 
 # placement
-# The movable cells take about half of the free core. With the packed beats they grew from 43% to 48%
-# of it after placement, and at a target of 0.55 global placement spread them until the wire length
-# rose by 30% and global routing overflowed the buffer channels. The target keeps the headroom over
-# the mean density that release 1.2 had.
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top_scan_stitch.tcl
 
 # The placement steps size only for slew and load, so detailed placement ends with a setup repair.
