@@ -1,10 +1,28 @@
 Karlskrona-FEC release notes
 ============================
 
+RTL after release 1.2
+---------------------
+
+The RTL after release 1.2 mends three faults of it. A port's beat carries the
+ends of several packets while its beats wait (the packed beat of the
+Karlskrona-FEC interface, section Output stream), so four ports of back-to-back
+two-byte A-packets at line rate reach the output without a drop, where release
+1.2 dropped 4,155 of 5,760. Every resync gets its own stat_resync report, up to
+the rates of the interface's section Status interface. The crossing assertions
+that guard the partition's multicycle paths compare each capture with the real
+divided clocks and fire when div_phase is one cycle off.
+
+The partition of this RTL is laid out and gives SIGNOFF PASS (setup +0.865 ns,
+hold +0.133 ns, utilization 54.4%). The top is not laid out: every run stopped in
+global routing with congestion in the port buffer channels
+(runs/layout_packed_beats.rst). The block is therefore not signed off at this
+RTL, and release 1.2's layout remains the last layout of the top.
+
 Release 1.2
 -----------
 
-Release 1.2 is the current release. It rebuilds both levels from the RTL of
+Release 1.2 is the last release with a layout of the top. It rebuilds both levels from the RTL of
 release 1.0 to GDS, and supersedes release 1.1. Both levels carry a 0.6 ns edge
 limit in both modes, the partition's constraints state the load and edge that
 the top gives each pin, and the top gives every north data pin of each

@@ -600,7 +600,9 @@ beats from the one after the previous descriptor's beat up to its own, its byte
 count (0 to 16, where 0 is a null beat) and its TLAST and TUSER. A packet may
 start only when a descriptor is free and at least two of the four places for
 closed beats (below) are free, and the descriptor is reserved for it. A packet
-whose end is marked in a beat that already holds one gives its descriptor back.
+whose end is marked in a beat that already holds one gives its descriptor back,
+and the descriptor of a packed beat that leaves straight from the beat register
+is free from the next clk_half cycle.
 
 Between the beat register and the SRAMs each port buffer keeps a queue of four
 closed beats, waiting for the output or an SRAM write, and a queue of three beats
@@ -1236,7 +1238,9 @@ measures those edges all the same. An sg13g2_inv_1 drove 310 fF there at
 2.2 ns. The top therefore repairs these nets after the tree with the case
 analysis lifted in the functional mode (``flow/test_nets.tcl``), and on the
 routed wires a driver whose edge is still over the limit is made stronger where
-it stands.
+it stands. The partition does the same on its routed wires ahead of its last
+repair (``flow/port_test_nets.tcl``), with the limit lowered by 12%, because the
+router's extraction there reads lighter than the sign-off's.
 
 The root registers (the divider and the clk_sym synchronizer) are clocked at the
 clk_sym pin, a whole tree before the register that the chain puts ahead of them,

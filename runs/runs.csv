@@ -75,3 +75,9 @@ make16,fec_top,sign-off,-0.031,,0.089,,0,,"make signoff at b5010f2, top logic li
 make17,fec_top,sign-off,0.179,,0.027,,0,945335,"make signoff at 5171384: SIGNOFF PASS of both levels and release bars; boundary check passes; clock report clk_half 0.646 ns"
 make18,fec_top,sign-off,0.035,,0.026,,0,,"make signoff at cb813df, stronger clock buffers kept in place: electrical fails, 8 pins over 0.6 ns at slow up to 1.211 ns; taken back in f06bb03"
 probe16,fec_top,final,,,,,0,,"tree, routing, routed balance and ECO at 4 threads against 8 from the placed top of make17: every stage and the ECO DEF byte for byte the same"
+port_p1,fec_port,sign-off,0.865,,0.133,,0,571296,"partition of the resync count and crossing assertions at ee02c2c: electrical fails, 6 scan enable pins at 0.6085 ns"
+port_p2,fec_port,sign-off,0.865,,0.133,,0,571296,"partition with the test net drivers strengthened on the routed wires (610d5ec): SIGNOFF PASS"
+control_p0,fec_top,global route,,,,15745,,,"release 1.2 RTL (83ec076) with the tools of 2026-12-23: 51.4% of the free core, 3.83 m after global placement; routed"
+top_p1,fec_top,global route,,,,67299,,,"packed beats (a7bfe2e): GRT-0116, 1141 nets across port 1's buffer channel against 643 tracks"
+top_p2,fec_top,global route,,,,59115,,,"one byte write a slot, no grant path into packet starts (ce409c8): GRT-0116, 54.5% of the free core, 4.96 m"
+top_p3,fec_top,global route,,,,64275,,,"density target 0.65 (33992fb): GRT-0116, 5.35 m; taken back in e8c80f6"

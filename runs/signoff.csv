@@ -1,19 +1,19 @@
 name,figure,value
 fec_port,bench_partition_latency_cycles,626
-fec_port,cell_area_um2,564953
+fec_port,cell_area_um2,571296
 fec_port,core_area_um2,1.88044e+06
 fec_port,die_area_um2,1.93959e+06
-fec_port,excepted_endpoints,2088
+fec_port,excepted_endpoints,2090
 fec_port,exceptions,14
-fec_port,hold_slack_ns,0.124409
+fec_port,hold_slack_ns,0.132984
 fec_port,max_delays_ns,20
 fec_port,multicycles,3
 fec_port,period_ns,5.714
-fec_port,power_mw,39.3013
-fec_port,setup_slack_ns,0.501722
-fec_port,synth_cells,23685
-fec_port,timed_endpoints,21407
-fec_port,wire_length_um,1.48261e+06
+fec_port,power_mw,39.6269
+fec_port,setup_slack_ns,0.86543
+fec_port,synth_cells,23639
+fec_port,timed_endpoints,21413
+fec_port,wire_length_um,1.46551e+06
 fec_top,bench_decoded_symbols_per_cycle,1
 fec_top,bench_top_latency_clk_half,9.5
 fec_top,cell_area_um2,945335

@@ -12,33 +12,32 @@ level `fec_top`, which divides the clock, buffers each port's packets, arbitrate
 
 ## Status
 
-Release 1.2 is current. Both levels give **SIGNOFF PASS**, and both pass their release bars, in
-`make signoff` at commit `5171384` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst), run 2),
-whose flow files are those of the current commit. The block is **not signed off**, because one of
-the project's own checks fails on that run: the flat clock report (clk_half skew 0.646 ns against
-0.6 ns). It stands in [signoff/pending](signoff/pending). The boundary check, which failed on four
-outputs of u_port2 at `c9c235c`, passes with no pin outside.
+The current RTL mends three faults of release 1.2: short A-packets were dropped at line rate,
+because every packet end took an output transfer (a port's beat now carries the ends of several
+packets, the packed beat of the Karlskrona-FEC interface, section Output stream); a resync one
+clk_sym cycle after another was not reported; and the crossing assertions that guard the
+partition's multicycle paths could not fail. Both benches pass on it, with a test for each fault
+that fails on release 1.2's RTL.
 
-Release 1.2 rebuilds both levels from the released RTL with a 0.6 ns edge limit in both levels'
-constraints from the first repair on, a buffer beside every partition data pin in a window of rows
-kept for it, the top's own logic kept out of the partition band and the strip under it, a delay cell
-ahead of every PHY receive pin on nets that no repair touches, the top's clock nets on a route rule
-of twice the spacing, spare cells at both levels, and an ECO of the routed top on the sign-off's
-extraction (Karlskrona-FEC specification, sections Floorplan and ECO of the routed top).
+The current RTL is **not laid out at the top**, so the block is **not signed off**. Its partition
+gives **SIGNOFF PASS** (`signoff run signoff/fec_port.toml --record` on the layout of commit
+`33992fb`, whose partition inputs are those of the current commit). Every top run of it stopped in
+global routing with congestion in the port buffer channels, and no change tried brought the wire
+back to release 1.2's ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). The item
+stands in [signoff/pending](signoff/pending).
 
-`make signoff` at `5171384` ran in a clean clone whose build folder was seeded from the run before
-it in the same record; the synthesis and partition that every run of the record reused came from a
-run of `719c66d` that started from an empty build folder, and the later commits do not change them.
-Commits after `5171384` add and take back an ECO change that failed the edge limit (`e06ea23` to
-`f06bb03`) and add records.
-
-Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is superseded and was never
-signed off. Its records stay in [runs/](runs/). Release 1.0 (commit `1abf934`) is the last
-signed-off release.
+Release 1.2 (commit `5171384`) is the last layout of the top. Both its levels gave SIGNOFF PASS and
+passed their release bars in `make signoff` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst),
+run 2), but it carries the three faults above, and its flat clock report failed (clk_half skew
+0.646 ns against 0.6 ns). Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is
+superseded and was never signed off. Release 1.0 (commit `1abf934`) is the last signed-off release.
+No script or patch of an ECO of an earlier layout is kept apart from the build: the ECO of the
+routed top (`flow/top_eco.tcl`) is a stage of every top layout.
 
 | release | build | sign-off | hand-off |
 |---|---|---|---|
-| 1.2 (current) | `make signoff` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | `make handoff` |
+| current RTL | `make signoff` (the top stops in global routing) | `signoff run signoff/fec_port.toml`; the top has no layout | partition views only (`make fec_port-views`) |
+| 1.2 (last top layout) | `git checkout 5171384 && make signoff` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | `make handoff` at that commit |
 | 1.1 (superseded) | `git checkout e6c9636 && make signoff` | that commit's `signoff/fec_top_eco1.toml` | `make handoff` at that commit |
 | 1.0 | `git checkout 1abf934 && make fec_port-views fec_top-final` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml`, at that commit | `make handoff HANDOFF_TOP_VARIANT=base` at `e6c9636` |
 
@@ -46,33 +45,37 @@ From a clean clone of `1abf934`, `make fec_port-views fec_top-final` took the pa
 under 3 minutes and the top through synthesis, floorplan, placement, tree and detailed routing in
 11 minutes before it was stopped.
 
-Figures below come from the run of `make signoff` named above unless they name another run.
+Figures of the top, of flat timing and of the project's own checks on layouts come from release
+1.2's `make signoff` at `5171384`, whose RTL has the three faults. Figures of `fec_port` come from
+the partition sign-off of the current RTL, and bench figures from the current RTL, as each row
+says.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle | `fec_top_tb +test=workload`, RTL and final netlists |
-| partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | `make latency-final` |
-| top latency per byte without contention | at most 10 clk_half | 9.5 | `make latency-final` |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.502 ns; fec_top +0.179 ns; flat timing passes | sign-off of each level; `make flat-timing` |
-| hold, slow and fast corners, both modes | not negative | fec_port +0.124 ns; fec_top +0.027 ns (1.0: +0.003 ns) | sign-off of each level |
+| throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle | `fec_top_tb +test=workload`, current RTL; release 1.2's final netlists |
+| output, four ports at line rate, `m_axis_tready` high | up to 16 bytes per clk_half cycle, no stall | no packet dropped with back-to-back two-byte packets on four ports, on two ports, or four-byte packets on four ports (release 1.2's RTL dropped 4,155 of 5,760, 1,359 of 2,880 and 1,280 of 2,880); at most 62.5% of the transfers by design | `fec_top_tb +test=line_rate`, current RTL |
+| partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords (current RTL and partition layout; 1.2's final netlists) | partition bench and sign-off; `make latency-final` (1.2) |
+| top latency per byte without contention | at most 10 clk_half | 9.5 (current RTL and release 1.2's final netlists) | `fec_top_tb +test=workload`, `+test=latency_age`; `make latency-final` (1.2) |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.865 ns (current); fec_top +0.179 ns and flat timing passing (1.2) | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.133 ns (current); fec_top +0.027 ns (1.2; 1.0: +0.003 ns) | sign-off of each level |
 | edges, slow corner (1.2) | at most 0.6 ns at both levels | none over at either level (1.0: 9,204 pins of the top, up to 2.13 ns) | sign-off electrical |
 | insertion delay from the clk_sym pin | at most 5.1 ns | 4.306 ns latest, slow corner (1.0: 3.936 ns; **0.370 ns later**, over the release's 2% of the period) | `make clock-report` (flat) |
 | skew within each clock (1.2: at most 0.5 ns) | 0.6 ns | clk_sym 0.375, **clk_half 0.646**, clk_qtr 0.078 ns slow; 0.407 ns or less fast (1.0: 0.323, 0.473, 0.156 slow) | `make clock-report` (flat) |
 | clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.236 ns (clk_half) slow; 0.153 ns fast | `make clock-report` (flat) |
-| clock slew, typical corner | at most 150 ps | fec_top 96.4 ps; fec_port 64.2 ps | sign-off clocks |
+| clock slew, typical corner | at most 150 ps | fec_top 96.4 ps (1.2); fec_port 63.7 ps (current) | sign-off clocks |
 | host_clk pin latency | 2.2 ns slow, within 0.3 ns | 2.316 ns | `make clock-report` (flat) |
-| partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | **54.1%** with the spare cells, die 1.940 mm2 | fec_port sign-off |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.054%; fec_top 0.172% | sign-off of each level |
-| DRC, LVS | clean, no waiver | clean and matched at both levels | sign-off of each level |
+| partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | **54.4%** with the spare cells, die 1.940 mm2 (current) | fec_port sign-off |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.060% (current); fec_top 0.172% (1.2) | sign-off of each level |
+| DRC, LVS | clean, no waiver | clean and matched: fec_port (current), both levels (1.2) | sign-off of each level |
 | PHY receive hold, fast corner (1.2) | at least +0.030 ns, both modes | +0.139 ns func, +0.256 ns shift | `make boundary-check` |
 | partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
 | spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 143.7 um | `make spare-check` |
-| cells | 18,000 per partition, 14,000 top own | 23,067 per partition, 28,972 top own (logic cells) | sign-off size |
+| cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition (current); top own 33,737 at synthesis (current), 28,972 logic cells (1.2) | sign-off size; synthesis |
 | coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.0% | sign-off coverage |
 | mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 96.7% and 85.0% | sign-off mutants |
-| power at the typical corner, workload | none | fec_port 39.3 mW, fec_top 176.1 mW | sign-off power |
+| power at the typical corner, workload | none | fec_port 39.6 mW (current), fec_top 176.1 mW (1.2) | sign-off power |
 
 Rows marked 1.2 are release 1.2's own targets (Karlskrona-FEC specification, section Release 1.2
 rebuild); figures in bold miss a target.
@@ -80,31 +83,50 @@ rebuild); figures in bold miss a target.
 ## Closed and open
 
 Closed:
-- the specification, interface, integration notes, design review and release notes
-- RTL of both levels at full size (four partitions, 20 SRAMs), proved equal to the layouts, both
-  benches passing in both simulators and from random start states
+- the specification, interface, integration notes, design review and release notes, for the
+  current RTL
+- RTL of both levels at full size (four partitions, 20 SRAMs), both benches passing; the
+  partition's layout of the current RTL proved equal to its RTL and signed off (SIGNOFF PASS)
+- the three faults of release 1.2's RTL, each with a test that fails before the mend and passes
+  after it: `fec_top_tb +test=line_rate` (packed beats), `fec_port_tb +test=resync` (resyncs in
+  consecutive cycles), `make phase-offset-case` (every crossing guard fires with div_phase one cycle
+  ahead)
 - release 1.0: SIGNOFF PASS of both levels and of their release bars
 - release 1.2: SIGNOFF PASS of both levels and of their release bars, with the 0.6 ns edge limit,
   spare cells at both levels and the top's frozen outline, pins and pin order against release 1.0;
   flat timing, scan shift, the four-state check, fixed latency, crossing report, spare check and
-  boundary check passing on the same layouts, with no partition pin outside its budget and hold of
-  at least +0.139 ns at every PHY receive pin; the hand-off views timed alone equal to the sign-off
-  within 1 ps at every level, mode and corner ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
-- the top's tree, routing, routed balance and ECO at 4 threads byte for byte those at 8
-  ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
+  boundary check passing on the same layouts ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause, or listed here:
-- flat clk_half skew 0.646 ns at the slow corner against 0.6 ns and the release's 0.5 ns: the head
-  registers of g_buffer[2] behind one clock gate come last, and the ECO could not make that
-  branch's buffers stronger in its full rows without breaking the edge limit
-- the latest insertion delay, 4.306 ns, is 0.370 ns later than release 1.0's, more than the
-  release's 2% of the period (within the specification's 5.1 ns)
-- the partition's utilization of 54.1% against 53%: the top's frozen outline fixes the partition's
+- the top of the current RTL has no layout: global routing overflows the port buffer channels
+  (59,115 tracks over, 1,216 nets across port 2's channel against 636 tracks), after placement
+  spread the larger port buffers over a free core 55% full against the target density of 0.55
+  ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). No top sign-off, flat timing,
+  clock report, boundary check, final-netlist latency or hand-off exists for the current RTL.
+- release 1.2's top (last layout): flat clk_half skew 0.646 ns at the slow corner against 0.6 ns,
+  the latest insertion delay 0.370 ns later than release 1.0's, and clock cells moved over one row
+  by the routed balance (up to 31.5 um)
+- the partition's utilization of 54.4% against 53%: the top's frozen outline fixes the partition's
   width, and a core large enough for 53% would put the die over the locked 1.98 mm2
-- clock cells moved over one row: the routed balance's legalizations report 2 of its new tree delay
-  cells up to 20.3 um and 7 of its new leaf delay cells up to 31.5 um
-  (clk_half_leaf_delay_routed39099) from the free sites chosen for them; the stronger clock
-  buffers that legalization moved further were put back to their old cells
+
+Weaknesses found and not mended:
+- the top bench cannot see when a beat closes, so it does not check that a beat waiting behind
+  others holds at least 12 bytes, and it allows one clk_half cycle more for a byte whose port's
+  previous beat left at the edge before
+- under contention the top bench bounds a byte's time at 20 clk_sym cycles plus 4 for each beat of
+  another source; the specification gives no bound there, and the bound was 2 a beat before the
+  packed beats (one byte of `decoder_limits` took 29 cycles against 28)
+- the partition bench runs at PE_COUNT 9 only; the resync runs of consecutive markers were run at
+  PE_COUNT 17 by hand only before the mend
+- no assertion checks that `cfg_rx_enable` and `cfg_erasure_enable` change only in their allowed
+  phase, because the partition bench changes them at any clk_sym cycle; at the top their source is
+  a clk_half register
+- from random register contents with no reset applied, two crossing guards (uplink encoder,
+  codeword buffer) fire in the first cycles; every bench run starts with a reset
+- no bench case reads a counter in the execute cycle of one of its increments
+- two mutants of the partition's key equation survive as equivalent: `busy` stuck at 1 in
+  `iteration_end` (busy is 0 only with slot 0), and the x^15 correction coefficient held (it reaches
+  only Lambda_16, non-zero only when the codeword fails early)
 
 ## Building
 
