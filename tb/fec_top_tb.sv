@@ -143,6 +143,7 @@ module fec_top_tb;
   logic [1:0] next_phase;
   longint release_edge[3];
   longint assert_edge[3];
+  longint phase_zero = 0;
 
   assign next_phase = int_sym_n ? phase + 2'd1 : 2'd3;
   assign synced_sym = sync_sym[sync_depth - 1];
@@ -162,11 +163,17 @@ module fec_top_tb;
       int_half_n <= synced_sym && synced_half;
       int_qtr_n <= synced_sym && synced_qtr;
     end
+    if (next_phase == 2'd0) phase_zero = cycle;
     sync_sym <= {sync_sym[6:0], rst_sym_n};
     sync_half <= {sync_half[6:0], rst_half_n};
     sync_qtr <= {sync_qtr[6:0], rst_qtr_n};
     phase <= next_phase;
   end
+
+  // phase of a cycle, from the model
+  function automatic int phase_of(longint at);
+    return int'(((at - phase_zero) % 4 + 4) % 4);
+  endfunction
 
   // tasks act a little after the edge, once every register has settled
   task automatic step();
@@ -295,6 +302,9 @@ module fec_top_tb;
   longint previous_beat[4];
   bit open[4];
   bit expect_null[4];
+  longint reset_mark[4];
+  int bytes_before_reset[4];
+  bit first_after_reset[4];
   int intact[4];
   int cut_packets[4];
   int bytes_received[4];
@@ -382,6 +392,43 @@ module fec_top_tb;
     return message;
   endfunction
 
+  // aged beats by AGE_LIMIT and by what came before the first byte
+  int age_limit_now = -1;
+  longint end_ready[4];
+  int aged_cases[4][16][3];
+  int aged_by_parity[2];
+  string aged_case_names[3] = '{"after idle or a full beat", "beside the end that closed the beat before",
+                                "in the clk_half cycle after that end"};
+
+  // The first byte of an aged beat leaves AGE_LIMIT clk_half cycles after a closing byte of the same
+  // alignment would, never earlier. The pair register is handed to clk_half at the edges that begin
+  // phase 0 and 2, so a byte of an odd phase is the earlier of its pair and takes the full bypass
+  // depth, and its partner one clk_sym cycle less.
+  function automatic void time_aged(int dest, longint at, int slack);
+    packet_record packet;
+    int index;
+    longint ready;
+    int delay;
+    int earliest;
+    int kind;
+    if (!check_latency || age_limit_now < 0 || ordered[dest] || relaxed[dest] || expected[dest].size() == 0) return;
+    packet = expected[dest][0];
+    index = received_index[dest];
+    if (index >= packet.bytes.size() || packet.ready_cycle[index] <= 0) return;
+    ready = packet.ready_cycle[index];
+    if (count_others(dest, ready, at) > 0) return;
+    delay = int'(at - ready);
+    earliest = BYPASS_CYCLES + 2 * age_limit_now - (phase_of(ready) % 2 == 0 ? 1 : 0);
+    if (delay < earliest || delay > earliest + slack) begin
+      fail($sformatf("tdest %0d: first byte of an aged beat left %0d clk_sym cycles after dn_data in phase %0d, expected %0d to %0d at AGE_LIMIT %0d",
+        dest, delay, phase_of(ready), earliest, earliest + slack, age_limit_now));
+    end
+    kind = 0;
+    if (index == 0 && ready == end_ready[dest] + 1) kind = phase_of(end_ready[dest]) % 2 == 1 ? 1 : 2;
+    aged_cases[dest][age_limit_now][kind]++;
+    aged_by_parity[phase_of(ready) % 2]++;
+  endfunction
+
   // bytes of one packet from one beat, up to its end if last; closing applies to the final byte
   function automatic void strict_bytes(input int dest, ref int bytes[$], input bit last, input bit user, input longint at,
                                        input int closing, input int slack);
@@ -422,6 +469,7 @@ module fec_top_tb;
       end
       if (user) cut_packets[dest]++;
       else intact[dest]++;
+      if (packet.bytes.size() > 0) end_ready[dest] = packet.ready_cycle[packet.bytes.size() - 1];
       void'(expected[dest].pop_front());
       received_index[dest] = 0;
     end
@@ -497,6 +545,14 @@ module fec_top_tb;
       if (!same) continue;
       if (!user && (packet.bytes.size() != partial[dest].size() || packet.tuser)) continue;
       cursor[dest] = i + 1;
+      for (int j = bytes_before_reset[dest]; j < partial[dest].size(); j++) begin
+        if (packet.ready_cycle[j] > 0 && packet.ready_cycle[j] <= reset_mark[dest]) begin
+          fail($sformatf("tdest %0d: byte %0d of a packet left after the reset of cycle %0d, but was on dn_data in cycle %0d",
+            dest, j, reset_mark[dest], packet.ready_cycle[j]));
+          break;
+        end
+      end
+      bytes_before_reset[dest] = 0;
       if (!user || (packet.tuser && packet.bytes.size() == partial[dest].size())) begin
         intact[dest]++;
         matched_whole[dest][i] = 1;
@@ -607,8 +663,14 @@ module fec_top_tb;
     end
     if (expect_null[dest]) begin
       expect_null[dest] = 0;
+      first_after_reset[dest] = 0;
       if (count != 0 || !beat_last || !beat_user) begin
         fail($sformatf("tdest %0d: first beat after rst_sym_n is not a null beat", dest));
+      end
+    end else if (first_after_reset[dest]) begin
+      first_after_reset[dest] = 0;
+      if (count == 0) begin
+        fail($sformatf("tdest %0d: null beat after the reset, with no packet open", dest));
       end
     end
 
@@ -619,6 +681,7 @@ module fec_top_tb;
     else if (count > 0 && ends[count - 1]) closing = 2;
     slack = previous_beat[dest] == at - 2 ? 2 : 0;
     previous_beat[dest] = at;
+    if (count > 0 && count < 16 && !beat_last && !beat_user) time_aged(dest, at, slack);
 
     // packets of the beat in order, each up to its end
     if (count == 0) begin
@@ -881,6 +944,15 @@ module fec_top_tb;
   function automatic void on_reset_edge(int which);
     if (which == 0) begin
       for (int n = 0; n < 4; n++) expect_null[n] = open[n];
+    end
+
+    // rst_half_int_n falls with either pin, and only bytes that left before it may end up in the open packet
+    if (which == 1) begin
+      for (int n = 0; n < 4; n++) begin
+        reset_mark[n] = cycle;
+        bytes_before_reset[n] = partial[n].size();
+        first_after_reset[n] = 1;
+      end
     end
 
     // the rest of a host packet cut here is discarded, so nothing of it reaches a link
@@ -1615,31 +1687,60 @@ module fec_top_tb;
     int age_max;
     int stored;
     longint quiet;
+    longint origin;
     start();
     read_register('h002, age_max);
+    age_limit_now = age_max;
 
-    // each codeword: the tail of a packet across the check symbols, a quiet gap, two packets
-    s = new_link(2, cycle + 1);
-    s.add_packet(40);
-    for (int setting = 0; setting <= age_max + 1; setting++) begin
+    // Each codeword holds the tail of a packet across the check symbols, a quiet gap and three
+    // packets. The middle packet has an odd length, so one of the two packet boundaries falls inside
+    // a byte pair and the other between two pairs. The ports take turns, so that every beat is timed
+    // without other beats between.
+    origin = cycle + 1;
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, origin);
+      s.add_packet(40);
+      for (int setting = 0; setting <= age_max + 1; setting++) begin
+        s.add_idle(100);
+        s.add_packet(40 + setting);
+        s.add_packet(39);
+        s.add_packet(61 - setting);
+      end
       s.add_idle(100);
-      s.add_packet(60 + setting);
-      s.add_packet(80 - setting);
+      s.pad_codeword();
+      s.encode_all();
+      expect_link(n, s);
+      origin += s.codewords * CODE_LENGTH;
     end
-    s.add_idle(100);
-    s.pad_codeword();
-    s.encode_all();
-    expect_link(2, s);
 
     // a setting changes while the port's output is quiet
-    for (int setting = 0; setting <= age_max; setting++) begin
-      quiet = s.event_cycle(setting, 40, 626) + 24;
-      until_cycle(quiet);
-      write_register('h002, setting, stored);
-      if (stored != setting) fail($sformatf("AGE_LIMIT stores %0d, %0d written", stored, setting));
-      if (cycle > s.event_cycle(setting, 140, 626)) fail("bench: AGE_LIMIT write came late");
+    for (int n = 0; n < 4; n++) begin
+      for (int setting = 0; setting <= age_max; setting++) begin
+        quiet = links[n].event_cycle(setting, 40, 626) + 24;
+        until_cycle(quiet);
+        write_register('h002, setting, stored);
+        age_limit_now = stored;
+        if (stored != setting) fail($sformatf("AGE_LIMIT stores %0d, %0d written", stored, setting));
+        if (cycle > links[n].event_cycle(setting, 140, 626)) fail("bench: AGE_LIMIT write came late");
+      end
     end
     wait_output(60);
+
+    // every port and setting saw aged beats behind a packet end in both byte-pair positions
+    for (int n = 0; n < 4; n++) begin
+      for (int setting = 0; setting <= age_max; setting++) begin
+        $display("tdest %0d, AGE_LIMIT %0d: aged beats timed %0d %s, %0d %s, %0d %s", n, setting,
+          aged_cases[n][setting][0], aged_case_names[0], aged_cases[n][setting][1], aged_case_names[1],
+          aged_cases[n][setting][2], aged_case_names[2]);
+        for (int kind = 0; kind < 3; kind++) begin
+          if (aged_cases[n][setting][kind] == 0) begin
+            fail($sformatf("bench: tdest %0d has no aged beat at AGE_LIMIT %0d %s", n, setting, aged_case_names[kind]));
+          end
+        end
+      end
+    end
+    $display("aged beats with the first byte in an even phase %0d, in an odd phase %0d", aged_by_parity[0], aged_by_parity[1]);
+    if (aged_by_parity[0] == 0 || aged_by_parity[1] == 0) fail("bench: aged beats timed at one byte-pair alignment only");
     $display("FIGURE top_latency_clk_half %0.1f", latency_worst_alone / 2.0);
     $display("AGE_MAX %0d, worst top latency %0d clk_sym cycles", age_max, latency_worst_alone);
     $display("byte that closes its beat: worst %0d clk_sym cycles", closing_worst);
@@ -1950,6 +2051,61 @@ module fec_top_tb;
       expect_register('h008, 0, "CFG_MALFORMED");
       for (int n = 0; n < 4; n++) begin
         if (expect_null[n]) fail($sformatf("tdest %0d: no null beat after rst_sym_n", n));
+      end
+    end
+
+    if (which != 2) reset_in_short_packets(which);
+  endtask
+
+  // The reset falls in a run of first bytes, each of which cuts the packet before it, between
+  // stretches of two-byte packets. Both bytes of the pair that clk_half captured last before the
+  // reset are then first bytes. Nothing of that pair may leave after the release, and no packet may
+  // open from it.
+  task automatic reset_in_short_packets(int which);
+    link_stream s;
+    int stretch_first[4];
+    int stretch_end[4];
+    int first_new[4];
+    int delivered;
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 3 * n);
+      stretch_first[n] = expected[n].size();
+      for (int i = 0; i < 40; i++) s.add_packet(2);
+      for (int i = 0; i < 50; i++) s.add_symbol(TYPE_FIRST, random_below(256));
+      for (int i = 0; i < 55; i++) s.add_packet(2);
+      s.encode_all();
+      expect_link(n, s);
+      stretch_end[n] = expected[n].size();
+    end
+    until_cycle(links[0].event_cycle(0, 100, 626));
+
+    // The pins change in a phase 2 and a phase 3 cycle. The reset model takes the synchronizer depth
+    // that rst_sym_n showed at power-up, and a rst_half_n pin released in a phase 0 cycle reaches the
+    // design one phase 3 edge before the model, because its path is one register shorter.
+    while (phase != 2'd1) step();
+    pulse_pin(which, 9);
+    for (int n = 0; n < 4; n++) begin
+      if (assert_edge[1] - 4 < links[n].event_cycle(0, 80, 626) || assert_edge[1] > links[n].event_cycle(0, 130, 626)) begin
+        fail($sformatf("bench: reset of cycle %0d outside the first bytes of port %0d", assert_edge[1], n));
+      end
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, release_edge[which] + 1);
+      s.add_packet(60 + n);
+      s.add_traffic(1, 2, 300, 3);
+      s.encode_all();
+      first_new[n] = expected[n].size();
+      expect_link(n, s);
+    end
+    wait_output(60);
+    for (int n = 0; n < 4; n++) begin
+      delivered = 0;
+      for (int i = stretch_first[n]; i < stretch_end[n]; i++) delivered += matched_whole[n].exists(i);
+      $display("tdest %0d: %0d packets delivered whole before the reset", n, delivered);
+      if (delivered < 20) fail($sformatf("bench: tdest %0d delivered %0d packets before the reset", n, delivered));
+      if (!matched_whole[n].exists(first_new[n])) begin
+        fail($sformatf("tdest %0d: first packet after the reset in the run of first bytes not delivered whole", n));
       end
     end
   endtask
