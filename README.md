@@ -73,8 +73,8 @@ says.
 | partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
 | spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 143.7 um | `make spare-check` |
 | cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition (current); top own 33,737 at synthesis (current), 28,972 logic cells (1.2) | sign-off size; synthesis |
-| coverage, lines and branches | 90% | fec_port 100% and 99.1%, fec_top 99.4% and 98.0% | sign-off coverage |
-| mutants | 85%, 70% in control logic | fec_port 93% and 90%, fec_top 96.7% and 85.0% | sign-off mutants |
+| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.5% (current RTL) | sign-off coverage |
+| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% (current RTL; one equivalent mutant in each) | sign-off mutants |
 | power at the typical corner, workload | none | fec_port 39.6 mW (current), fec_top 176.1 mW (1.2) | sign-off power |
 
 Rows marked 1.2 are release 1.2's own targets (Karlskrona-FEC specification, section Release 1.2
@@ -124,6 +124,10 @@ Weaknesses found and not mended:
 - from random register contents with no reset applied, two crossing guards (uplink encoder,
   codeword buffer) fire in the first cycles; every bench run starts with a reset
 - no bench case reads a counter in the execute cycle of one of its increments
+- the top bench's model of the reset pins takes the synchronizer depth that rst_sym_n shows at
+  power-up for all three pins, where the rst_half_n path is one register shorter, so a rst_half_n
+  release in a phase-0 cycle would fail its reset check falsely; the directed reset cases are timed
+  to avoid it
 - two mutants of the partition's key equation survive as equivalent: `busy` stuck at 1 in
   `iteration_end` (busy is 0 only with slot 0), and the x^15 correction coefficient held (it reaches
   only Lambda_16, non-zero only when the codeword fails early)
