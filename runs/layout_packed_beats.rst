@@ -71,6 +71,32 @@ other's column, but the wire stayed at 4.96 m); soft blockages over the four buf
 and global routing at 114% of all tracks); timing-driven placement off (5.25 m, and the placer
 raised the target density to 0.56 because the cells no longer fitted under 0.55).
 
+Four more probes synthesized a changed port buffer in scratch builds and placed the top, from
+the partition and floorplan of top_p2:
+
+========= ========================================== ========== ============ ====================
+probe     port buffer                                free core  wire after   global route
+                                                     at GPL     global place
+========= ========================================== ========== ============ ====================
+probe_a   release 1.2's                              51.4%      3.88 m       not run
+probe_b   current, a packet end never closes the     54.3%      4.96 m       not run
+          beat for an empty queue alone
+probe_c   current, packed beats through the closed   \-         \-           not run (synthesis
+          queue instead of straight to the output                            34,919 cells)
+probe_d   current, no beat straight from the beat    54.3%      4.16 m       25,730 over, tightest
+          register to the output (aged beats too);                           178%; 1,052 nets
+          not a working design, for its size only                            across port 1's
+                                                                             channel, 643 tracks
+========= ========================================== ========== ============ ====================
+
+Probe_a brings the top back to the control's figures, so the port buffer is the whole
+difference. In the current RTL the latest path of synthesis runs from one port's beat state through
+the arbiter's grant into another port's beat commit and closed queue; probe_d, which has no such
+path, cut the wire by 16% and the global route's overflow by more than half, but still overflowed
+with the same area. A next layout needs both: the beat register must not depend on the grant in its
+own cycle (an aged beat that goes through the closed queue costs one clk_half cycle, so AGE_MAX
+would be 4), and the port buffer must give back about the area that the packed beats added.
+
 What was read
 ~~~~~~~~~~~~~
 
