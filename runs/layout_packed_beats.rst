@@ -79,8 +79,8 @@ probe     port buffer                                free core  wire after   glo
                                                      at GPL     global place
 ========= ========================================== ========== ============ ====================
 probe_a   release 1.2's                              51.4%      3.88 m       not run
-probe_b   current, a packet end never closes the     54.3%      4.96 m       not run
-          beat for an empty queue alone
+probe_b   current, with every first packet end       54.3%      4.96 m       not run
+          closing the beat (the mark logic stays)
 probe_c   current, packed beats through the closed   \-         \-           not run (synthesis
           queue instead of straight to the output                            34,919 cells)
 probe_d   current, no beat straight from the beat    54.3%      4.16 m       25,730 over, tightest
