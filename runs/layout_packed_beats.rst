@@ -100,9 +100,12 @@ would be 4), and the port buffer must give back about the area that the packed b
 What was read
 ~~~~~~~~~~~~~
 
-Synthesis gave the top 36,093 cells at a7bfe2e and 33,737 at ce409c8, against 31,221 for release
-1.2; the latest path of a7bfe2e ran from one port's SRAM beat count through the arbiter's grant into
-another port's descriptor count, and ce409c8 took that path out. After placement the setup repair
+Synthesis without the partition's timing view gave the top 36,093 cells at a7bfe2e and 33,737 at
+ce409c8, against 31,221 for release 1.2, and moved the latest path of a7bfe2e (one port's SRAM beat
+count through the arbiter's grant into another port's descriptor count) back to the configuration
+counters. In the layout flow, with the view, ce409c8 gave 34,855 cells against release 1.2's
+31,105, and its latest path still ran through the grant, from port 2's beat end marks into port 1's
+closed queue; the message of ce409c8 reports the figures without the view. After placement the setup repair
 resized 31,621 cells and added 6,155 buffers (control: 12,420 and 2,798), and the movable area grew
 from 855,452 to 960,137 um2. The congestion report places the overflow in the port buffer
 channels, whose mouths the nets of the buffers' beat registers, SRAM write data and head registers
