@@ -579,7 +579,7 @@ from the closed queue or the beat register to the output register.
 
 A byte that closes its beat reaches the output transfer |BYPASS_DEPTH| clk_half
 cycles after the clk_sym cycle in which it was on ``dn_data``, counted from the
-clk_sym edge that begins that cycle, when ``m_axis_tready`` is high and no other
+clk_sym edge that ends that cycle, when ``m_axis_tready`` is high and no other
 source requests. The first byte of an aged beat takes AGE_LIMIT cycles more. A
 beat that closes in the same clk_half cycle as the port's previous beat leaves one
 clk_half cycle after it, and a packed beat waits in the beat register only until
@@ -1730,7 +1730,7 @@ for all symbols.
      - 10
 
 The latency of the top runs from the clk_sym cycle in which a byte is on ``dn_data``,
-counted from the clk_sym edge that begins that cycle, to
+counted from the clk_sym edge that ends that cycle, to
 the clk_half edge at which the output transfer carrying it completes, with
 ``m_axis_tready`` high and no other source requesting. Without the bypass, the
 crossing, SRAM write, SRAM read (5.2 ns at the slow corner), read register and
