@@ -47,7 +47,8 @@
       "+test=resync",
       "+test=framing",
       "+test=uplink",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_after_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,14 +81,23 @@ module uplink_fifo (
   // The write side is read on clk_qtr, so it may change only at the clk_half edge where clk_qtr falls.
   // read_pointer_half_q has a multicycle path from clk_qtr, so it may load only at the clk_half edge
   // where clk_qtr rises, with the read pointer unchanged since the clk_qtr edge before. clk_half stops
-  // through rst_sym_n, so a comparison with the sample before needs that sample taken out of reset.
+  // through rst_sym_n, and the reset can arrive just after the last falling edge, so the reset itself
+  // clears checks_before_q. Otherwise the first comparison after the release would use a sample taken
+  // before the reset cleared the pointers.
   logic       checks_before_q = 1'b0;
   logic       qtr_before_q;
   logic [3:0] write_pointer_before_q;
   logic [3:0] read_pointer_before_q;
 
+  always_ff @(negedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_before_q <= 1'b0;
+    end else begin
+      checks_before_q <= checks_on;
+    end
+  end
+
   always_ff @(negedge clk_half) begin
-    checks_before_q <= checks_on;
     qtr_before_q <= clk_qtr;
     write_pointer_before_q <= write_pointer_q;
     read_pointer_before_q <= read_pointer_q;

@@ -26,6 +26,10 @@ module fec_port_tb;
   longint last_reset_edge = -100;
   bit armed = 0;
 
+  // Clock-to-output delay of the reset registers. At 0 the resets change in the same time step as the
+  // divided clocks, which hides a check that depends on the order of the two.
+  real reset_delay_ns = 0.0;
+
   // A nonzero phase_offset runs div_phase that many cycles ahead of the divided clocks, as a bad input
   // for the crossing assertions.
   int phase_offset = 0;
@@ -139,9 +143,15 @@ module fec_port_tb;
       if (!rst_sym_n) begin
         armed = 1;
       end
-      rst_sym_n <= !hold_sym;
-      rst_half_n <= !(hold_sym || hold_half);
-      rst_qtr_n <= !(hold_sym || hold_qtr);
+      if (reset_delay_ns > 0.0) begin
+        rst_sym_n <= #(reset_delay_ns) !hold_sym;
+        rst_half_n <= #(reset_delay_ns) !(hold_sym || hold_half);
+        rst_qtr_n <= #(reset_delay_ns) !(hold_sym || hold_qtr);
+      end else begin
+        rst_sym_n <= !hold_sym;
+        rst_half_n <= !(hold_sym || hold_half);
+        rst_qtr_n <= !(hold_sym || hold_qtr);
+      end
     end
     phase <= next_phase;
   end
@@ -1108,6 +1118,92 @@ module fec_port_tb;
     end
   endtask
 
+  // Every reset falls and rises a little after its phase-3 edge, where clk_half has just fallen, with a
+  // word in the uplink fifo. Under rst_sym_n the divided clocks then see no edge until the release.
+  task automatic run_reset_after_edge();
+    link_stream a;
+    link_stream b;
+    if (reset_delay_ns == 0.0) begin
+      reset_delay_ns = 0.1;
+    end
+    release_all();
+
+    // one uplink word on the link, so the fifo pointers stand at 1
+    queue_uplink(4, 0);
+    wait_uplink_done(4000);
+
+    // whole block reset in mid-codeword
+    a = new_link(cycle + 1);
+    a.add_traffic(17, 2, 300, 3);
+    a.encode_all();
+    for (int i = 0; i < a.codewords; i++) begin
+      a.corrupt_random(i);
+    end
+    link = a;
+    schedule(a, 0, a.codewords - 1);
+    until_cycle(a.origin + 256 * 16 + 131);
+    hold_sym = 1;
+    while (rst_sym_n) step();
+    cancel_from(cycle);
+    uplink_reset(1);
+    edges(17);
+    hold_sym = 0;
+    while (!rst_sym_n) step();
+
+    // receive and uplink traffic from the first cycle after release
+    b = new_link(cycle + 1);
+    b.add_traffic(17, 2, 300, 3);
+    b.encode_all();
+    for (int i = 0; i < b.codewords; i++) begin
+      b.corrupt_random(i);
+    end
+    link = b;
+    schedule(b, 0, b.codewords - 1);
+    check_first_frame = 1;
+    first_frame_after = cycle;
+    queue_uplink(4, 0);
+    wait_uplink_done(4000);
+    for (int i = 0; i < 6; i++) begin
+      queue_uplink(random_range(2, 60), 5);
+    end
+    wait_uplink_done(20000);
+    wait_expected(64);
+
+    // each divided-clock reset alone, with the fifo pointers away from 0
+    for (int which = 1; which <= 2; which++) begin
+      queue_uplink(4, 0);
+      wait_uplink_done(4000);
+      if (which == 1) hold_half = 1;
+      if (which == 2) hold_qtr = 1;
+      while (rst_half_n && rst_qtr_n) step();
+      if (which == 1) begin
+        cancel_from(cycle);
+      end
+      uplink_reset(which == 2);
+      edges(13);
+      hold_half = 0;
+      hold_qtr = 0;
+      while (!rst_half_n || !rst_qtr_n) step();
+      if (which == 1) begin
+        b = new_link(cycle + 1);
+        b.add_traffic(17, 2, 300, 3);
+        b.encode_all();
+        for (int i = 0; i < b.codewords; i++) begin
+          b.corrupt_random(i);
+        end
+        link = b;
+        schedule(b, 0, b.codewords - 1);
+      end else begin
+        check_first_frame = 1;
+        first_frame_after = cycle;
+      end
+      queue_uplink(4, 0);
+      wait_uplink_done(4000);
+    end
+    wait_expected(64);
+    wait_uplink_done(20000);
+  endtask
+
   // a short run through every crossing, receive and uplink, for the phase offset case
   task automatic run_crossings();
     link_stream s;
@@ -1135,6 +1231,7 @@ module fec_port_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("phase_offset=%d", phase_offset));
+    void'($value$plusargs("reset_delay_ns=%f", reset_delay_ns));
     setup_tables();
     seed_random(seed);
     monitor = new("uplink");
@@ -1160,6 +1257,7 @@ module fec_port_tb;
       "uplink": run_uplink();
       "resets": run_resets();
       "crossings": run_crossings();
+      "reset_after_edge": run_reset_after_edge();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (expect_at.size() > 0) begin
