@@ -400,7 +400,7 @@ one or more packets.
      - 0
      - port
    * - packed beat
-     - 1 to 12 contiguous bits from bit 0
+     - bits 0 to count - 1 and 12 to 15, count 1 to 12
      - 0
      - 1
      - port
@@ -417,26 +417,38 @@ one or more packets.
 
 TUSER is 0 on all beats with TLAST 0 except packed beats. Bytes outside TKEEP
 carry no meaning, except in a response, whose layout is given in the
-Karlskrona-FEC specification, section Configuration, and in bytes 12 to 15 of a
-packed beat. A null beat ends a packet that was cut with no byte pending, and
-follows a rst_sym_n release for each port whose packet was open.
+Karlskrona-FEC specification, section Configuration. A null beat ends a packet
+that was cut with no byte pending, and follows a rst_sym_n release for each port
+whose packet was open.
 
-A packed beat carries two masks beside its bytes.
+A packed beat carries count bytes (1 to 12) and two masks. Its TKEEP marks bytes
+0 to count - 1 and the masks in bytes 12 to 15 as data, and bytes count to 11 as
+null, so that an interconnect that removes or inserts null bytes keeps the masks.
+TKEEP is therefore contiguous only at a count of 12 (for example 0xF007 for three
+bytes and 0xFFFF for twelve).
 
 .. list-table:: Packed beat
    :header-rows: 1
-   :widths: 25 75
+   :widths: 25 15 60
 
    * - bits
+     - TKEEP
      - contents
-   * - ``tdata[95:0]``
-     - bytes 0 to 11, as many as TKEEP marks
+   * - ``tdata[8 x count - 1:0]``
+     - 1
+     - bytes 0 to count - 1
+   * - ``tdata[95:8 x count]``
+     - 0
+     - null bytes count to 11, none at a count of 12
    * - ``tdata[107:96]``
+     - 1
      - end mask: bit i is 1 when byte i is the last byte of a packet
    * - ``tdata[123:112]``
+     - 1
      - error mask: bit i is 1 when the packet that ends at byte i held a byte
        with dn_error or was cut
    * - ``tdata[111:108]``, ``tdata[127:124]``
+     - 1
      - 0
 
 A packed beat has at least one end bit, and mask bits at or above its byte count

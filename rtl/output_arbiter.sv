@@ -101,9 +101,8 @@ module output_arbiter (
       load_user = 1'b1;
     end else begin
       load = accept && found;
-      // bytes 12 to 15 of a packed beat hold its end and error masks
       for (int index = 0; index < 16; index++) begin
-        if (source_keep[winner][index] || (index >= 12 && !source_last[winner] && source_user[winner])) begin
+        if (source_keep[winner][index]) begin
           load_data[index*8 +: 8] = source_data[winner][index*8 +: 8];
         end else begin
           load_data[index*8 +: 8] = 8'd0;
@@ -215,8 +214,9 @@ module output_arbiter (
   end
 
   // open packet per port, kept through rst_sym and cleared only by rst_half
-  // A packed beat leaves its port's packet open unless its final byte is marked as an end.
-  assign final_byte = m_axis_tkeep & ~(m_axis_tkeep >> 1);
+  // A packed beat leaves its port's packet open unless its final byte is marked as an end. Its keep
+  // bits 12 to 15 mark the masks, so the final byte is found in bits 11:0 alone.
+  assign final_byte = {4'd0, m_axis_tkeep[11:0] & ~(m_axis_tkeep[11:0] >> 1)};
 
   always_comb begin
     if (!m_axis_tlast && m_axis_tuser) begin

@@ -327,6 +327,9 @@ module fec_top_tb;
   int words_taken = 0;
   longint word_edge = 0;
   int beats = 0;
+  int packed_beats[4];
+  int flagged_whole[4];
+  int flagged_packed_beats[4];
 
   function automatic int count_others(int dest, longint from, longint to);
     int count;
@@ -506,6 +509,7 @@ module fec_top_tb;
         fail($sformatf("tdest %0d: packet of %0d bytes ended with tuser %b, expected %b", dest, packet.bytes.size(), user, packet.tuser));
       end else begin
         intact[dest]++;
+        flagged_whole[dest] += user;
       end
       foreach (partial[dest][i]) begin
         message = time_byte(dest, packet, i, partial_at[dest][i], partial_closing[dest][i], partial_slack[dest][i]);
@@ -602,18 +606,32 @@ module fec_top_tb;
     logic [15:0] flags;
     int closing;
     int slack;
+    logic [127:0] pin_data;
     dest = beat_dest;
     beats++;
     dest_of_edge[at] = dest;
     if (dest_of_edge.exists(at - 400)) dest_of_edge.delete(at - 400);
+
+    // An interconnect may remove or replace null bytes, so each is inverted before the beat is read.
+    pin_data = beat_data;
+    for (int i = 0; i < 16; i++) begin
+      if (!beat_keep[i]) beat_data[8*i +: 8] = ~beat_data[8*i +: 8];
+    end
+
+    // data bytes from byte 0, and on a packed beat the masks in bytes 12 to 15
+    packed_beat = dest < 4 && !beat_last && beat_user;
     count = 0;
-    while (count < 16 && beat_keep[count]) count++;
-    if (beat_keep != 16'((32'h1 << count) - 1)) begin
+    while (count < (packed_beat ? 12 : 16) && beat_keep[count]) count++;
+    if (packed_beat && beat_keep != {4'hF, 12'((32'h1 << count) - 1)}) begin
+      fail($sformatf("tdest %0d: packed beat with tkeep %04h, not bytes 0 to %0d and 12 to 15", dest, beat_keep, count - 1));
+    end else if (!packed_beat && beat_keep != 16'((32'h1 << count) - 1)) begin
       fail($sformatf("tdest %0d: tkeep %04h not contiguous from byte 0", dest, beat_keep));
     end
+
+    // the zero padding of a response is checked as driven, ahead of the inversion
     if (dest == 4) begin
-      if (beat_keep != 16'h01FF || !beat_last || beat_user || beat_data[127:72] != 0) begin
-        fail($sformatf("response beat: tkeep %04h tlast %b tuser %b upper %h", beat_keep, beat_last, beat_user, beat_data[127:72]));
+      if (beat_keep != 16'h01FF || !beat_last || beat_user || pin_data[127:72] != 0) begin
+        fail($sformatf("response beat: tkeep %04h tlast %b tuser %b upper %h", beat_keep, beat_last, beat_user, pin_data[127:72]));
       end
       if (last_response_tag >= 0 && (((beat_data[23:16] - last_response_tag) & 'hFF) == 0
           || ((beat_data[23:16] - last_response_tag) & 'hFF) >= 128)) begin
@@ -632,7 +650,6 @@ module fec_top_tb;
     end
 
     // beat formats
-    packed_beat = !beat_last && beat_user;
     ends = 0;
     flags = 0;
     if (count == 0) begin
@@ -642,10 +659,8 @@ module fec_top_tb;
     end else if (packed_beat) begin
       ends = beat_data[111:96];
       flags = beat_data[127:112];
-      if (count > 12) begin
-        fail($sformatf("tdest %0d: tuser without tlast on a beat of %0d bytes, more than a packed beat holds", dest, count));
-        count = 12;
-      end
+      packed_beats[dest]++;
+      if (flags != 0) flagged_packed_beats[dest]++;
       if ((ends >> count) != 0 || (flags >> count) != 0) begin
         fail($sformatf("tdest %0d: packed beat of %0d bytes with end mask %04h and error mask %04h", dest, count, ends, flags));
       end
@@ -1804,10 +1819,15 @@ module fec_top_tb;
 
   task automatic run_line_rate();
     link_stream s;
-    string load_names[3] = '{"four ports of two-byte packets", "two ports of two-byte packets and two idle",
-                             "four ports of four-byte packets"};
+    string load_names[4] = '{"four ports of two-byte packets", "two ports of two-byte packets and two idle",
+                             "four ports of four-byte packets", "four ports of 2 to 12 bytes with failed codewords"};
     int length;
-    int sent[3][4];
+    int sent[4][4];
+    int first_symbol;
+    int failing[2];
+    int flagged_sent[4];
+    int flagged_before[4];
+    int packed_before[4];
     int dropped[4];
     int dropped_before[4];
     int missing_before[4];
@@ -1822,10 +1842,14 @@ module fec_top_tb;
     ordered = '{1, 1, 1, 1};
     for (int n = 0; n < 4; n++) begin
       s = new_link(n, cycle + 1 + 5 * n);
-      for (int load = 0; load < 3; load++) begin
+      for (int load = 0; load < 4; load++) begin
         length = load == 2 ? 4 : 2;
         if (load == 1 && n >= 2) begin
           s.add_idle(LOAD_CODEWORDS * DATA_LENGTH);
+        end else if (load == 3) begin
+          first_symbol = s.data.size();
+          s.add_traffic(LOAD_CODEWORDS, 2, 12, 0);
+          for (int i = first_symbol; i < s.data.size(); i++) sent[load][n] += s.data[i] >> 8 == TYPE_FIRST;
         end else begin
           for (int i = 0; i < LOAD_CODEWORDS * DATA_LENGTH / length; i++) s.add_packet(length);
           sent[load][n] = LOAD_CODEWORDS * DATA_LENGTH / length;
@@ -1833,16 +1857,28 @@ module fec_top_tb;
         s.add_idle(DRAIN_CODEWORDS * DATA_LENGTH);
       end
       s.encode_all();
+
+      // Two codewords of the last load fail on nine errors in their check symbols, so that their
+      // packets end flagged while the bytes and the output load stay as sent.
+      failing = '{3 * (LOAD_CODEWORDS + DRAIN_CODEWORDS) + 2 + n, 3 * (LOAD_CODEWORDS + DRAIN_CODEWORDS) + 7 + n};
+      foreach (failing[i]) s.corrupt(failing[i], 9, 0, DATA_LENGTH);
       expect_link(n, s);
+      foreach (failing[i]) begin
+        if (!s.results[failing[i]].failed) fail($sformatf("bench: codeword %0d of port %0d decodes", failing[i], n));
+      end
+      flagged_sent[n] = 0;
+      foreach (s.packets[i]) flagged_sent[n] += s.packets[i].tuser;
       dropped_before[n] = 0;
     end
 
-    for (int load = 0; load < 3; load++) begin
+    for (int load = 0; load < 4; load++) begin
       load_end = links[3].event_cycle(load * (LOAD_CODEWORDS + DRAIN_CODEWORDS) + LOAD_CODEWORDS, 0, 626);
       next_load = links[0].event_cycle((load + 1) * (LOAD_CODEWORDS + DRAIN_CODEWORDS), 0, 626);
       for (int n = 0; n < 4; n++) begin
         missing_before[n] = missing[n];
         intact_before[n] = intact[n];
+        flagged_before[n] = flagged_whole[n];
+        packed_before[n] = flagged_packed_beats[n];
       end
 
       // wait until the port beats stop, then count what never came
@@ -1878,6 +1914,15 @@ module fec_top_tb;
           fail($sformatf("%s: tdest %0d delivered %0d of %0d packets whole, DROPPED counts %0d, %0d bytes late%s",
             load_names[load], n, intact[n] - intact_before[n], sent[load][n], dropped[n] - dropped_before[n], late_bytes[n],
             late_bytes[n] > 0 ? {", first: ", first_late[n]} : ""));
+        end
+        // every flagged packet whole, and error bits seen in packed beats
+        if (load == 3) begin
+          $display("%s: port %0d: %0d flagged packets, %0d whole, %0d packed beats with error bits", load_names[load], n,
+            flagged_sent[n], flagged_whole[n] - flagged_before[n], flagged_packed_beats[n] - packed_before[n]);
+          if (flagged_whole[n] - flagged_before[n] != flagged_sent[n] || flagged_packed_beats[n] == packed_before[n]) begin
+            fail($sformatf("%s: tdest %0d delivered %0d of %0d flagged packets whole, in %0d packed beats with error bits",
+              load_names[load], n, flagged_whole[n] - flagged_before[n], flagged_sent[n], flagged_packed_beats[n] - packed_before[n]));
+          end
         end
         load_missing += missing[n] - missing_before[n];
         load_dropped += dropped[n] - dropped_before[n];
@@ -2312,6 +2357,9 @@ module fec_top_tb;
     endcase
     $display("beats %0d, bytes by port %0d %0d %0d %0d, cycles %0d", beats,
       bytes_received[0], bytes_received[1], bytes_received[2], bytes_received[3], cycle);
+    $display("packed beats by port %0d %0d %0d %0d, with error bits %0d %0d %0d %0d", packed_beats[0], packed_beats[1],
+      packed_beats[2], packed_beats[3], flagged_packed_beats[0], flagged_packed_beats[1], flagged_packed_beats[2],
+      flagged_packed_beats[3]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
