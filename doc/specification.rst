@@ -952,8 +952,11 @@ the whole slow period, and the multicycle path times that capture and no other. 
 capture would be a single-cycle path that the exception times as a longer one,
 so a destination that needs the word earlier must take it through a register that
 keeps the rule. Each crossing register carries an assertion of its rule. The
-assertions sample at the falling clk_sym edge, where no clock changes, and
-compare each load with the real clk_half and clk_qtr: a capture of a slow word
+assertions sample at the falling clk_sym edge, where no clock changes, except in
+the uplink FIFO, which samples at the falling clk_half edge. A check on a divided
+clock is armed, and its sample before is cleared, by the reset itself, because
+rst_sym_n stops clk_half and clk_qtr and can reach a register just after their
+last falling edge. The assertions compare each load with the real clk_half and clk_qtr: a capture of a slow word
 must come at the slow clock's rising edge, and the slow word must not have
 changed at the clk_sym edge before it. A clk_sym word that a slow clock
 captures may change only where that clock falls. In each partition a further
