@@ -605,13 +605,10 @@ and the descriptor of a packed beat that leaves straight from the beat register
 is free from the next clk_half cycle.
 
 Between the beat register and the SRAMs each port buffer keeps a queue of four
-closed beats, waiting for the output or an SRAM write, and a queue of two beats
-read from the SRAMs, waiting for the output. The SRAM pair is accessed at the
-clk_half edge that ends the cycle of the decision. A write takes the oldest closed
-beat at the edge that pops it, so no write data register stands between them, and
-a read answers into the read queue at the next edge, which two places keep at one
-beat a cycle. These six 128-bit beats a port take 3,072 registers over the four
-ports, close to half of the top's registers (section Sizing).
+closed beats, waiting for the output or an SRAM write, and a queue of three beats
+read from the SRAMs, waiting for the output. These seven 128-bit beats a port
+take 3,584 registers over the four ports, close to half of the top's registers
+(section Sizing).
 
 .. list-table:: Packet ends and drops
    :header-rows: 1
@@ -1740,7 +1737,7 @@ counted from the clk_sym edge that ends that cycle, to
 the clk_half edge at which the output transfer carrying it completes, with
 ``m_axis_tready`` high and no other source requesting. Without the bypass, the
 crossing, SRAM write, SRAM read (5.2 ns at the slow corner), read register and
-output register would take 11 or 12 cycles. A beat that straddles the 16 check
+output register would take 12 or 13 cycles. A beat that straddles the 16 check
 symbols fills in 15.5 cycles, which the age limit cuts short.
 
 
@@ -2098,8 +2095,8 @@ synthesized netlist, and the outline in section Floorplan follows from it.
 The top's own logic is above its estimate of 14,000 cells by more than a factor
 of two and above the planned ceiling of 28,000 cells, although within the size
 check. The estimate did not count the storage that the port buffers need around
-their SRAMs. Each port buffer holds four closed beats and two beats read from
-the SRAMs (section Port buffers), 3,072 register bits over the four ports, and
+their SRAMs. Each port buffer holds four closed beats and three beats read from
+the SRAMs (section Port buffers), 3,584 register bits over the four ports, and
 with the beat registers and the multiplexers that select among them these
 account for a large part of the difference. Synthesis also keeps every register's name and
 polarity until the outline is frozen, which costs about 5% of the cells. The
@@ -2109,8 +2106,7 @@ the top outline follows from the partitions at 2.5:1, not from its own cells.
 The SRAMs' clock-to-output is 6.6 ns (two-port) and 5.2 ns (single-port) at the
 slow corner, out of an 11.428 ns clk_half period. Read data therefore goes
 straight into a clk_half register beside the SRAM. Their input hold is 1.0 to
-1.4 ns. The write data is driven straight from the oldest closed beat's register,
-and the enable and address from the pointers and the queue state through a few
-gates, all on clk_half, and delay cells are budgeted there for hold. The
+1.4 ns. Each SRAM input is therefore driven from a register on the same branch of the
+tree as the SRAM's clock pin, and delay cells are budgeted there for hold. The
 kit's fast SRAM views are at -55 C and are used with the -40 C cell views at the
 fast corner. The DLY pins are tied to 1.

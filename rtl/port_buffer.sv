@@ -21,7 +21,7 @@ module port_buffer (
 );
 
   localparam int CLOSED_DEPTH = 4;
-  localparam int HEAD_DEPTH = 2;
+  localparam int HEAD_DEPTH = 3;
   localparam int DESCRIPTOR_COUNT = 16;
   localparam int SRAM_BEATS = 256;
 
@@ -118,6 +118,7 @@ module port_buffer (
   logic [7:0]       memory_address;
   logic [127:0]     memory_write_data;
   logic [127:0]     memory_read_data;
+  logic             write_data_clock;
 
   logic             descriptor_empty;
   descriptor_t      descriptor_head;
@@ -128,7 +129,8 @@ module port_buffer (
   logic             credits_free;
   logic             issue_read;
   logic             issue_null;
-  read_tag_t        read_stage;
+  read_tag_t        read_stage1;
+  read_tag_t        read_stage2;
   read_tag_t        issue_tag;
 
   logic [127:0]     head_data [HEAD_DEPTH];
@@ -190,7 +192,7 @@ module port_buffer (
   end
 
   // commit of the oldest closed beat, or of the beat register by age or packet end
-  assign queue_empty = (sram_beats == 9'd0) && descriptor_empty && !read_stage.valid && (head_fill == 2'd0);
+  assign queue_empty = (sram_beats == 9'd0) && descriptor_empty && !read_stage1.valid && !read_stage2.valid && (head_fill == 2'd0);
   assign beat_has_end = (beat_ends != 12'd0);
   assign beat_aged = (beat_count != 5'd0) && (beat_age >= age_limit);
   assign closed_pop = (closed_fill != 3'd0);
@@ -533,7 +535,7 @@ module port_buffer (
   // read scheduling, writes first
   assign need_null = !descriptor_empty && (beats_issued == descriptor_head.beats);
   assign head_is_last = !descriptor_empty && (beats_issued + 9'd1 == descriptor_head.beats) && (descriptor_head.count != 5'd0);
-  assign credits_free = (3'(read_stage.valid) + 3'(head_fill) - 3'(head_pop)) < 3'(HEAD_DEPTH);
+  assign credits_free = (3'(read_stage1.valid) + 3'(read_stage2.valid) + 3'(head_fill) - 3'(head_pop)) < 3'(HEAD_DEPTH);
   assign issue_null = need_null && credits_free;
   assign issue_read = !need_null && (sram_beats != 9'd0) && !closed_write && credits_free;
   assign descriptor_pop = issue_null || (issue_read && head_is_last);
@@ -553,7 +555,11 @@ module port_buffer (
       beats_issued <= 9'd0;
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
-      read_stage <= '0;
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+      memory_address <= 8'd0;
+      read_stage1 <= '0;
+      read_stage2 <= '0;
     end else begin
       sram_beats <= sram_beats + 9'(closed_write) - 9'(issue_read);
 
@@ -577,7 +583,11 @@ module port_buffer (
         read_pointer <= read_pointer + 8'd1;
       end
 
-      read_stage <= issue_tag;
+      memory_enable <= closed_write || issue_read;
+      memory_write <= closed_write;
+      memory_address <= closed_write ? write_pointer : read_pointer;
+      read_stage1 <= issue_tag;
+      read_stage2 <= read_stage1;
     end
   end
 
@@ -590,13 +600,16 @@ module port_buffer (
     end
   end
 
-  // sram access in the cycle of its decision
-  // The write takes the oldest closed beat at the edge that pops it, so the pair needs no write
-  // data register, and a read answers at the next edge into the head registers.
-  assign memory_enable = closed_write || issue_read;
-  assign memory_write = closed_write;
-  assign memory_address = closed_write ? write_pointer : read_pointer;
-  assign memory_write_data = closed_bytes[0];
+  clock_gate u_write_data_gate (
+    .clk         (clk_half),
+    .enable      (closed_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    memory_write_data <= closed_bytes[0];
+  end
 
   // one beat across the pair at one address
   sram_1p_256x64 u_sram_low (
@@ -624,20 +637,20 @@ module port_buffer (
       head_read_pointer <= 2'd0;
       head_fill <= 2'd0;
     end else begin
-      if (read_stage.valid) begin
+      if (read_stage2.valid) begin
         head_write_pointer <= (head_write_pointer == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_write_pointer + 2'd1;
       end
       if (head_pop) begin
         head_read_pointer <= (head_read_pointer == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_read_pointer + 2'd1;
       end
-      head_fill <= head_fill + 2'(read_stage.valid) - 2'(head_pop);
+      head_fill <= head_fill + 2'(read_stage2.valid) - 2'(head_pop);
     end
   end
 
   for (genvar entry = 0; entry < HEAD_DEPTH; entry++) begin : g_head
     clock_gate u_gate (
       .clk         (clk_half),
-      .enable      (read_stage.valid && head_write_pointer == 2'(entry)),
+      .enable      (read_stage2.valid && head_write_pointer == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (head_clock[entry])
     );
@@ -649,9 +662,9 @@ module port_buffer (
 
     always_ff @(posedge head_clock[entry]) begin
       data_q <= memory_read_data;
-      count_q <= read_stage.count;
-      last_q <= read_stage.last;
-      user_q <= read_stage.user;
+      count_q <= read_stage2.count;
+      last_q <= read_stage2.last;
+      user_q <= read_stage2.user;
     end
 
     assign head_data[entry] = data_q;
