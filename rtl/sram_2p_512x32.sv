@@ -49,13 +49,15 @@ module sram_2p_512x32 (
     .B_BIST_BM(32'd0)
   );
 
-  // the reset only arms the check, because a random start state before it can break it
-  // The reset arms it asynchronously, because clk_half has no edge during rst_sym_n.
+  // Only the reset arms the check, because a random start state before it can break it. The reset
+  // arms it asynchronously, because clk_half has no edge during rst_sym_n.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed;
     end
   end
 
