@@ -81,3 +81,5 @@ control_p0,fec_top,global route,,,,15745,,,"release 1.2 RTL (83ec076) with the t
 top_p1,fec_top,global route,,,,67299,,,"packed beats (a7bfe2e): GRT-0116, 1141 nets across port 1's buffer channel against 643 tracks"
 top_p2,fec_top,global route,,,,59115,,,"one byte write a slot, no grant path into packet starts (ce409c8): GRT-0116, 54.5% of the free core, 4.96 m"
 top_p3,fec_top,global route,,,,64275,,,"density target 0.65 (33992fb): GRT-0116, 5.35 m; taken back in e8c80f6"
+top_p4,fec_top,detailed route,-6.080,-70.500,,19230,0,854120,"probe, SRAM access in the cycle of its decision (033a282 without ff4651a): routed, 4.00 m after global place; flow's own report after the routed balance; hold delay chains on the SRAM inputs"
+top_p5,fec_top,detailed route,,,,13550,0,849555,"033a282: routed, stopped in the routed balance after top_p4's timing was read; taken back in 00b5daa"

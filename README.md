@@ -16,15 +16,21 @@ The current RTL mends three faults of release 1.2: short A-packets were dropped 
 because every packet end took an output transfer (a port's beat now carries the ends of several
 packets, the packed beat of the Karlskrona-FEC interface, section Output stream); a resync one
 clk_sym cycle after another was not reported; and the crossing assertions that guard the
-partition's multicycle paths could not fail. Both benches pass on it, with a test for each fault
-that fails on release 1.2's RTL.
+partition's multicycle paths could not fail. It also mends two faults of those mends: a packed
+beat's end and error masks lay in bytes that TKEEP marked as null (they are now marked as data),
+and the uplink FIFO's crossing check fired after a rst_sym_n that reached it just after the last
+clk_half edge. Both benches pass on it, with a test for each fault that fails before its mend.
 
 The current RTL is **not laid out at the top**, so the block is **not signed off**. Its partition
 gives **SIGNOFF PASS** (`signoff run signoff/fec_port.toml --record` on the layout of commit
-`33992fb`, whose partition inputs are those of the current commit). Every top run of it stopped in
+`33992fb`; the partition's RTL changed since only in simulation-only checks, and its synthesis gives
+a byte-identical netlist, but the sign-off was not run again on the current benches). Every top run of it stopped in
 global routing with congestion in the port buffer channels, and no change tried brought the wire
-back to release 1.2's ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). The item
-stands in [signoff/pending](signoff/pending).
+back to release 1.2's ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). A port
+buffer that drove its SRAMs without the input registers routed (commit `033a282`), but missed
+setup by 6.08 ns at the SRAM inputs, which need registers beside the SRAM to meet its hold window,
+and was taken back in `00b5daa` ([runs/top_sram_access_probe.rst](runs/top_sram_access_probe.rst)).
+The item stands in [signoff/pending](signoff/pending).
 
 Release 1.2 (commit `5171384`) is the last layout of the top. Both its levels gave SIGNOFF PASS and
 passed their release bars in `make signoff` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst),
@@ -73,7 +79,7 @@ says.
 | partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
 | spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 143.7 um | `make spare-check` |
 | cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition (current); top own 33,737 at synthesis (current), 28,972 logic cells (1.2) | sign-off size; synthesis |
-| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.5% (current RTL) | sign-off coverage |
+| coverage, lines and branches | 90% | fec_port 100% and 99.7% (before `reset_after_edge` joined), fec_top 99.5% and 98.5% (current RTL) | sign-off coverage |
 | mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% (current RTL; one equivalent mutant in each) | sign-off mutants |
 | power at the typical corner, workload | none | fec_port 39.6 mW (current), fec_top 176.1 mW (1.2) | sign-off power |
 
@@ -91,6 +97,12 @@ Closed:
   after it: `fec_top_tb +test=line_rate` (packed beats), `fec_port_tb +test=resync` (resyncs in
   consecutive cycles), `make phase-offset-case` (every crossing guard fires with div_phase one cycle
   ahead)
+- two faults of those mends: the masks of a packed beat in null bytes (the top bench now inverts
+  every null byte before it decodes a beat, and `line_rate` carries failing codewords under packed
+  beats; ten top runs fail on the RTL before `ff4651a`), and the uplink FIFO's crossing check after
+  rst_sym_n (`fec_port_tb +test=reset_after_edge`, with the reset registers modelled 0.1 ns after
+  their clk_sym edge, fails before `14163ee`); the same commit arms the SRAM wrappers' same-word
+  check in every partition run, where it had been armed only in the resets run
 - release 1.0: SIGNOFF PASS of both levels and of their release bars
 - release 1.2: SIGNOFF PASS of both levels and of their release bars, with the 0.6 ns edge limit,
   spare cells at both levels and the top's frozen outline, pins and pin order against release 1.0;
@@ -101,7 +113,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause, or l
 - the top of the current RTL has no layout: global routing overflows the port buffer channels
   (59,115 tracks over, 1,216 nets across port 2's channel against 636 tracks), after placement
   spread the larger port buffers over a free core 55% full against the target density of 0.55
-  ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). No top sign-off, flat timing,
+  ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). The probe of `033a282` routed
+  with 70,000 um2 less port buffer logic but broke the SRAM inputs' timing, and was taken back
+  ([runs/top_sram_access_probe.rst](runs/top_sram_access_probe.rst)). No top sign-off, flat timing,
   clock report, boundary check, final-netlist latency or hand-off exists for the current RTL.
 - release 1.2's top (last layout): flat clk_half skew 0.646 ns at the slow corner against 0.6 ns,
   the latest insertion delay 0.370 ns later than release 1.0's, and clock cells moved over one row
@@ -110,6 +124,18 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause, or l
   width, and a core large enough for 53% would put the die over the locked 1.98 mm2
 
 Weaknesses found and not mended:
+- the masks of a packed beat are data bytes at fixed places, so an AXI4-Stream component that
+  removes null bytes (bytes count to 11 of a packed beat under 12 bytes) moves them; the bench
+  models null bytes overwritten, not removed, and only a 12-byte packed beat is safe from such a
+  component
+- the new load of `line_rate` (2- to 12-byte packets with failing codewords) is an extra bench,
+  so it runs in the sign-off's coverage group and not in CI's bench run; five design runs still
+  carry packed beats with error bits there
+- `reset_after_edge` cannot see the uplink FIFO's pointers, so their value of 1 at the reset rests
+  on the order of the bench's events; the FIFO's read-pointer check, mended with the write-pointer
+  check, cannot be reached by legal pins
+- the partition's coverage (100% and 99.7%) and both levels' mutant figures were measured before
+  `reset_after_edge` and the null-byte checks joined the benches, and were not run again
 - the top bench cannot see when a beat closes, so it does not check that a beat waiting behind
   others holds at least 12 bytes, and it allows one clk_half cycle more for a byte whose port's
   previous beat left at the edge before
