@@ -24,7 +24,8 @@ clk_half edge. Both benches pass on it, with a test for each fault that fails be
 The current RTL is **not laid out at the top**, so the block is **not signed off**. Its partition
 gives **SIGNOFF PASS** (`signoff run signoff/fec_port.toml --record` on the layout of commit
 `33992fb`; the partition's RTL changed since only in simulation-only checks, and its synthesis gives
-a byte-identical netlist, but the sign-off was not run again on the current benches). Every top run of it stopped in
+a byte-identical netlist; the full sign-off was not run again on the current benches, whose
+bench, coverage and mutant groups pass in CI). Every top run of it stopped in
 global routing with congestion in the port buffer channels, and no change tried brought the wire
 back to release 1.2's ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). A port
 buffer that drove its SRAMs without the input registers routed (commit `033a282`), but missed
@@ -79,8 +80,8 @@ says.
 | partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
 | spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 143.7 um | `make spare-check` |
 | cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition (current); top own 33,737 at synthesis (current), 28,972 logic cells (1.2) | sign-off size; synthesis |
-| coverage, lines and branches | 90% | fec_port 100% and 99.7% (before `reset_after_edge` joined), fec_top 99.5% and 98.5% (current RTL) | sign-off coverage |
-| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% (current RTL; one equivalent mutant in each) | sign-off mutants |
+| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.5% (current RTL, CI run at `26643c3`) | sign-off coverage |
+| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% by the design's own bench (current RTL, CI run at `26643c3`; one equivalent mutant in each) | sign-off mutants |
 | power at the typical corner, workload | none | fec_port 39.6 mW (current), fec_top 176.1 mW (1.2) | sign-off power |
 
 Rows marked 1.2 are release 1.2's own targets (Karlskrona-FEC specification, section Release 1.2
@@ -134,8 +135,6 @@ Weaknesses found and not mended:
 - `reset_after_edge` cannot see the uplink FIFO's pointers, so their value of 1 at the reset rests
   on the order of the bench's events; the FIFO's read-pointer check, mended with the write-pointer
   check, cannot be reached by legal pins
-- the partition's coverage (100% and 99.7%) and both levels' mutant figures were measured before
-  `reset_after_edge` and the null-byte checks joined the benches, and were not run again
 - the top bench cannot see when a beat closes, so it does not check that a beat waiting behind
   others holds at least 12 bytes, and it allows one clk_half cycle more for a byte whose port's
   previous beat left at the edge before
