@@ -605,10 +605,18 @@ and the descriptor of a packed beat that leaves straight from the beat register
 is free from the next clk_half cycle.
 
 Between the beat register and the SRAMs each port buffer keeps a queue of four
-closed beats, waiting for the output or an SRAM write, and a queue of three beats
-read from the SRAMs, waiting for the output. These seven 128-bit beats a port
-take 3,584 registers over the four ports, close to half of the top's registers
+closed beats, waiting for the output or an SRAM write, and a queue of two beats
+read from the SRAMs, waiting for the output. These six 128-bit beats a port
+take 3,072 registers over the four ports, about two fifths of the top's registers
 (section Sizing).
+
+A read of the SRAMs holds one of the two read places from the cycle in which it
+is issued until its beat leaves the read queue. The SRAM address register, the
+SRAM itself and the read register take three clk_half cycles, so a port's SRAMs
+give at most two beats every three cycles. While a port's queue holds beats,
+every beat but a null beat holds at least 12 bytes, so from its two bytes a cycle
+the port closes at most one such beat every six cycles, and its SRAMs empty
+faster than they fill whenever the port's share of the output allows.
 
 .. list-table:: Packet ends and drops
    :header-rows: 1
@@ -2095,8 +2103,8 @@ synthesized netlist, and the outline in section Floorplan follows from it.
 The top's own logic is above its estimate of 14,000 cells by more than a factor
 of two and above the planned ceiling of 28,000 cells, although within the size
 check. The estimate did not count the storage that the port buffers need around
-their SRAMs. Each port buffer holds four closed beats and three beats read from
-the SRAMs (section Port buffers), 3,584 register bits over the four ports, and
+their SRAMs. Each port buffer holds four closed beats and two beats read from
+the SRAMs (section Port buffers), 3,072 register bits over the four ports, and
 with the beat registers and the multiplexers that select among them these
 account for a large part of the difference. Synthesis also keeps every register's name and
 polarity until the outline is frozen, which costs about 5% of the cells. The

@@ -21,7 +21,7 @@ module port_buffer (
 );
 
   localparam int CLOSED_DEPTH = 4;
-  localparam int HEAD_DEPTH = 3;
+  localparam int HEAD_DEPTH = 2;
   localparam int DESCRIPTOR_COUNT = 16;
   localparam int SRAM_BEATS = 256;
 
@@ -137,8 +137,8 @@ module port_buffer (
   logic [4:0]       head_count [HEAD_DEPTH];
   logic             head_last [HEAD_DEPTH];
   logic             head_user [HEAD_DEPTH];
-  logic [1:0]       head_write_pointer;
-  logic [1:0]       head_read_pointer;
+  logic             head_write_pointer;
+  logic             head_read_pointer;
   logic [1:0]       head_fill;
   logic [HEAD_DEPTH-1:0] head_clock;
 
@@ -533,6 +533,8 @@ module port_buffer (
   );
 
   // read scheduling, writes first
+  // A read place is held from the read's issue until its beat leaves the head, three cycles at the
+  // least, so the two places give at most two beats every three clk_half cycles.
   assign need_null = !descriptor_empty && (beats_issued == descriptor_head.beats);
   assign head_is_last = !descriptor_empty && (beats_issued + 9'd1 == descriptor_head.beats) && (descriptor_head.count != 5'd0);
   assign credits_free = (3'(read_stage1.valid) + 3'(read_stage2.valid) + 3'(head_fill) - 3'(head_pop)) < 3'(HEAD_DEPTH);
@@ -633,15 +635,15 @@ module port_buffer (
   // read beats waiting for the output, loaded straight from the sram
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
-      head_write_pointer <= 2'd0;
-      head_read_pointer <= 2'd0;
+      head_write_pointer <= 1'b0;
+      head_read_pointer <= 1'b0;
       head_fill <= 2'd0;
     end else begin
       if (read_stage2.valid) begin
-        head_write_pointer <= (head_write_pointer == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_write_pointer + 2'd1;
+        head_write_pointer <= !head_write_pointer;
       end
       if (head_pop) begin
-        head_read_pointer <= (head_read_pointer == 2'(HEAD_DEPTH - 1)) ? 2'd0 : head_read_pointer + 2'd1;
+        head_read_pointer <= !head_read_pointer;
       end
       head_fill <= head_fill + 2'(read_stage2.valid) - 2'(head_pop);
     end
@@ -650,7 +652,7 @@ module port_buffer (
   for (genvar entry = 0; entry < HEAD_DEPTH; entry++) begin : g_head
     clock_gate u_gate (
       .clk         (clk_half),
-      .enable      (read_stage2.valid && head_write_pointer == 2'(entry)),
+      .enable      (read_stage2.valid && head_write_pointer == 1'(entry)),
       .test_enable (scan_en),
       .gated_clk   (head_clock[entry])
     );
@@ -677,20 +679,10 @@ module port_buffer (
   always_comb begin
     if (!queue_empty) begin
       beat_valid = (head_fill != 2'd0);
-      beat_data = head_data[0];
-      out_count = head_count[0];
-      beat_last = head_last[0];
-      beat_user = head_user[0];
-      // pointer value 3 is never reached and reads entry 0, because a read past the array end
-      // leaves the equivalence proof undecided
-      for (int entry = 1; entry < HEAD_DEPTH; entry++) begin
-        if (head_read_pointer == 2'(entry)) begin
-          beat_data = head_data[entry];
-          out_count = head_count[entry];
-          beat_last = head_last[entry];
-          beat_user = head_user[entry];
-        end
-      end
+      beat_data = head_data[head_read_pointer];
+      out_count = head_count[head_read_pointer];
+      beat_last = head_last[head_read_pointer];
+      beat_user = head_user[head_read_pointer];
     end else if (closed_pop) begin
       beat_valid = 1'b1;
       beat_data = closed_bytes[0];
