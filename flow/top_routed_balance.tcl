@@ -9,11 +9,13 @@ source [file join [file dirname [info script]] clock_room.tcl]
 # the routed repair's extraction options, set in the scope that sources this file
 set ::extraction $extraction
 
-# The incremental routes of the steps below can end with a short or two in the crowded channel
-# mouths, which stops the extraction, so such a route gets another detailed routing call first.
+# The incremental routes of the steps below can leave faults in the crowded channel mouths, which
+# stops the extraction, so such a route gets further detailed routing calls first. Each call goes on
+# from the wires of the one before: in one top run the faults fell from 920 to 488 to 90 in three
+# calls, so up to six are made.
 proc routed_parasitics { } {
   for { set attempt 1 } { [catch { extract_parasitics {*}$::extraction } message] } { incr attempt } {
-    if { $attempt > 2 } {
+    if { $attempt > 6 } {
       error $message
     }
     puts "balance: extraction stopped ($message), routing again"
