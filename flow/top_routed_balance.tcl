@@ -11,15 +11,38 @@ set ::extraction $extraction
 
 # The incremental routes of the steps below can leave faults in the crowded channel mouths, which
 # stops the extraction, so such a route gets further detailed routing calls first. Each call goes on
-# from the wires of the one before: in one top run the faults fell from 920 to 488 to 90 in three
-# calls, so up to six are made.
+# from the wires of the one before, but in one top run the faults at port 1's SRAM pin edges fell
+# from 920 to 488, 90, 28, 20 and 17 in six calls, each call longer than the one before, while the
+# first detailed routing of the same layout from its guides had ended clean in 4 minutes. After two
+# calls the layout is therefore routed globally anew, with the global routing stage's layer settings,
+# every signal wire is taken out, and the whole layout is routed again from the new guides, followed
+# by up to two more calls.
+proc route_from_guides { } {
+  if { [info exists ::env(FASTROUTE_TCL)] } {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route -congestion_iterations 30
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "balance: wires of $count nets taken out, routing the layout again from new guides"
+  detailed_route
+}
 proc routed_parasitics { } {
   for { set attempt 1 } { [catch { extract_parasitics {*}$::extraction } message] } { incr attempt } {
-    if { $attempt > 6 } {
+    if { $attempt > 5 } {
       error $message
     }
     puts "balance: extraction stopped ($message), routing again"
-    detailed_route
+    if { $attempt == 3 } {
+      route_from_guides
+    } else {
+      detailed_route
+    }
   }
   write_spef $::env(RESULTS_DIR)/balance.spef
   read_spef $::env(RESULTS_DIR)/balance.spef
