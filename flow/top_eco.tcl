@@ -641,7 +641,8 @@ puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
 # A detailed route can end with a few faults left, so the route is checked and taken on, three more
-# calls at most. Faults that remain are left to the sign-off's DRC, which then fails.
+# calls at most, then a route of the whole layout from new guides (below). Faults that remain are left
+# to the sign-off's DRC, which then fails.
 proc route_faults { } {
   set report $::env(RESULTS_DIR)/6_0_eco_drc.rpt
   file delete $report
@@ -709,6 +710,25 @@ proc move_cells_at_faults { held_places } {
   global_route -end_incremental
   return [llength $cells]
 }
+# Where faults remain after those calls, the layout is routed globally anew with the global routing
+# stage's layer settings, every signal wire is taken out and the whole layout is routed again, with
+# two more calls after it: in the routed balance of one top run, incremental calls at port 1's SRAM
+# pin edges stalled at 17 faults, where the first detailed routing of the layout had ended clean.
+proc route_from_guides { } {
+  if { [info exists ::env(FASTROUTE_TCL)] } {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route -congestion_iterations 30
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets taken out, routing the layout again from new guides"
+  detailed_route
+}
 proc route_until_clean { held_places } {
   detailed_route
   for { set attempt 1 } { [set faults [route_faults]] > 0 && $attempt <= 3 } { incr attempt } {
@@ -717,6 +737,14 @@ proc route_until_clean { held_places } {
       puts "eco: no cell of this stage beside the faults"
     }
     detailed_route
+  }
+  if { $faults > 0 } {
+    puts "eco: $faults route faults left after incremental calls"
+    route_from_guides
+    for { set attempt 1 } { [set faults [route_faults]] > 0 && $attempt <= 2 } { incr attempt } {
+      puts "eco: $faults route faults left, routing again"
+      detailed_route
+    }
   }
   puts "eco: $faults route faults after the last call"
 }
