@@ -1,6 +1,9 @@
 LAYOUT_EXE = $(if $(ROUTER),$(ROUTER),$(shell command -v openroad))
 LAYOUT_BUILD ?= build/flow
 LAYOUT_CORES ?= 8
+# Each level's layout runs at a thread count of its own, since the router's results change with it.
+LAYOUT_CORES_fec_port ?= $(LAYOUT_CORES)
+LAYOUT_CORES_fec_top ?= 4
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -25,7 +28,7 @@ PORT_ABSTRACT_SDC ?= build/synth/fec_port/abstract.sdc
 LAYOUT_HOOKS = flow/tracks.tcl:2_1_floorplan flow/fastroute.tcl:2_1_floorplan flow/scan_replace.tcl:2_1_floorplan \
   flow/scan_stitch.tcl:3_3_place_gp flow/port_scan_stitch.tcl:3_3_place_gp flow/spare_cells.tcl:3_3_place_gp flow/place_repair.tcl:3_5_place_dp flow/cts_prepare.tcl:4_1_cts \
   flow/cts_repair.tcl:4_1_cts flow/route_prepare.tcl:5_1_grt flow/route_antennas.tcl:5_1_grt \
-  flow/detail_antennas.tcl:5_2_route
+  flow/detail_antennas.tcl:5_2_route flow/pdn.tcl:2_4_floorplan_pdn
 LAYOUT_HOOKS_fec_port = flow/port_test_nets.tcl:5_3_fillcell
 LAYOUT_HOOKS_fec_top = flow/top_floorplan.tcl:2_1_floorplan flow/top_south_clear.tcl:3_3_place_gp flow/top_scan_stitch.tcl:3_3_place_gp flow/top_pin_buffers.tcl:3_3_place_gp \
   flow/top_cts_prepare.tcl:4_1_cts flow/clock_room.tcl:4_1_cts flow/test_nets.tcl:4_1_cts flow/top_cts_repair.tcl:4_1_cts flow/top_clock_balance.tcl:4_1_cts \
@@ -46,7 +49,7 @@ layout_restart = results=$(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base; \
 layout_flow = $(call layout_restart,$(1)) && $(call layout_orfs,$(1),$(2),$(3))
 layout_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(LAYOUT_BUILD)/$(1)) \
-  NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
+  NUM_CORES=$(LAYOUT_CORES_$(1)) OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) $(LAYOUT_TOOL_VARIABLES_$(1)) \
   -o $(abspath $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v) \
   -o $(abspath $(LAYOUT_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc)
@@ -71,7 +74,7 @@ layout_timing = mkdir -p $(LAYOUT_BUILD)/$(1)/timing && \
 layout_routed_timing = mkdir -p $(LAYOUT_BUILD)/$(1)/routed && \
   TIMING_DB=$(2) TIMING_SDC=$(3) TIMING_VIEWS="$(4)" TIMING_MODE=$(5) TIMING_CORNER=$(6) \
   TIMING_DIR=$(LAYOUT_BUILD)/$(1)/routed \
-  $(LAYOUT_EXE) -exit -threads $(LAYOUT_CORES) $(CURDIR)/flow/routed_timing.tcl \
+  $(LAYOUT_EXE) -exit -threads $(LAYOUT_CORES_$(1)) $(CURDIR)/flow/routed_timing.tcl \
   > $(LAYOUT_BUILD)/$(1)/routed/$(5)_$(6).log 2>&1 && tail -1 $(LAYOUT_BUILD)/$(1)/routed/$(5)_$(6).csv
 
 layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(2)" IMAGE_DEF=$(3) IMAGE_FILE=$(4) IMAGE_RESOLUTION=$(5) \
@@ -277,7 +280,7 @@ $(TOP_ECO_VIEWS)/fec_top.nominal.spef $(TOP_ECO_VIEWS)/fec_top.physical.v &: $(T
 	HANDOFF_LEFS="$(TOP_ECO_LEFS)" HANDOFF_DEF=$(TOP_RESULTS)/6_final.def \
 	  HANDOFF_RULES=$(LAYOUT_PLATFORM)/IHP_rcx_patterns.rules HANDOFF_SPEF=$(TOP_ECO_VIEWS)/fec_top.nominal.spef \
 	  HANDOFF_NETLIST=$(TOP_ECO_VIEWS)/fec_top.v HANDOFF_PHYSICAL_NETLIST=$(TOP_ECO_VIEWS)/fec_top.physical.v \
-	  openroad -no_splash -no_init -exit -threads $(LAYOUT_CORES) flow/handoff_extract.tcl \
+	  openroad -no_splash -no_init -exit -threads $(LAYOUT_CORES_fec_top) flow/handoff_extract.tcl \
 	  > $(TOP_ECO_VIEWS)/extract.log 2>&1 && ! grep -q -E '^\[(ERROR|WARNING)' $(TOP_ECO_VIEWS)/extract.log || \
 	  { tail -20 $(TOP_ECO_VIEWS)/extract.log; exit 1; }
 

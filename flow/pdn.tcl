@@ -88,8 +88,11 @@ if { [llength $partitions] == 0 } {
   define_pdn_grid -macro -name partition -cells $partitions -halo {1 1 1 1} -grid_over_boundary
   add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
+  # The buffer SRAMs' Metal5 pairs stand at twice the partition's pitch. At 16 um they took 37% of the
+  # Metal5 tracks over the SRAMs, the only layer that crosses them, and the routes at the SRAMs' pin
+  # edges stalled with shorts on Metal5 after the routed balance's incremental steps.
   define_pdn_grid -macro -name sram -cells $memories -halo {2 2 2 2} -grid_over_boundary
-  add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 16.0 -offset 6.0
+  add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 32.0 -offset 6.0
   add_pdn_connect -grid sram -layers {Metal4 Metal5}
   add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 }
