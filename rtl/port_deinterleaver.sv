@@ -21,14 +21,24 @@ module port_deinterleaver (
   output logic       stat_resync
 );
 
-  // assertions wait for a first reset, because a random start state before it can break them
+  // assertions wait for a first reset held for seven clk_sym edges in a row, because a random start
+  // state before it can break them. At the top the partition's reset pins come from registers, and a
+  // random start state of the top's reset synchronizers can fake a reset for the few edges that they
+  // take to flush, but not for seven (the top's own assertions wait the same way).
   // Scan shift disarms them until the next reset, since every clock is clk_scan there and the divider
   // and its copies can leave shift out of step.
   logic checks_armed = 1'b0;
   logic checks_on;
 
+  logic [2:0] reset_edges = 3'd0;
+
   always_ff @(posedge clk_sym) begin
-    checks_armed <= !scan_en && (checks_armed || rst_n === 1'b0);
+    if (scan_en || rst_n !== 1'b0) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    checks_armed <= !scan_en && (checks_armed || (reset_edges >= 3'd6 && rst_n === 1'b0));
   end
 
   assign checks_on = checks_armed && rst_n && !scan_en;
@@ -542,6 +552,7 @@ module port_deinterleaver (
   sram_2p_512x32 u_sram_even (
     .clk(clk_half),
     .rst_n(rst_n),
+    .checks_allowed(checks_armed),
     .write_enable(even_write_enable_q),
     .write_address(even_address_q),
     .write_data({5'd0, even_write_new_q, 5'd0, even_write_old_q}),
@@ -553,6 +564,7 @@ module port_deinterleaver (
   sram_2p_512x32 u_sram_odd (
     .clk(clk_half),
     .rst_n(rst_n),
+    .checks_allowed(checks_armed),
     .write_enable(odd_write_enable_q),
     .write_address(odd_address_q),
     .write_data({5'd0, odd_write_new_q, 5'd0, odd_write_old_q}),

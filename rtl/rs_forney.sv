@@ -27,13 +27,20 @@ module rs_forney
   output logic             stat_failed
 );
 
-  // assertions wait for a first reset, because a random start state before it can break them
+  // assertions wait for a first reset held for seven clk edges in a row, because a random start
+  // state before it can break them. At the top the partition's reset pins come from registers, and a
+  // random start state of the top's reset synchronizers can fake a reset for the few edges that they
+  // take to flush, but not for seven (the top's own assertions wait the same way).
   logic checks_armed = 1'b0;
+  logic [2:0] reset_edges = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (rst_n !== 1'b0) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
     end
+    checks_armed <= checks_armed || (reset_edges >= 3'd6 && rst_n === 1'b0);
   end
 
   localparam int DATA_SYMBOLS = 240;

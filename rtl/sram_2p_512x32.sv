@@ -1,6 +1,7 @@
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_allowed,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -51,6 +52,9 @@ module sram_2p_512x32 (
 
   // Only the reset arms the check, because a random start state before it can break it. The reset
   // arms it asynchronously, because clk_half has no edge during rst_sym_n.
+  // It cannot tell a held reset from one that a random start state of the top's reset registers fakes
+  // for a few edges, so the check also waits for checks_allowed (assertions only), the arming of the
+  // unit around it, which needs a reset held for seven clk_sym edges.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,7 +67,7 @@ module sram_2p_512x32 (
 
   // the macro does not arbitrate a word accessed on both ports in one cycle
   always_ff @(posedge clk) begin
-    if (checks_armed && write_enable && read_enable) begin
+    if (checks_armed && checks_allowed && write_enable && read_enable) begin
       assert (write_address != read_address)
         else $error("sram_2p_512x32: both ports address word %0d", write_address);
     end

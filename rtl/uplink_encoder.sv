@@ -21,13 +21,23 @@ module uplink_encoder
   output logic        phy_tx_frame
 );
 
-  // assertions wait for a first reset, because a random start state before it can break them
+  // assertions wait for a first reset held for seven clk_sym edges in a row, because a random start
+  // state before it can break them. At the top the partition's reset pins come from registers, and a
+  // random start state of the top's reset synchronizers can fake a reset for the few edges that they
+  // take to flush, but not for seven (the top's own assertions wait the same way).
   // Scan shift disarms them until the next reset, since every clock is clk_scan there.
   logic checks_armed = 1'b0;
   logic checks_on;
 
+  logic [2:0] reset_edges = 3'd0;
+
   always_ff @(posedge clk_sym) begin
-    checks_armed <= !scan_en && (checks_armed || rst_fifo_n === 1'b0);
+    if (scan_en || rst_fifo_n !== 1'b0) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    checks_armed <= !scan_en && (checks_armed || (reset_edges >= 3'd6 && rst_fifo_n === 1'b0));
   end
 
   assign checks_on = checks_armed && rst_fifo_n && !scan_en;
@@ -151,6 +161,7 @@ module uplink_encoder
     .rst_n(rst_fifo_n),
     .first_half(first_half_q),
     .scan_en(scan_en),
+    .checks_allowed(checks_armed),
     .up_data(up_data),
     .up_keep(up_keep),
     .up_last(up_last),

@@ -4,6 +4,7 @@ module uplink_fifo (
   input  logic        rst_n,
   input  logic        first_half,
   input  logic        scan_en,
+  input  logic        checks_allowed,
 
   input  logic [31:0] up_data,
   input  logic [3:0]  up_keep,
@@ -32,7 +33,10 @@ module uplink_fifo (
     end
   end
 
-  assign checks_on = checks_armed && rst_n && !scan_en;
+  // The reset arms the checks without a clock, so it cannot tell a held reset from one that a random
+  // start state of the top's reset registers fakes for a few edges. checks_allowed, assertions only,
+  // is the encoder's arming, which waits for a reset held for seven clk_sym edges.
+  assign checks_on = checks_armed && checks_allowed && rst_n && !scan_en;
 
   localparam int DEPTH = 8;
 
