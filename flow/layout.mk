@@ -1,7 +1,9 @@
 LAYOUT_EXE = $(if $(ROUTER),$(ROUTER),$(shell command -v openroad))
 LAYOUT_BUILD ?= build/flow
 LAYOUT_CORES ?= 8
-# Each level's layout runs at a thread count of its own, since the router's results change with it.
+# Each level's layout runs at a thread count of its own, the count at which its signed-off layout was
+# made, so that a rebuild repeats that run. Release 1.2's top gave the same layout at 4 and 8 threads,
+# but that was not checked for the current one.
 LAYOUT_CORES_fec_port ?= $(LAYOUT_CORES)
 LAYOUT_CORES_fec_top ?= 4
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
