@@ -169,8 +169,8 @@ release. In the shift mode they carry clk_scan.
 Measured clock arrival
 ----------------------
 
-The figures below come from the flat clock report of ``make signoff`` of
-release 1.2 at commit 5171384 (runs/signoff_make_10.rst, run 2). The report reads the
+The figures below come from the flat clock report of ``make signoff`` at commit
+6a4d9a7, the layout of the RTL after release 1.2 (runs/signoff_make_11.rst). The report reads the
 routed top flat with its four routed partitions, with each level's parasitics
 as the sign-off extracted them, and counts as the specification's section How
 skew is counted defines. Latencies are from the
@@ -188,28 +188,28 @@ sink latencies.
      - fast: earliest / mean / latest
      - fast: skew
    * - clk_sym
-     - 13,607
-     - 3.620 / 3.735 / 3.995 ns
-     - 0.375 ns
-     - 1.522 / 1.578 / 1.757 ns
-     - 0.235 ns
+     - 13,611
+     - 3.506 / 3.692 / 3.763 ns
+     - 0.256 ns
+     - 1.454 / 1.570 / 1.603 ns
+     - 0.149 ns
    * - clk_half
-     - 11,392
-     - 3.659 / 3.797 / 4.306 ns
-     - 0.646 ns (over 0.6 ns)
-     - 1.549 / 1.624 / 1.956 ns
-     - 0.407 ns
+     - 11,008
+     - 3.565 / 3.683 / 3.969 ns
+     - 0.404 ns
+     - 1.472 / 1.547 / 1.718 ns
+     - 0.246 ns
    * - clk_qtr
      - 1,184
-     - 3.724 / 3.772 / 3.803 ns
-     - 0.078 ns
-     - 1.559 / 1.578 / 1.589 ns
-     - 0.030 ns
+     - 3.612 / 3.642 / 3.670 ns
+     - 0.059 ns
+     - 1.511 / 1.527 / 1.542 ns
+     - 0.031 ns
 
 The divider and the root synchronizer, clocked at the pin, count only toward
 insertion. The port budgets refer to the register nearest each clock's mean, so
 the arrival that each budget assumes is the mean above. The host-stream
-registers have a mean clk_half arrival of 3.854 and 1.660 ns (slow and
+registers have a mean clk_half arrival of 3.648 and 1.552 ns (slow and
 fast).
 
 .. list-table:: Forwarded clocks, pin latency from the clk_sym pin
@@ -220,20 +220,20 @@ fast).
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - host_clk
-     - 2.316 ns (specified 2.2 ns)
-     - 0.958 ns (specified 0.95 ns)
+     - 1.962 ns (specified 2.2 ns)
+     - 0.805 ns (specified 0.95 ns)
    * - phy0_tx_clk to phy3_tx_clk
-     - not measured at release 1.2
-     - not measured at release 1.2
+     - not measured for this layout
+     - not measured for this layout
 
 The phyN_tx_clk latencies are read flat at each port buffer's output, without
 the on-chip variation derate, by a timing run on the same netlists and
 parasitics as the clock report. At crossing registers, clk_sym lies within
-0.236 ns and 0.145 ns of clk_half and clk_qtr at the slow corner, and within
-0.153 and 0.096 ns at the fast corner, against 0.5 ns. The top's trunks bring
+0.150 ns and 0.140 ns of clk_half and clk_qtr at the slow corner, and within
+0.102 and 0.036 ns at the fast corner, against 0.5 ns. The top's trunks bring
 the three clocks to each partition's pins at the partition's mean register
 arrival of each clock, which its layout writes beside its timing views
-(1.312, 1.274 and 1.320 ns for clk_sym, clk_half and clk_qtr at the slow corner).
+(1.317, 1.386 and 1.387 ns for clk_sym, clk_half and clk_qtr at the slow corner).
 
 
 Resets
@@ -621,18 +621,19 @@ of both netlists.
 SPEF files, SDC files and Liberty models, with the kit's cell and SRAM views,
 and prints the worst setup and hold slack of each level, mode and corner, to be
 set beside the sign-off figures. The partition's Liberty, on which the top's
-timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` of
-release 1.2, which read both levels' netlists and sign-off parasitics flat:
-setup +0.211 ns at the slow corner against the top's sign-off
-+0.179 ns, and hold +0.027 ns at the fast corner against the top's
-+0.027 ns (runs/signoff_make_10.rst, run 2). At b854a54 flat hold had missed by
+timing rests, is confirmed by ``make flat-timing`` in ``make signoff`` at
+commit 6a4d9a7, which read both levels' netlists and sign-off parasitics flat:
+setup +0.238 ns at the slow corner against the top's sign-off +0.238 ns, and
+hold +0.066 ns at the fast corner against the top's +0.042 ns
+(runs/signoff_make_11.rst); release 1.2 read +0.211 against +0.179 ns and
++0.027 against +0.027 ns (runs/signoff_make_10.rst, run 2). At b854a54 flat hold had missed by
 0.012 ns at crossings inside a partition, which the partition alone times with
 its three clocks at one pin arrival. The partition now keeps a hold uncertainty
 at those crossings (runs/top_route_21.rst).
 
-``make handoff`` and ``make handoff-timing`` ran on the clean checkout of the
-make signoff run of release 1.2 (runs/signoff_make_10.rst, run 2) and wrote 32
-views. The hand-off files alone give the worst setup and hold below, beside
+``make handoff`` and ``make handoff-timing`` were not run for the layout of the
+RTL after release 1.2. They ran on the clean checkout of the make signoff run of
+release 1.2 (runs/signoff_make_10.rst, run 2) and wrote 32 views. The hand-off files alone give the worst setup and hold below, beside
 the sign-off's:
 
 .. list-table::
@@ -665,8 +666,10 @@ PHY budgets count (``u_clock_reset.sym_reset[2]`` against the sign-off's
 OpenROAD from the routed DEF, as the sign-off does. With release 1.0's views
 the top's fast hold read -0.004 ns against the sign-off's +0.003 ns at three
 PHY receive inputs of partition 2 (runs/handoff_parasitics_trial.rst). In
-release 1.2 every PHY receive input has at least +0.139 ns in the sign-off's parasitics (``make boundary-check``) of hold at
-the fast corner in both modes, in the sign-off and in the views alone.
+the layout of the RTL after release 1.2 every PHY receive input has at least +0.042 ns (functional
+mode) and +0.139 ns (shift mode) of hold at the fast corner in the sign-off's parasitics (``make
+boundary-check``); release 1.2 had +0.139 and +0.256 ns. The views alone were not timed for this
+layout.
 
 ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
 top's merged GDS (``ANTENNA_GDS``, the flow's ``6_final.gds`` of the top by
@@ -685,8 +688,8 @@ found none. Its result on release 1.2's merged GDS is not known, because it was 
 Data latency
 ------------
 
-The fixed-latency test ran on the final netlists of ``make signoff`` of
-release 1.2 (``make latency-final``, runs/signoff_make_10.rst, run 2).
+The fixed-latency test ran on the final netlists of ``make signoff`` at
+commit 6a4d9a7 (``make latency-final``, runs/signoff_make_11.rst).
 
 .. list-table::
    :header-rows: 1
@@ -772,8 +775,9 @@ described above (Karlskrona-FEC specification, section Release 1.2 rebuild).
 ``make signoff`` at that commit gave SIGNOFF PASS for both levels and for both
 levels' ``signoff run --release``, with the project's own checks passing but
 for the clock report (clk_half skew 0.646 ns against 0.6 ns), so the block is
-not signed off (runs/signoff_make_10.rst, run 2). The clock arrivals, latencies
-and hand-off figures above are those of that run.
+not signed off (runs/signoff_make_10.rst, run 2). The hand-off figures above
+are those of that run; the clock arrivals and latencies are those of the layout
+of the RTL after release 1.2.
 
 Release 1.1 (commit e6c9636), an ECO on the routed top of release 1.0, was never
 signed off and is superseded by release 1.2. Its records stay in runs/

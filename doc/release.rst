@@ -13,11 +13,24 @@ the rates of the interface's section Status interface. The crossing assertions
 that guard the partition's multicycle paths compare each capture with the real
 divided clocks and fire when div_phase is one cycle off.
 
-The partition of this RTL is laid out and gives SIGNOFF PASS (setup +0.865 ns,
-hold +0.133 ns, utilization 54.4%). The top is not laid out: every run stopped in
-global routing with congestion in the port buffer channels
-(runs/layout_packed_beats.rst). The block is therefore not signed off at this
-RTL, and release 1.2's layout remains the last layout of the top.
+Every top layout of the packed beats stopped in global routing with congestion
+in the port buffer channels (runs/layout_packed_beats.rst). The port buffer
+therefore keeps two beats read from its SRAMs instead of three, which gives a
+port's SRAMs at most two beats every three clk_half cycles (Karlskrona-FEC
+specification, section Port buffers), and the Metal5 supply pairs over the
+eight buffer SRAMs stand at 32 um instead of 16 um (section Power grid), since
+the routes at the SRAMs' pin edges otherwise stalled after detailed routing
+(runs/layout_read_places.rst). The crossing assertions of the partition are
+armed only after a reset held for seven clk_sym edges, because from a random
+start state they armed on a reset that the top's reset registers faked for an
+edge, and the top's gate-level simulation failed.
+
+``make signoff`` laid out both levels of this RTL, and every project check on
+the layouts passed, the flat clock report among them (clk_half skew 0.404 ns).
+The sign-off runs of both levels, run again on those layouts after the
+assertion change at commit bb8a3bd, gave SIGNOFF PASS for both levels and for
+both levels' ``signoff run --release`` (runs/signoff_make_11.rst). The hand-off
+views of this layout were not written.
 
 Release 1.2
 -----------
@@ -166,8 +179,9 @@ router's result, not how far the skew depends on the route.
 Open items
 ~~~~~~~~~~
 
-Release 1.2 is not signed off. This stands in signoff/pending with its figures
-and cause (runs/signoff_make_10.rst):
+Release 1.2 is not signed off. This stood in the sign-off's pending list with its
+figures and cause (runs/signoff_make_10.rst) until the layout of the RTL after
+release 1.2 passed the clock report:
 
 - flat clk_half skew 0.646 ns at the slow corner, over the specification's
   0.6 ns and the release's 0.5 ns: the head registers of g_buffer[2] behind one

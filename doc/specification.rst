@@ -1381,7 +1381,8 @@ In the partition, the standard cells' Metal1 rails are joined by vertical
 TopMetal1 straps, which are also the partition's supply pins. Horizontal Metal5
 straps cross each SRAM's Metal4 supply pins and join the TopMetal1 straps above.
 The partition's TopMetal1 straps are 3.2 um wide, VDD and VSS 6 um apart, at a
-60.48 um pitch.
+60.48 um pitch. The Metal5 straps over its SRAMs are 2 um wide, 2 um apart, in
+pairs at a 16 um pitch.
 
 At the top, horizontal TopMetal2 straps cross the whole block, partitions
 included, and join the partitions' TopMetal1 pins. They are 10 um wide at a 40 um
@@ -1389,7 +1390,13 @@ pitch, because they carry every partition's current half the width of the die.
 Vertical TopMetal1 straps join the top's own rows to them. Their pitch is the
 partitions' pitch divided into a whole number of straps near 60 um (1,292.64 um
 over 21, so 61.55 um), placed so that one VDD and VSS pair stands in the middle
-of every 30 um channel between two partitions.
+of every 30 um channel between two partitions. The eight buffer SRAMs are joined
+as in the partition, but their Metal5 pairs stand at a 32 um pitch. Metal5 is the
+only horizontal routing layer that crosses an SRAM, whose abstract blocks Metal1
+to Metal3 and half of Metal4, and at 16 um the pairs took 37% of its tracks
+there: the routes at the SRAMs' pin edges then stalled with Metal5 shorts
+whenever a step after detailed routing routed nets there again
+(layout_read_places.rst).
 
 Every row of the top reaches TopMetal1 and TopMetal2 within one strap pitch. The
 rows of the strip below the partitions, where the PHY port buffers sit, are the

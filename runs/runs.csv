@@ -83,3 +83,5 @@ top_p2,fec_top,global route,,,,59115,,,"one byte write a slot, no grant path int
 top_p3,fec_top,global route,,,,64275,,,"density target 0.65 (33992fb): GRT-0116, 5.35 m; taken back in e8c80f6"
 top_p4,fec_top,detailed route,-6.080,-70.500,,19230,0,854120,"probe, SRAM access in the cycle of its decision (033a282 without ff4651a): routed, 4.00 m after global place; flow's own report after the routed balance; hold delay chains on the SRAM inputs"
 top_p5,fec_top,detailed route,,,,13550,0,849555,"033a282: routed, stopped in the routed balance after top_p4's timing was read; taken back in 00b5daa"
+top_p6,fec_top,routed balance,,,,13968,,,"two read places (be5a67e), 8 threads, SRAM supply pairs at 16 um: 3.79 m after global place, detailed route clean; routed balance stopped at route faults by port 1's SRAM pin edges (2babe8a: 17 after six calls; bb4f01a: 28 to 114 after routing again from new guides)"
+top_p7,fec_top,sign-off,0.238,0.000,0.042,13298,0,939660,"SRAM supply pairs at 32 um (6a4d9a7), 4 threads: routed balance and ECO without a route fault; make signoff at 6a4d9a7 repeated it; sign-off figures of signoff_make_11.rst"

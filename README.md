@@ -21,79 +21,82 @@ beat's end and error masks lay in bytes that TKEEP marked as null (they are now 
 and the uplink FIFO's crossing check fired after a rst_sym_n that reached it just after the last
 clk_half edge. Both benches pass on it, with a test for each fault that fails before its mend.
 
-The current RTL is **not laid out at the top**, so the block is **not signed off**. Its partition
-gives **SIGNOFF PASS** (`signoff run signoff/fec_port.toml --record` on the layout of commit
-`33992fb`; the partition's RTL changed since only in simulation-only checks, and its synthesis gives
-a byte-identical netlist; the full sign-off was not run again on the current benches, whose
-bench, coverage and mutant groups pass in CI). Every top run of it stopped in
-global routing with congestion in the port buffer channels, and no change tried brought the wire
-back to release 1.2's ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). A port
-buffer that drove its SRAMs without the input registers routed (commit `033a282`), but missed
-setup by 6.08 ns at the SRAM inputs, which need registers beside the SRAM to meet its hold window,
-and was taken back in `00b5daa` ([runs/top_sram_access_probe.rst](runs/top_sram_access_probe.rst)).
-The item stands in [signoff/pending](signoff/pending).
+The current RTL is laid out at both levels. To make the top routable, each port buffer keeps two
+beats read from its SRAMs instead of three, and the Metal5 supply pairs over the eight buffer SRAMs
+stand at 32 um instead of 16 um ([runs/layout_read_places.rst](runs/layout_read_places.rst)).
+`make signoff` at commit `6a4d9a7` laid out both levels again from their synthesized netlists (the
+partition from its grid stage at 8 threads, the top from its first layout stage at 4 threads), and
+every project check on the layouts passed, the flat clock report among them. Its top sign-off
+failed on gate-level simulation alone: from a random start state the partition's crossing
+assertions armed on a reset that the top's reset registers faked for an edge.
+Commit `bb8a3bd` arms them only after a reset held for seven clk_sym edges (simulation only; the
+partition's synthesized netlist is byte-identical), and the sign-off runs of both levels were run
+again on the same layouts: **SIGNOFF PASS** for `fec_port` and `fec_top`, and for both levels'
+`signoff run --release` ([runs/signoff_make_11.rst](runs/signoff_make_11.rst)). The block is
+signed off at `bb8a3bd`.
 
-Release 1.2 (commit `5171384`) is the last layout of the top. Both its levels gave SIGNOFF PASS and
-passed their release bars in `make signoff` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst),
+Figures of layouts, sign-off and the own checks below come from those runs unless a row says
+otherwise.
+
+Release 1.2 (commit `5171384`) is the previous layout of the top. Both its levels gave SIGNOFF PASS
+and passed their release bars in `make signoff` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst),
 run 2), but it carries the three faults above, and its flat clock report failed (clk_half skew
 0.646 ns against 0.6 ns). Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is
-superseded and was never signed off. Release 1.0 (commit `1abf934`) is the last signed-off release.
-No script or patch of an ECO of an earlier layout is kept apart from the build: the ECO of the
-routed top (`flow/top_eco.tcl`) is a stage of every top layout.
+superseded and was never signed off. Release 1.0 (commit `1abf934`) is the last release signed off
+before the current RTL. No script or patch of an ECO of an earlier layout is kept apart from the
+build: the ECO of the routed top (`flow/top_eco.tcl`) is a stage of every top layout.
 
 | release | build | sign-off | hand-off |
 |---|---|---|---|
-| current RTL | `make signoff` (the top stops in global routing) | `signoff run signoff/fec_port.toml`; the top has no layout | partition views only (`make fec_port-views`) |
-| 1.2 (last top layout) | `git checkout 5171384 && make signoff` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | `make handoff` at that commit |
+| current RTL | `make signoff` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | `make handoff` (not run for this layout) |
+| 1.2 | `git checkout 5171384 && make signoff` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml` | `make handoff` at that commit |
 | 1.1 (superseded) | `git checkout e6c9636 && make signoff` | that commit's `signoff/fec_top_eco1.toml` | `make handoff` at that commit |
 | 1.0 | `git checkout 1abf934 && make fec_port-views fec_top-final` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml`, at that commit | `make handoff HANDOFF_TOP_VARIANT=base` at `e6c9636` |
 
-From a clean clone of `1abf934`, `make fec_port-views fec_top-final` took the partition to GDS in
-under 3 minutes and the top through synthesis, floorplan, placement, tree and detailed routing in
-11 minutes before it was stopped.
-
-Figures of the top, of flat timing and of the project's own checks on layouts come from release
-1.2's `make signoff` at `5171384`, whose RTL has the three faults. Figures of `fec_port` come from
-the partition sign-off of the current RTL, and bench figures from the current RTL, as each row
-says.
+In that run the partition took 3 minutes from its grid stage to its views, the top 27 minutes from
+its first layout stage through the ECO, and the sign-off runs and checks about 50 minutes more.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle | `fec_top_tb +test=workload`, current RTL; release 1.2's final netlists |
+| throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle | `fec_top_tb +test=workload`, current RTL; its final netlists (`make latency-final`) |
 | output, four ports at line rate, `m_axis_tready` high | up to 16 bytes per clk_half cycle, no stall | no packet dropped with back-to-back two-byte packets on four ports, on two ports, or four-byte packets on four ports (release 1.2's RTL dropped 4,155 of 5,760, 1,359 of 2,880 and 1,280 of 2,880); at most 62.5% of the transfers by design | `fec_top_tb +test=line_rate`, current RTL |
-| partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords (current RTL and partition layout; 1.2's final netlists) | partition bench and sign-off; `make latency-final` (1.2) |
-| top latency per byte without contention | at most 10 clk_half | 9.5 (current RTL and release 1.2's final netlists) | `fec_top_tb +test=workload`, `+test=latency_age`; `make latency-final` (1.2) |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.865 ns (current); fec_top +0.179 ns and flat timing passing (1.2) | sign-off of each level; `make flat-timing` |
-| hold, slow and fast corners, both modes | not negative | fec_port +0.133 ns (current); fec_top +0.027 ns (1.2; 1.0: +0.003 ns) | sign-off of each level |
-| edges, slow corner (1.2) | at most 0.6 ns at both levels | none over at either level (1.0: 9,204 pins of the top, up to 2.13 ns) | sign-off electrical |
-| insertion delay from the clk_sym pin | at most 5.1 ns | 4.306 ns latest, slow corner (1.0: 3.936 ns; **0.370 ns later**, over the release's 2% of the period) | `make clock-report` (flat) |
-| skew within each clock (1.2: at most 0.5 ns) | 0.6 ns | clk_sym 0.375, **clk_half 0.646**, clk_qtr 0.078 ns slow; 0.407 ns or less fast (1.0: 0.323, 0.473, 0.156 slow) | `make clock-report` (flat) |
-| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.236 ns (clk_half) slow; 0.153 ns fast | `make clock-report` (flat) |
-| clock slew, typical corner | at most 150 ps | fec_top 96.4 ps (1.2); fec_port 63.7 ps (current) | sign-off clocks |
-| host_clk pin latency | 2.2 ns slow, within 0.3 ns | 2.316 ns | `make clock-report` (flat) |
-| partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | **54.4%** with the spare cells, die 1.940 mm2 (current) | fec_port sign-off |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.060% (current); fec_top 0.172% (1.2) | sign-off of each level |
-| DRC, LVS | clean, no waiver | clean and matched: fec_port (current), both levels (1.2) | sign-off of each level |
-| PHY receive hold, fast corner (1.2) | at least +0.030 ns, both modes | +0.139 ns func, +0.256 ns shift | `make boundary-check` |
-| partition pins against the partition's budgets (1.2) | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
-| spare cells (1.2) | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 87 groups, 143.7 um | `make spare-check` |
-| cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition (current); top own 33,737 at synthesis (current), 28,972 logic cells (1.2) | sign-off size; synthesis |
-| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.5% (current RTL, CI run at `26643c3`) | sign-off coverage |
-| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% by the design's own bench (current RTL, CI run at `26643c3`; one equivalent mutant in each) | sign-off mutants |
-| power at the typical corner, workload | none | fec_port 39.6 mW (current), fec_top 176.1 mW (1.2) | sign-off power |
+| partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | partition bench and sign-off; `make latency-final` on the final netlist |
+| top latency per byte without contention | at most 10 clk_half | 9.5 (RTL and final netlists) | `fec_top_tb +test=workload`, `+test=latency_age`; `make latency-final` |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.865 ns; fec_top +0.238 ns; flat timing +0.238 ns | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.133 ns; fec_top +0.042 ns; flat timing +0.066 ns | sign-off of each level; `make flat-timing` |
+| edges, slow corner | at most 0.6 ns at both levels | none over at either level (top worst 0.566 ns) | sign-off electrical |
+| insertion delay from the clk_sym pin | at most 5.1 ns | 3.969 ns latest (clk_half), slow corner (1.0: 3.936 ns; 1.2: 4.306 ns) | `make clock-report` (flat) |
+| skew within each clock | 0.6 ns | clk_sym 0.256, clk_half 0.404, clk_qtr 0.059 ns slow; 0.245 ns or less fast (1.2: clk_half **0.646** slow) | `make clock-report` (flat) |
+| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.150 ns (clk_half) slow; 0.111 ns fast | `make clock-report` (flat) |
+| clock slew, typical corner | at most 150 ps | fec_top 66.1 ps; fec_port 63.7 ps | sign-off clocks |
+| host_clk pin latency | 2.2 ns slow, within 0.3 ns | 1.962 ns slow; 0.805 ns fast against 0.95 ns | `make clock-report` (flat) |
+| partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | **54.4%** with the spare cells, die 1.940 mm2 | fec_port sign-off |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.060%; fec_top 0.173% | sign-off of each level |
+| DRC, LVS | clean, no waiver | clean and matched at both levels | sign-off of each level |
+| PHY receive hold, fast corner | at least +0.030 ns, both modes (release 1.2's bar) | +0.042 ns func, +0.139 ns shift | `make boundary-check` |
+| partition pins against the partition's budgets | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
+| spare cells | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 86 groups, 143.7 um | `make spare-check` |
+| cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition; top own 32,648 at synthesis | sign-off size; synthesis |
+| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.6% (sign-off runs at `bb8a3bd`) | sign-off coverage |
+| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% by the design's own bench (sign-off runs at `bb8a3bd`; one equivalent mutant in each) | sign-off mutants |
+| power at the typical corner, workload | none | fec_port 39.6 mW, fec_top 176.6 mW | sign-off power |
 
-Rows marked 1.2 are release 1.2's own targets (Karlskrona-FEC specification, section Release 1.2
-rebuild); figures in bold miss a target.
+Targets marked as release 1.2's bar are that release's own (Karlskrona-FEC specification, section
+Release 1.2 rebuild); figures in bold miss a target.
 
 ## Closed and open
 
 Closed:
 - the specification, interface, integration notes, design review and release notes, for the
   current RTL
-- RTL of both levels at full size (four partitions, 20 SRAMs), both benches passing; the
-  partition's layout of the current RTL proved equal to its RTL and signed off (SIGNOFF PASS)
+- RTL of both levels at full size (four partitions, 20 SRAMs), both benches passing
+- the layout of both levels of the current RTL: SIGNOFF PASS of both levels and of their release
+  bars at `bb8a3bd`; flat timing, scan shift, the
+  four-state check, fixed latency on the final netlists, flat clock report, crossing report, spare
+  check and boundary check passing on the same layouts
+  ([runs/signoff_make_11.rst](runs/signoff_make_11.rst))
 - the three faults of release 1.2's RTL, each with a test that fails before the mend and passes
   after it: `fec_top_tb +test=line_rate` (packed beats), `fec_port_tb +test=resync` (resyncs in
   consecutive cycles), `make phase-offset-case` (every crossing guard fires with div_phase one cycle
@@ -104,25 +107,22 @@ Closed:
   rst_sym_n (`fec_port_tb +test=reset_after_edge`, with the reset registers modelled 0.1 ns after
   their clk_sym edge, fails before `14163ee`); the same commit arms the SRAM wrappers' same-word
   check in every partition run, where it had been armed only in the resets run
+- a fault of the crossing assertions found by the top's gate-level simulation: from a random start
+  state they armed on a reset that the top's reset registers faked for an edge, and fired in all 24
+  runs of the sign-off's gatesim group on the layout of `6a4d9a7`; armed only after a reset held for
+  seven clk_sym edges, all 24 pass (`bb8a3bd`)
 - release 1.0: SIGNOFF PASS of both levels and of their release bars
 - release 1.2: SIGNOFF PASS of both levels and of their release bars, with the 0.6 ns edge limit,
   spare cells at both levels and the top's frozen outline, pins and pin order against release 1.0;
   flat timing, scan shift, the four-state check, fixed latency, crossing report, spare check and
   boundary check passing on the same layouts ([runs/signoff_make_10.rst](runs/signoff_make_10.rst))
 
-Open, each in [signoff/pending](signoff/pending) with its figure and cause, or listed here:
-- the top of the current RTL has no layout: global routing overflows the port buffer channels
-  (59,115 tracks over, 1,216 nets across port 2's channel against 636 tracks), after placement
-  spread the larger port buffers over a free core 55% full against the target density of 0.55
-  ([runs/layout_packed_beats.rst](runs/layout_packed_beats.rst)). The probe of `033a282` routed
-  with 70,000 um2 less port buffer logic but broke the SRAM inputs' timing, and was taken back
-  ([runs/top_sram_access_probe.rst](runs/top_sram_access_probe.rst)). No top sign-off, flat timing,
-  clock report, boundary check, final-netlist latency or hand-off exists for the current RTL.
-- release 1.2's top (last layout): flat clk_half skew 0.646 ns at the slow corner against 0.6 ns,
-  the latest insertion delay 0.370 ns later than release 1.0's, and clock cells moved over one row
-  by the routed balance (up to 31.5 um)
+Open (no sign-off item is pending, so the pending list `signoff/pending` is removed):
+- the hand-off views of the current layout (`make handoff`) were not written
 - the partition's utilization of 54.4% against 53%: the top's frozen outline fixes the partition's
   width, and a core large enough for 53% would put the die over the locked 1.98 mm2
+- release 1.2's top, the previous layout, failed the flat clock report (clk_half skew 0.646 ns at
+  the slow corner); the current layout passes it (0.404 ns)
 
 Weaknesses found and not mended:
 - the masks of a packed beat are data bytes at fixed places, so an AXI4-Stream component that
@@ -146,8 +146,15 @@ Weaknesses found and not mended:
 - no assertion checks that `cfg_rx_enable` and `cfg_erasure_enable` change only in their allowed
   phase, because the partition bench changes them at any clk_sym cycle; at the top their source is
   a clk_half register
-- from random register contents with no reset applied, two crossing guards (uplink encoder,
-  codeword buffer) fire in the first cycles; every bench run starts with a reset
+- the crossing assertions stay off until a reset has been held for seven clk_sym edges, so a run
+  that never applies such a reset checks no crossing; every bench run starts with one
+- the port buffer's two read places cap a port's SRAM reads at two beats every three clk_half
+  cycles; the specification argues that this is above a port's rate of closed beats, but no bench
+  case measures how fast a full SRAM pair drains
+- the routed balance and the ECO route the whole top again from new guides when incremental calls
+  leave faults; in the run before the thinner SRAM supply pairs that fallback did not close the
+  route (28 to 114 faults left), and with them it did not run, so it has never been seen to close
+  one
 - no bench case reads a counter in the execute cycle of one of its increments
 - the top bench's model of the reset pins takes the synchronizer depth that rst_sym_n shows at
   power-up for all three pins, where the rst_half_n path is one register shorter, so a rst_half_n
@@ -167,7 +174,7 @@ OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout and the IHP S
 | command | what it does |
 |---|---|
 | `make -j4 ci` | the test command, as CI runs it (`.ci/run`): model tests, both benches with coverage and mutants, the partition's flow through global placement, the equivalence proofs of the partition's placed netlist and of the top, early sign-off of both levels, the project's own checks on their bad inputs |
-| `make signoff` | both levels of release 1.2 from a clean checkout to GDS, the sign-off of each level, the project's own checks on the layouts that sign-off read, and the release bars of both levels; a table at the end says what passed |
+| `make signoff` | both levels from a clean checkout to GDS (the partition's layout at 8 threads, `LAYOUT_CORES_fec_port`, the top's at 4, `LAYOUT_CORES_fec_top`), the sign-off of each level, the project's own checks on the layouts that sign-off read, and the release bars of both levels; a table at the end says what passed |
 | `make synth` | synthesis of both levels |
 | `make fec_port-views`, `make fec_top-final`, `make fec_top-eco` | layout of each level to GDS, and the ECO of the routed top that the sign-off reads |
 | `make handoff` | the hand-off views of both levels with their manifest (`build/handoff`), `make handoff-timing` times them alone |
