@@ -41,11 +41,8 @@ their nets again incrementally. In top_p6 that step (18 drivers) left the route 
 stopped the extraction: 920 violations after the first detailed routing call, 488 after the second
 and 90 after the third, all Metal2 to Metal5 shorts and spacing faults within 60 um of the west end
 of port 1's SRAM pin edges (x 1536 to 1620 um, y 1716 to 1826 um), where global routing had left
-its tightest area. The router named the cause::
-
-    Why: the count falls too slowly to reach 0. Cure: fewer wires over blocks (most over
-    g_buffer\[1\].u_buffer.u_sram_low.u_macro): move or turn them so that buses go round, widen
-    the channels, or thin out the supply straps that cross them.
+its tightest area. The router's own diagnosis named too many wires over the SRAM and, among the
+cures, thinner supply straps across it (its message is quoted in tools/README.rst, section Layout).
 
 Commit 2babe8a allowed six calls: the faults fell to 28, 20 and 17, each call longer than the one
 before (the sixth took 5.6 minutes), and the run was stopped. Commit bb4f01a routed the whole layout
