@@ -136,7 +136,7 @@ N is 0 to 3. The PHY ports stand on the south edge in port order.
      - 1
      - clk_half
      - north
-     - last beat of a packet, 0 on a packed beat
+     - the beat's last data byte ends a packet
    * - m_axis_tdest
      - out
      - 3
@@ -145,11 +145,10 @@ N is 0 to 3. The PHY ports stand on the south edge in port order.
      - 0 to 3 for a port, 4 for a configuration response
    * - m_axis_tuser
      - out
-     - 1
+     - 32
      - clk_half
      - north
-     - on a last beat, the packet holds uncorrectable bytes or was cut; with
-       TLAST 0, a packed beat
+     - end and error bit of each byte, byte i in bits 2i + 1:2i
    * - m_axis_tvalid
      - out
      - 1
@@ -375,88 +374,82 @@ different TDEST interleave, and the bridge reassembles packets by TDEST. A port'
 beat holds bytes of one packet, except a packed beat, which carries the ends of
 one or more packets.
 
+The data bytes of every beat stand in bytes 0 to count - 1, and TKEEP marks
+exactly those (``(1 << count) - 1``). Bytes count to 15 are null bytes and their
+``tdata`` bits are 0. Each byte has two user bits, which travel with it as
+AXI4-Stream recommends for a TUSER of a whole number of bits per byte.
+
+.. list-table:: User bits of byte i
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bit
+     - meaning
+   * - ``tuser[2i]``
+     - end: byte i is the last byte of a packet
+   * - ``tuser[2i + 1]``
+     - error: byte i is the last byte of a packet that held a byte with
+       dn_error or was cut
+
+Both bits are 0 for every null byte and for every data byte that ends no
+packet. TLAST is 1 exactly when the beat's last data byte has its end bit set.
+
 .. list-table:: Output beats
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 22 16 22 24 16
 
    * - beat
-     - TKEEP
+     - count
+     - end bits
      - TLAST
-     - TUSER
      - TDEST
    * - full beat inside a packet
-     - 0xFFFF
-     - 0
+     - 16
+     - none
      - 0
      - port
    * - last beat of a packet
-     - 1 to 16 contiguous bits from bit 0
+     - 1 to 16
+     - byte count - 1
      - 1
-     - 1 when the packet held a byte with dn_error or was cut
      - port
    * - aged beat, port queue empty
-     - 1 to 15 contiguous bits from bit 0
-     - 0
+     - 1 to 15
+     - none
      - 0
      - port
    * - packed beat
-     - bits 0 to count - 1 and 12 to 15, count 1 to 12
-     - 0
-     - 1
+     - 1 to 12
+     - one or more
+     - 1 when byte count - 1 ends a packet
      - port
-   * - null beat
-     - 0
+   * - closing beat
      - 1
+     - byte 0, with its error bit
      - 1
      - port
    * - response
-     - 0x01FF
+     - 9
+     - byte 8
      - 1
-     - 0
      - 4
 
-TUSER is 0 on all beats with TLAST 0 except packed beats. Bytes outside TKEEP
-carry no meaning, except in a response, whose layout is given in the
-Karlskrona-FEC specification, section Configuration. A null beat ends a packet
-that was cut with no byte pending, and follows a rst_sym_n release for each port
-whose packet was open.
-
-A packed beat carries count bytes (1 to 12) and two masks. Its TKEEP marks bytes
-0 to count - 1 and the masks in bytes 12 to 15 as data, and bytes count to 11 as
-null, so that an interconnect that removes or inserts null bytes keeps the masks.
-TKEEP is therefore contiguous only at a count of 12 (for example 0xF007 for three
-bytes and 0xFFFF for twelve).
-
-.. list-table:: Packed beat
-   :header-rows: 1
-   :widths: 25 15 60
-
-   * - bits
-     - TKEEP
-     - contents
-   * - ``tdata[8 x count - 1:0]``
-     - 1
-     - bytes 0 to count - 1
-   * - ``tdata[95:8 x count]``
-     - 0
-     - null bytes count to 11, none at a count of 12
-   * - ``tdata[107:96]``
-     - 1
-     - end mask: bit i is 1 when byte i is the last byte of a packet
-   * - ``tdata[123:112]``
-     - 1
-     - error mask: bit i is 1 when the packet that ends at byte i held a byte
-       with dn_error or was cut
-   * - ``tdata[111:108]``, ``tdata[127:124]``
-     - 1
-     - 0
-
-A packed beat has at least one end bit, and mask bits at or above its byte count
-are 0. Its bytes up to the first end bit continue the packet that the port's
+A packed beat's bytes up to its first end continue the packet that the port's
 previous beat left open, or begin a packet if that beat ended one. The bytes
-between two end bits are a whole packet, and the bytes after the last end bit
-begin a packet that continues in the port's next beat. An end on a packed beat's
-last byte is marked in the end mask alone.
+between two ends are a whole packet, and the bytes after the last end begin a
+packet that continues in the port's next beat.
+
+A closing beat ends a packet that was cut with no byte pending. Its one byte is
+0x00 and is not part of the packet that the PHY sent, so the packet reaches the
+bridge one byte longer, with its error bit set. A closing beat follows a
+rst_sym_n release for each port whose packet was open. The response layout is
+given in the Karlskrona-FEC specification, section Configuration.
+
+Because every byte carries its own end and error bits and no data byte follows a
+null byte, the meaning of the stream does not depend on where a byte stands in a
+transfer. An interconnect may remove null bytes, insert them, or pack the bytes
+of several transfers of one TDEST into one before TLAST, as long as it moves
+each byte's user bits with the byte.
 
 
 Uplink stream
@@ -722,15 +715,15 @@ Where requests meet
        request order
    * - dn_first while a packet is open
      - the open packet ends as cut. Its pending bytes leave as a last beat with
-       TLAST and TUSER, or a null beat if none is pending. The new packet then
+       the error bit on its last byte, or a closing beat if none is pending. The new packet then
        starts in a new beat with the same TDEST.
    * - abort marker while a packet is open
      - as for dn_first, without a new packet
    * - downlink packet starts with no free descriptor
      - the packet is dropped whole and counted in DROPPED
    * - buffer full in the middle of a packet
-     - the rest is dropped, the packet ends at its last written beat with
-       TLAST and TUSER, and DROPPED counts it
+     - the rest is dropped, the packet ends at the last byte of its last
+       written beat with the error bit, and DROPPED counts it
    * - rst_sym_n in the middle of an uplink packet
      - after the release its remaining beats are accepted and discarded up to
        TLAST, and counted once in UP_DISCARDED or CFG_DISCARDED. Words of it
@@ -759,8 +752,8 @@ Where requests meet
        port after the release. Any other word is discarded during the reset
        with the rest of its packet, which counts once in UP_DISCARDED.
    * - rst_sym_n in the middle of an output packet
-     - after the release, the next beat of that TDEST is a null beat. The order
-       of the null beats of different TDEST is free.
+     - after the release, the next beat of that TDEST is a closing beat. The
+       order of the closing beats of different TDEST is free.
    * - rst_half_n in the middle of an output packet
      - the bridge is reset with the block, and no packet is open after the
        release
@@ -768,7 +761,7 @@ Where requests meet
      - no effect
    * - rst_sym_n and rst_half_n together
      - as rst_sym_n, except that the host records and the uplink input register
-       are cleared, so no null beat is sent and no uplink packet is discarded
+       are cleared, so no closing beat is sent and no uplink packet is discarded
    * - a transfer offered in the first cycle after a release
      - it waits by the handshake and is taken exactly once. s_axis_tready and
        up_ready are high by the second clk_half cycle when the destination has
