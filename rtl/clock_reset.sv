@@ -90,17 +90,22 @@ module clock_reset (
   assign half_next = ~divider_next[0];
   assign qtr_next = ~divider_next[1];
 
-  // assertions only, armed after seven edges of a held reset
-  // Random start states can fake a held reset for the few edges that the synchronizers take to flush,
-  // but not for seven. The counters start at zero in simulation and drive no logic, so synthesis
+  // assertions only, armed after five edges in a row of a held reset
+  // Five is the shortest hold that a pin pulse of eight clk_sym edges gives, at the alignment where the
+  // request just misses a phase 3 edge. A random start state can fake a hold of at most four edges, as
+  // the synchronizers flush. The counters start at zero in simulation and drive no logic, so synthesis
   // removes them.
   always_ff @(posedge clk_sym) begin
-    if (divider_held && divider_request && divider_held_edges != 3'd7) begin
-      divider_held_edges <= divider_held_edges + 3'd1;
+    if (divider_held_edges != 3'd5) begin
+      if (divider_held === 1'b1) begin
+        divider_held_edges <= divider_held_edges + 3'd1;
+      end else begin
+        divider_held_edges <= 3'd0;
+      end
     end
   end
 
-  assign divider_seen = (divider_held_edges == 3'd7);
+  assign divider_seen = (divider_held_edges == 3'd5);
 
   // pulse widths in clk_sym periods
   // Each width counts the periods of the current level so far. A held divider counts as a whole low
@@ -211,12 +216,16 @@ module clock_reset (
     end
 
     always_ff @(posedge clk_sym_tree) begin
-      if (sym_reset[copy] && request && held_edges != 3'd7) begin
-        held_edges <= held_edges + 3'd1;
+      if (held_edges != 3'd5) begin
+        if (sym_reset[copy] === 1'b1) begin
+          held_edges <= held_edges + 3'd1;
+        end else begin
+          held_edges <= 3'd0;
+        end
       end
     end
 
-    assign copy_seen[copy] = (held_edges == 3'd7);
+    assign copy_seen[copy] = (held_edges == 3'd5);
 
     // resets are clk_sym sources for the divided clocks, so they change only at a phase 3 edge
     always_ff @(posedge clk_sym_tree) begin

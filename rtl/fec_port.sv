@@ -57,15 +57,17 @@ module fec_port #(
     end
   end
 
-  // assertions wait for a first reset held for seven clk_sym edges in a row, because a random start
-  // state before it can break them. At the top the partition's reset pins come from registers, and a
-  // random start state of the top's reset synchronizers can fake a reset for the few edges that they
-  // take to flush, but not for seven (the top's own assertions wait the same way).
+  // assertions armed by a first rst_sym_n held at five clk_sym edges in a row, the shortest that the
+  // top's reset registers give for the shortest pin pulse. A random start state of those registers
+  // can fake a reset of at most four edges, and before a real reset the assertions can break.
   // Scan shift disarms them until the next reset, since every clock is clk_scan there and the divider
   // and its copies can leave shift out of step.
   logic checks_armed = 1'b0;
+  logic reset_held;
 
   logic [2:0] reset_edges = 3'd0;
+
+  assign reset_held = !scan_en && reset_edges >= 3'd4 && rst_sym_n === 1'b0;
 
   always_ff @(posedge clk_sym) begin
     if (scan_en || rst_sym_n !== 1'b0) begin
@@ -73,7 +75,7 @@ module fec_port #(
     end else if (reset_edges != 3'd7) begin
       reset_edges <= reset_edges + 3'd1;
     end
-    checks_armed <= !scan_en && (checks_armed || (reset_edges >= 3'd6 && rst_sym_n === 1'b0));
+    checks_armed <= !scan_en && (checks_armed || reset_held);
   end
 
   // phase against the divided clocks, in the middle of each clk_sym cycle
@@ -103,6 +105,7 @@ module fec_port #(
     .rst_n(rst_half_n),
     .phase(phase_q),
     .scan_en(scan_en),
+    .checks_allowed(reset_held),
     .cfg_rx_enable(cfg_rx_enable),
     .cfg_erasure_enable(cfg_erasure_enable),
     .phy_rx_symbol(phy_rx_symbol),
@@ -217,6 +220,7 @@ module fec_port #(
     .clk(clk_sym),
     .rst_n(rst_half_n),
     .phase(phase_q),
+    .checks_allowed(reset_held),
     .start(key_done),
     .cand_valid(cand_valid),
     .cand_first(cand_first),
@@ -267,6 +271,7 @@ module fec_port #(
     .rst_n(rst_half_n),
     .phase(phase_q),
     .scan_en(scan_en),
+    .checks_allowed(reset_held),
     .di_valid(di_valid),
     .di_symbol(di_symbol),
     .list_done(list_done),
@@ -304,6 +309,7 @@ module fec_port #(
     .rst_qtr_n(rst_qtr_n),
     .phase(phase_q),
     .scan_en(scan_en),
+    .checks_allowed(reset_held),
     .cfg_tx_enable(cfg_tx_enable),
     .up_data(up_data),
     .up_keep(up_keep),

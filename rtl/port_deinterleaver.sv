@@ -4,6 +4,7 @@ module port_deinterleaver (
   input  logic       rst_n,
   input  logic [1:0] phase,
   input  logic       scan_en,
+  input  logic       checks_allowed,
 
   input  logic       cfg_rx_enable,
   input  logic       cfg_erasure_enable,
@@ -21,24 +22,14 @@ module port_deinterleaver (
   output logic       stat_resync
 );
 
-  // assertions wait for a first reset held for seven clk_sym edges in a row, because a random start
-  // state before it can break them. At the top the partition's reset pins come from registers, and a
-  // random start state of the top's reset synchronizers can fake a reset for the few edges that they
-  // take to flush, but not for seven (the top's own assertions wait the same way).
-  // Scan shift disarms them until the next reset, since every clock is clk_scan there and the divider
-  // and its copies can leave shift out of step.
+  // assertions armed within the unit's own reset, at an edge where checks_allowed (assertions only)
+  // shows the partition's rst_sym_n held as a real reset, because a random start state can break them.
+  // Scan shift disarms them until the next reset, since every clock is clk_scan there.
   logic checks_armed = 1'b0;
   logic checks_on;
 
-  logic [2:0] reset_edges = 3'd0;
-
   always_ff @(posedge clk_sym) begin
-    if (scan_en || rst_n !== 1'b0) begin
-      reset_edges <= 3'd0;
-    end else if (reset_edges != 3'd7) begin
-      reset_edges <= reset_edges + 3'd1;
-    end
-    checks_armed <= !scan_en && (checks_armed || (reset_edges >= 3'd6 && rst_n === 1'b0));
+    checks_armed <= !scan_en && (checks_armed || (checks_allowed && rst_n === 1'b0));
   end
 
   assign checks_on = checks_armed && rst_n && !scan_en;

@@ -4,6 +4,7 @@ module rs_forney
   input  logic             clk,
   input  logic             rst_n,
   input  logic [1:0]       phase,
+  input  logic             checks_allowed,
   input  logic             start,
   input  logic             cand_valid,
   input  logic             cand_first,
@@ -27,20 +28,12 @@ module rs_forney
   output logic             stat_failed
 );
 
-  // assertions wait for a first reset held for seven clk edges in a row, because a random start
-  // state before it can break them. At the top the partition's reset pins come from registers, and a
-  // random start state of the top's reset synchronizers can fake a reset for the few edges that they
-  // take to flush, but not for seven (the top's own assertions wait the same way).
+  // assertions armed within the unit's own reset, at an edge where checks_allowed (assertions only)
+  // shows the partition's rst_sym_n held as a real reset, because a random start state can break them
   logic checks_armed = 1'b0;
-  logic [2:0] reset_edges = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_edges <= 3'd0;
-    end else if (reset_edges != 3'd7) begin
-      reset_edges <= reset_edges + 3'd1;
-    end
-    checks_armed <= checks_armed || (reset_edges >= 3'd6 && rst_n === 1'b0);
+    checks_armed <= checks_armed || (checks_allowed && rst_n === 1'b0);
   end
 
   localparam int DATA_SYMBOLS = 240;

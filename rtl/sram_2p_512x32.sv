@@ -54,7 +54,7 @@ module sram_2p_512x32 (
   // arms it asynchronously, because clk_half has no edge during rst_sym_n.
   // It cannot tell a held reset from one that a random start state of the top's reset registers fakes
   // for a few edges, so the check also waits for checks_allowed (assertions only), the arming of the
-  // unit around it, which needs a reset held for seven clk_sym edges.
+  // unit around it, which needs the partition's rst_sym_n held at five clk_sym edges.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -35,7 +35,7 @@ module uplink_fifo (
 
   // The reset arms the checks without a clock, so it cannot tell a held reset from one that a random
   // start state of the top's reset registers fakes for a few edges. checks_allowed, assertions only,
-  // is the encoder's arming, which waits for a reset held for seven clk_sym edges.
+  // is the encoder's arming, which waits for the partition's rst_sym_n held at five clk_sym edges.
   assign checks_on = checks_armed && checks_allowed && rst_n && !scan_en;
 
   localparam int DEPTH = 8;
