@@ -78,7 +78,7 @@ foreach port {0 1 2 3} {
 set host_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tdest[*] s_axis_tvalid m_axis_tready}]
 set_input_delay {*}[at_mean_arrival clk_half] -max 5.7 $host_inputs
 set_input_delay {*}[at_mean_arrival clk_half] -min 0.0 $host_inputs
-set host_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tdest[*] m_axis_tuser m_axis_tvalid s_axis_tready}]
+set host_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tdest[*] m_axis_tuser[*] m_axis_tvalid s_axis_tready}]
 set_output_delay {*}[at_mean_arrival clk_half] -max 5.7 $host_outputs
 set_output_delay {*}[at_mean_arrival clk_half] -min 0.0 $host_outputs
 

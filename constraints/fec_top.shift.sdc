@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set data_inputs [get_ports {scan_in[*] phy*_rx_* s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tdest[*] s_axis_tvalid m_axis_tready}]
 set_input_delay {*}[at_mean_arrival clk_scan] -max 12.0 $data_inputs
 set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 $data_inputs
-set data_outputs [get_ports {scan_out[*] phy*_tx_symbol[*] phy*_tx_frame m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tdest[*] m_axis_tuser m_axis_tvalid s_axis_tready}]
+set data_outputs [get_ports {scan_out[*] phy*_tx_symbol[*] phy*_tx_frame m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tdest[*] m_axis_tuser[*] m_axis_tvalid s_axis_tready}]
 set_output_delay {*}[at_mean_arrival clk_scan] -max 12.0 $data_outputs
 set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 $data_outputs
 

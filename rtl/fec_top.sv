@@ -44,7 +44,7 @@ module fec_top (
   output logic [15:0]  m_axis_tkeep,
   output logic         m_axis_tlast,
   output logic [2:0]   m_axis_tdest,
-  output logic         m_axis_tuser,
+  output logic [31:0]  m_axis_tuser,
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
 

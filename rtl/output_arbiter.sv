@@ -14,7 +14,7 @@ module output_arbiter (
   output logic [15:0]      m_axis_tkeep,
   output logic             m_axis_tlast,
   output logic [2:0]       m_axis_tdest,
-  output logic             m_axis_tuser,
+  output logic [31:0]      m_axis_tuser,
   output logic             m_axis_tvalid,
   input  logic             m_axis_tready
 );
@@ -29,8 +29,6 @@ module output_arbiter (
 
   logic         closing;
   logic [3:0]   packet_open;
-  logic [15:0]  final_byte;
-  logic         leaves_open;
   logic [3:0]   null_loaded;
   logic [3:0]   null_pending;
   logic [1:0]   null_dest;
@@ -40,7 +38,11 @@ module output_arbiter (
   logic [15:0]  load_keep;
   logic         load_last;
   logic [2:0]   load_dest;
-  logic         load_user;
+  logic [31:0]  load_user;
+  logic         packed_beat;
+  logic [11:0]  end_mask;
+  logic [11:0]  error_mask;
+  logic [15:0]  final_byte;
   logic         load_output;
   logic         load_skid;
   logic         skid_to_output;
@@ -51,7 +53,7 @@ module output_arbiter (
   logic [15:0]  skid_keep;
   logic         skid_last;
   logic [2:0]   skid_dest;
-  logic         skid_user;
+  logic [31:0]  skid_user;
   logic         output_clock;
   logic         skid_clock;
 
@@ -91,14 +93,23 @@ module output_arbiter (
     end
   end
 
+  // Every byte leaves with its own end and error bit in TUSER, and the data bytes stand from byte 0, so
+  // an interconnect may remove or insert null bytes. A port's packed beat holds its masks in bytes 12
+  // to 15, which leave as null bytes. A beat with no byte, which ends a packet cut with none pending,
+  // leaves as a closing beat of one 0x00 byte.
+  assign packed_beat = source_user[winner] && !source_last[winner];
+  assign end_mask = source_data[winner][107:96];
+  assign error_mask = source_data[winner][123:112];
+  assign final_byte = (source_keep[winner] == 16'd0) ? 16'h0001 : source_keep[winner] & ~(source_keep[winner] >> 1);
+
   always_comb begin
     if (closing) begin
       load = !skid_valid && (null_pending != 4'd0);
       load_data = '0;
-      load_keep = '0;
+      load_keep = 16'h0001;
       load_last = 1'b1;
       load_dest = {1'b0, null_dest};
-      load_user = 1'b1;
+      load_user = 32'h0000_0003;
     end else begin
       load = accept && found;
       for (int index = 0; index < 16; index++) begin
@@ -108,10 +119,18 @@ module output_arbiter (
           load_data[index*8 +: 8] = 8'd0;
         end
       end
-      load_keep = source_keep[winner];
-      load_last = source_last[winner];
+      load_keep = (source_keep[winner] == 16'd0) ? 16'h0001 : source_keep[winner];
       load_dest = winner;
-      load_user = source_user[winner];
+      for (int index = 0; index < 16; index++) begin
+        if (packed_beat) begin
+          load_user[2*index] = (index < 12) && end_mask[index % 12];
+          load_user[2*index+1] = (index < 12) && error_mask[index % 12];
+        end else begin
+          load_user[2*index] = source_last[winner] && final_byte[index];
+          load_user[2*index+1] = source_last[winner] && source_user[winner] && final_byte[index];
+        end
+      end
+      load_last = packed_beat ? ((end_mask & final_byte[11:0]) != 12'd0) : source_last[winner];
     end
   end
 
@@ -149,7 +168,7 @@ module output_arbiter (
       m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
       m_axis_tdest <= '0;
-      m_axis_tuser <= 1'b0;
+      m_axis_tuser <= '0;
     end else if (skid_to_output) begin
       m_axis_tkeep <= skid_keep;
       m_axis_tlast <= skid_last;
@@ -214,23 +233,11 @@ module output_arbiter (
   end
 
   // open packet per port, kept through rst_sym and cleared only by rst_half
-  // A packed beat leaves its port's packet open unless its final byte is marked as an end. Its keep
-  // bits 12 to 15 mark the masks, so the final byte is found in bits 11:0 alone.
-  assign final_byte = {4'd0, m_axis_tkeep[11:0] & ~(m_axis_tkeep[11:0] >> 1)};
-
-  always_comb begin
-    if (!m_axis_tlast && m_axis_tuser) begin
-      leaves_open = (m_axis_tdata[111:96] & final_byte) == 16'd0;
-    end else begin
-      leaves_open = !m_axis_tlast;
-    end
-  end
-
   always_ff @(posedge clk_half or negedge rst_record_n) begin
     if (!rst_record_n) begin
       packet_open <= 4'd0;
     end else if (transfer && !m_axis_tdest[2]) begin
-      packet_open[m_axis_tdest[1:0]] <= leaves_open;
+      packet_open[m_axis_tdest[1:0]] <= !m_axis_tlast;
     end
   end
 

@@ -703,7 +703,7 @@ module port_buffer (
       beat_user = beat_has_end;
     end
     for (int index = 0; index < 16; index++) begin
-      beat_keep[index] = (5'(index) < out_count) || (index >= 12 && beat_user && !beat_last);
+      beat_keep[index] = (5'(index) < out_count);
     end
   end
 

@@ -23,7 +23,7 @@ module xcheck_top_tb;
   logic [15:0] m_axis_tkeep;
   logic m_axis_tlast;
   logic [2:0] m_axis_tdest;
-  logic m_axis_tuser;
+  logic [31:0] m_axis_tuser;
   logic m_axis_tvalid;
   logic s_axis_tready;
 
@@ -107,7 +107,7 @@ module xcheck_top_tb;
   int first_unknown[string];
   int samples = 0;
 
-  function automatic void sample(string name, logic [15:0] value);
+  function automatic void sample(string name, logic [31:0] value);
     if ($isunknown(value)) begin
       if (unknown_count[name] == 0) begin
         first_unknown[name] = cycle;
