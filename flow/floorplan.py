@@ -369,7 +369,14 @@ def plan_top(ports, instances, macro_sizes, partition_pins):
     output_stream = bits_of(ports, [name for name, _, _ in ports if name.startswith("m_axis")])
     input_stream = bits_of(ports, [name for name, _, _ in ports if name.startswith("s_axis")])
     pitch = 6 * TRACK_PITCH["Metal4"]
-    plan.pins_along("north", output_stream, centre - half - pitch * len(output_stream), centre - half)
+
+    # The chip floorplan holds release 1.0's pins, which had one TUSER bit. User bit 0 takes its place
+    # and the other 31 stand west of the output stream, so no pin of that release moves.
+    added = sorted((bit for bit in output_stream if bit.startswith("m_axis_tuser[") and bit != "m_axis_tuser[0]"),
+                   key=lambda bit: int(bit[len("m_axis_tuser["):-1]))
+    kept = [bit for bit in output_stream if bit not in added]
+    plan.pins_along("north", kept, centre - half - pitch * len(kept), centre - half)
+    plan.pins_along("north", added, centre - half - pitch * (len(kept) + len(added)), centre - half - pitch * (len(kept) + 1))
     plan.pins_along("north", input_stream, centre + half, centre + half + pitch * len(input_stream))
 
     # the top's own chains and the test controls east of the input stream

@@ -21,9 +21,13 @@ sdc = ["constraints/fec_top.shift.sdc"]
 
 # The chip floorplan holds the top's outline, pins and their order as release 1.0 gave them. The start
 # is that layout's boundary, written from its routed DEF with the four partitions that place it.
+# m_axis_tuser grew from one bit to two a byte, so its pins are new: bit 0 stands where the one bit
+# stood and bits 1 to 31 west of the output stream.
 [frozen]
 start = "signoff/fec_top_1v0_boundary.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+except = ["m_axis_tuser*"]
+reason = "the output stream's TUSER carries an end and an error bit for each byte, 32 pins where release 1.0 had one"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
