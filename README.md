@@ -8,7 +8,7 @@ A-packets and encodes the uplink. The partition is hardened once and placed four
 level `fec_top`, which divides the clock, buffers each port's packets, arbitrates them onto a
 128-bit AXI4-Stream and executes configuration requests from the host.
 
-![fec_top of release 1.2 with its four partitions, standard cells, clock nets and TopMetal1 straps](runs/fec_top_small.png)
+![fec_top as laid out by make signoff at commit 6a4d9a7, with its four partitions, standard cells, clock nets and TopMetal1 straps](runs/fec_top_small.png)
 
 ## Status
 
