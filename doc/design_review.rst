@@ -176,8 +176,8 @@ of the sign-off pending list is marked open.
        with a packet whose record the block has lost.
      - serious
      - The open-packet records of both host streams are cleared by rst_half_n
-       alone. rst_sym_n leads to a discard on the uplink and a null beat on the
-       output.
+       alone. rst_sym_n leads to a discard on the uplink and a closing beat on
+       the output.
      - fec_top_tb +test=reset_half, fec_top_tb +test=reset_sym
    * - S4
      - rst_qtr_n alone cleared the FIFO's read pointer and not its write
@@ -195,7 +195,8 @@ of the sign-off pending list is marked open.
        packet is joined to the errored one.
      - serious
      - dn_first during an open packet ends it, cuts end with a last beat or a
-       null beat with TUSER, and a descriptor is reserved when a packet starts.
+       closing beat with the error bit, and a descriptor is reserved when a
+       packet starts.
      - fec_port_tb +test=framing, fec_top_tb +test=framing,
        fec_top_tb +test=backpressure
    * - S6

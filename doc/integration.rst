@@ -242,7 +242,9 @@ Resets
 The three reset pins are asynchronous and active low. Each is synchronized
 inside the block, and every internal reset changes only at a clk_sym edge at
 which no divided clock rises. An internal reset follows its pin within eight
-clk_sym edges, so a pulse must last at least that long with clk_sym running. The
+clk_sym edges, so a pulse must last at least that long with clk_sym running. In
+simulation such a pulse also arms the RTL's crossing assertions, at any alignment
+to the divider (Karlskrona-FEC specification, section Clocks). The
 bridge shares rst_half_n, so its reset must come from the same net as the
 block's rst_half_n pin.
 
@@ -258,7 +260,7 @@ block's rst_half_n pin.
        input register, divider included
      - host_clk and phyN_tx_clk stop low, ``m_axis_tvalid`` and
        ``s_axis_tready`` are low, PHY symbols are discarded. After the release
-       the next beat of each TDEST whose output packet was open is a null beat,
+       the next beat of each TDEST whose output packet was open is a closing beat,
        and the rest of an uplink packet open before the reset is discarded up
        to TLAST and counted.
    * - rst_half_n
@@ -288,7 +290,7 @@ and the uplink input register, which only rst_half_n clears, so that they surviv
 a rst_sym_n during which the bridge keeps its state. After rst_sym_n alone at
 power-up they hold whatever the power-up left, and the block may discard part of
 the host's first uplink packet, pass on a word that the host never sent, or send
-null beats that no packet needs. rst_qtr_n need not be asserted at
+closing beats that no packet needs. rst_qtr_n need not be asserted at
 power-up. The two pins can be released in either order. If the bridge
 synchronizes its reset on host_clk, rst_half_n must stay asserted for its
 synchronizer's cycles after rst_sym_n is released, because host_clk is stopped

@@ -569,10 +569,10 @@ wait in the queue of four described further down.
      - aged beat, straight to the output register
    * - a first byte or an abort marker cuts the open packet, and no byte of it is
        in the beat register
-     - null beat
+     - closing beat
 
 Packet ends are thus packed only while a port's beats wait, and a beat that waits
-behind others holds at least 12 bytes unless it is a null beat. The SRAM place of
+behind others holds at least 12 bytes unless it is a closing beat. The SRAM place of
 a packed beat is reserved when its first end is marked, so a packed beat is never
 dropped. A port with an empty queue sends its beats around the SRAMs, straight
 from the closed queue or the beat register to the output register.
@@ -594,10 +594,10 @@ marked.
 While the output is blocked, beats go into the port's two
 RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, one 128-bit beat across the pair at one
 address, 256 beats a port. Only a beat with a packet end, a last, packed or
-null beat, can be partial there. Its byte count and flags go into a packet-end
+closing beat, can be partial there. Its byte count and flags go into a packet-end
 descriptor queue of 16 entries beside the SRAMs. A descriptor holds the number of
 beats from the one after the previous descriptor's beat up to its own, its byte
-count (0 to 16, where 0 is a null beat) and its TLAST and TUSER. A packet may
+count (0 to 16, where 0 is a closing beat) and its last and error flags. A packet may
 start only when a descriptor is free and at least two of the four places for
 closed beats (below) are free, and the descriptor is reserved for it. A packet
 whose end is marked in a beat that already holds one gives its descriptor back,
@@ -614,7 +614,7 @@ A read of the SRAMs holds one of the two read places from the cycle in which it
 is issued until its beat leaves the read queue. The SRAM address register, the
 SRAM itself and the read register take three clk_half cycles, so a port's SRAMs
 give at most two beats every three cycles. While a port's queue holds beats,
-every beat but a null beat holds at least 12 bytes, so from its two bytes a cycle
+every beat but a closing beat holds at least 12 bytes, so from its two bytes a cycle
 the port closes at most one such beat every six cycles, and its SRAMs empty
 faster than they fill whenever the port's share of the output allows.
 
@@ -625,21 +625,23 @@ faster than they fill whenever the port's share of the output allows.
    * - event
      - output
    * - ``dn_last``
-     - the packet's end, on a last beat with TLAST or marked in a packed beat,
-       flagged (TUSER or the error bit) when a byte of the packet had dn_error
+     - the packet's end, on a last beat or marked in a packed beat, with the
+       error bit when a byte of the packet had dn_error
    * - ``dn_first`` while a packet is open
-     - the end of the pending bytes, flagged, or a null beat if no byte is
+     - the end of the pending bytes, flagged, or a closing beat if no byte is
        pending, then the new packet
    * - abort marker
      - as for dn_first while a packet is open
    * - SRAMs full
      - the rest of the packet is dropped, and the packet ends at the last beat
-       written, with TLAST and TUSER (DROPPED counts it)
+       written, flagged (DROPPED counts it)
    * - no free descriptor, or fewer than two free places for closed beats, when
        the packet starts
      - the whole packet is dropped (DROPPED counts it)
 
-A null beat carries no byte and has TLAST and TUSER set. When the SRAMs are full
+A closing beat holds no byte of the packet. It leaves with one 0x00 byte that
+carries the packet's end and error bits (Karlskrona-FEC interface, section Output
+stream). When the SRAMs are full
 before any beat of a packet is written, the whole packet is dropped, because no beat of it
 can have left around them. DROPPED counts only the two drop events of the table.
 A packet that the delineator cuts (``dn_first`` while open, or an abort marker)
@@ -969,6 +971,21 @@ assertion compares the registered phase with clk_half and clk_qtr in every
 cycle. A bench run with div_phase one cycle ahead (``make phase-offset-case``)
 makes them fire.
 
+The assertions are armed by the first reset, because a random start state before
+it can break them. A partition arms at the first clk_sym edge at which its
+rst_sym_n has been low at five edges in a row, and each of its units arms at such
+an edge within its own reset. The top arms once the divider and the top's reset
+registers have each been held at five clk_sym edges in a row. Five is the
+shortest hold that the shortest pin pulse gives: a pin low at eight clk_sym edges
+holds the reset registers for five to eight edges, depending on where it falls
+against the divider, because they change only at phase-3 edges. A random start
+state can fake a hold of at most four edges while the synchronizers flush, and
+arms nothing. The uplink FIFO and the SRAM wrappers, whose checks the reset arms
+without a clock, also wait for the arming of the unit around them. The top bench
+runs the shortest pulse at each of the four alignments and then runs div_phase
+one cycle ahead (``make minimal-reset-case``), and the assertions of all four
+partitions and of the top fire.
+
 Each multicycle path names its capture registers by their D pins, and never a
 whole clock, so a crossing added later is timed in one cycle until its capture
 is phase-gated and listed here. All four are in the partition's functional
@@ -1143,7 +1160,7 @@ handled as usual.
        there gives lock
    * - m_axis_*
      - tvalid low, tkeep, tlast, tdest and tuser 0, tdata undefined
-     - the next beat of each TDEST whose packet was open is a null beat
+     - the next beat of each TDEST whose packet was open is a closing beat
    * - s_axis_tready
      - low
      - high by the second clk_half cycle, and the rest of a packet open before

@@ -81,7 +81,7 @@ module output_arbiter (
     end
   end
 
-  // null beats for packets cut by a reset, ahead of any new grant
+  // closing beats for packets cut by a reset, ahead of any new grant
   assign null_pending = packet_open & ~null_loaded;
 
   always_comb begin
