@@ -33,7 +33,7 @@ module fec_top_tb;
   logic [15:0] m_axis_tkeep;
   logic m_axis_tlast;
   logic [2:0] m_axis_tdest;
-  logic m_axis_tuser;
+  logic [31:0] m_axis_tuser;
   logic m_axis_tvalid;
   logic m_axis_tready = 0;
   logic [31:0] s_axis_tdata = 0;
@@ -284,16 +284,28 @@ module fec_top_tb;
   int open_dest = -1;
   int up_malformed[4];
 
+  // A byte of the output stream with its user bits, and what the bench noted about it at the pins.
+  // closing is 1 for the byte that fills its beat by count, 2 for one that closes it as a packet end.
+  typedef struct {
+    int data;
+    bit ends;
+    bit error;
+    longint at;
+    int closing;
+    int slack;
+    bit closing_beat;
+    bit after_reset;
+    bit aged;
+    int age_limit;
+  } stream_byte_t;
+
   // output checking, by tdest
   packet_record expected[4][$];
   bit matched_whole[4][int];
   bit bad_codeword[4][int];
   int received_index[4];
   int cursor[4];
-  int partial[4][$];
-  longint partial_at[4][$];
-  int partial_closing[4][$];
-  int partial_slack[4][$];
+  stream_byte_t partial[4][$];
   bit relaxed[4];
   bit ordered[4];
   int missing[4];
@@ -301,9 +313,8 @@ module fec_top_tb;
   string first_late[4];
   longint previous_beat[4];
   bit open[4];
-  bit expect_null[4];
+  bit expect_closing[4];
   longint reset_mark[4];
-  int bytes_before_reset[4];
   bit first_after_reset[4];
   int intact[4];
   int cut_packets[4];
@@ -330,6 +341,8 @@ module fec_top_tb;
   int packed_beats[4];
   int flagged_whole[4];
   int flagged_packed_beats[4];
+  int closing_beats[4];
+  int closed_packets[4];
 
   function automatic int count_others(int dest, longint from, longint to);
     int count;
@@ -407,112 +420,127 @@ module fec_top_tb;
   // alignment would, never earlier. The pair register is handed to clk_half at the edges that begin
   // phase 0 and 2, so a byte of an odd phase is the earlier of its pair and takes the full bypass
   // depth, and its partner one clk_sym cycle less.
-  function automatic void time_aged(int dest, longint at, int slack);
+  function automatic void time_aged(int dest, stream_byte_t first);
     packet_record packet;
     int index;
     longint ready;
     int delay;
     int earliest;
     int kind;
-    if (!check_latency || age_limit_now < 0 || ordered[dest] || relaxed[dest] || expected[dest].size() == 0) return;
+    if (!check_latency || first.age_limit < 0 || ordered[dest] || relaxed[dest] || expected[dest].size() == 0) return;
     packet = expected[dest][0];
     index = received_index[dest];
     if (index >= packet.bytes.size() || packet.ready_cycle[index] <= 0) return;
     ready = packet.ready_cycle[index];
-    if (count_others(dest, ready, at) > 0) return;
-    delay = int'(at - ready);
-    earliest = BYPASS_CYCLES + 2 * age_limit_now - (phase_of(ready) % 2 == 0 ? 1 : 0);
-    if (delay < earliest || delay > earliest + slack) begin
+    if (count_others(dest, ready, first.at) > 0) return;
+    delay = int'(first.at - ready);
+    earliest = BYPASS_CYCLES + 2 * first.age_limit - (phase_of(ready) % 2 == 0 ? 1 : 0);
+    if (delay < earliest || delay > earliest + first.slack) begin
       fail($sformatf("tdest %0d: first byte of an aged beat left %0d clk_sym cycles after dn_data in phase %0d, expected %0d to %0d at AGE_LIMIT %0d",
-        dest, delay, phase_of(ready), earliest, earliest + slack, age_limit_now));
+        dest, delay, phase_of(ready), earliest, earliest + first.slack, first.age_limit));
     end
     kind = 0;
     if (index == 0 && ready == end_ready[dest] + 1) kind = phase_of(end_ready[dest]) % 2 == 1 ? 1 : 2;
-    aged_cases[dest][age_limit_now][kind]++;
+    aged_cases[dest][first.age_limit][kind]++;
     aged_by_parity[phase_of(ready) % 2]++;
   endfunction
 
-  // bytes of one packet from one beat, up to its end if last; closing applies to the final byte
-  function automatic void strict_bytes(input int dest, ref int bytes[$], input bit last, input bit user, input longint at,
-                                       input int closing, input int slack);
+  // one byte against the first expected packet, which it ends if it has its end bit
+  function automatic void strict_byte(int dest, stream_byte_t item);
     packet_record packet;
     int index;
     string message;
-    foreach (bytes[i]) begin
-      if (expected[dest].size() == 0) begin
-        fail($sformatf("tdest %0d: byte %02h with no packet expected", dest, bytes[i]));
-        return;
-      end
-      packet = expected[dest][0];
-      index = received_index[dest];
-      if (index >= packet.bytes.size()) begin
-        fail($sformatf("tdest %0d: packet runs past its %0d bytes", dest, packet.bytes.size()));
-        return;
-      end
-      if (bytes[i] != packet.bytes[index]) begin
-        fail($sformatf("tdest %0d: byte %0d of packet is %02h, expected %02h", dest, index, bytes[i], packet.bytes[index]));
+    if (expected[dest].size() == 0) begin
+      fail($sformatf("tdest %0d: byte %02h with no packet expected", dest, item.data));
+      return;
+    end
+    packet = expected[dest][0];
+    index = received_index[dest];
+    if (item.aged) time_aged(dest, item);
+
+    // the 0x00 of a closing beat ends a cut packet whose bytes have all arrived
+    if (index == packet.bytes.size() && item.closing_beat && packet.cut) begin
+      closed_packets[dest]++;
+    end else if (index >= packet.bytes.size()) begin
+      fail($sformatf("tdest %0d: packet runs past its %0d bytes", dest, packet.bytes.size()));
+      return;
+    end else begin
+      if (item.data != packet.bytes[index]) begin
+        fail($sformatf("tdest %0d: byte %0d of packet is %02h, expected %02h", dest, index, item.data, packet.bytes[index]));
         mark_bad(dest, packet.ready_cycle[index]);
       end
-      message = time_byte(dest, packet, index, at, i == bytes.size() - 1 ? closing : 0, slack);
+      message = time_byte(dest, packet, index, item.at, item.closing, item.slack);
       if (message != "") fail(message);
       received_index[dest]++;
       bytes_received[dest]++;
     end
-    if (last) begin
-      if (expected[dest].size() == 0) begin
-        fail($sformatf("tdest %0d: packet end with no packet expected", dest));
-        return;
-      end
-      packet = expected[dest][0];
-      if (received_index[dest] != packet.bytes.size()) begin
-        fail($sformatf("tdest %0d: packet ended after %0d bytes, expected %0d", dest, received_index[dest], packet.bytes.size()));
-      end
-      if (user != packet.tuser) begin
-        fail($sformatf("tdest %0d: packet of %0d bytes ended with tuser %b, expected %b", dest, packet.bytes.size(), user, packet.tuser));
-      end
-      if (user) cut_packets[dest]++;
-      else intact[dest]++;
-      if (packet.bytes.size() > 0) end_ready[dest] = packet.ready_cycle[packet.bytes.size() - 1];
-      void'(expected[dest].pop_front());
-      received_index[dest] = 0;
+    if (!item.ends) return;
+
+    if (received_index[dest] != packet.bytes.size()) begin
+      fail($sformatf("tdest %0d: packet ended after %0d bytes, expected %0d", dest, received_index[dest], packet.bytes.size()));
     end
+    if (item.error != packet.tuser) begin
+      fail($sformatf("tdest %0d: packet of %0d bytes ended with error bit %b, expected %b", dest, packet.bytes.size(), item.error,
+        packet.tuser));
+    end
+    if (item.error) cut_packets[dest]++;
+    else intact[dest]++;
+    if (packet.bytes.size() > 0) end_ready[dest] = packet.ready_cycle[packet.bytes.size() - 1];
+    void'(expected[dest].pop_front());
+    received_index[dest] = 0;
   endfunction
 
-  // A packet collected whole and matched with the first expected packet of the same bytes. Packets
-  // skipped on the way are counted as missing, so one drop does not turn every later byte into an error.
-  function automatic void ordered_end(int dest, bit user);
+  // first expected packet of exactly the first length bytes collected, or -1
+  function automatic int ordered_match(int dest, int length, bit cut_only);
     packet_record packet;
-    int found;
     bit same;
-    string message;
-    bytes_received[dest] += partial[dest].size();
-    found = -1;
-    for (int i = 0; i < expected[dest].size() && found < 0; i++) begin
+    for (int i = 0; i < expected[dest].size(); i++) begin
       packet = expected[dest][i];
-      if (packet.bytes.size() != partial[dest].size()) continue;
+      if (packet.bytes.size() != length || (cut_only && !packet.cut)) continue;
       same = 1;
-      foreach (partial[dest][j]) begin
-        if (partial[dest][j] != packet.bytes[j]) begin
+      for (int j = 0; j < length; j++) begin
+        if (partial[dest][j].data != packet.bytes[j]) begin
           same = 0;
           break;
         end
       end
-      if (same) found = i;
+      if (same) return i;
     end
+    return -1;
+  endfunction
+
+  // A packet collected whole and matched with the first expected packet of the same bytes. Packets
+  // skipped on the way are counted as missing, so one drop does not turn every later byte into an error.
+  // A packet that ends with a closing beat is looked for without its 0x00 among the cut packets.
+  function automatic void ordered_end(int dest);
+    packet_record packet;
+    int length;
+    int found;
+    bit user;
+    string message;
+    length = partial[dest].size();
+    user = partial[dest][length - 1].error;
+    found = ordered_match(dest, length, 0);
+    if (found < 0 && partial[dest][length - 1].closing_beat) begin
+      found = ordered_match(dest, length - 1, 1);
+      if (found >= 0) length--;
+    end
+    bytes_received[dest] += length;
     if (found < 0) begin
-      fail($sformatf("tdest %0d: packet of %0d bytes (tuser %b) matches no expected packet", dest, partial[dest].size(), user));
+      fail($sformatf("tdest %0d: packet of %0d bytes (error bit %b) matches no expected packet", dest, length, user));
     end else begin
       missing[dest] += found;
       repeat (found) void'(expected[dest].pop_front());
       packet = expected[dest].pop_front();
+      if (length < partial[dest].size()) closed_packets[dest]++;
       if (user != packet.tuser) begin
-        fail($sformatf("tdest %0d: packet of %0d bytes ended with tuser %b, expected %b", dest, packet.bytes.size(), user, packet.tuser));
+        fail($sformatf("tdest %0d: packet of %0d bytes ended with error bit %b, expected %b", dest, length, user, packet.tuser));
       end else begin
         intact[dest]++;
         flagged_whole[dest] += user;
       end
-      foreach (partial[dest][i]) begin
-        message = time_byte(dest, packet, i, partial_at[dest][i], partial_closing[dest][i], partial_slack[dest][i]);
+      for (int i = 0; i < length; i++) begin
+        message = time_byte(dest, packet, i, partial[dest][i].at, partial[dest][i].closing, partial[dest][i].slack);
         if (message != "") begin
           late_bytes[dest]++;
           if (late_bytes[dest] == 1) first_late[dest] = message;
@@ -520,205 +548,288 @@ module fec_top_tb;
       end
     end
     partial[dest].delete();
-    partial_at[dest].delete();
-    partial_closing[dest].delete();
-    partial_slack[dest].delete();
   endfunction
 
-  function automatic void relaxed_end(int dest, bit user);
+  // First expected packet from the cursor on that the first length bytes collected begin, or -1.
+  // Without the error bit the packet must be whole and unflagged, and whole_cut asks for a whole cut packet.
+  function automatic int relaxed_match(int dest, int length, bit user, bit whole_cut);
     packet_record packet;
     bit same;
-    bytes_received[dest] += partial[dest].size();
-    if (partial[dest].size() == 0) begin
-      if (!user) begin
-        fail($sformatf("tdest %0d: empty packet without tuser", dest));
-      end
-      cut_packets[dest]++;
-      return;
-    end
     for (int i = cursor[dest]; i < expected[dest].size(); i++) begin
       packet = expected[dest][i];
-      if (packet.bytes.size() < partial[dest].size()) continue;
+      if (packet.bytes.size() < length) continue;
+      if (whole_cut && (packet.bytes.size() != length || !packet.cut)) continue;
       same = 1;
-      for (int j = 0; j < partial[dest].size(); j++) begin
-        if (partial[dest][j] != packet.bytes[j]) begin
+      for (int j = 0; j < length; j++) begin
+        if (partial[dest][j].data != packet.bytes[j]) begin
           same = 0;
           break;
         end
       end
       if (!same) continue;
-      if (!user && (packet.bytes.size() != partial[dest].size() || packet.tuser)) continue;
-      cursor[dest] = i + 1;
-      for (int j = bytes_before_reset[dest]; j < partial[dest].size(); j++) begin
-        if (packet.ready_cycle[j] > 0 && packet.ready_cycle[j] <= reset_mark[dest]) begin
-          fail($sformatf("tdest %0d: byte %0d of a packet left after the reset of cycle %0d, but was on dn_data in cycle %0d",
-            dest, j, reset_mark[dest], packet.ready_cycle[j]));
-          break;
-        end
+      if (!user && (packet.bytes.size() != length || packet.tuser)) continue;
+      return i;
+    end
+    return -1;
+  endfunction
+
+  // A flagged 0x00 alone in its beat may be a closing beat or the last byte of a packet, so a whole cut
+  // packet without it is tried first, then the bytes as they came, then a cut prefix without it. The
+  // closing beat after rst_sym_n is known at the pins and never counts as data.
+  function automatic void relaxed_end(int dest);
+    packet_record packet;
+    stream_byte_t final_byte;
+    int length;
+    int found;
+    bit user;
+    length = partial[dest].size();
+    final_byte = partial[dest][length - 1];
+    user = final_byte.error;
+    found = -1;
+    if (!final_byte.closing_beat) begin
+      found = relaxed_match(dest, length, user, 0);
+    end else begin
+      if (!final_byte.after_reset) begin
+        found = relaxed_match(dest, length - 1, 1, 1);
+        if (found >= 0) length--;
+        else found = relaxed_match(dest, length, 1, 0);
       end
-      bytes_before_reset[dest] = 0;
-      if (!user || (packet.tuser && packet.bytes.size() == partial[dest].size())) begin
-        intact[dest]++;
-        matched_whole[dest][i] = 1;
-      end else begin
-        cut_packets[dest]++;
+      if (found < 0) begin
+        length--;
+        if (length > 0) found = relaxed_match(dest, length, 1, 0);
       end
+    end
+    bytes_received[dest] += length;
+    closed_packets[dest] += length < partial[dest].size();
+    if (length == 0) begin
+      cut_packets[dest]++;
       partial[dest].delete();
       return;
     end
-    fail($sformatf("tdest %0d: packet of %0d bytes (tuser %b, first %02h) matches no expected packet",
-      dest, partial[dest].size(), user, partial[dest][0]));
+    if (found < 0) begin
+      fail($sformatf("tdest %0d: packet of %0d bytes (error bit %b, first %02h) matches no expected packet",
+        dest, length, user, partial[dest][0].data));
+      partial[dest].delete();
+      return;
+    end
+
+    // only bytes that left before the reset may come from before it
+    cursor[dest] = found + 1;
+    packet = expected[dest][found];
+    for (int j = 0; j < length; j++) begin
+      if (partial[dest][j].at >= reset_mark[dest] && packet.ready_cycle[j] > 0 && packet.ready_cycle[j] <= reset_mark[dest]) begin
+        fail($sformatf("tdest %0d: byte %0d of a packet left after the reset of cycle %0d, but was on dn_data in cycle %0d",
+          dest, j, reset_mark[dest], packet.ready_cycle[j]));
+        break;
+      end
+    end
+    if (!user || (packet.tuser && packet.bytes.size() == length)) begin
+      intact[dest]++;
+      matched_whole[dest][found] = 1;
+    end else begin
+      cut_packets[dest]++;
+    end
     partial[dest].delete();
+  endfunction
+
+  // a byte from the interconnect, to the checker that the port's run uses
+  function automatic void take_byte(int dest, stream_byte_t item);
+    if (!ordered[dest] && !relaxed[dest]) begin
+      strict_byte(dest, item);
+      return;
+    end
+    partial[dest].push_back(item);
+    if (!item.ends) return;
+    if (ordered[dest]) ordered_end(dest);
+    else relaxed_end(dest);
+  endfunction
+
+  function automatic void take_response(stream_byte_t bytes[$]);
+    logic [71:0] fields;
+    if (bytes.size() != 9) begin
+      fail($sformatf("response of %0d bytes behind the interconnect", bytes.size()));
+      return;
+    end
+    foreach (bytes[i]) fields[8*i +: 8] = 8'(bytes[i].data);
+    if (last_response_tag >= 0 && (((fields[23:16] - last_response_tag) & 'hFF) == 0
+        || ((fields[23:16] - last_response_tag) & 'hFF) >= 128)) begin
+      fail($sformatf("response with tag %02h after tag %02h", fields[23:16], last_response_tag));
+    end
+    last_response_tag = fields[23:16];
+    response_edges.push_back(bytes[0].at);
+    responses_word.push_back(fields[31:0]);
+    responses_data.push_back(fields[63:32]);
+    responses_status.push_back(fields[71:64]);
+  endfunction
+
+  // the bridge rebuilds packets from the end bits alone, whatever transfer a byte arrives in
+  function automatic void bridge_transfer(int dest, stream_byte_t bytes[$], bit last);
+    if (last && (bytes.size() == 0 || !bytes[bytes.size() - 1].ends)) begin
+      fail($sformatf("tdest %0d: transfer of %0d bytes behind the interconnect with tlast and no end bit on its last byte",
+        dest, bytes.size()));
+    end
+    if (dest == 4) begin
+      take_response(bytes);
+      return;
+    end
+    foreach (bytes[i]) take_byte(dest, bytes[i]);
+  endfunction
+
+  // Interconnect between the block and the bridge. It removes every null byte, moving the data bytes
+  // after it down with their user bits, and fills the free bytes of a transfer without TLAST with the
+  // first bytes of the next transfer of the same TDEST. Such a transfer is held until that one comes,
+  // so the bytes carry their pin timing with them.
+  // One queue for each TDEST value. Verilator 5.046 loses pushes to an array of five queues, and one of
+  // eight works.
+  bit interconnect_packs = 1;
+  stream_byte_t held[8][$];
+  bit held_last[8];
+  bit holding[8];
+  int packed_transfers = 0;
+
+  function automatic void interconnect_transfer(int dest, stream_byte_t lanes[$], logic [15:0] keep, bit last);
+    stream_byte_t moved[$];
+    foreach (lanes[i]) begin
+      if (keep[i]) moved.push_back(lanes[i]);
+    end
+
+    if (holding[dest]) begin
+      if (moved.size() > 0) packed_transfers++;
+      while (moved.size() > 0 && held[dest].size() < 16) held[dest].push_back(moved.pop_front());
+      if (moved.size() == 0) held_last[dest] = last;
+      if (moved.size() == 0 && !held_last[dest] && held[dest].size() < 16) return;
+      bridge_transfer(dest, held[dest], held_last[dest]);
+      held[dest].delete();
+      holding[dest] = 0;
+      if (moved.size() == 0) return;
+    end
+
+    if (interconnect_packs && !last && moved.size() < 16) begin
+      held[dest] = moved;
+      held_last[dest] = 0;
+      holding[dest] = 1;
+      return;
+    end
+    bridge_transfer(dest, moved, last);
   endfunction
 
   logic [127:0] beat_data;
   logic [15:0] beat_keep;
   logic beat_last;
   logic [2:0] beat_dest;
-  logic beat_user;
+  logic [31:0] beat_user;
 
-  // one packet's bytes from a beat, to the checker that the port's run uses
-  function automatic void take_bytes(int dest, ref int bytes[$], input bit last, input bit user, input longint at,
-                                     input int closing, input int slack);
-    if (ordered[dest]) begin
-      foreach (bytes[i]) begin
-        partial[dest].push_back(bytes[i]);
-        partial_at[dest].push_back(at);
-        partial_closing[dest].push_back(i == bytes.size() - 1 ? closing : 0);
-        partial_slack[dest].push_back(slack);
-      end
-      if (last) ordered_end(dest, user);
-    end else if (relaxed[dest]) begin
-      foreach (bytes[i]) partial[dest].push_back(bytes[i]);
-      if (last) relaxed_end(dest, user);
-    end else begin
-      strict_bytes(dest, bytes, last, user, at, closing, slack);
-    end
-  endfunction
-
-  // a beat as sampled before the clk_half edge that transferred it
+  // A beat as sampled before the clk_half edge that transferred it, checked at the pins and then passed
+  // to the interconnect with its null bytes.
   function automatic void output_beat(longint at);
     int count;
-    int bytes[$];
     int dest;
-    bit packed_beat;
+    logic [15:0] data_bytes;
     logic [15:0] ends;
     logic [15:0] flags;
+    bit packed_beat;
+    bit closing_beat;
+    bit after_reset;
+    bit aged;
     int closing;
     int slack;
-    logic [127:0] pin_data;
+    stream_byte_t lane;
+    stream_byte_t lanes[$];
     dest = beat_dest;
     beats++;
     dest_of_edge[at] = dest;
-    if (dest_of_edge.exists(at - 400)) dest_of_edge.delete(at - 400);
+    if (dest_of_edge.exists(at - 4000)) dest_of_edge.delete(at - 4000);
 
-    // An interconnect may remove or replace null bytes, so each is inverted before the beat is read.
-    pin_data = beat_data;
-    for (int i = 0; i < 16; i++) begin
-      if (!beat_keep[i]) beat_data[8*i +: 8] = ~beat_data[8*i +: 8];
-    end
-
-    // data bytes from byte 0, and on a packed beat the masks in bytes 12 to 15
-    packed_beat = dest < 4 && !beat_last && beat_user;
+    // data bytes from byte 0, null bytes zero with their user bits, error only with end
     count = 0;
-    while (count < (packed_beat ? 12 : 16) && beat_keep[count]) count++;
-    if (packed_beat && beat_keep != {4'hF, 12'((32'h1 << count) - 1)}) begin
-      fail($sformatf("tdest %0d: packed beat with tkeep %04h, not bytes 0 to %0d and 12 to 15", dest, beat_keep, count - 1));
-    end else if (!packed_beat && beat_keep != 16'((32'h1 << count) - 1)) begin
-      fail($sformatf("tdest %0d: tkeep %04h not contiguous from byte 0", dest, beat_keep));
+    while (count < 16 && beat_keep[count]) count++;
+    data_bytes = 16'((32'h1 << count) - 1);
+    for (int i = 0; i < 16; i++) begin
+      ends[i] = beat_user[2 * i];
+      flags[i] = beat_user[2 * i + 1];
+    end
+    if (count == 0 || beat_keep != data_bytes) begin
+      fail($sformatf("tdest %0d: tkeep %04h, not 1 to 16 bytes from byte 0", dest, beat_keep));
+    end
+    for (int i = count; i < 16; i++) begin
+      if (!beat_keep[i] && (beat_data[8*i +: 8] != 0 || ends[i] || flags[i])) begin
+        fail($sformatf("tdest %0d: null byte %0d of a beat of %0d bytes holds %02h with user bits %b%b", dest, i, count,
+          beat_data[8*i +: 8], flags[i], ends[i]));
+        break;
+      end
+    end
+    if ((flags & ~ends) != 0) begin
+      fail($sformatf("tdest %0d: error bits %04h outside the end bits %04h", dest, flags, ends));
+    end
+    if (count > 0 && beat_last != ends[count - 1]) begin
+      fail($sformatf("tdest %0d: tlast %b on a beat of %0d bytes whose last byte has end bit %b", dest, beat_last, count,
+        ends[count - 1]));
     end
 
-    // the zero padding of a response is checked as driven, ahead of the inversion
+    // beat forms
+    closing = 0;
+    slack = 0;
+    closing_beat = 0;
+    after_reset = 0;
+    aged = 0;
     if (dest == 4) begin
-      if (beat_keep != 16'h01FF || !beat_last || beat_user || pin_data[127:72] != 0) begin
-        fail($sformatf("response beat: tkeep %04h tlast %b tuser %b upper %h", beat_keep, beat_last, beat_user, pin_data[127:72]));
+      if (count != 9 || !beat_last || beat_user != 32'h0001_0000) begin
+        fail($sformatf("response beat: tkeep %04h tlast %b tuser %08h", beat_keep, beat_last, beat_user));
       end
-      if (last_response_tag >= 0 && (((beat_data[23:16] - last_response_tag) & 'hFF) == 0
-          || ((beat_data[23:16] - last_response_tag) & 'hFF) >= 128)) begin
-        fail($sformatf("response with tag %02h after tag %02h", beat_data[23:16], last_response_tag));
-      end
-      last_response_tag = beat_data[23:16];
-      response_edges.push_back(at);
-      responses_word.push_back(beat_data[31:0]);
-      responses_data.push_back(beat_data[63:32]);
-      responses_status.push_back(beat_data[71:64]);
-      return;
-    end
-    if (dest > 4) begin
+    end else if (dest > 4) begin
       fail($sformatf("beat with tdest %0d", dest));
       return;
+    end else begin
+      packed_beat = (ends & (data_bytes >> 1)) != 0;
+      closing_beat = count == 1 && beat_data[7:0] == 0 && ends[0] && flags[0];
+      if (packed_beat) begin
+        packed_beats[dest]++;
+        if ((flags & data_bytes) != 0) flagged_packed_beats[dest]++;
+        if (count > 12) fail($sformatf("tdest %0d: beat of %0d bytes with a packet end before its last byte", dest, count));
+      end
+      closing_beats[dest] += closing_beat;
+      if (expect_closing[dest]) begin
+        expect_closing[dest] = 0;
+        first_after_reset[dest] = 0;
+        after_reset = closing_beat;
+        if (!closing_beat) fail($sformatf("tdest %0d: first beat after rst_sym_n is not a closing beat", dest));
+      end else if (first_after_reset[dest]) begin
+        first_after_reset[dest] = 0;
+        if (closing_beat) fail($sformatf("tdest %0d: closing beat after the reset, with no packet open", dest));
+      end
+
+      // A beat that closes in the clk_half cycle of the port's previous beat leaves one cycle after it,
+      // so its closing byte gets one clk_half cycle more whenever the port sent in the cycle before.
+      if (count == 16 || (packed_beat && count == 12)) closing = 1;
+      else if (count > 0 && ends[count - 1]) closing = 2;
+      slack = previous_beat[dest] == at - 2 ? 2 : 0;
+      previous_beat[dest] = at;
+      aged = count > 0 && count < 16 && (ends & data_bytes) == 0;
+      open[dest] = count > 0 ? !ends[count - 1] : !beat_last;
     end
 
-    // beat formats
-    ends = 0;
-    flags = 0;
-    if (count == 0) begin
-      if (!(beat_last && beat_user)) begin
-        fail($sformatf("tdest %0d: empty beat that is not a null beat", dest));
-      end
-    end else if (packed_beat) begin
-      ends = beat_data[111:96];
-      flags = beat_data[127:112];
-      packed_beats[dest]++;
-      if (flags != 0) flagged_packed_beats[dest]++;
-      if ((ends >> count) != 0 || (flags >> count) != 0) begin
-        fail($sformatf("tdest %0d: packed beat of %0d bytes with end mask %04h and error mask %04h", dest, count, ends, flags));
-      end
-      if ((flags & ~ends) != 0) begin
-        fail($sformatf("tdest %0d: packed beat error mask %04h outside its end mask %04h", dest, flags, ends));
-      end
-      if (ends == 0) begin
-        fail($sformatf("tdest %0d: packed beat of %0d bytes without a packet end", dest, count));
-      end
-      ends &= 16'((32'h1 << count) - 1);
-      flags &= ends;
-    end else if (beat_last) begin
-      ends[count - 1] = 1;
-      flags[count - 1] = beat_user;
+    // every byte at the pins, null bytes included, with what was noted about it here
+    for (int i = 0; i < 16; i++) begin
+      lane.data = beat_data[8*i +: 8];
+      lane.ends = ends[i];
+      lane.error = flags[i];
+      lane.at = at;
+      lane.closing = i == count - 1 ? closing : 0;
+      lane.slack = slack;
+      lane.closing_beat = closing_beat;
+      lane.after_reset = after_reset;
+      lane.aged = i == 0 && aged;
+      lane.age_limit = age_limit_now;
+      lanes.push_back(lane);
     end
-    if (expect_null[dest]) begin
-      expect_null[dest] = 0;
-      first_after_reset[dest] = 0;
-      if (count != 0 || !beat_last || !beat_user) begin
-        fail($sformatf("tdest %0d: first beat after rst_sym_n is not a null beat", dest));
-      end
-    end else if (first_after_reset[dest]) begin
-      first_after_reset[dest] = 0;
-      if (count == 0) begin
-        fail($sformatf("tdest %0d: null beat after the reset, with no packet open", dest));
-      end
-    end
-
-    // A beat that closes in the clk_half cycle of the port's previous beat leaves one cycle after it,
-    // so its closing byte gets one clk_half cycle more whenever the port sent in the cycle before.
-    closing = 0;
-    if (count == 16 || (packed_beat && count == 12)) closing = 1;
-    else if (count > 0 && ends[count - 1]) closing = 2;
-    slack = previous_beat[dest] == at - 2 ? 2 : 0;
-    previous_beat[dest] = at;
-    if (count > 0 && count < 16 && !beat_last && !beat_user) time_aged(dest, at, slack);
-
-    // packets of the beat in order, each up to its end
-    if (count == 0) begin
-      open[dest] = !beat_last;
-      take_bytes(dest, bytes, beat_last, beat_user, at, 0, slack);
-      return;
-    end
-    open[dest] = !ends[count - 1];
-    for (int i = 0; i < count; i++) begin
-      bytes.push_back(beat_data[8*i +: 8]);
-      if (ends[i] || i == count - 1) begin
-        take_bytes(dest, bytes, ends[i], flags[i], at, i == count - 1 ? closing : 0, slack);
-        bytes.delete();
-      end
-    end
+    interconnect_transfer(dest, lanes, beat_keep, beat_last);
   endfunction
 
   // host side: sampled mid-cycle, committed when clk_half has risen
   bit m_seen;
   bit s_seen;
-  logic [151:0] m_sample;
-  logic [151:0] m_held = 0;
+  logic [182:0] m_sample;
+  logic [182:0] m_held = 0;
   bit m_waiting = 0;
   logic host_clk_before;
   logic tx_clk_before[4];
@@ -770,13 +881,13 @@ module fec_top_tb;
 
   // axi stream rule: a waiting beat stays unchanged
   task automatic half_edge();
-    if (m_waiting && int_half_n && m_sample[151:3] !== m_held[151:3]) begin
+    if (m_waiting && int_half_n && m_sample[182:3] !== m_held[182:3]) begin
       fail("m_axis beat changed or withdrawn before it was transferred");
     end
     m_waiting = m_sample[2] === 1'b1 && m_sample[1] !== 1'b1;
     m_held = m_sample;
     if (m_seen && rst_half_n === 1'b1) begin
-      {beat_data, beat_keep, beat_last, beat_dest, beat_user} = m_sample[151:3];
+      {beat_data, beat_keep, beat_last, beat_dest, beat_user} = m_sample[182:3];
       output_beat(cycle);
     end
     if (s_seen && rst_half_n === 1'b1) begin
@@ -958,14 +1069,13 @@ module fec_top_tb;
   // resets as the model sees them take effect
   function automatic void on_reset_edge(int which);
     if (which == 0) begin
-      for (int n = 0; n < 4; n++) expect_null[n] = open[n];
+      for (int n = 0; n < 4; n++) expect_closing[n] = open[n];
     end
 
     // rst_half_int_n falls with either pin, and only bytes that left before it may end up in the open packet
     if (which == 1) begin
       for (int n = 0; n < 4; n++) begin
         reset_mark[n] = cycle;
-        bytes_before_reset[n] = partial[n].size();
         first_after_reset[n] = 1;
       end
     end
@@ -1016,9 +1126,8 @@ module fec_top_tb;
     in_packet_to_config = 0;
     for (int n = 0; n < 4; n++) begin
       partial[n].delete();
-      partial_at[n].delete();
-      partial_closing[n].delete();
-      partial_slack[n].delete();
+      held[n].delete();
+      holding[n] = 0;
       open[n] = 0;
       received_index[n] = 0;
     end
@@ -1895,7 +2004,7 @@ module fec_top_tb;
           void'(expected[n].pop_front());
           missing[n]++;
         end
-        if (partial[n].size() > 0) begin
+        if (partial[n].size() > 0 || holding[n]) begin
           fail($sformatf("tdest %0d: packet still open %0d cycles after the load", n, cycle - load_end));
         end
         read_register(counter(n, 5), dropped[n]);
@@ -2055,7 +2164,7 @@ module fec_top_tb;
     read_register(counter(2, 6), value);
     if (value != (which == 1 ? 0 : 1)) fail($sformatf("UP_DISCARDED of port 2 is %0d, expected %0d", value, which == 1 ? 0 : 1));
     for (int n = 0; n < 4; n++) begin
-      if (expect_null[n]) fail($sformatf("tdest %0d: no null beat after rst_sym_n", n));
+      if (expect_closing[n]) fail($sformatf("tdest %0d: no closing beat after rst_sym_n", n));
     end
 
     // a configuration packet cut by rst_sym_n is discarded after the release and counted
@@ -2095,7 +2204,7 @@ module fec_top_tb;
       expect_register('h000, 'h4B460100, "ID");
       expect_register('h008, 0, "CFG_MALFORMED");
       for (int n = 0; n < 4; n++) begin
-        if (expect_null[n]) fail($sformatf("tdest %0d: no null beat after rst_sym_n", n));
+        if (expect_closing[n]) fail($sformatf("tdest %0d: no closing beat after rst_sym_n", n));
       end
     end
 
@@ -2360,6 +2469,9 @@ module fec_top_tb;
     $display("packed beats by port %0d %0d %0d %0d, with error bits %0d %0d %0d %0d", packed_beats[0], packed_beats[1],
       packed_beats[2], packed_beats[3], flagged_packed_beats[0], flagged_packed_beats[1], flagged_packed_beats[2],
       flagged_packed_beats[3]);
+    $display("closing beats by port %0d %0d %0d %0d, packets ended by them %0d %0d %0d %0d, transfers packed %0d",
+      closing_beats[0], closing_beats[1], closing_beats[2], closing_beats[3], closed_packets[0], closed_packets[1],
+      closed_packets[2], closed_packets[3], packed_transfers);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
