@@ -56,7 +56,7 @@ plusargs = ["+test=scan_entry"]
 top = "fec_top_tb"
 files = ["tb/fec_tb_pkg.sv", "tb/fec_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=line_rate", "+test=short_backpressure"]
+plusargs = ["+test=line_rate", "+test=short_backpressure", "+test=line_rate_interconnect"]
 
 # the reset pins enter through two-flop synchronizers on clk_sym
 [[crossing]]

@@ -2045,6 +2045,53 @@ module fec_top_tb;
     $display("byte that closes its beat: worst %0d clk_sym cycles", closing_worst);
   endtask
 
+  // The line-rate load of packets of 2 to 12 bytes with failed codewords, rebuilt only from what the
+  // interconnect passes on. Every packet must arrive whole with its error bit, after packed beats with
+  // error bits have crossed it.
+  localparam int INTERCONNECT_CODEWORDS = 24;
+
+  task automatic run_line_rate_interconnect();
+    link_stream s;
+    int sent[4];
+    int flagged_sent[4];
+    int failing[4];
+    int dropped[4];
+    start();
+    ordered = '{1, 1, 1, 1};
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 5 * n);
+      s.add_traffic(INTERCONNECT_CODEWORDS, 2, 12, 0);
+      s.encode_all();
+
+      // nine errors in the check symbols, so the packets end flagged with their bytes as sent
+      failing = '{2 + n, 7 + n, 12 + n, 17 + n};
+      foreach (failing[i]) s.corrupt(failing[i], 9, 0, DATA_LENGTH);
+      expect_link(n, s);
+      foreach (failing[i]) begin
+        if (!s.results[failing[i]].failed) fail($sformatf("bench: codeword %0d of port %0d decodes", failing[i], n));
+      end
+      sent[n] = s.packets.size();
+      flagged_sent[n] = 0;
+      foreach (s.packets[i]) flagged_sent[n] += s.packets[i].tuser;
+    end
+    wait_output(60);
+
+    for (int n = 0; n < 4; n++) begin
+      read_register(counter(n, 5), dropped[n]);
+      $display("port %0d: %0d packets, %0d whole, %0d missing, %0d of %0d flagged whole, DROPPED %0d, %0d bytes late",
+        n, sent[n], intact[n], missing[n], flagged_whole[n], flagged_sent[n], dropped[n], late_bytes[n]);
+      $display("port %0d: %0d packed beats, %0d with error bits", n, packed_beats[n], flagged_packed_beats[n]);
+      if (intact[n] != sent[n] || flagged_whole[n] != flagged_sent[n] || dropped[n] != 0 || late_bytes[n] > 0) begin
+        fail($sformatf("tdest %0d: %0d of %0d packets whole, %0d of %0d flagged packets whole, DROPPED %0d, %0d bytes late%s",
+          n, intact[n], sent[n], flagged_whole[n], flagged_sent[n], dropped[n], late_bytes[n],
+          late_bytes[n] > 0 ? {", first: ", first_late[n]} : ""));
+      end
+      if (flagged_packed_beats[n] == 0) fail($sformatf("bench: no packed beat with error bits on tdest %0d", n));
+    end
+    $display("transfers packed by the interconnect %0d", packed_transfers);
+    if (packed_transfers == 0) fail("bench: the interconnect packed no transfer");
+  endtask
+
   // Short packets while the output is blocked and then released. Whatever is dropped is counted and
   // whatever arrives is exact. After the queues have drained, a stretch at line rate loses nothing.
   task automatic run_short_backpressure();
@@ -2460,6 +2507,7 @@ module fec_top_tb;
       "uplink": run_uplink();
       "latency_age": run_latency_age();
       "line_rate": run_line_rate();
+      "line_rate_interconnect": run_line_rate_interconnect();
       "short_backpressure": run_short_backpressure();
       "scan_entry": run_scan_entry();
       default: fail($sformatf("unknown run %s", test_name));
