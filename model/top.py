@@ -18,9 +18,9 @@ def packets(events):
     """Output packets of one port from its dn_* events, in order.
 
     A dn_first while a packet is open and an abort marker both end the open
-    packet as cut, with TUSER. A packet that ends on dn_last has TUSER when
-    any of its bytes had dn_error. A packet still open at the end is left
-    out, because nothing has left for it yet but whole beats.
+    packet as cut, with the error bit. A packet that ends on dn_last has the
+    error bit when any of its bytes had dn_error. A packet still open at the
+    end is left out, because nothing has left for it yet but whole beats.
     """
     result = []
     current = None
@@ -49,7 +49,7 @@ def packets(events):
 
 
 def output_lines(port_packets):
-    """Lines of NAME.out.hex: bit 9 ends the packet, bit 8 TUSER, bits 7:0 byte."""
+    """Lines of NAME.out.hex: bit 9 ends the packet, bit 8 its error bit, bits 7:0 byte."""
     lines = []
     for packet in port_packets:
         for index, byte in enumerate(packet.data):
@@ -62,19 +62,47 @@ def output_lines(port_packets):
     return lines
 
 
+def user_bits(index, error):
+    """TUSER with the end bit of byte index, and its error bit if error."""
+    return (1 | int(error) << 1) << (2 * index)
+
+
 def beats(packet):
     """Beats of one packet as (bytes, tkeep, tlast, tuser), full beats first.
 
-    An empty packet, left when a cut finds no byte pending, is one null beat.
+    The packet's last byte has its end bit, and its error bit when the packet
+    is flagged. An empty packet, left when a cut finds no byte pending, is one
+    closing beat, whose 0x00 byte is not part of the packet.
     """
-    chunks = [packet.data[start:start + BEAT_BYTES] for start in range(0, len(packet.data), BEAT_BYTES)]
-    if not chunks:
-        chunks = [[]]
+    if not packet.data:
+        return [([0], 0x0001, True, user_bits(0, True))]
     result = []
-    for index, chunk in enumerate(chunks):
-        last = index == len(chunks) - 1
-        keep = (1 << len(chunk)) - 1
-        result.append((chunk, keep, last, packet.user and last))
+    for start in range(0, len(packet.data), BEAT_BYTES):
+        chunk = packet.data[start:start + BEAT_BYTES]
+        last = start + BEAT_BYTES >= len(packet.data)
+        user = user_bits(len(chunk) - 1, packet.user) if last else 0
+        result.append((chunk, (1 << len(chunk)) - 1, last, user))
+    return result
+
+
+def reassemble(transfers):
+    """Packets of one TDEST as the bridge rebuilds them from (bytes, tkeep, tuser).
+
+    Only bytes with their TKEEP bit count, and each byte ends a packet by its
+    own end bit, so removed or inserted null bytes and packed transfers give
+    the same packets. A closing beat's 0x00 stays in its packet, and bytes
+    after the last end are left out.
+    """
+    result = []
+    current = []
+    for data, keep, user in transfers:
+        for index, byte in enumerate(data):
+            if not keep >> index & 1:
+                continue
+            current.append(byte)
+            if user >> (2 * index) & 1:
+                result.append(Packet(current, bool(user >> (2 * index + 1) & 1)))
+                current = []
     return result
 
 
