@@ -2467,6 +2467,99 @@ module fec_top_tb;
     end
   end
 
+  // minimal power-up reset
+  // The divider and the reset registers must start from a random state, so that the forwarded clocks
+  // run before any reset. Alignment 0 drops the pins just after the clk_sym edge at which host_clk
+  // and every phyN_tx_clk rise together, which begins phase 0, so the first edge that samples them
+  // low begins phase 1.
+  int reset_alignment = 0;
+
+  // The forces that run div_phase ahead name nets inside the design, which the netlist runs of this
+  // bench do not have, so they stand in tb/fec_top_phase_ahead.sv and are bound in for this run alone.
+  bit phase_ahead = 0;
+  bit phase_ahead_bound = 0;
+
+  // divider phase at the forwarded clocks, -1 while they are unknown or disagree
+  function automatic int pin_phase();
+    if ($isunknown(host_clk)) return -1;
+    for (int n = 0; n < 4; n++) begin
+      if ($isunknown(tx_clk[n]) || tx_clk[n] !== tx_clk[0]) return -1;
+    end
+    return int'({!tx_clk[0], !host_clk});
+  endfunction
+
+  task automatic run_minimal_reset();
+    link_stream s;
+    int previous;
+    int observed;
+    longint released;
+
+    if (reset_alignment < 0 || reset_alignment > 3) begin
+      fail($sformatf("reset_alignment %0d outside 0 to 3", reset_alignment));
+      return;
+    end
+
+    // start state settling with every reset pin high
+    edges(12);
+    if (!phase_ahead_bound) begin
+      fail("the div_phase forces of tb/fec_top_phase_ahead.sv are not bound into the bench");
+      return;
+    end
+
+    // divider running, as the forwarded clocks show
+    previous = pin_phase();
+    for (int i = 0; i < 8; i++) begin
+      step();
+      observed = pin_phase();
+      if (previous < 0 || observed != (previous + 1) % 4) begin
+        fail($sformatf("forwarded clocks show no running divider before the reset (host_clk %b, phy tx clocks %b%b%b%b)",
+          host_clk, tx_clk[3], tx_clk[2], tx_clk[1], tx_clk[0]));
+        return;
+      end
+      previous = observed;
+    end
+
+    // the pins low at exactly eight clk_sym edges
+    while (pin_phase() != reset_alignment) step();
+    $display("reset pins fall after the clk_sym edge that begins phase %0d, alignment %0d", pin_phase(), reset_alignment);
+    pin_change = cycle;
+    rst_sym_n = 0;
+    rst_half_n = 0;
+    rst_qtr_n = 0;
+    edges(8);
+    rst_sym_n = 1;
+    rst_half_n = 1;
+    rst_qtr_n = 1;
+    pin_change = cycle;
+    released = cycle;
+
+    // first cycle after the release, as in start
+    while (host_clk !== 1'b1 && cycle < released + 12) step();
+    sync_depth = int'(cycle - released) - 2;
+    if (sync_depth < 1 || sync_depth > 7) begin
+      fail($sformatf("host_clk starts %0d cycles after the reset pins are released", cycle - released));
+      sync_depth = 2;
+    end
+    phase = 2'd0;
+    while (!(int_sym_n && int_half_n && int_qtr_n)) step();
+    while (phase != 2'd3) step();
+    armed = 1;
+
+    // a little traffic on every link
+    for (int n = 0; n < 4; n++) begin
+      s = new_link(n, cycle + 1 + 23 * n);
+      s.add_traffic(2, 2, 300, 3);
+      s.encode_all();
+      expect_link(n, s);
+    end
+    edges(600);
+
+    // every crossing assertion must now fire
+    phase_ahead = 1;
+    $display("div_phase runs one clk_sym cycle ahead of clk_half and clk_qtr in every partition and at the top");
+    edges(400);
+  endtask
+
   // run control
   initial begin
     longint limit;
@@ -2474,6 +2567,7 @@ module fec_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("reset_alignment=%d", reset_alignment));
     setup_tables();
     seed_random(seed);
     for (int n = 0; n < 4; n++) begin
@@ -2510,6 +2604,7 @@ module fec_top_tb;
       "line_rate_interconnect": run_line_rate_interconnect();
       "short_backpressure": run_short_backpressure();
       "scan_entry": run_scan_entry();
+      "minimal_reset": run_minimal_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("beats %0d, bytes by port %0d %0d %0d %0d, cycles %0d", beats,
