@@ -4,7 +4,8 @@ CELL_WRAPPER_MODELS := $(filter-out tb/models/RM_%,$(wildcard tb/models/*.v))
 SCAN_SIMULATION := $(SIMULATOR) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 4
 
 .PHONY: x-check x-check-port x-check-top x-check-case scan-shift scan-shift-port scan-shift-top scan-shift-case \
-        latency-final latency-final-port latency-final-top latency-final-case phase-offset-case
+        latency-final latency-final-port latency-final-top latency-final-case phase-offset-case \
+        minimal-reset-case
 
 # The simulator starts every register unknown. Its exit status counts every $error, the RTL's own
 # assertions included, and the bench's last line must say that the outputs were known.
@@ -89,12 +90,17 @@ latency-final-case:
 
 # The partition bench with div_phase one clk_sym cycle ahead of clk_half and clk_qtr, so every phase-gated
 # capture is a cycle off. The bench's own checks fail too, so the case asks for the crossing assertions'
-# messages, which the summary lists once each with their count. The error limit is lifted so that the run
-# reaches the first delivered codewords.
+# messages, which the summary lists once each with their count and the scope that printed them, after
+# the count of errors that came before the offset. The error limit is lifted so that the run reaches the
+# first delivered codewords.
 PHASE_OFFSET_CASE = $(CHECKS)/cases/phase_offset
-phase_offset_simulate = cd $(1) && timeout 900 $(SIMULATOR) sim -f files.f --top fec_port_tb --seed 1 --threads 4 \
-  +test=crossings +phase_offset=1 +error_limit=1000000 > simulation.log 2>&1; status=$$?; \
-  sed -n 's/^ERROR: [^ ]*: //p' simulation.log | sort | uniq -c | sort -rn | head -40; \
+phase_offset_simulate = cd $(1) && timeout 900 $(SIMULATOR) sim -f files.f --top $(2) --seed 1 --threads 4 \
+  $(3) +error_limit=1000000 > simulation.log 2>&1; status=$$?; \
+  grep -E '^(div_phase runs|reset pins fall)' simulation.log; \
+  awk '/^div_phase runs/{exit} /^ERROR: /{count++} END{print "errors before div_phase runs ahead: " count + 0}' simulation.log; \
+  awk '/^ERROR: /{if (message != "") print message; message = $$0; sub(/^ERROR: [^ ]*: /, "", message); next} \
+    /Scope: /{if (message != "") print $$NF ": " message; message = ""} END{if (message != "") print message}' \
+    simulation.log | sort | uniq -c | sort -rn; \
   grep -m5 '^ERROR [0-9]' simulation.log; grep '^BENCH' simulation.log; \
   test $$status -eq 0 && grep -q '^BENCH PASS' simulation.log
 
@@ -102,7 +108,30 @@ phase-offset-case:
 	rm -rf $(PHASE_OFFSET_CASE) && mkdir -p $(PHASE_OFFSET_CASE)
 	printf '%s\n' $(abspath $(RTL_SOURCES) $(SRAM_MODELS) $(CELL_WRAPPER_MODELS) tb/fec_tb_pkg.sv tb/fec_port_tb.sv) \
 	  > $(PHASE_OFFSET_CASE)/files.f
-	$(call expect_failure,($(call phase_offset_simulate,$(PHASE_OFFSET_CASE))),$(PHASE_OFFSET_CASE).log,\
-	  phase offset,tests/cases/phase_offset/ahead_one_cycle.expected)
+	$(call expect_failure,($(call phase_offset_simulate,$(PHASE_OFFSET_CASE),fec_port_tb,+test=crossings +phase_offset=1)),\
+	  $(PHASE_OFFSET_CASE).log,phase offset,tests/cases/phase_offset/ahead_one_cycle.expected)
 
-check-cases: phase-offset-case
+# The top's bench from a power-up reset of exactly eight clk_sym edges, then with div_phase a cycle ahead
+# in every partition and at the top. The divider and the reset registers start from a random state, so
+# that the forwarded clocks show the divider's phase before the reset. Only module clock_reset starts so,
+# and the rest starts unknown as in the other runs. The random start keeps the initial values of the
+# assertions' arming registers. The alignments run one after another, and each reports its outcome.
+MINIMAL_RESET_CASE = $(CHECKS)/cases/minimal_reset
+MINIMAL_RESET_ALIGNMENTS ?= 0 1 2 3
+
+minimal-reset-case:
+	rm -rf $(MINIMAL_RESET_CASE) && mkdir -p $(MINIMAL_RESET_CASE)
+	printf '%s\n' $(abspath $(RTL_SOURCES) $(SRAM_MODELS) $(CELL_WRAPPER_MODELS) tb/fec_tb_pkg.sv tb/fec_top_tb.sv \
+	  tb/fec_top_phase_ahead.sv) > $(MINIMAL_RESET_CASE)/files.f
+	failed=0; \
+	for alignment in $(MINIMAL_RESET_ALIGNMENTS); do \
+	  mkdir -p $(MINIMAL_RESET_CASE)/alignment_$$alignment; \
+	  cp $(MINIMAL_RESET_CASE)/files.f $(MINIMAL_RESET_CASE)/alignment_$$alignment/files.f; \
+	  ($(call expect_failure,($(call phase_offset_simulate,$(MINIMAL_RESET_CASE)/alignment_$$alignment,fec_top_tb,\
+	    +test=minimal_reset +reset_alignment=$$alignment --two-state=random:1 --two-state-module clock_reset)),\
+	    $(MINIMAL_RESET_CASE)/alignment_$$alignment.log,minimal reset alignment $$alignment,\
+	    tests/cases/minimal_reset/alignment_$$alignment.expected)) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+check-cases: phase-offset-case minimal-reset-case
