@@ -39,10 +39,9 @@ module output_arbiter (
   logic         load_last;
   logic [2:0]   load_dest;
   logic [31:0]  load_user;
-  logic         packed_beat;
-  logic [11:0]  end_mask;
-  logic [11:0]  error_mask;
-  logic [15:0]  final_byte;
+  logic [4:0][15:0] offer_keep;
+  logic [4:0][31:0] offer_user;
+  logic [4:0]       offer_last;
   logic         load_output;
   logic         load_skid;
   logic         skid_to_output;
@@ -96,11 +95,31 @@ module output_arbiter (
   // Every byte leaves with its own end and error bit in TUSER, and the data bytes stand from byte 0, so
   // an interconnect may remove or insert null bytes. A port's packed beat holds its masks in bytes 12
   // to 15, which leave as null bytes. A beat with no byte, which ends a packet cut with none pending,
-  // leaves as a closing beat of one 0x00 byte.
-  assign packed_beat = source_user[winner] && !source_last[winner];
-  assign end_mask = source_data[winner][107:96];
-  assign error_mask = source_data[winner][123:112];
-  assign final_byte = (source_keep[winner] == 16'd0) ? 16'h0001 : source_keep[winner] & ~(source_keep[winner] >> 1);
+  // leaves as a closing beat of one 0x00 byte. Each source's beat is put into this form ahead of the
+  // grant, so that the grant selects it as it selects the data.
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      logic        packed_beat;
+      logic [15:0] final_byte;
+      logic [11:0] end_mask;
+      logic [11:0] error_mask;
+      packed_beat = source_user[source] && !source_last[source];
+      end_mask = source_data[source][107:96];
+      error_mask = source_data[source][123:112];
+      offer_keep[source] = (source_keep[source] == 16'd0) ? 16'h0001 : source_keep[source];
+      final_byte = offer_keep[source] & ~(offer_keep[source] >> 1);
+      for (int index = 0; index < 16; index++) begin
+        if (packed_beat) begin
+          offer_user[source][2*index] = (index < 12) && end_mask[index % 12];
+          offer_user[source][2*index+1] = (index < 12) && error_mask[index % 12];
+        end else begin
+          offer_user[source][2*index] = source_last[source] && final_byte[index];
+          offer_user[source][2*index+1] = source_last[source] && source_user[source] && final_byte[index];
+        end
+      end
+      offer_last[source] = packed_beat ? ((end_mask & final_byte[11:0]) != 12'd0) : source_last[source];
+    end
+  end
 
   always_comb begin
     if (closing) begin
@@ -119,18 +138,10 @@ module output_arbiter (
           load_data[index*8 +: 8] = 8'd0;
         end
       end
-      load_keep = (source_keep[winner] == 16'd0) ? 16'h0001 : source_keep[winner];
+      load_keep = offer_keep[winner];
+      load_last = offer_last[winner];
       load_dest = winner;
-      for (int index = 0; index < 16; index++) begin
-        if (packed_beat) begin
-          load_user[2*index] = (index < 12) && end_mask[index % 12];
-          load_user[2*index+1] = (index < 12) && error_mask[index % 12];
-        end else begin
-          load_user[2*index] = source_last[winner] && final_byte[index];
-          load_user[2*index+1] = source_last[winner] && source_user[winner] && final_byte[index];
-        end
-      end
-      load_last = packed_beat ? ((end_mask & final_byte[11:0]) != 12'd0) : source_last[winner];
+      load_user = offer_user[winner];
     end
   end
 
