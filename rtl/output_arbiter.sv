@@ -6,7 +6,7 @@ module output_arbiter (
   input  logic             scan_en,
   input  logic [4:0]       source_valid,
   input  logic [4:0][127:0] source_data,
-  input  logic [4:0][15:0] source_keep,
+  input  logic [4:0][4:0]  source_size,
   input  logic [4:0]       source_last,
   input  logic [4:0]       source_user,
   output logic [4:0]       source_grant,
@@ -106,8 +106,8 @@ module output_arbiter (
       packed_beat = source_user[source] && !source_last[source];
       end_mask = source_data[source][107:96];
       error_mask = source_data[source][123:112];
-      offer_keep[source] = (source_keep[source] == 16'd0) ? 16'h0001 : source_keep[source];
-      final_byte = offer_keep[source] & ~(offer_keep[source] >> 1);
+      offer_keep[source] = (source_size[source] == 5'd0) ? 16'h0001 : 16'((17'd1 << source_size[source]) - 17'd1);
+      final_byte = (source_size[source] == 5'd0) ? 16'h0001 : 16'(17'd1 << (source_size[source] - 5'd1));
       for (int index = 0; index < 16; index++) begin
         if (packed_beat) begin
           offer_user[source][2*index] = (index < 12) && end_mask[index % 12];
@@ -132,7 +132,7 @@ module output_arbiter (
     end else begin
       load = accept && found;
       for (int index = 0; index < 16; index++) begin
-        if (source_keep[winner][index]) begin
+        if (5'(index) < source_size[winner]) begin
           load_data[index*8 +: 8] = source_data[winner][index*8 +: 8];
         end else begin
           load_data[index*8 +: 8] = 8'd0;
