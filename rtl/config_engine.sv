@@ -29,7 +29,7 @@ module config_engine (
 
   output logic             response_valid,
   output logic [127:0]     response_data,
-  output logic [4:0]       response_size,
+  output logic [15:0]      response_keep,
   output logic             response_last,
   output logic             response_user,
   input  logic             response_grant,
@@ -273,7 +273,7 @@ module config_engine (
   assign response_head = response_entries[response_read_pointer];
   assign response_valid = (response_fill != 3'd0);
   assign response_data = {56'd0, response_head};
-  assign response_size = 5'd9;
+  assign response_keep = 16'h01FF;
   assign response_last = 1'b1;
   assign response_user = 1'b0;
 

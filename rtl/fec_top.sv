@@ -94,7 +94,7 @@ module fec_top (
 
   logic [4:0]        source_valid;
   logic [4:0][127:0] source_data;
-  logic [4:0][4:0]   source_size;
+  logic [4:0][15:0]  source_keep;
   logic [4:0]        source_last;
   logic [4:0]        source_user;
   logic [4:0]        source_grant;
@@ -324,7 +324,7 @@ module fec_top (
       .age_limit  (age_limit),
       .beat_valid (source_valid[port]),
       .beat_data  (source_data[port]),
-      .beat_size  (source_size[port]),
+      .beat_keep  (source_keep[port]),
       .beat_last  (source_last[port]),
       .beat_user  (source_user[port]),
       .beat_grant (source_grant[port]),
@@ -341,7 +341,7 @@ module fec_top (
     .scan_en       (scan_en),
     .source_valid  (source_valid),
     .source_data   (source_data),
-    .source_size   (source_size),
+    .source_keep   (source_keep),
     .source_last   (source_last),
     .source_user   (source_user),
     .source_grant  (source_grant),
@@ -382,7 +382,7 @@ module fec_top (
     .packet_dropped     (packet_dropped),
     .response_valid     (source_valid[4]),
     .response_data      (source_data[4]),
-    .response_size      (source_size[4]),
+    .response_keep      (source_keep[4]),
     .response_last      (source_last[4]),
     .response_user      (source_user[4]),
     .response_grant     (source_grant[4]),

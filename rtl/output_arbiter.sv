@@ -6,7 +6,7 @@ module output_arbiter (
   input  logic             scan_en,
   input  logic [4:0]       source_valid,
   input  logic [4:0][127:0] source_data,
-  input  logic [4:0][4:0]  source_size,
+  input  logic [4:0][15:0] source_keep,
   input  logic [4:0]       source_last,
   input  logic [4:0]       source_user,
   output logic [4:0]       source_grant,
@@ -29,6 +29,14 @@ module output_arbiter (
 
   logic         closing;
   logic [3:0]   packet_open;
+
+  logic [127:0] out_data;
+  logic [15:0]  out_keep;
+  logic         out_last;
+  logic         out_user;
+  logic         packed_beat;
+  logic         closing_beat;
+  logic [15:0]  final_byte;
   logic [3:0]   null_loaded;
   logic [3:0]   null_pending;
   logic [1:0]   null_dest;
@@ -38,10 +46,7 @@ module output_arbiter (
   logic [15:0]  load_keep;
   logic         load_last;
   logic [2:0]   load_dest;
-  logic [31:0]  load_user;
-  logic [4:0][15:0] offer_keep;
-  logic [4:0][31:0] offer_user;
-  logic [4:0]       offer_last;
+  logic         load_user;
   logic         load_output;
   logic         load_skid;
   logic         skid_to_output;
@@ -52,7 +57,7 @@ module output_arbiter (
   logic [15:0]  skid_keep;
   logic         skid_last;
   logic [2:0]   skid_dest;
-  logic [31:0]  skid_user;
+  logic         skid_user;
   logic         output_clock;
   logic         skid_clock;
 
@@ -80,7 +85,7 @@ module output_arbiter (
     end
   end
 
-  // closing beats for packets cut by a reset, ahead of any new grant
+  // beats with no byte for packets cut by a reset, ahead of any new grant
   assign null_pending = packet_open & ~null_loaded;
 
   always_comb begin
@@ -92,56 +97,27 @@ module output_arbiter (
     end
   end
 
-  // Every byte leaves with its own end and error bit in TUSER, and the data bytes stand from byte 0, so
-  // an interconnect may remove or insert null bytes. A port's packed beat holds its masks in bytes 12
-  // to 15, which leave as null bytes. A beat with no byte, which ends a packet cut with none pending,
-  // leaves as a closing beat of one 0x00 byte. Each source's beat is put into this form ahead of the
-  // grant, so that the grant selects it as it selects the data.
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      logic        packed_beat;
-      logic [15:0] final_byte;
-      logic [11:0] end_mask;
-      logic [11:0] error_mask;
-      packed_beat = source_user[source] && !source_last[source];
-      end_mask = source_data[source][107:96];
-      error_mask = source_data[source][123:112];
-      offer_keep[source] = (source_size[source] == 5'd0) ? 16'h0001 : 16'((17'd1 << source_size[source]) - 17'd1);
-      final_byte = (source_size[source] == 5'd0) ? 16'h0001 : 16'(17'd1 << (source_size[source] - 5'd1));
-      for (int index = 0; index < 16; index++) begin
-        if (packed_beat) begin
-          offer_user[source][2*index] = (index < 12) && end_mask[index % 12];
-          offer_user[source][2*index+1] = (index < 12) && error_mask[index % 12];
-        end else begin
-          offer_user[source][2*index] = source_last[source] && final_byte[index];
-          offer_user[source][2*index+1] = source_last[source] && source_user[source] && final_byte[index];
-        end
-      end
-      offer_last[source] = packed_beat ? ((end_mask & final_byte[11:0]) != 12'd0) : source_last[source];
-    end
-  end
-
   always_comb begin
     if (closing) begin
       load = !skid_valid && (null_pending != 4'd0);
       load_data = '0;
-      load_keep = 16'h0001;
+      load_keep = '0;
       load_last = 1'b1;
       load_dest = {1'b0, null_dest};
-      load_user = 32'h0000_0003;
+      load_user = 1'b1;
     end else begin
       load = accept && found;
       for (int index = 0; index < 16; index++) begin
-        if (5'(index) < source_size[winner]) begin
+        if (source_keep[winner][index]) begin
           load_data[index*8 +: 8] = source_data[winner][index*8 +: 8];
         end else begin
           load_data[index*8 +: 8] = 8'd0;
         end
       end
-      load_keep = offer_keep[winner];
-      load_last = offer_last[winner];
+      load_keep = source_keep[winner];
+      load_last = source_last[winner];
       load_dest = winner;
-      load_user = offer_user[winner];
+      load_user = source_user[winner];
     end
   end
 
@@ -167,29 +143,29 @@ module output_arbiter (
 
   always_ff @(posedge output_clock) begin
     if (skid_to_output) begin
-      m_axis_tdata <= skid_data;
+      out_data <= skid_data;
     end else begin
-      m_axis_tdata <= load_data;
+      out_data <= load_data;
     end
   end
 
   // the qualifiers are reset so that no control output is unknown before the first beat
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tkeep <= '0;
-      m_axis_tlast <= 1'b0;
+      out_keep <= '0;
+      out_last <= 1'b0;
       m_axis_tdest <= '0;
-      m_axis_tuser <= '0;
+      out_user <= 1'b0;
     end else if (skid_to_output) begin
-      m_axis_tkeep <= skid_keep;
-      m_axis_tlast <= skid_last;
+      out_keep <= skid_keep;
+      out_last <= skid_last;
       m_axis_tdest <= skid_dest;
-      m_axis_tuser <= skid_user;
+      out_user <= skid_user;
     end else begin
-      m_axis_tkeep <= load_keep;
-      m_axis_tlast <= load_last;
+      out_keep <= load_keep;
+      out_last <= load_last;
       m_axis_tdest <= load_dest;
-      m_axis_tuser <= load_user;
+      out_user <= load_user;
     end
   end
 
@@ -242,6 +218,32 @@ module output_arbiter (
         else $error("output_arbiter: more than one grant");
     end
   end
+
+  // stream form at the pins
+  // Inside the block a packed beat keeps its end and error masks in bytes 12 to 15, marked in keep, and
+  // a packet cut with no byte pending ends in a beat with no byte. At the pins each byte gets its own
+  // end and error bit in TUSER, the mask bytes leave as null bytes with tdata 0, and a beat with no byte
+  // leaves as a closing beat of one 0x00 byte. The conversion follows the output register, so that the
+  // arbiter's multiplexers and registers carry the compact form.
+  assign packed_beat = out_user && !out_last;
+  assign closing_beat = out_last && out_keep == 16'd0;
+  assign m_axis_tkeep = closing_beat ? 16'h0001 : (packed_beat ? {4'd0, out_keep[11:0]} : out_keep);
+  assign m_axis_tdata = packed_beat ? {32'd0, out_data[95:0]} : out_data;
+  assign final_byte = m_axis_tkeep & ~(m_axis_tkeep >> 1);
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      if (packed_beat) begin
+        m_axis_tuser[2*index] = (index < 12) && out_data[96 + (index % 12)];
+        m_axis_tuser[2*index+1] = (index < 12) && out_data[112 + (index % 12)];
+      end else begin
+        m_axis_tuser[2*index] = out_last && final_byte[index];
+        m_axis_tuser[2*index+1] = out_last && out_user && final_byte[index];
+      end
+    end
+  end
+
+  assign m_axis_tlast = packed_beat ? ((out_data[107:96] & final_byte[11:0]) != 12'd0) : out_last;
 
   // open packet per port, kept through rst_sym and cleared only by rst_half
   always_ff @(posedge clk_half or negedge rst_record_n) begin

@@ -13,7 +13,7 @@ module port_buffer (
   input  logic [3:0]   age_limit,
   output logic         beat_valid,
   output logic [127:0] beat_data,
-  output logic [4:0]   beat_size,
+  output logic [15:0]  beat_keep,
   output logic         beat_last,
   output logic         beat_user,
   input  logic         beat_grant,
@@ -675,7 +675,7 @@ module port_buffer (
     assign head_user[entry] = user_q;
   end
 
-  // beat offered to the arbiter, with its byte count
+  // beat offered to the arbiter
   always_comb begin
     if (!queue_empty) begin
       beat_valid = (head_fill != 2'd0);
@@ -702,8 +702,10 @@ module port_buffer (
       beat_last = 1'b0;
       beat_user = beat_has_end;
     end
+    // a packed beat's keep also marks its masks, which the output stage clears at the pins
+    for (int index = 0; index < 16; index++) begin
+      beat_keep[index] = (5'(index) < out_count) || (index >= 12 && beat_user && !beat_last);
+    end
   end
-
-  assign beat_size = out_count;
 
 endmodule
