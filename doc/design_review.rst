@@ -4,8 +4,9 @@ Karlskrona-FEC design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step. Each finding below was worked
 against the plan and confirmed, and the plan was then fixed. Findings R1 to R13
-come from the first review and S1 to S6 from a second one. Findings I1 to I13
-were found in the layouts, the sign-off runs and the hand-off, not in a review.
+come from the first review and S1 to S6 from a second one. Findings I1 to I18
+were found in the layouts, the sign-off runs, the hand-off and the use of the
+released RTL, not in a review.
 The Karlskrona-FEC specification and interface describe the design with all
 fixes in place.
 
@@ -417,3 +418,44 @@ of the sign-off pending list is marked open.
        ECO of the routed top; runs/signoff_make_10.rst).
      - ``make boundary-check`` in both modes at both corners, sign-off slack
        of ``fec_top``.
+   * - I16
+     - A packed beat of five bytes left the block with TKEEP 0xF01F and its
+       end and error masks in bytes 12 to 15. An AXI4-Stream component that
+       removes null bytes moved the masks to bytes 5 to 8, where the bridge
+       read null bytes, lost or invented packet ends and error flags, and
+       merged or split packets.
+     - serious
+     - Each byte carries its own end and error bit in ``m_axis_tuser`` (two
+       bits a byte), data bytes stand from byte 0, the mask bytes leave as null
+       bytes, and a packet cut with no byte pending ends in a closing beat of
+       one 0x00 byte (interface, section Output stream).
+     - ``fec_top_tb +test=line_rate_interconnect``, which reads the stream only
+       through a model of an interconnect that removes null bytes and packs
+       transfers, and the checks of every beat at the pins in every top run.
+   * - I17
+     - A power-up reset of the documented minimum, rst_sym_n and rst_half_n
+       low at eight clk_sym edges, held a partition's reset for five to eight
+       edges depending on where the pin fell against the divider. The
+       partitions' crossing assertions waited for seven and the top's for
+       seven edges of a held request, so one to three partitions and often the
+       top checked no crossing for the whole run.
+     - moderate
+     - A partition arms at the fifth edge in a row of a low rst_sym_n, which a
+       random start state of the top's reset registers cannot fake (at most
+       four), and its units arm within their own reset at such an edge. The
+       top arms after five held edges of its reset register and the divider
+       (specification, section Clocks).
+     - ``make minimal-reset-case``: the minimal pulse at each of the four
+       alignments, then div_phase one cycle ahead, and the crossing
+       assertions of all four partitions and of the top fire.
+   * - I18
+     - With the per-byte user bits made ahead of the output register, global
+       placement moved the configuration engine over port 1's or port 2's
+       buffer channel, and global routing failed with 500 to 2,000 gcell
+       edges short of free tracks (runs/layout_user_bits.rst).
+     - moderate
+     - The compact beat of release 1.2 runs through the arbiter and its
+       registers, and the stream form is made from the output register on
+       the way to the pins.
+     - global routing of the top (31 edges short of free tracks) and the
+       sign-off of the routed top.

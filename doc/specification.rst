@@ -536,8 +536,8 @@ Port buffers
 to clk_half under the clk_sym to clk_half rule. A port delivers at most two bytes
 a clk_half cycle. The pairs are assembled into beats of up to 16 bytes, byte 0 in
 ``tdata[7:0]``. A beat holds bytes of one port, and of one packet unless it is a
-packed beat, whose layout is given in the Karlskrona-FEC interface, section Output
-stream.
+packed beat, which carries the ends of several packets (section Output
+arbitration gives its form inside the block).
 
 The queue of a port is empty when its SRAMs hold no beat and no descriptor and no
 read beat waits. A beat leaves the beat register as shown below. The closed beats
@@ -657,6 +657,21 @@ output. The pointer is at port 0 after reset and moves to the source after each
 one granted. A beat in the output register stays there, unchanged, until it is
 transferred. The output sustains one beat a clk_half cycle, 16 bytes, while two
 or more ports hold full beats.
+
+Inside the block a beat travels in a compact form with a keep mask, one user bit
+and TLAST. A packed beat carries its end mask in ``tdata[107:96]`` and its error
+mask in ``tdata[123:112]``, with keep bits 12 to 15 set and TLAST 0, and its user
+bit set. A packet cut with no byte pending ends in a beat with no byte, with
+TLAST and the user bit set. The port buffers, the response queue, the arbiter's
+multiplexers, its skid register and the output register all carry this form.
+The stream form of the Karlskrona-FEC interface, section Output stream, is
+derived from the output register on the way to the pins: the mask bytes leave
+as null bytes with ``tdata`` 0, each byte gets its end and error bit in
+``m_axis_tuser``, TLAST follows the end bit of the last data byte, and a beat with
+no byte leaves as a closing beat. With the conversion ahead of the output
+register the top did not route (runs/layout_user_bits.rst), because the wider
+multiplexers moved the configuration engine over a port buffer channel in
+global placement.
 
 
 Configuration
