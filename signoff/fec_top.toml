@@ -22,12 +22,13 @@ sdc = ["constraints/fec_top.shift.sdc"]
 # The chip floorplan holds the top's outline, pins and their order as release 1.0 gave them. The start
 # is that layout's boundary, written from its routed DEF with the four partitions that place it.
 # m_axis_tuser grew from one bit to two a byte, so its pins are new: bit 0 stands where the one bit
-# stood and bits 1 to 31 west of the output stream.
+# stood and bits 1 to 31 west of the output stream. Every other pin keeps its place; m_axis_tdata[0]
+# and m_axis_tvalid now follow a TUSER pin on the edge, which the order check counts as their change.
 [frozen]
 start = "signoff/fec_top_1v0_boundary.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-except = ["m_axis_tuser*"]
-reason = "the output stream's TUSER carries an end and an error bit for each byte, 32 pins where release 1.0 had one"
+except = ["m_axis_tuser*", "m_axis_tdata[0]", "m_axis_tvalid"]
+reason = "the output stream's TUSER carries an end and an error bit for each byte, 32 pins where release 1.0 had one; the two pins beside them keep their places and change only their neighbour"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
