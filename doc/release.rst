@@ -5,32 +5,35 @@ RTL after release 1.2
 ---------------------
 
 The RTL after release 1.2 mends three faults of it. A port's beat carries the
-ends of several packets while its beats wait (the packed beat of the
-Karlskrona-FEC interface, section Output stream), so four ports of back-to-back
-two-byte A-packets at line rate reach the output without a drop, where release
-1.2 dropped 4,155 of 5,760. Every resync gets its own stat_resync report, up to
-the rates of the interface's section Status interface. The crossing assertions
-that guard the partition's multicycle paths compare each capture with the real
-divided clocks and fire when div_phase is one cycle off.
+ends of several packets while its beats wait (the packed beat), so four ports of
+back-to-back two-byte A-packets at line rate reach the output without a drop,
+where release 1.2 dropped 4,155 of 5,760. Every resync gets its own stat_resync
+report, up to the rates of the interface's section Status interface. The
+crossing assertions that guard the partition's multicycle paths compare each
+capture with the real divided clocks and fire when div_phase is one cycle off.
 
-Every top layout of the packed beats stopped in global routing with congestion
-in the port buffer channels (runs/layout_packed_beats.rst). The port buffer
-therefore keeps two beats read from its SRAMs instead of three, which gives a
-port's SRAMs at most two beats every three clk_half cycles (Karlskrona-FEC
-specification, section Port buffers), and the Metal5 supply pairs over the
-eight buffer SRAMs stand at 32 um instead of 16 um (section Power grid), since
-the routes at the SRAMs' pin edges otherwise stalled after detailed routing
-(runs/layout_read_places.rst). The crossing assertions of the partition are
-armed only after a reset held for seven clk_sym edges, because from a random
-start state they armed on a reset that the top's reset registers faked for an
-edge, and the top's gate-level simulation failed.
+The output stream gives each byte its own end and error bit in ``m_axis_tuser``,
+which is 32 bits wide, and data bytes always stand from byte 0, so an
+AXI4-Stream component may remove or insert null bytes or pack transfers of one
+TDEST (Karlskrona-FEC interface, section Output stream). A packet cut with no
+byte pending ends in a closing beat of one 0x00 byte. The stream form is made
+from the output register on the way to the pins, and the arbiter carries the
+compact beat inside (Karlskrona-FEC specification, section Output arbitration).
+The top's pins keep release 1.0's places, with 31 new TUSER pins west of the
+output stream. The crossing assertions arm after any power-up reset of the
+documented minimum, at any alignment of the reset pins to the divider.
 
-``make signoff`` laid out both levels of this RTL, and every project check on
-the layouts passed, the flat clock report among them (clk_half skew 0.404 ns).
-The sign-off runs of both levels, run again on those layouts after the
-assertion change at commit bb8a3bd, gave SIGNOFF PASS for both levels and for
-both levels' ``signoff run --release`` (runs/signoff_make_11.rst). The hand-off
-views of this layout were not written.
+To keep the top routable, each port buffer keeps two beats read from its SRAMs
+instead of three (Karlskrona-FEC specification, section Port buffers), and the
+Metal5 supply pairs over the eight buffer SRAMs stand at 32 um instead of 16 um
+(section Power grid) (runs/layout_read_places.rst, runs/layout_user_bits.rst).
+
+``make signoff`` at commit aa7a007 laid out the top of this RTL on the
+partition's unchanged layout, and every project check on the layouts passed.
+With the frozen check's exception widened to the two pins beside the new TUSER
+pins at commit 44dfe58, the sign-off of both levels and both levels' ``signoff
+run --release`` gave SIGNOFF PASS (runs/signoff_make_12.rst). The hand-off views
+of this layout were not written.
 
 Release 1.2
 -----------

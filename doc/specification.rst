@@ -1952,8 +1952,11 @@ The top's sign-off configuration ``signoff/fec_top.toml`` has a ``[frozen]``
 table that keeps ports, pins, pin order and outline against release 1.0's
 routed top. Its start, ``signoff/fec_top_1v0_boundary.def``, is written by
 ``scripts/boundary_def.py`` from release 1.0's routed DEF and holds the header,
-die, rows, the four partitions and the pins. In a trial the check passed on
-release 1.1's layout and failed when one pin was moved by 5 um.
+die, rows, the four partitions and the pins. In a trial the check passed on release 1.1's layout and failed when one pin was moved by 5 um.
+Since ``m_axis_tuser`` grew to 32 bits, the table excepts the TUSER pins and the
+order of m_axis_tdata[0] and m_axis_tvalid, which keep their places but now
+stand beside TUSER pins. Bit 0 stands where the one TUSER pin stood, and bits 1
+to 31 stand west of the output stream at its pitch.
 
 .. list-table:: Targets of release 1.2
    :header-rows: 1

@@ -43,3 +43,7 @@ With the error limit lifted, the run ends with ``port 0: 828 packets, 0 whole`` 
 other ports. The old RTL fails the checks at the pins as well as the rebuilt packets, so this run
 does not separate the two. The new run and the fifteen other top runs pass in the simulator on the
 RTL of 65d4dc6, and all sixteen pass in Verilator. The old RTL was not run in Verilator.
+
+The final RTL of aa7a007 makes the same stream form from the output register instead of ahead of it
+(runs/layout_user_bits.rst). The new run and the fifteen other top runs pass on it in the simulator,
+and the sign-off's bench and coverage groups of ``make signoff`` at aa7a007 passed in Verilator.

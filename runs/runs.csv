@@ -85,3 +85,10 @@ top_p4,fec_top,detailed route,-6.080,-70.500,,19230,0,854120,"probe, SRAM access
 top_p5,fec_top,detailed route,,,,13550,0,849555,"033a282: routed, stopped in the routed balance after top_p4's timing was read; taken back in 00b5daa"
 top_p6,fec_top,routed balance,,,,13968,,,"two read places (be5a67e), 8 threads, SRAM supply pairs at 16 um: 3.79 m after global place, detailed route clean; routed balance stopped at route faults by port 1's SRAM pin edges (2babe8a: 17 after six calls; bb4f01a: 28 to 114 after routing again from new guides)"
 top_p7,fec_top,sign-off,0.238,0.000,0.042,13298,0,939660,"SRAM supply pairs at 32 um (6a4d9a7), 4 threads: routed balance and ECO without a route fault; make signoff at 6a4d9a7 repeated it; sign-off figures of signoff_make_11.rst"
+top_u1,fec_top,global route,,,,28384,,,"per-byte user bits after the grant (65d4dc6), 4 threads: configuration engine over port 1's channel, 4.34 m after global place; GRT-0116, 501 edges short of free tracks, tightest 166%"
+top_u2,fec_top,global route,,,,43250,,,"user bits per source ahead of the grant (b22e196): engine at the west end of port 2's stack, 4.70 m; GRT-0116, 2033 edges short, tightest 203%"
+top_u3,fec_top,global route,,,,41798,,,"byte count into the arbiter (c35598f): engine at port 2, 4.61 m; GRT-0116, 1730 edges short, tightest 206%"
+top_u4,fec_top,global route,,,,39054,,,"top_u3 with Metal5 supply pairs at 64 um over the buffer SRAMs (scratch): 4.60 m; GRT-0116, 1866 edges short, tightest 203%"
+top_u5,fec_top,global route,,,,36063,,,"byte count with the user bits after the grant (scratch): engine over port 1, 4.37 m; GRT-0116, 506 edges short, tightest 173%"
+top_u6,fec_top,global route,,,,12670,,,"stream form after the output register (aa7a007, first in a scratch clone): engine in the north-east, 3.78 m; 31 edges short, tightest 136%"
+top_p8,fec_top,sign-off,0.168,0.000,0.064,12670,0,948516,"make signoff at aa7a007 repeated top_u6 through the ECO; sign-off figures of signoff_make_12.rst"

@@ -16,19 +16,19 @@ fec_port,timed_endpoints,21413
 fec_port,wire_length_um,1.46551e+06
 fec_top,bench_decoded_symbols_per_cycle,1
 fec_top,bench_top_latency_clk_half,9.5
-fec_top,cell_area_um2,939660
+fec_top,cell_area_um2,948516
 fec_top,core_area_um2,1.05226e+07
 fec_top,die_area_um2,1.0681e+07
-fec_top,excepted_endpoints,4342
+fec_top,excepted_endpoints,4056
 fec_top,exceptions,9
-fec_top,hold_slack_ns,0.041802
+fec_top,hold_slack_ns,0.064425
 fec_top,max_delays_ns,25.714
 fec_top,period_ns,5.714
-fec_top,power_mw,176.623
-fec_top,setup_slack_ns,0.237608
-fec_top,synth_cells,32648
-fec_top,timed_endpoints,36638
-fec_top,wire_length_um,4.7097e+06
+fec_top,power_mw,177.668
+fec_top,setup_slack_ns,0.16764
+fec_top,synth_cells,33007
+fec_top,timed_endpoints,36701
+fec_top,wire_length_um,4.65571e+06
 fec_top_eco1,bench_decoded_symbols_per_cycle,1
 fec_top_eco1,bench_top_latency_clk_half,9.5
 fec_top_eco1,cell_area_um2,912571

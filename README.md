@@ -8,43 +8,42 @@ A-packets and encodes the uplink. The partition is hardened once and placed four
 level `fec_top`, which divides the clock, buffers each port's packets, arbitrates them onto a
 128-bit AXI4-Stream and executes configuration requests from the host.
 
-![fec_top as laid out by make signoff at commit 6a4d9a7, with its four partitions, standard cells, clock nets and TopMetal1 straps](runs/fec_top_small.png)
+![fec_top as laid out by make signoff at commit aa7a007, with its four partitions, standard cells, clock nets and TopMetal1 straps](runs/fec_top_small.png)
 
 ## Status
 
-The current RTL mends three faults of release 1.2: short A-packets were dropped at line rate,
-because every packet end took an output transfer (a port's beat now carries the ends of several
-packets, the packed beat of the Karlskrona-FEC interface, section Output stream); a resync one
-clk_sym cycle after another was not reported; and the crossing assertions that guard the
-partition's multicycle paths could not fail. It also mends two faults of those mends: a packed
-beat's end and error masks lay in bytes that TKEEP marked as null (they are now marked as data),
-and the uplink FIFO's crossing check fired after a rst_sym_n that reached it just after the last
-clk_half edge. Both benches pass on it, with a test for each fault that fails before its mend.
+The current RTL mends two faults of the last layout's RTL (commit `bb8a3bd`). The end and error
+masks of a packed beat stood in bytes 12 to 15 behind null bytes, which any AXI4-Stream component may
+remove or fill: each byte of the output stream now carries its own end and error bit in
+`m_axis_tuser` (32 bits), data bytes stand from byte 0, and a packet cut with no byte pending ends in
+a closing beat of one 0x00 byte (Karlskrona-FEC interface, section Output stream). The crossing
+assertions stayed off after a reset of the documented minimum (eight clk_sym edges at the pins):
+they now arm after five held edges, the shortest that such a pulse gives at any alignment to the
+divider. Both benches pass, with a test for each fault that fails before its mend
+(`fec_top_tb +test=line_rate_interconnect`, `make minimal-reset-case`).
 
-The current RTL is laid out at both levels. To make the top routable, each port buffer keeps two
-beats read from its SRAMs instead of three, and the Metal5 supply pairs over the eight buffer SRAMs
-stand at 32 um instead of 16 um ([runs/layout_read_places.rst](runs/layout_read_places.rst)).
-`make signoff` at commit `6a4d9a7` laid out both levels again from their synthesized netlists (the
-partition from its grid stage at 8 threads, the top from its first layout stage at 4 threads), and
-every project check on the layouts passed, the flat clock report among them. Its top sign-off
-failed on gate-level simulation alone: from a random start state the partition's crossing
-assertions armed on a reset that the top's reset registers faked for an edge.
-Commit `bb8a3bd` arms them only after a reset held for seven clk_sym edges (simulation only; the
-partition's synthesized netlist is byte-identical), and the sign-off runs of both levels were run
-again on the same layouts: **SIGNOFF PASS** for `fec_port` and `fec_top`, and for both levels'
-`signoff run --release` ([runs/signoff_make_11.rst](runs/signoff_make_11.rst)). The block is
-signed off at `bb8a3bd`.
+The stream form is made from the output register on the way to the pins, and the arbiter and its
+registers carry the compact beat of release 1.2. Made ahead of the output register, in three forms,
+it moved the configuration engine over a port buffer channel in global placement and the top did not
+route ([runs/layout_user_bits.rst](runs/layout_user_bits.rst)). `make signoff` at commit `aa7a007`
+laid out the top again from its floorplan stage at 4 threads, on the partition's unchanged layout,
+and every project check on the layouts passed. The top's sign-off failed only the frozen check's pin
+order, where the two pins beside the new TUSER pins changed neighbour; commit `44dfe58` lists them
+with the TUSER pins, and the top's sign-off runs were run again on the same layout: **SIGNOFF PASS**
+for `fec_port` and `fec_top`, and for both levels' `signoff run --release`
+([runs/signoff_make_12.rst](runs/signoff_make_12.rst)). The block is signed off at `44dfe58`.
 
 Figures of layouts, sign-off and the own checks below come from those runs unless a row says
 otherwise.
 
-Release 1.2 (commit `5171384`) is the previous layout of the top. Both its levels gave SIGNOFF PASS
-and passed their release bars in `make signoff` ([runs/signoff_make_10.rst](runs/signoff_make_10.rst),
-run 2), but it carries the three faults above, and its flat clock report failed (clk_half skew
-0.646 ns against 0.6 ns). Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is
-superseded and was never signed off. Release 1.0 (commit `1abf934`) is the last release signed off
-before the current RTL. No script or patch of an ECO of an earlier layout is kept apart from the
-build: the ECO of the routed top (`flow/top_eco.tcl`) is a stage of every top layout.
+The layout of `make signoff` at `6a4d9a7`, signed off at `bb8a3bd`, is the previous layout of the top
+([runs/signoff_make_11.rst](runs/signoff_make_11.rst)); it carries the two faults above. Release 1.2
+(commit `5171384`) gave SIGNOFF PASS at both levels ([runs/signoff_make_10.rst](runs/signoff_make_10.rst),
+run 2) but drops short packets at line rate and failed the flat clock report (clk_half skew 0.646 ns
+against 0.6 ns). Release 1.1 (commit `e6c9636`), an ECO on release 1.0's routed top, is superseded and
+was never signed off. Release 1.0 (commit `1abf934`) was signed off. No script or patch of an ECO of
+an earlier layout is kept apart from the build: the ECO of the routed top (`flow/top_eco.tcl`) is a
+stage of every top layout.
 
 | release | build | sign-off | hand-off |
 |---|---|---|---|
@@ -53,35 +52,36 @@ build: the ECO of the routed top (`flow/top_eco.tcl`) is a stage of every top la
 | 1.1 (superseded) | `git checkout e6c9636 && make signoff` | that commit's `signoff/fec_top_eco1.toml` | `make handoff` at that commit |
 | 1.0 | `git checkout 1abf934 && make fec_port-views fec_top-final` | `signoff run signoff/fec_port.toml`, then `signoff/fec_top.toml`, at that commit | `make handoff HANDOFF_TOP_VARIANT=base` at `e6c9636` |
 
-In that run the partition took 3 minutes from its grid stage to its views, the top 27 minutes from
-its first layout stage through the ECO, and the sign-off runs and checks about 50 minutes more.
+In that run the partition's stages were all up to date and only its views were written again, the
+top took 29 minutes from its floorplan stage through the ECO, and the sign-off runs and checks about
+50 minutes more.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput, every port | one symbol per clk_sym cycle, no stall | 1.000 decoded symbols per clk_sym cycle | `fec_top_tb +test=workload`, current RTL; its final netlists (`make latency-final`) |
-| output, four ports at line rate, `m_axis_tready` high | up to 16 bytes per clk_half cycle, no stall | no packet dropped with back-to-back two-byte packets on four ports, on two ports, or four-byte packets on four ports (release 1.2's RTL dropped 4,155 of 5,760, 1,359 of 2,880 and 1,280 of 2,880); at most 62.5% of the transfers by design | `fec_top_tb +test=line_rate`, current RTL |
+| output, four ports at line rate, `m_axis_tready` high | up to 16 bytes per clk_half cycle, no stall | no packet dropped with back-to-back two-byte packets on four ports, on two ports, or four-byte packets on four ports (release 1.2's RTL dropped 4,155 of 5,760, 1,359 of 2,880 and 1,280 of 2,880); at most 62.5% of the transfers by design; every packet of 2 to 12 bytes whole with its error bit behind an interconnect that removes null bytes and packs transfers | `fec_top_tb +test=line_rate`, `+test=line_rate_interconnect`, current RTL |
 | partition latency, PHY pin to `dn_data`, less the structural delay | at most 660 clk_sym, one constant | 626 for every byte of clean, corrected and failed codewords | partition bench and sign-off; `make latency-final` on the final netlist |
 | top latency per byte without contention | at most 10 clk_half | 9.5 (RTL and final netlists) | `fec_top_tb +test=workload`, `+test=latency_age`; `make latency-final` |
-| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.865 ns; fec_top +0.238 ns; flat timing +0.238 ns | sign-off of each level; `make flat-timing` |
-| hold, slow and fast corners, both modes | not negative | fec_port +0.133 ns; fec_top +0.042 ns; flat timing +0.066 ns | sign-off of each level; `make flat-timing` |
-| edges, slow corner | at most 0.6 ns at both levels | none over at either level (top worst 0.566 ns) | sign-off electrical |
-| insertion delay from the clk_sym pin | at most 5.1 ns | 3.969 ns latest (clk_half), slow corner (1.0: 3.936 ns; 1.2: 4.306 ns) | `make clock-report` (flat) |
-| skew within each clock | 0.6 ns | clk_sym 0.256, clk_half 0.404, clk_qtr 0.059 ns slow; 0.245 ns or less fast (1.2: clk_half **0.646** slow) | `make clock-report` (flat) |
-| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.150 ns (clk_half) slow; 0.111 ns fast | `make clock-report` (flat) |
-| clock slew, typical corner | at most 150 ps | fec_top 66.1 ps; fec_port 63.7 ps | sign-off clocks |
-| host_clk pin latency | 2.2 ns slow, within 0.3 ns | 1.962 ns slow; 0.805 ns fast against 0.95 ns | `make clock-report` (flat) |
+| setup, slow corner, 5% OCV, 3% uncertainty | not negative | fec_port +0.865 ns; fec_top +0.168 ns; flat timing +0.168 ns | sign-off of each level; `make flat-timing` |
+| hold, slow and fast corners, both modes | not negative | fec_port +0.133 ns; fec_top +0.064 ns; flat timing +0.064 ns | sign-off of each level; `make flat-timing` |
+| edges, slow corner | at most 0.6 ns at both levels | none over at either level (top worst 0.567 ns) | sign-off electrical |
+| insertion delay from the clk_sym pin | at most 5.1 ns | 4.005 ns latest (clk_half), slow corner (1.0: 3.936 ns; 1.2: 4.306 ns) | `make clock-report` (flat) |
+| skew within each clock | 0.6 ns | clk_sym 0.127, clk_half 0.351, clk_qtr 0.067 ns slow; 0.242 ns or less fast (1.2: clk_half **0.646** slow) | `make clock-report` (flat) |
+| clk_sym against each divided clock at crossing registers | 0.5 ns at both corners | 0.178 ns (clk_half) slow; 0.115 ns fast | `make clock-report` (flat) |
+| clock slew, typical corner | at most 150 ps | fec_top 84.3 ps; fec_port 63.7 ps | sign-off clocks |
+| host_clk pin latency | 2.2 ns slow, within 0.3 ns | 2.098 ns slow; 0.860 ns fast against 0.95 ns | `make clock-report` (flat) |
 | partition utilization, routed | 53% (die 1.90 to 1.98 mm2) | **54.4%** with the spare cells, die 1.940 mm2 | fec_port sign-off |
-| static IR drop | 2.0% partition, 1.0% top | fec_port 0.060%; fec_top 0.173% | sign-off of each level |
+| static IR drop | 2.0% partition, 1.0% top | fec_port 0.060%; fec_top 0.180% | sign-off of each level |
 | DRC, LVS | clean, no waiver | clean and matched at both levels | sign-off of each level |
-| PHY receive hold, fast corner | at least +0.030 ns, both modes (release 1.2's bar) | +0.042 ns func, +0.139 ns shift | `make boundary-check` |
+| PHY receive hold, fast corner | at least +0.030 ns, both modes (release 1.2's bar) | +0.149 ns func, +0.152 ns shift | `make boundary-check` |
 | partition pins against the partition's budgets | driver sg13g2_buf_4, 20 fF added | no pin outside in either mode at either corner (168 outputs, 256 inputs) | `make boundary-check` |
-| spare cells | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 86 groups, 143.7 um | `make spare-check` |
-| cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition; top own 32,648 at synthesis | sign-off size; synthesis |
-| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.6% (sign-off runs at `bb8a3bd`) | sign-off coverage |
-| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 95.0% by the design's own bench (sign-off runs at `bb8a3bd`; one equivalent mutant in each) | sign-off mutants |
-| power at the typical corner, workload | none | fec_port 39.6 mW, fec_top 176.6 mW | sign-off power |
+| spare cells | every row point within 150 um | fec_port 41 groups, 146.9 um; fec_top 88 groups, 143.7 um | `make spare-check` |
+| cells | 18,000 per partition, 14,000 top own | 23,038 logic cells per partition; top own 33,007 at synthesis | sign-off size; synthesis |
+| coverage, lines and branches | 90% | fec_port 100% and 99.7%, fec_top 99.5% and 98.6% | sign-off coverage |
+| mutants | 85%, 70% in control logic | fec_port 96.7% and 95.0%, fec_top 100% and 100% by the design's own bench (one equivalent mutant in each, one set aside at the top) | sign-off mutants |
+| power at the typical corner, workload | none | fec_port 39.6 mW, fec_top 177.7 mW | sign-off power |
 
 Targets marked as release 1.2's bar are that release's own (Karlskrona-FEC specification, section
 Release 1.2 rebuild); figures in bold miss a target.
@@ -93,10 +93,9 @@ Closed:
   current RTL
 - RTL of both levels at full size (four partitions, 20 SRAMs), both benches passing
 - the layout of both levels of the current RTL: SIGNOFF PASS of both levels and of their release
-  bars at `bb8a3bd`; flat timing, scan shift, the
-  four-state check, fixed latency on the final netlists, flat clock report, crossing report, spare
-  check and boundary check passing on the same layouts
-  ([runs/signoff_make_11.rst](runs/signoff_make_11.rst))
+  bars at `44dfe58`; flat timing, scan shift, the four-state check, fixed latency on the final
+  netlists, flat clock report, crossing report, spare check and boundary check passing on the same
+  layouts ([runs/signoff_make_12.rst](runs/signoff_make_12.rst))
 - the three faults of release 1.2's RTL, each with a test that fails before the mend and passes
   after it: `fec_top_tb +test=line_rate` (packed beats), `fec_port_tb +test=resync` (resyncs in
   consecutive cycles), `make phase-offset-case` (every crossing guard fires with div_phase one cycle
@@ -107,6 +106,13 @@ Closed:
   rst_sym_n (`fec_port_tb +test=reset_after_edge`, with the reset registers modelled 0.1 ns after
   their clk_sym edge, fails before `14163ee`); the same commit arms the SRAM wrappers' same-word
   check in every partition run, where it had been armed only in the resets run
+- two faults of the RTL at `bb8a3bd`, each with a test that fails before the mend and passes after
+  it: the masks of a packed beat behind null bytes, which an AXI4-Stream component may remove
+  (`fec_top_tb +test=line_rate_interconnect` reads the stream only through a model of an
+  interconnect that removes null bytes and packs transfers; no packet of 3,266 arrives whole before
+  the mend), and crossing assertions left off by a reset of the documented minimum
+  (`make minimal-reset-case`, at each of the four alignments of the pin to the divider; before the
+  mend some partition or the top stayed silent at every alignment)
 - a fault of the crossing assertions found by the top's gate-level simulation: from a random start
   state they armed on a reset that the top's reset registers faked for an edge, and fired in all 24
   runs of the sign-off's gatesim group on the layout of `6a4d9a7`; armed only after a reset held for
@@ -121,17 +127,21 @@ Open (no sign-off item is pending, so the pending list `signoff/pending` is remo
 - the hand-off views of the current layout (`make handoff`) were not written
 - the partition's utilization of 54.4% against 53%: the top's frozen outline fixes the partition's
   width, and a core large enough for 53% would put the die over the locked 1.98 mm2
-- release 1.2's top, the previous layout, failed the flat clock report (clk_half skew 0.646 ns at
-  the slow corner); the current layout passes it (0.404 ns)
+- release 1.2's top failed the flat clock report (clk_half skew 0.646 ns at the slow corner); the
+  current layout passes it (0.351 ns)
+- the top's frozen check excepts the 32 TUSER pins and the order of the two pins beside them, since
+  the output stream's TUSER grew from one bit to 32; every pin of release 1.0 keeps its place
 
 Weaknesses found and not mended:
-- the masks of a packed beat are data bytes at fixed places, so an AXI4-Stream component that
-  removes null bytes (bytes count to 11 of a packed beat under 12 bytes) moves them; the bench
-  models null bytes overwritten, not removed, and only a 12-byte packed beat is safe from such a
-  component
-- the new load of `line_rate` (2- to 12-byte packets with failing codewords) is an extra bench,
-  so it runs in the sign-off's coverage group and not in CI's bench run; five design runs still
-  carry packed beats with error bits there
+
+- the loads of `line_rate` and `line_rate_interconnect` (2- to 12-byte packets with failing
+  codewords) are extra benches, so they run in the sign-off's coverage group and not in CI's bench
+  run; five design runs still carry packed beats with error bits there
+- a packed beat whose only end is on its last byte looks like a last beat at the pins, and a flagged
+  0x00 alone in its beat may be a closing beat or a packet's real last byte; the top bench tries both
+  readings, and only the closing beat after rst_sym_n is known for certain
+- the interconnect model packs a transfer only into one of the same TDEST without TLAST, and the
+  latency checks stay on each byte's edge at the pins, so no check times bytes behind the model
 - `reset_after_edge` cannot see the uplink FIFO's pointers, so their value of 1 at the reset rests
   on the order of the bench's events; the FIFO's read-pointer check, mended with the write-pointer
   check, cannot be reached by legal pins
@@ -146,8 +156,13 @@ Weaknesses found and not mended:
 - no assertion checks that `cfg_rx_enable` and `cfg_erasure_enable` change only in their allowed
   phase, because the partition bench changes them at any clk_sym cycle; at the top their source is
   a clk_half register
-- the crossing assertions stay off until a reset has been held for seven clk_sym edges, so a run
-  that never applies such a reset checks no crossing; every bench run starts with one
+- the crossing assertions stay off until the partition's rst_sym_n has been held for five clk_sym
+  edges (at the pins, a pulse of eight), so a run with a shorter reset checks no crossing; every
+  bench run starts with a longer one. `make minimal-reset-case` runs one random start state of the
+  clock unit (seed 1), in which the phase copies of ports 0 to 2 start a phase ahead of the divider,
+  so each copy meets all four alignments over the four runs; other seeds were not run, and that a
+  random start alone arms nothing rests on the reasoning in the specification (section Clocks) and on
+  no assertion firing before the offset in those runs
 - the port buffer's two read places cap a port's SRAM reads at two beats every three clk_half
   cycles; the specification argues that this is above a port's rate of closed beats, but no bench
   case measures how fast a full SRAM pair drains
