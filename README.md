@@ -170,6 +170,10 @@ Weaknesses found and not mended:
   leave faults; in the run before the thinner SRAM supply pairs that fallback did not close the
   route (28 to 114 faults left), and with them it did not run, so it has never been seen to close
   one
+- the top routes only while global placement leaves the configuration engine in the north-east:
+  with small changes to the arbiter the engine moved over port 1's or port 2's buffer channel and
+  global routing failed (runs/layout_user_bits.rst), and neither a region nor a seed for the engine
+  gave a better placement, so a later change of the top's logic may need the same care
 - no bench case reads a counter in the execute cycle of one of its increments
 - the top bench's model of the reset pins takes the synchronizer depth that rst_sym_n shows at
   power-up for all three pins, where the rst_half_n path is one register shorter, so a rst_half_n
